@@ -1,0 +1,26 @@
+# Garret-GEMM tile, limits of the specification
+
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941
+
+[[timing.clock]]
+name = "*"
+modes = ["capture", "shift"]
+period_ns = 5.0
