@@ -1,0 +1,529 @@
+==============================
+Garret-GEMM core specification
+==============================
+
+1 Overview
+==========
+
+Garret-GEMM is a weight-stationary matrix engine for 4-bit outlier-victim-pair
+(OVP) operands, built on the ASAP7 kit for a 941 ps compute clock (1.0625 GHz)
+at the slow corner. The core, ``gemm_core``, contains eight instances of one
+hardened tile, ``gemm_tile``, and ten single-port SRAMs. Stacked, the tiles
+form an array of 32 K rows by 12 columns (384 MACs) that takes one 32-element
+activation vector per cycle and produces twelve exact column sums.
+
+Activations, weights and results move through three valid/ready ports on the
+compute clock. An AHB-Lite register port on an asynchronous 500 MHz fabric
+clock starts a job and reports its end. The planned size is 209,000 cells,
+24,000 in each tile and 17,000 in the top's own logic. Every size in this
+document that has not been measured yet is marked as planned.
+
+The ports, registers, data ordering and reset behaviour seen by the host are
+specified in the Garret-GEMM interface document.
+
+2 Number format
+===============
+
+Operands arrive as 8-bit pair codes. The low nibble holds element 2i and the
+high nibble element 2i+1. The nibble 1000 marks a victim, which reads as zero
+and turns the other nibble of the same byte into an outlier. Every element is
+decoded to a signed 4-bit mantissa and a 3-bit shift, as given in the
+following table.
+
+=================  ================  =======================  ============  =========
+Nibble             Other nibble      Value                    Mantissa      Shift
+=================  ================  =======================  ============  =========
+1000               any               0 (victim)               0             0
+s e1 e0 m          1000              (-1)^s (2+m) 2^(e+2)     -(2+m) if s   e+2
+                                                              else 2+m
+other              other than 1000   two's complement int4    nibble        0
+=================  ================  =======================  ============  =========
+
+A byte of 1000 1000 therefore gives two zeros. As an example, the byte 0x8D
+holds the victim in its high nibble and the outlier 1101 in its low nibble
+(s = 1, e = 2, m = 1), so element 2i is -3 x 2^4 = -48 (mantissa -3, shift 4)
+and element 2i+1 is 0.
+
+Each product is (ma x mw) << (sa + sw). The ranges that size the datapath
+are listed in the following table.
+
+======================  =====================================  ==================
+Quantity                Range                                  Width
+======================  =====================================  ==================
+Mantissa                -7 to 7 (normal), 2 or 3 signed        4 bits signed
+Shift                   0 (normal), 2 to 5 (outlier)           3 bits
+Element magnitude       at most 3 x 2^5 = 96
+Product                 at most 96 x 96 = 9,216                15 bits signed
+Column sum, 32 rows     at most 16 x 9,216 = 147,456           24 bits signed
+Accumulator             sum over passes, modulo 2^32           32 bits, wrapping
+======================  =====================================  ==================
+
+The largest product is 3 x 3 << 10 = 9,216, which lies between 2^13 and 2^14
+and so needs 15 bits with sign. The partner of an outlier is zero, so a pair of
+rows contributes at most one outlier product (9,216), against 2 x 49 for two
+normal products or 96 x 7 = 672 for an outlier meeting a normal element. The
+16 pairs of a column give at most 147,456, which needs 19 bits with sign and is
+carried exactly in the 24-bit sum. The accumulator adds the sign-extended
+column sum of each pass modulo 2^32, starting from zero in pass 0. Sums of the
+largest magnitude can pass 2^31 after 14,564 passes, and the result then wraps.
+
+3 Operation
+===========
+
+A job computes C[M x 12] as the sum over P passes of A_p[M x 32] x W_p[32 x 12],
+with M from 1 to 256 and P from 1 to 65,536. Software writes the pass length and
+count and sets START. For each pass the host writes 24 weight words of 64 bits and M
+activation vectors of 128 bits, the two streams independent of each other,
+and either stream may run up to two passes ahead. After the last pass the core
+presents M x 3 result beats of 128 bits.
+
+Pass 0 adds zero in place of an accumulator read. Pass p reads accumulator
+bank (p+1) mod 2 and writes bank p mod 2, so the result of a job lies in bank
+(P-1) mod 2. The bank that pass p writes is the one that pass p+1 reads. Each
+macro has one port, so pass p+1 may read row 0 only after pass p has written
+row M-1. If pass p reads row 0 in cycle r, it writes row M-1 in cycle
+r + M - 1 + D, where D = 3 is the drain's read-to-write distance
+(section 4). Passes therefore start at least M + D cycles apart.
+
+The weights of pass p+1 are shifted into the shadow registers while pass p
+computes, and the shift may begin only after every row has copied pass p's
+weights into its active register. If the pass's first code reaches
+``u_tile0`` in cycle n, the last row to copy (row 3 of ``u_tile7``) gets its
+code in cycle n+37 and copies at edge n+40. The loader starts its
+weight-buffer reads in cycle n+38, so that the first shift lands after that
+copy, and needs about 24 reads for the 16 shifts. The reload thus ends about
+62 cycles into the pass. This fits
+inside the 67-cycle spacing at M = 64. Below M = 64 the reload sets the
+spacing, so 64 is the shortest pass length that runs at full rate.
+
+The throughput case is one job of P = 16 passes of M = 64 vectors, with the
+host always valid and results always ready. The two activation buffers fill
+back to back with passes 0 and 1 (128 cycles). Pass 2 enters buffer 0 as soon
+as pass 0 has been read, and from then on each pass is accepted at the rate
+at which passes start, one per M + D = 67 cycles. Thirteen of the 15 pass
+boundaries (those ahead of passes 3 to 15) thus add D idle cycles each to the
+window from the first to the last accepted vector:
+
+    rate = 1024 / (1024 + 13 x 3) = 1024 / 1063 = 96.3% (planned)
+
+The requirement is at least 95%. One further idle cycle at each boundary would
+give 95.2% and two would give 94.0%, so the pipeline has no other bubble at a
+pass boundary. The testbench's run test=workload measures this figure and
+prints it as accept_pct.
+
+4 Top units and pipeline
+========================
+
+The top is synthesized flat around the tiles and SRAMs. Its units and their
+planned sizes are listed in the following table.
+
+===============================  ================================================  ===============
+Unit                             Function                                          Planned cells
+===============================  ================================================  ===============
+AHB-Lite registers               ID, CTRL, STATUS, IRQ_ENABLE, PASS_LEN,           900
+                                 PASS_COUNT, error responses, irq
+Clock-domain crossing            start request, status events, reset status        300
+Sequencer                        job and pass control, bank selection,             800
+                                 valid tokens, pass spacing
+Activation write path            input register, ping-pong fill, act_ready         900
+Skew feeder                      per-code delay lines with first-vector flags      3,500 to 5,500
+Weight write path and loader     ping-pong fill, 64-to-96-bit gearbox, shift       1,300
+Drain accumulator                input register, read register, 12 adders          3,500
+                                 of 32 bits, write register
+Result read path                 3:1 beat select, two-entry skid buffer,           1,000
+                                 res_last
+Resets, clock gates, SRAM pins   synchronizers, gates, hold buffers                4,800
+Total                                                                              17,000 to 19,000
+===============================  ================================================  ===============
+
+Skew feeder
+-----------
+
+The feeder delays pair code j of tile t by 5t + 2j cycles, which matches the
+5-cycle latency of each tile and the 2-cycle step between its two decoders.
+Each stage carries the 8-bit code and its first-vector flag. The delays of the
+16 codes add up to 5 x 2 x (0 + 1 + ... + 7) + 8 x 2 = 296 stages, or
+296 x 9 = 2,664 flops. ASAP7 flops have only an inverting output, so the lines
+are written to let synthesis alternate the register polarity instead of adding
+an inverter to every stage. The feeder's clock is gated off when no pass runs.
+
+Weight loader
+-------------
+
+Weight words arrive in the order in which they are shifted. The gearbox turns
+the 64-bit words into 96-bit shifts (8 x COLS bits), two shifts from every
+three words, so the 24 words of a pass give the 16 shifts. Shift s carries
+pair row 15-s of all columns. The first pair row shifted (row 15) thus ends in the last stage of
+``u_tile7``. The loader raises ``wgt_shift`` for one cycle per shift and feeds
+``u_tile0``.
+
+Read-add-write pipeline
+-----------------------
+
+The column sums leave ``u_tile7`` at the north end of the tile column, where
+the drain's input register takes them. The drain reads the old bank two cycles
+ahead of the column sums that meet the data in the adder. Its stages are the
+SRAM read, the read register, the add (12 x 32 bits), the write register and
+the SRAM write, so a row is written D = 3 cycles after it was read. No SRAM
+output feeds logic in the cycle it appears except into a register.
+
+Every data port registers its inputs at the first flop and drives its outputs
+from flops. The exception is ``res_ready``, which drives the load enable of
+the result output register directly (a tree of about 130 loads within the
+533 ps inner budget), so that a beat is neither lost nor repeated.
+
+SRAM model
+----------
+
+The kit's behavioural SRAM model ORs each write into the old word and starts
+as X. Every simulation and every sign-off macro entry therefore uses the
+project's own models of ``fakeram_256x128`` and ``fakeram_256x64``, with the
+kit's module names and ports. Their rules are as follows:
+
+* A write replaces the word.
+* A read (ce_in = 1, we_in = 0) places the word on rd_out one edge later.
+  A write makes rd_out X.
+* An edge with ce_in = 0 makes rd_out X.
+* An X on ce_in, or on we_in or the address while ce_in = 1, makes the whole
+  array X. The array starts as X.
+
+The wrappers ``sram_256x128`` and ``sram_256x64`` drive ce_in = read_en or
+write_en and we_in = write_en, hold ce_in low until the address and we_in are
+known, and assert that read_en and write_en are never high in one cycle. Read
+data is used only in the cycle after the read.
+
+5 Tile
+======
+
+A tile holds 4 K rows by 12 columns of PEs. Columns per tile (COLS) is planned
+at 12 and may lie from 8 to 14. It is fixed after the first synthesis at the
+value whose tile cell count is nearest 24,000. Only COLS from 9 to 12 keeps
+ten SRAMs. COLS also sets the weight words per pass (2 x COLS), the gearbox
+width (8 x COLS) and the beats and SRAMs per result row (ceil(COLS / 4)).
+
+Each PE holds a shadow weight (half a pair code, 4 bits), an active decoded
+weight (4-bit mantissa and 3-bit shift), a registered product and a 24-bit sum
+register that adds the product to the sum from the row above. Two pair
+decoders on the west edge decode the activation codes of rows 0 and 1 and of
+rows 2 and 3 and broadcast each row's mantissa and shift to its 12 PEs. The
+tile has no reset. Its state is data, and the top qualifies every output with
+its own valid tokens.
+
+Cycle contract
+--------------
+
+The top holds ``array_en`` high for the whole job. With ``array_en`` high the
+tile behaves as follows, with edge k ending cycle k-1:
+
+* A code presented on ``act_code[8j+7:8j]`` in cycle n is taken by the
+  decoder's input register at edge n+1. Row 2j's product register loads at
+  edge n+3 and row 2j+1's at edge n+4.
+* ``psum_in`` presented in cycle q enters the north input register at edge
+  q+1. Row r's sum register loads at edge q+2+r, and ``psum_out`` is the row-3
+  sum register, valid from edge q+5. North to south takes 5 cycles.
+* The code of pair 1 of a vector follows its pair-0 code by 2 cycles, and
+  ``psum_in`` arrives with the pair-1 code. The next tile's codes follow 5
+  cycles later.
+
+In the core, ``u_tile0.psum_in`` is zero and each further tile takes its
+``psum_in`` from the tile below. The sums of a vector whose first code reaches
+``u_tile0`` in cycle n are valid on ``u_tile7.psum_out`` in cycle
+n + 35 + 2 + 5 = n + 42.
+
+The weight chain runs through two pair stages a tile. When ``wgt_shift`` is
+high in cycle s, stage 0 takes ``wgt_in`` and stage 1 takes stage 0 at edge
+s+1, and ``wgt_out`` is stage 1. Stage j holds the pair code of rows 2j (low
+nibble) and 2j+1 (high nibble) for each column. Shifting does not depend on
+``array_en``. In the core, ``u_tile0.wgt_in`` comes from the loader and each
+further tile takes ``wgt_in`` from the tile below.
+
+The first-vector flag ``act_first[j]``, presented with a code in cycle n,
+makes row 2j decode its shadow into its active weight at edge n+2 and row
+2j+1 at edge n+3. The products of that code (edges n+3 and n+4) use the new
+weights, and those of the vector before it use the old ones. The odd row
+swaps one cycle after the even row so that the last vector of a pass keeps
+its weights when passes abut. The weight pair code is decoded by the rules of
+section 2.
+
+Tile ports
+----------
+
+The tile's ports are listed in the following table, in the tile's own frame.
+Column c of a bus lies in bits [24c+23:24c] of the sums and [8c+7:8c] of the
+weights.
+
+==============  =====  ============  ======  ==========================================
+Port            Dir    Width         Edge    Function
+==============  =====  ============  ======  ==========================================
+clk             in     1             west    compute clock
+act_code        in     16            west    pair codes, rows 0 and 1 in [7:0],
+                                             rows 2 and 3 in [15:8]
+act_first       in     2             west    first vector of a pass, per pair code
+array_en        in     1             west    clock enable of decoders, active weights,
+                                             products, sums and north register
+wgt_shift       in     1             west    weight chain shift
+scan_en         in     1             west    scan enable and clock gate test enable
+scan_in         in     4             west    scan chains (stitched after placement)
+scan_out        out    4             west    scan chains (tied to 0 in RTL)
+psum_in         in     24 x COLS     north   partial sums in
+wgt_in          in     8 x COLS      north   weight chain in
+psum_out        out    24 x COLS     south   partial sums out
+wgt_out         out    8 x COLS      south   weight chain out
+==============  =====  ============  ======  ==========================================
+
+6 Memories
+==========
+
+All ten SRAMs are the kit's single-port macros behind the wrappers. Their
+roles are given in the following table.
+
+==============================  ===============  =================  ==================================================
+Instances                       Macro            Outline (um)       Role
+==============================  ===============  =================  ==================================================
+u_act_buf0, u_act_buf1          fakeram_256x128  16.72 x 84         activation ping-pong, pass p in buffer p mod 2,
+                                                                    rows 0 to M-1
+u_wgt_buf0, u_wgt_buf1          fakeram_256x64   16.72 x 42         weight ping-pong, pass p in buffer p mod 2,
+                                                                    words 0 to 2 x COLS - 1
+u_acc_a0 to u_acc_a2            fakeram_256x128  16.72 x 84         accumulator bank A (0)
+u_acc_b0 to u_acc_b2            fakeram_256x128  16.72 x 84         accumulator bank B (1)
+==============================  ===============  =================  ==================================================
+
+SRAM b of a bank holds columns 4b to 4b+3 of every row, column 4b+i in bits
+[32i+31:32i]. The macro inside each wrapper is named ``u_macro``. The macros
+have a single typical Liberty view, so their paths carry the 10% derate for
+typical-only views and every figure that rests on them is an estimate. Their
+inputs need about 50 ps of hold at every corner, and all their pins lie on one
+edge on M4.
+
+7 Clocks, resets and modes
+==========================
+
+Clocks
+------
+
+The two clocks are listed in the following table. They are asynchronous in
+every mode.
+
+=======  =======  =========================  ===================================================
+Clock    Side     Period                     Domain
+=======  =======  =========================  ===================================================
+clk      west     941 ps (5.0 ns in test)    data ports, sequencer, feeder, loader, drain,
+                                             tiles, SRAMs
+hclk     south    2.0 ns (5.0 ns in test)    AHB-Lite registers, irq
+=======  =======  =========================  ===================================================
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Each
+asserts asynchronously and deasserts through a two-stage synchronizer of its
+own domain, and each is also crossed into the other domain. The compute
+domain's reset is asserted while either pin is low, so a fabric reset also
+aborts a running job. The fabric domain derives a second level, compute in
+reset, from ``rst_n`` through its own synchronizer (asserted at once, released
+after two hclk edges).
+
+A compute reset alone aborts the job, holds ``act_ready``, ``wgt_ready`` and
+``res_valid`` low and leaves the SRAM contents undefined. If a job was running,
+the fabric then clears BUSY and sets ABORTED. A fabric reset alone returns
+every register to its default without setting ABORTED, and the crossed reset
+aborts the compute side. With both asserted, the core ends in the state that
+the fabric reset alone leaves. The fabric registers are reset by ``hresetn``
+only. The crossing state of both domains (request and event toggles and their
+detectors) is cleared by either reset, so a reset alone raises no event.
+
+ASAP7 scan flops have no asynchronous reset, so the logic takes synchronous
+resets from the synchronizers. Only the synchronizers, the AHB-Lite
+address-phase record and HREADYOUT flops, and the port ready and valid output
+flops use an asynchronous reset, and these stay out of the scan chains.
+
+Crossings
+---------
+
+START crosses from the fabric to the compute domain as a toggle request. The
+compute side captures PASS_LEN and PASS_COUNT once, when the request arrives.
+The fabric holds both stable, since writes to them are refused while BUSY.
+DONE crosses back as a toggle event. ABORTED does not cross, because it is set
+in the fabric from the compute-in-reset level while BUSY.
+
+BUSY, ABORTED and the CTRL-write error decision read the compute-in-reset
+level through two further hclk flops, so all three see the same value in the
+same cycle. The received event toggles are delayed two cycles longer than
+that level, so a toggle that the compute reset clears is masked and raises no
+event. The first AHB-Lite address phase after ``hresetn`` rises is recorded by
+flops reset directly by ``hresetn``, and its data phase waits until the
+synchronized fabric reset has ended.
+
+Minimum reset length
+--------------------
+
+A reset pin must stay low until the flops it clears have been cleared and the
+cleared crossing state has passed the detectors of the other domain. The
+chains are counted below in series, with one cycle of each clock added for the
+unknown phase of the pin against that clock. This overstates the need, since
+every synchronizer output asserts at once. The stages are listed in the
+following table.
+
+========  ==================================================  ================  =========
+Reset     Stage                                               Cycles            Time (ns)
+========  ==================================================  ================  =========
+rst_n     compute synchronizer, compute logic and DONE        2 clk             1.88
+          toggle cleared
+rst_n     DONE toggle receiver, mask delay and detector       2 + 2 + 1 hclk    10.00
+rst_n     compute-in-reset synchronizer and two further       2 + 2 hclk        8.00
+          flops (alongside the receiver)
+hresetn   fabric synchronizer, fabric logic and START         2 hclk            4.00
+          toggle cleared
+hresetn   START toggle receiver and detector                  2 + 2 clk         3.76
+either    phase allowance                                     1 clk + 1 hclk    2.94
+========  ==================================================  ================  =========
+
+For ``rst_n`` the compute side clears in 2 clk, and the cleared DONE toggle
+then passes the fabric's receiver in 5 hclk, while the compute-in-reset level
+reaches BUSY and ABORTED in 4 hclk alongside it. With the phase allowance this
+gives 1.88 + 10.00 + 2.94 = 14.8 ns. For ``hresetn`` the fabric side clears in
+2 hclk and the cleared START toggle then passes the compute receiver in 4 clk,
+giving 4.00 + 3.76 + 2.94 = 10.7 ns. With both resets asserted the chains run
+at once and the longer one governs. The required minimum is thus 14.8 ns,
+about 7.4 hclk cycles.
+
+Each reset is specified to be held low for at least 16 hclk cycles (32 ns),
+twice the derived need. Verification applies resets of exactly this length.
+
+Modes
+-----
+
+The sign-off modes are listed in the following table.
+
+=========  =============================  ===========================================
+Mode       Case analysis                  Periods
+=========  =============================  ===========================================
+func       test_mode = 0, scan_en = 0     clk 0.941 ns, hclk 2.0 ns
+capture    test_mode = 1, scan_en = 0     clk and hclk 5.0 ns (stuck-at capture)
+shift      test_mode = 1, scan_en = 1     clk and hclk 5.0 ns (200 MHz shift)
+=========  =============================  ===========================================
+
+In test mode the outputs of the reset synchronizers follow the reset pins.
+The clock gates take ``scan_en`` as their test enable.
+
+Scan chains
+-----------
+
+Scan chains never mix the two clocks. Each tile has four chains on
+``scan_in[3:0]`` and ``scan_out[3:0]``, 32 in the core. The compute domain has
+eight top-level chains of about equal length, each linking four tile chains
+with a share of the top's compute flops, on ``scan_in[7:0]`` and
+``scan_out[7:0]``. The fabric flops form a ninth chain on ``scan_in[8]`` and
+``scan_out[8]``. The chains are stitched after the first global placement, and
+the RTL ties ``scan_out`` to zero.
+
+8 Levels and floorplan
+======================
+
+The core has two levels, the tile (eight instances, ``u_tile0`` to ``u_tile7``)
+and the top. Each level has its own sign-off configuration and locked limits.
+
+Outline areas
+-------------
+
+The outlines follow from the planned cell counts at a planned average of
+0.127 um2 a cell, which the first synthesis replaces with measured areas. The
+derivation is given in the following table.
+
+=============================================  ==================  ============
+Item                                           Basis               Area (um2)
+=============================================  ==================  ============
+Tile cells                                     24,000 x 0.127      3,048
+Tile core at 58%                               3,048 / 0.58        5,255
+Tile outline, about 2:1                        103 x 51            5,253
+Top cells                                      17,000 x 0.127      2,159
+Tile outlines                                  8 x 5,253           42,024
+SRAM 256x128 outlines                          8 x 16.72 x 84      11,236
+SRAM 256x64 outlines                           2 x 16.72 x 42      1,404
+Top total                                                          56,823
+Top core at 53%                                56,823 / 0.53       107,214
+Top outline, about 1:3                         190 x 570           108,300
+=============================================  ==================  ============
+
+The tile outline of 103 x 51 um gives 58.0%, and the top outline of
+190 x 570 um gives 52.5% (both planned).
+
+Tile
+----
+
+The tile is about twice as wide as tall. Each PE column sits under its own
+group of north and south pins, and the ``psum`` and ``wgt`` pins of one column
+lie at the same x on both edges, on M5, so that tiles abut in a stack. The
+west pins are on M4, with ``clk`` at mid-height. The power grid uses M1 and M2
+rails and M5 straps, and the M5 straps are the tile's supply pins. Signals
+route on M1 to M5.
+
+Top
+---
+
+The tile column runs along the east edge, ``u_tile0`` at the south and
+``u_tile7`` at the north. Every tile is placed mirrored about the x axis, so
+the partial sums flow north and the weight chain enters at the south. The
+channels between tiles are at most 10 um, which makes the column
+8 x 51 + 7 x 10 = 478 um tall at most. The drain's input register sits at the
+north end of the column.
+
+The thermal keep-out is a 30 x 30 um hard placement blockage at the northwest
+corner, blocked on M1 to M5 and crossed only on M6 and M7. Below it the six
+accumulator SRAMs stand in two facing columns on the west, and the read
+register, adders and write path sit in the channel between them. The
+activation SRAMs stand mid-height on the west, facing the skew feeder, which
+runs as a strip along the west side of the tile column. The weight SRAMs and
+the loader sit at the foot of the column, where the weight chain enters
+``u_tile0``.
+
+The port sides are listed in the following table.
+
+=========  ====================================================================
+Side       Ports
+=========  ====================================================================
+west       res_* (north part), act_*, clk and rst_n (middle), wgt_* (south part)
+south      hclk, hresetn, AHB-Lite, irq, test_mode, scan_en, scan_in, scan_out
+=========  ====================================================================
+
+The top grid adds M6 and M7 straps over the whole core, joined to the tile
+straps on M5 and to the SRAM supply pins on M4. Signals route up to M7.
+
+9 Budgets
+=========
+
+Port budgets count from the mean clock arrival at the port registers. The
+budgets are listed in the following table.
+
+==============================  =========================  =============================
+Ports                           Input and output delay     Inner half-path
+==============================  =========================  =============================
+act_*, wgt_*, res_* (func)      380 ps against clk         941 - 380 - 28 = 533 ps
+AHB-Lite, irq (func)            1.0 ns against hclk        2000 - 1000 - 28 = 972 ps
+every port (capture, shift)     40% of 5.0 ns = 2.0 ns     3.0 ns less uncertainty
+==============================  =========================  =============================
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold. The tile's clock
+latency is 150 to 230 ps from its ``clk`` pin to every flop, planned at
+190 ps with the boundary registers balanced. The top feeds each tile's clock
+pin about 190 ps ahead of its own flops, so that the skew across all compute
+flops of the core stays within 100 ps and the insertion delay within 595 ps.
+
+The abutment paths between tiles hold only on the two tiles' clock latencies,
+and the top has no net on which to pad them. All eight tile clock pins are
+therefore fed from one balanced spine, with at most 15 ps between adjacent
+tiles at SS and FF. The tile pads the hold of ``psum_in`` and ``wgt_in`` for a
+neighbour that launches 15 ps early, with 5% OCV on both tiles' trees, which
+takes about 35 to 40 ps off the minimum input delay at FF. The tile's Liberty
+views are written per corner from constraints without a driving cell, and
+must lie within 10 ps of flat timing on paths through the tile ports.
+
+Static IR drop is limited to 3% of each rail, 1% inside the tile and 2% in
+the top. In the top's analysis each 256x128 instance draws 6 mW and each
+256x64 instance 3 mW (54 mW in all), and each tile's power, taken from its own
+analysis of the workload run, is applied at its supply pins. The tile's power
+is in place before the top grid is sized.
+
+SLVT cells are at most 32% of the cells of each level. Tile utilization is
+standard-cell area over core area. Top utilization is standard-cell area plus
+the outline areas of the tiles and SRAMs, over core area.
