@@ -73,13 +73,13 @@ module gemm_tile #(
         for (pair = 0; pair < 2; pair = pair + 1) begin : g_pair
             pair_decoder u_decoder (
                 .clk           (pipe_clk),
-                .code          (act_code[8*pair+7:8*pair]),
+                .code          (act_code[8*pair +: 8]),
                 .first         (act_first[pair]),
-                .even_mantissa (row_mantissa[8*pair+3:8*pair]),
-                .even_shift    (row_shift[6*pair+2:6*pair]),
+                .even_mantissa (row_mantissa[8*pair +: 4]),
+                .even_shift    (row_shift[6*pair +: 3]),
                 .even_swap     (row_swap[2*pair]),
-                .odd_mantissa  (row_mantissa[8*pair+7:8*pair+4]),
-                .odd_shift     (row_shift[6*pair+5:6*pair+3]),
+                .odd_mantissa  (row_mantissa[8*pair+4 +: 4]),
+                .odd_shift     (row_shift[6*pair+3 +: 3]),
                 .odd_swap      (row_swap[2*pair+1])
             );
         end
@@ -98,22 +98,28 @@ module gemm_tile #(
     // ------------------------------------------------------------------------
     assign weight_chain[8*COLS-1:0] = wgt_in;
 
-    // Row 2j+h holds nibble h of pair stage j; its partner is the other
-    // nibble of the same stage, which the weight decode needs.
+    // Row 2j+h keeps nibble h of pair stage j. Its weight decode also reads
+    // the other nibble of that stage, as the victim rule needs both.
     generate
         for (row = 0; row < 4; row = row + 1) begin : g_row
             for (col = 0; col < COLS; col = col + 1) begin : g_col
+                localparam SHADOW_IN_LSB  = 8*COLS*(row/2) + 8*col + 4*(row%2);
+                localparam SHADOW_LSB     = SHADOW_IN_LSB + 8*COLS;
+                localparam PARTNER_LSB    = 8*COLS*(row/2+1) + 8*col + 4*(1-row%2);
+                localparam SUM_IN_LSB     = 24*COLS*row + 24*col;
+                localparam SUM_LSB        = SUM_IN_LSB + 24*COLS;
+
                 pe u_pe (
                     .pipe_clk       (pipe_clk),
                     .swap_clk       (swap_clk[row]),
                     .shadow_clk     (shadow_clk),
-                    .shadow_in      (weight_chain[8*COLS*(row/2)+8*col+4*(row%2)+3:8*COLS*(row/2)+8*col+4*(row%2)]),
-                    .partner_shadow (weight_chain[8*COLS*(row/2+1)+8*col+4*(1-row%2)+3:8*COLS*(row/2+1)+8*col+4*(1-row%2)]),
-                    .shadow         (weight_chain[8*COLS*(row/2+1)+8*col+4*(row%2)+3:8*COLS*(row/2+1)+8*col+4*(row%2)]),
-                    .act_mantissa   (row_mantissa[4*row+3:4*row]),
-                    .act_shift      (row_shift[3*row+2:3*row]),
-                    .sum_in         (sum_chain[24*COLS*row+24*col+23:24*COLS*row+24*col]),
-                    .sum            (sum_chain[24*COLS*(row+1)+24*col+23:24*COLS*(row+1)+24*col])
+                    .shadow_in      (weight_chain[SHADOW_IN_LSB +: 4]),
+                    .partner_shadow (weight_chain[PARTNER_LSB +: 4]),
+                    .shadow         (weight_chain[SHADOW_LSB +: 4]),
+                    .act_mantissa   (row_mantissa[4*row +: 4]),
+                    .act_shift      (row_shift[3*row +: 3]),
+                    .sum_in         (sum_chain[SUM_IN_LSB +: 24]),
+                    .sum            (sum_chain[SUM_LSB +: 24])
                 );
             end
         end
