@@ -71,10 +71,10 @@ largest magnitude can pass 2^31 after 14,564 passes, and the result then wraps.
 ===========
 
 A job computes C[M x 12] as the sum over P passes of A_p[M x 32] x W_p[32 x 12],
-with M from 1 to 256 and P from 1 to 65,536. Software writes the pass length and
-count and sets START. For each pass the host writes 24 weight words of 64 bits and M
-activation vectors of 128 bits, the two streams independent of each other,
-and either stream may run up to two passes ahead. After the last pass the core
+with M from 1 to 256 and P from 1 to 65,536. Software writes the pass length
+and count and sets START. For each pass the host writes 24 weight words of
+64 bits and M activation vectors of 128 bits, the two streams independent of
+each other, and either stream may run up to two passes ahead. After the last pass the core
 presents M x 3 result beats of 128 bits.
 
 Pass 0 adds zero in place of an accumulator read. Pass p reads accumulator
@@ -92,9 +92,9 @@ weights into its active register. If the pass's first code reaches
 code in cycle n+37 and copies at edge n+40. The loader starts its
 weight-buffer reads in cycle n+38, so that the first shift lands after that
 copy, and needs about 24 reads for the 16 shifts. The reload thus ends about
-62 cycles into the pass. This fits
-inside the 67-cycle spacing at M = 64. Below M = 64 the reload sets the
-spacing, so 64 is the shortest pass length that runs at full rate.
+62 cycles into the pass, inside the 67-cycle spacing at M = 64. Below M = 64
+the reload sets the spacing, so 64 is the shortest pass length that runs at
+full rate.
 
 The throughput case is one job of P = 16 passes of M = 64 vectors, with the
 host always valid and results always ready. The two activation buffers fill

@@ -1,0 +1,119 @@
+==================================
+Garret-GEMM chip integration notes
+==================================
+
+1 Hand-off views
+================
+
+The core is delivered as one hard macro, ``gemm_core``, which contains eight
+instances of the hardened tile ``gemm_tile``. The tile views serve the core's
+own build and flat timing, and the core views serve chip integration. The
+views are listed in the following table.
+
+==========  ===========================  ===========  ===============================================
+Level       View                         Corners      Use
+==========  ===========================  ===========  ===============================================
+gemm_tile   abstract LEF                              placement and routing of the core
+gemm_tile   Liberty                      SS, TT, FF   timing of the core, within 10 ps of flat timing
+gemm_core   GDS                                       chip assembly, DRC and LVS
+gemm_core   abstract LEF                              chip floorplan, placement and routing
+gemm_core   Liberty                      SS, TT, FF   chip timing
+gemm_core   Verilog netlist                           chip simulation, equivalence and LVS
+gemm_core   SPEF                         per corner   flat chip timing
+gemm_core   SDC                          per mode     func, capture and shift constraints
+==========  ===========================  ===========  ===============================================
+
+The SRAM macros have a single typical Liberty view. Paths through them carry
+the 10% derate for typical-only views, and every timing figure that rests on
+them is an estimate. The Liberty views of both levels are written from
+constraints without a driving cell, so the chip's own drivers apply.
+
+2 Clocks and resets at the boundary
+===================================
+
+The core takes two clocks with no phase relation, and the chip may run them
+from any sources. The clock requirements are listed in the following table.
+
+=======  =====  ==============  ===========  ==============================================
+Clock    Side   Period (func)   Test modes   Ports timed against it
+=======  =====  ==============  ===========  ==============================================
+clk      west   941 ps          5.0 ns       act_*, wgt_*, res_*, scan chains 0 to 7
+hclk     south  2.0 ns          5.0 ns       AHB-Lite, irq, scan chain 8
+=======  =====  ==============  ===========  ==============================================
+
+Port budgets count from the mean clock arrival at the core's port registers,
+and the uncertainty is 28 ps for setup and 8 ps for hold. The data ports take
+380 ps of input and output delay against ``clk`` and the AHB-Lite ports and
+``irq`` take 1.0 ns against ``hclk``. In the capture and shift modes every
+port takes 40% of the 5.0 ns period. The core's clock insertion delay is at
+most 595 ps, which the chip's clock tree balances against its own registers
+on these ports.
+
+``rst_n`` and ``hresetn`` are asynchronous and active low, and each must be
+held low for at least 16 hclk cycles (32 ns). They may be asserted and
+released in either order, and their release needs no synchronizing in the
+chip. A fabric reset also resets the compute side. In test mode the reset
+pins drive the internal resets directly, so the tester holds them high
+except where it resets the core on purpose. ``test_mode`` is static.
+
+``irq`` is a level on ``hclk``. The AHB-Lite port decodes ``haddr[7:0]``, so
+the chip's decoder selects the core's 256-byte window with ``hsel``.
+
+3 Outline and pins
+==================
+
+The core outline is about 190 x 570 um (planned), three times as tall as
+wide. The port sides are listed in the following table.
+
+=====  ==============================================================================
+Side   Ports
+=====  ==============================================================================
+west   res_* (north part), act_*, clk and rst_n (middle), wgt_* (south part)
+south  hclk, hresetn, AHB-Lite, irq, test_mode, scan_en, scan_in, scan_out
+=====  ==============================================================================
+
+A 30 x 30 um keep-out at the core's northwest corner is reserved for the
+chip's thermal monitor. The core places nothing there and blocks M1 to M5
+over it, and crosses it only on M6 and M7.
+
+The core routes signals on M1 to M7. Its power grid has M6 and M7 straps over
+the whole core, and the M7 straps are its supply pins (VDD and VSS). The chip
+grid connects to them from above.
+
+4 IR drop
+=========
+
+The static IR drop limit is 3% of each rail, shared as 1% inside the tile and
+2% in the core's top level, measured from the core's supply pins. The chip's
+own grid drop adds to this, so the chip's budget for each rail must leave the
+core its 3%. In the core's analysis each 256x128 SRAM draws 6 mW and each
+256x64 SRAM 3 mW, and each tile draws the power of its own workload run.
+
+5 Scan
+======
+
+The core has nine scan chains, which never mix the two clocks. Chains 0 to 7
+(``scan_in[7:0]``, ``scan_out[7:0]``) are clocked by ``clk`` and each links
+four tile chains with a share of the top's compute flops. Chain 8
+(``scan_in[8]``, ``scan_out[8]``) is clocked by ``hclk`` and holds the fabric
+flops. The chains are stitched after placement, so their lengths are known
+only from the routed netlist. The modes are listed in the following table.
+
+=========  =============================  ==============================
+Mode       Case analysis                  Periods
+=========  =============================  ==============================
+func       test_mode = 0, scan_en = 0     clk 0.941 ns, hclk 2.0 ns
+capture    test_mode = 1, scan_en = 0     clk and hclk 5.0 ns
+shift      test_mode = 1, scan_en = 1     clk and hclk 5.0 ns (200 MHz)
+=========  =============================  ==============================
+
+The reset synchronizers, the AHB-Lite address-phase and HREADYOUT flops and
+the data-port ready and valid output flops are not on the chains.
+
+6 Status
+========
+
+None of the hand-off views has been built yet. The Makefile produces them
+once the layout flow of each level reaches the stage that writes them, and
+until then every size and figure in these notes is the planned value of the
+Garret-GEMM core specification.
