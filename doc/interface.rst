@@ -61,7 +61,7 @@ ready are both high. The core registers ``act_valid``, ``act_data``,
 host may raise and drop its valid signals in any cycle, since data is taken
 only at a transfer edge.
 
-``res_ready`` is the one input that is not registered. It drives the load
+``res_ready`` is the one data-port input that is not registered. It drives the load
 enable of the result output register directly, so the beat on ``res_data``
 is replaced at exactly the edges at which it is taken. While ``res_valid`` is
 high and ``res_ready`` is low, ``res_valid``, ``res_data`` and ``res_last``
@@ -288,8 +288,9 @@ after ``rst_n`` rises (five if it rises close to an hclk edge).
 Fabric reset
 ------------
 
-While ``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` is 0, ``irq`` is 0
-and no AHB-Lite transfer is taken. The fabric reset also resets the compute
+While ``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` is 0 and no
+AHB-Lite transfer is taken. ``irq`` is 0 from the first hclk edge after
+``hresetn`` falls. The fabric reset also resets the compute
 side, so the data ports behave as under a compute reset and a running job is
 aborted. Every register returns to its reset value, and ABORTED is not set.
 
