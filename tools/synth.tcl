@@ -15,6 +15,14 @@ foreach lib [platform_libs SS $design(flavours)] {
 }
 set_dont_use $design(dont_use)
 
+# Views of hardened blocks and SRAMs come after the cells, whose library sets
+# the units. A relative path is taken from the run folder.
+if {[info exists design(macro_libs)]} {
+    foreach lib $design(macro_libs) {
+        read_liberty [file join $run_dir $lib]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Registers and hierarchy
 # ----------------------------------------------------------------------------
