@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------------
+# Makefile  Garret-GEMM build from RTL to placed layouts
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+-include tools/sim.mk
+
+SHELL   := /bin/bash
+BUILD   := build
+.DEFAULT_GOAL := place
+KEY      = tclsh flow/common/stage_key.tcl
+
+# Parameter overrides of synthesis (PARAMS="COLS=10") build in a folder of
+# their own, so the default build stays as it is.
+PARAMS  ?=
+space   := $(subst ,, )
+tag      = $(if $(strip $(PARAMS)),-$(subst $(space),-,$(subst =,,$(strip $(PARAMS)))))
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# Each level adds itself in flow/LEVEL/level.mk with its stages, settings
+# and scripts, and may name further rules there.
+LEVELS  :=
+include $(sort $(wildcard flow/*/level.mk))
+
+# Stage NUMBER_NAME runs flow/LEVEL/NAME.tcl, else flow/common/NAME.tcl, and
+# its key covers the settings arrays design and NAME unless ARRAYS_LEVEL_NAME
+# names others.
+stage_name = $(word 3,$(subst _, ,$(1)))
+script     = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+arrays     = $(or $(ARRAYS_$(1)_$(2)),design $(2))
+
+.PHONY: FORCE synth floorplan place checks ci clean-% $(LEVELS)
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis of a level
+# ----------------------------------------------------------------------------
+define synth_rules
+$(1)_DIR := $(BUILD)/$(1)$(tag)
+
+$$($(1)_DIR)/1_synth.key: FORCE
+	@mkdir -p $$(@D)
+	@$(KEY) $$@ flow/$(1)/settings.tcl "design synth" "$(SYNTH_VERSION) $(PARAMS)" \
+	    tools/synth.tcl flow/common/platform.tcl
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.key
+	@echo "== $(1) synthesis $(PARAMS)"
+	@rm -f $$@
+	@env SETTINGS=flow/$(1)/settings.tcl RUN_DIR=$$($(1)_DIR) PARAMS="$(PARAMS)" \
+	    THREADS=$(THREADS) SDC_HELPER_DIR=/opt/signoff SIGNOFF_MODE=func \
+	    $(SYNTH_RUN) > $$($(1)_DIR)/1_synth.log 2>&1 \
+	    || { tail -n 30 $$($(1)_DIR)/1_synth.log; exit 1; }
+	@test -s $$@
+	@cat $$($(1)_DIR)/1_synth.modules.rpt
+
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+synth: $(1)-synth
+endef
+
+# ----------------------------------------------------------------------------
+# Layout stages of a level
+# ----------------------------------------------------------------------------
+# stage_rules LEVEL STAGE INPUT: STAGE reads INPUT (netlist or database) and
+# writes STAGE.odb and STAGE.def.
+define stage_rules
+$$($(1)_DIR)/$(2).key: FORCE $$($(1)_DIR)/$(basename $(3)).key
+	@mkdir -p $$(@D)
+	@$(KEY) $$@ flow/$(1)/settings.tcl "$(call arrays,$(1),$(call stage_name,$(2)))" \
+	    "$(PNR_VERSION) $(PARAMS)" $$($(1)_DIR)/$(basename $(3)).key \
+	    $(call script,$(1),$(call stage_name,$(2))) $(wildcard $(PNR_HOOKS)/*.tcl)
+
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).key $$($(1)_DIR)/$(3)
+	@echo "== $(1) $(2)"
+	@rm -f $$@
+	@env SETTINGS=flow/$(1)/settings.tcl RUN_DIR=$$($(1)_DIR) STAGE=$(2) \
+	    STAGE_INPUT=$$($(1)_DIR)/$(3) THREADS=$(THREADS) HOOKS=$(PNR_HOOKS) SIGNOFF_MODE=func \
+	    $(PNR_RUN) $(call script,$(1),$(call stage_name,$(2))) > $$($(1)_DIR)/$(2).log 2>&1 \
+	    || { tail -n 30 $$($(1)_DIR)/$(2).log; exit 1; }
+	@test -s $$@
+
+$(1)-$(call stage_name,$(2)): $$($(1)_DIR)/$(2).odb
+endef
+
+# chain LEVEL INPUT STAGES: the first stage reads INPUT, each further stage
+# the database of the one before.
+chain = $(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$(call chain,$(1),$(firstword $(3)).odb,$(wordlist 2,999,$(3))))
+
+# Milestones (floorplan, global, place) end at the stages that
+# MILESTONES_LEVEL names as MILESTONE:STAGE.
+define milestone_rule
+$(1)-$(word 1,$(subst :, ,$(2))): $$($(1)_DIR)/$(word 2,$(subst :, ,$(2))).odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(call chain,$(level),1_synth.v,$(STAGES_$(level))))
+$(foreach level,$(LEVELS),$(foreach milestone,$(MILESTONES_$(level)),$(eval $(call milestone_rule,$(level),$(milestone)))))
+
+floorplan: $(addsuffix -floorplan,$(LEVELS))
+place:     $(addsuffix -place,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Checks of a placed level
+# ----------------------------------------------------------------------------
+# LEVEL-checks holds the database that CHECKED_LEVEL names to its constraints,
+# macros and supplies. LEVEL-check-floorplan holds the floorplan and that
+# placement to the floorplan targets.
+define check_rules
+$(1)-checks: $$($(1)_DIR)/$(CHECKED_$(1)).odb
+	@echo "== $(1) checks"
+	@env SETTINGS=flow/$(1)/settings.tcl RUN_DIR=$$($(1)_DIR) STAGE=checks \
+	    STAGE_INPUT=$$($(1)_DIR)/$(CHECKED_$(1)).odb THREADS=$(THREADS) HOOKS=$(PNR_HOOKS) SIGNOFF_MODE=func \
+	    $(PNR_RUN) flow/common/checks.tcl > $$($(1)_DIR)/checks.log 2>&1 \
+	    || { grep -E '^FAIL|rror' $$($(1)_DIR)/checks.log | head -n 40; exit 1; }
+	@tail -n 1 $$($(1)_DIR)/checks.log
+
+$(1)-check-floorplan: $$($(1)_DIR)/$(CHECKED_$(1)).odb $$($(1)_DIR)/$(FLOORPLAN_$(1)).odb
+	@echo "== $(1) floorplan targets"
+	@for check in floorplan:$(FLOORPLAN_$(1)) placed:$(CHECKED_$(1)); do \
+	    env SETTINGS=flow/$(1)/settings.tcl LIMITS=signoff/$(1).limits.toml \
+	        CHECK_KIND=$$$${check%%:*} CHECK_DEF=$$($(1)_DIR)/$$$${check#*:}.def \
+	        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	        > $$($(1)_DIR)/check_floorplan.$$$${check%%:*}.log 2>&1 \
+	        || { grep -E '^FAIL|rror' $$($(1)_DIR)/check_floorplan.$$$${check%%:*}.log; exit 1; }; \
+	    grep -E '^(utilization|check_floorplan)' $$($(1)_DIR)/check_floorplan.$$$${check%%:*}.log; \
+	done
+
+checks: $(1)-checks $(1)-check-floorplan
+endef
+
+$(foreach level,$(LEVELS),$(if $(CHECKED_$(level)),$(eval $(call check_rules,$(level)))))
+
+ci: $(addsuffix -global,$(LEVELS)) checks
+
+clean-%:
+	rm -rf $(BUILD)/$*$(tag)

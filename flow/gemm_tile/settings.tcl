@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Tile flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design(top)        gemm_tile
+set design(sdc)        constraints/gemm_tile.sdc
+set design(flavours)   {RVT LVT}
+
+# The tile holds no macro, so no orientation is allowed.
+set design(macro_orient)  {}
+
+# Signals route on M1 to M5, the pin layers included.
+set design(signal_layers) M2-M5
+set design(clock_layers)  M4-M5
+
+# Weak and fractional drives crowd the pins, scan flops come only from the
+# swap, and flops with a Q output or latches have no scan twin.
+set design(dont_use)   {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth(sources)     {rtl/tile/*.v rtl/lib/clock_gate.v}
+set synth(include)     {rtl}
+set synth(effort)      medium
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set floorplan(utilization)  58
+set floorplan(aspect)       0.5
+set floorplan(margin)       {1.08 1.08 1.08 1.08}
+set floorplan(tap_cell)     TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance) 25
+
+# ----------------------------------------------------------------------------
+# Scan flop swap
+# ----------------------------------------------------------------------------
+set scan(enable)       scan_en
+set scan(tie_low)      {TIELOx1_ASAP7_75t_R L}
+set scan(exclude)      {}
+set scan(tie_fanout)   64
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pins(edge_layer)   M5
+set pins(west_layer)   M4
+set pins(pitch)        2
+
+# Column buses: north port, south port and bits a column
+set pins(columns)      {
+    {psum_in psum_out 24}
+    {wgt_in  wgt_out  8}
+}
+
+# West pins from north to south, clk taking the middle
+set pins(west_order)   {
+    act_code[7:0] act_first[0] array_en wgt_shift
+    clk
+    scan_en scan_in[3:0] scan_out[3:0] act_first[1] act_code[15:8]
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set grid(rail_layers)   {M1 M2}
+set grid(rail_width)    0.018
+set grid(strap_layer)   M5
+set grid(strap_width)   0.12
+set grid(strap_spacing) 0.072
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set global(density)     0.70
+set global(seed)        1
+set timing(density)     0.70
+set detail(max_displacement) 10
