@@ -15,6 +15,16 @@ foreach lib [platform_libs SS $design(flavours)] {
 }
 set_dont_use $design(dont_use)
 
+# Macros and hardened blocks last, since the first library sets the units
+if {[info exists design(macro_libs)]} {
+    foreach lib $design(macro_libs) {
+        if {[file pathtype $lib] eq "relative" && ![file exists $lib]} {
+            set lib [file join $run_dir $lib]
+        }
+        read_liberty $lib
+    }
+}
+
 # Views of hardened blocks and SRAMs come after the cells, whose library sets
 # the units. A relative path is taken from the run folder.
 if {[info exists design(macro_libs)]} {
