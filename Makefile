@@ -42,7 +42,7 @@ $(1)_DIR := $(BUILD)/$(1)$(tag)
 
 $$($(1)_DIR)/1_synth.key: FORCE
 	@mkdir -p $$(@D)
-	@$(KEY) $$@ flow/$(1)/settings.tcl "design synth" "$(SYNTH_VERSION) $(PARAMS)" \
+	@RUN_DIR=$$($(1)_DIR) $(KEY) $$@ flow/$(1)/settings.tcl "design synth" "$(SYNTH_VERSION) $(PARAMS)" \
 	    tools/synth.tcl flow/common/platform.tcl
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.key
@@ -67,7 +67,7 @@ endef
 define stage_rules
 $$($(1)_DIR)/$(2).key: FORCE $$($(1)_DIR)/$(basename $(3)).key
 	@mkdir -p $$(@D)
-	@$(KEY) $$@ flow/$(1)/settings.tcl "$(call arrays,$(1),$(call stage_name,$(2)))" \
+	@RUN_DIR=$$($(1)_DIR) $(KEY) $$@ flow/$(1)/settings.tcl "$(call arrays,$(1),$(call stage_name,$(2)))" \
 	    "$(PNR_VERSION) $(PARAMS)" $$($(1)_DIR)/$(basename $(3)).key \
 	    $(call script,$(1),$(call stage_name,$(2))) $(wildcard $(PNR_HOOKS)/*.tcl)
 
@@ -118,7 +118,7 @@ $(1)-checks: $$($(1)_DIR)/$(CHECKED_$(1)).odb
 $(1)-check-floorplan: $$($(1)_DIR)/$(CHECKED_$(1)).odb $$($(1)_DIR)/$(FLOORPLAN_$(1)).odb
 	@echo "== $(1) floorplan targets"
 	@for check in floorplan:$(FLOORPLAN_$(1)) placed:$(CHECKED_$(1)); do \
-	    env SETTINGS=flow/$(1)/settings.tcl LIMITS=signoff/$(1).limits.toml \
+	    env SETTINGS=flow/$(1)/settings.tcl LIMITS=signoff/$(1).limits.toml RUN_DIR=$$($(1)_DIR) \
 	        CHECK_KIND=$$$${check%%:*} CHECK_DEF=$$($(1)_DIR)/$$$${check#*:}.def \
 	        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	        > $$($(1)_DIR)/check_floorplan.$$$${check%%:*}.log 2>&1 \

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Usage: CHECK_DEF=FILE CHECK_KIND=floorplan|placed SETTINGS=FILE LIMITS=FILE
-#        openroad -exit scripts/check_floorplan.tcl
+#        RUN_DIR=FOLDER openroad -exit scripts/check_floorplan.tcl
 source $::env(SETTINGS)
 source flow/common/platform.tcl
 set kind $::env(CHECK_KIND)
@@ -11,6 +11,14 @@ set kind $::env(CHECK_KIND)
 read_lef $platform(tech_lef)
 foreach lef [platform_lefs $design(flavours)] {
     read_lef $lef
+}
+if {[info exists design(macro_lefs)]} {
+    foreach lef $design(macro_lefs) {
+        if {[file pathtype $lef] eq "relative" && ![file exists $lef]} {
+            set lef [file join $::env(RUN_DIR) $lef]
+        }
+        read_lef $lef
+    }
 }
 read_def $::env(CHECK_DEF)
 

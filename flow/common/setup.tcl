@@ -8,6 +8,22 @@ set run_dir $::env(RUN_DIR)
 set stage   $::env(STAGE)
 set_thread_count $::env(THREADS)
 
+# Views of macros and hardened blocks, from the repository or else from the
+# run folder, where a level's own rules write them
+proc macro_views {kind} {
+    global design run_dir
+    set files {}
+    if {[info exists design(macro_$kind)]} {
+        foreach file $design(macro_$kind) {
+            if {[file pathtype $file] eq "relative" && ![file exists $file]} {
+                set file [file join $run_dir $file]
+            }
+            lappend files $file
+        }
+    }
+    return $files
+}
+
 # ----------------------------------------------------------------------------
 # Design from the previous stage
 # ----------------------------------------------------------------------------
@@ -15,11 +31,11 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     read_db $::env(STAGE_INPUT)
 } else {
     read_lef $platform(tech_lef)
-    foreach lef [platform_lefs $design(flavours)] {
+    foreach lef [concat [platform_lefs $design(flavours)] [macro_views lefs]] {
         read_lef $lef
     }
 }
-foreach lib [platform_libs SS $design(flavours)] {
+foreach lib [concat [platform_libs SS $design(flavours)] [macro_views libs]] {
     read_liberty $lib
 }
 if {[file extension $::env(STAGE_INPUT)] eq ".v"} {

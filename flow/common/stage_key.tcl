@@ -5,9 +5,10 @@
 # Usage: tclsh stage_key.tcl KEY SETTINGS ARRAYS WORDS FILE..
 # The key covers the settings arrays that the stage reads, the words given,
 # and the content of each file given (a previous stage's key among them), of
-# the files that the arrays name under "sdc", "sources" and "include", and
-# of the flow scripts that a script sources. It is rewritten only when it
-# changes, so make sees a new date exactly then.
+# the files that the arrays name under "sdc", "sources", "include",
+# "macro_lefs" and "macro_libs" (a relative view that the repository lacks
+# lies in RUN_DIR), and of the flow scripts that a script sources. It is
+# rewritten only when it changes, so make sees a new date exactly then.
 
 lassign $argv key_file settings arrays words
 set files [lrange $argv 4 end]
@@ -35,6 +36,15 @@ foreach name $arrays {
             include {
                 foreach folder $value {
                     lappend files {*}[glob -nocomplain $folder/*.vh]
+                }
+            }
+            macro_lefs -
+            macro_libs {
+                foreach file $value {
+                    if {[file pathtype $file] eq "relative" && ![file exists $file]} {
+                        set file [file join $::env(RUN_DIR) $file]
+                    }
+                    lappend files $file
                 }
             }
         }
