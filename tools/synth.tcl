@@ -25,14 +25,6 @@ if {[info exists design(macro_libs)]} {
     }
 }
 
-# Views of hardened blocks and SRAMs come after the cells, whose library sets
-# the units. A relative path is taken from the run folder.
-if {[info exists design(macro_libs)]} {
-    foreach lib $design(macro_libs) {
-        read_liberty [file join $run_dir $lib]
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Registers and hierarchy
 # ----------------------------------------------------------------------------
