@@ -68,10 +68,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Resets
 # ----------------------------------------------------------------------------
 # rst_n and hresetn assert asynchronously and release through synchronizers
-# of both domains, so their paths are bounded like a crossing and have no
-# hold check.
+# of both domains, so their paths are bounded to one clk period of the mode
+# and have no hold check. In test mode they reach the flops' reset logic past
+# the synchronizers, at the test period.
 set resets [get_ports {rst_n hresetn}]
-set_max_delay $crossing_max -ignore_clock_latency -from $resets
+set_max_delay $clk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ----------------------------------------------------------------------------

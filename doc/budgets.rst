@@ -24,8 +24,8 @@ test_mode
 scan_in[8], scan_out[8]               hclk    40%        0
 ====================================  ======  =========  ==========
 
-The resets and every path between clk and hclk are bounded to one clk
-period (941 ps) and carry no hold check.
+Every path between clk and hclk is bounded to 941 ps, and every path from
+the resets to one clk period of the mode. Neither carries a hold check.
 
 2 Tile ports
 ------------
