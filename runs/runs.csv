@@ -6,4 +6,5 @@ tile_cols14,gemm_tile,synth,-10,,,,,2009.6
 tile_rvt,gemm_tile,3_4_detail,-12.8,-40.0,-20.7,0.0988,,2138.6
 tile_noaim,gemm_tile,3_4_detail,39.3,0.0,-22.4,0.0993,,2073.6
 tile_place,gemm_tile,3_4_detail,28.5,0.0,-22.4,0.0998,,2072.9
+tile_cols14_place,gemm_tile,3_4_detail,7.2,0.0,-22.4,0.0987,,2420.2
 tile_checks_bad,gemm_tile,checks,,,,,,

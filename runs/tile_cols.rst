@@ -34,6 +34,19 @@ where 14 comes nearest at 13,643, 43% short. About 24 columns would reach
 the plan. Only COLS from 9 to 12 keeps ten SRAMs, so 14 would go on the
 pending list with these counts. COLS stays at 12 until it is decided.
 
+Both candidates were also taken through detailed placement with the same
+settings (``make gemm_tile-place`` with and without ``PARAMS=COLS=14``),
+as the following table shows.
+
+=====  =================  ==============  ========  ===========
+COLS   Run                Die (um)        WNS (ps)  Utilization
+=====  =================  ==============  ========  ===========
+12     tile_place         83.538 x 42.93  28.5      58.0%
+14     tile_cols14_place  90.018 x 46.17  7.2       58.1%
+=====  =================  ==============  ========  ===========
+
+Utilization is that of the floorplan, with the scan flops in place.
+
 Not checked here: the counts after layout. The scan swap adds no cell, but
 until the chains are stitched the layout gives each scan input a tie cell
 of its own (2,750 at COLS = 12), and repair adds buffers.
