@@ -40,7 +40,7 @@ module drain_accumulator #(
     // ------------------------------------------------------------------------
 
     // Pass p reads bank (p + 1) % 2 two cycles ahead of its column sums and
-    // writes bank p % 2; the first pass reads nothing and adds zero.
+    // writes bank p % 2. The first pass reads nothing and adds zero.
     reg       read_valid;
     reg [7:0] read_row;
     reg       read_last;
@@ -84,16 +84,16 @@ module drain_accumulator #(
     // ------------------------------------------------------------------------
 
     reg               fetch_valid;
+    reg               fetch_from_a;
+    reg               fetch_from_b;
     reg [7:0]         fetch_row;
     reg               fetch_last;
-    reg               fetch_zero;
     reg               fetch_target;
     reg               fetch_final;
 
     reg               add_valid;
     reg [7:0]         add_row;
     reg               add_last;
-    reg               add_zero;
     reg               add_target;
     reg               add_final;
 
@@ -102,30 +102,34 @@ module drain_accumulator #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fetch_valid <= 1'b0;
-            add_valid   <= 1'b0;
+            fetch_valid  <= 1'b0;
+            fetch_from_a <= 1'b0;
+            fetch_from_b <= 1'b0;
+            add_valid    <= 1'b0;
         end
         else begin
-            fetch_valid <= read_valid;
-            add_valid   <= fetch_valid;
+            fetch_valid  <= read_valid;
+            fetch_from_a <= read_a;
+            fetch_from_b <= read_b;
+            add_valid    <= fetch_valid;
         end
     end
 
     always @(posedge clk) begin
         fetch_row    <= read_row;
         fetch_last   <= read_last;
-        fetch_zero   <= read_zero;
         fetch_target <= read_target;
         fetch_final  <= read_final;
         add_row      <= fetch_row;
         add_last     <= fetch_last;
-        add_zero     <= fetch_zero;
         add_target   <= fetch_target;
         add_final    <= fetch_final;
     end
 
+    // Bank select in front of the read register. Both selects are low in the
+    // first pass, which adds zero, so the adders see registers only.
     always @(posedge clk) begin
-        acc_q <= fetch_target ? bank_a_data : bank_b_data;
+        acc_q <= (bank_a_data & {384{fetch_from_a}}) | (bank_b_data & {384{fetch_from_b}});
         sum_q <= column_sums;
     end
 
@@ -133,15 +137,29 @@ module drain_accumulator #(
     // Adders
     // ------------------------------------------------------------------------
 
+    // The upper byte of each sum only moves by the carry out of the lower 24
+    // bits less the sign, so it is picked from three values prepared beside
+    // the 24-bit add, which keeps the add within the cycle.
     reg [383:0] total;
+    reg [24:0]  lower;
+    reg [7:0]   upper;
+    reg         sign;
 
     integer column;
 
     always @* begin
         total = 384'd0;
         for (column = 0; column < COLS; column = column + 1) begin
-            total[32*column+:32] = (acc_q[32*column+:32] & {32{~add_zero}})
-                                 + {{8{sum_q[24*column+23]}}, sum_q[24*column+:24]};
+            lower = {1'b0, acc_q[32*column+:24]} + {1'b0, sum_q[24*column+:24]};
+            upper = acc_q[32*column+24+:8];
+            sign  = sum_q[24*column+23];
+            if (lower[24] && !sign) begin
+                upper = upper + 8'd1;
+            end
+            else if (!lower[24] && sign) begin
+                upper = upper - 8'd1;
+            end
+            total[32*column+:32] = {upper, lower[23:0]};
         end
     end
 
