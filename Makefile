@@ -31,7 +31,7 @@ stage_name = $(word 3,$(subst _, ,$(1)))
 script     = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 arrays     = $(or $(ARRAYS_$(1)_$(2)),design $(2))
 
-.PHONY: FORCE synth floorplan place checks ci clean-% $(LEVELS)
+.PHONY: FORCE synth floorplan place checks ci
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -55,6 +55,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.key
 	@test -s $$@
 	@cat $$($(1)_DIR)/1_synth.modules.rpt
 
+.PHONY: $(1)-synth
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 synth: $(1)-synth
 endef
@@ -80,6 +81,7 @@ $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).key $$($(1)_DIR)/$(3)
 	    || { tail -n 30 $$($(1)_DIR)/$(2).log; exit 1; }
 	@test -s $$@
 
+.PHONY: $(1)-$(call stage_name,$(2))
 $(1)-$(call stage_name,$(2)): $$($(1)_DIR)/$(2).odb
 endef
 
@@ -90,6 +92,7 @@ chain = $(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$(call 
 # Milestones (floorplan, global, place) end at the stages that
 # MILESTONES_LEVEL names as MILESTONE:STAGE.
 define milestone_rule
+.PHONY: $(1)-$(word 1,$(subst :, ,$(2)))
 $(1)-$(word 1,$(subst :, ,$(2))): $$($(1)_DIR)/$(word 2,$(subst :, ,$(2))).odb
 endef
 
@@ -107,6 +110,7 @@ place:     $(addsuffix -place,$(LEVELS))
 # macros and supplies. LEVEL-check-floorplan holds the floorplan and that
 # placement to the floorplan targets.
 define check_rules
+.PHONY: $(1)-checks $(1)-check-floorplan
 $(1)-checks: $$($(1)_DIR)/$(CHECKED_$(1)).odb
 	@echo "== $(1) checks"
 	@env SETTINGS=flow/$(1)/settings.tcl RUN_DIR=$$($(1)_DIR) STAGE=checks \
