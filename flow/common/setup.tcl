@@ -73,4 +73,8 @@ proc microns {dbu} {
     expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 hook setup
