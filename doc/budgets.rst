@@ -14,15 +14,14 @@ every output carries 5 fF.
 The core's budgets are the specification's, as the following table lists
 them. In capture and shift every port takes 40% of the 5.0 ns period.
 
-====================================  ======  =========  ==========
-Ports                                 Clock   Max        Min
-====================================  ======  =========  ==========
-act_*, wgt_*, res_*                   clk     380        0
-h*, irq                               hclk    1000       0
-scan_in/scan_out 0 to 7, scan_en,     clk     40% of P   0
-test_mode
-scan_in[8], scan_out[8]               hclk    40%        0
-====================================  ======  =========  ==========
+=============================================  ======  =========  ====
+Ports                                          Clock   Max        Min
+=============================================  ======  =========  ====
+act_*, wgt_*, res_*                            clk     380        0
+h*, irq                                        hclk    1000       0
+test_mode, scan_en, scan chains 0 to 7         clk     40% of P   0
+scan chain 8                                   hclk    40%        0
+=============================================  ======  =========  ====
 
 Every path between clk and hclk is bounded to 941 ps, and every path from
 the resets to one clk period of the mode. Neither carries a hold check.
@@ -36,15 +35,14 @@ budget for its half and the tile's budget for the other half add up to at
 least P - U plus the time by which the two clocks can part. The budgets in
 func mode are given in the following table.
 
-=======================================  =====  ======  ====  ======
-Ports                                    Edge   Max     Min   Inside
-=======================================  =====  ======  ====  ======
-act_code, act_first, array_en,           west   380     0     533
-wgt_shift (in)
-psum_in, wgt_in (in)                     north  476     -16   437
-psum_out, wgt_out (out)                  south  476     0     437
-scan_en, scan_in, scan_out               west   376.4   0     536.6
-=======================================  =====  ======  ====  ======
+================================================  =====  ======  ====  ======
+Ports                                             Edge   Max     Min   Inside
+================================================  =====  ======  ====  ======
+act_code, act_first, array_en, wgt_shift (in)     west   380     0     533
+psum_in, wgt_in (in)                              north  476     -16   437
+psum_out, wgt_out (out)                           south  476     0     437
+scan_en, scan_in, scan_out                        west   376.4   0     536.6
+================================================  =====  ======  ====  ======
 
 Inside is what the tile keeps for its own half, P - U - Max. In capture
 and shift every port takes 2000 ps (40% of 5.0 ns) and the minimum delays
