@@ -194,7 +194,9 @@ set macros 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         incr macros
-        if {[$inst getOrient] ni $design(macro_orient)} {
+        if {![info exists design(macro_orient)]} {
+            fail "macro [$inst getName]: the settings give no design(macro_orient)"
+        } elseif {[$inst getOrient] ni $design(macro_orient)} {
             fail "macro [$inst getName] stands in [$inst getOrient]"
         }
     }

@@ -66,7 +66,9 @@ foreach inst [$block getInsts] {
     if {$x % $manufacturing || $y % $manufacturing} {
         lappend failures "macro $name is off the manufacturing grid"
     }
-    if {[$inst getOrient] ni $design(macro_orient)} {
+    if {![info exists design(macro_orient)]} {
+        lappend failures "macro $name: the settings give no design(macro_orient)"
+    } elseif {[$inst getOrient] ni $design(macro_orient)} {
         lappend failures "macro $name stands in [$inst getOrient]"
     }
     foreach {other other_box} $boxes {
