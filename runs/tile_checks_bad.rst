@@ -38,8 +38,17 @@ In a copy of the placed DEF, psum_out[5] was moved 0.48 um east and clk
 
 ::
 
+  FAIL clk lies 8.547 um off the middle of its edge
   FAIL psum_in[5] and psum_out[5] lie at different x
-  FAIL clk at y 30.012 um, not mid-height
+
+In another copy wgt_in[3] was moved to the west edge on M4, with the same
+exit code.
+
+::
+
+  FAIL wgt_in[3] on west M4, not north M5
+  FAIL wgt_in[3] and wgt_out[3] lie at different x
+  FAIL wgt_in[3] lies outside PE column 0
 
 Held as a floorplan, the placed DEF failed on utilization, and settings
 that let signals route on M6 failed on the locked top layer.

@@ -137,54 +137,66 @@ foreach net [$block getNets] {
     }
 }
 
-# Column buses on north and south, over their PE column, at one x
-set column_pins {}
-lassign [lindex $pins(columns) 0] first_bus - first_bits
-set columns      [llength [array names pin $first_bus\\\[*]]
-set columns      [expr {$columns / $first_bits}]
-set column_width [expr {double([$core dx]) / $columns}]
-foreach entry $pins(columns) {
-    lassign $entry north south bits
-    for {set index 0} {$index < $columns * $bits} {incr index} {
-        set north_name "$north\[$index\]"
-        set south_name "$south\[$index\]"
-        lappend column_pins $north_name $south_name
-        if {![info exists pin($north_name)] || ![info exists pin($south_name)]} {
-            fail "column pins $north_name or $south_name missing"
-            continue
-        }
-        lassign $pin($north_name) north_edge north_layer north_x
-        lassign $pin($south_name) south_edge south_layer south_x
-        if {$north_edge ne "north" || $north_layer ne $pins(edge_layer)} {
-            fail "$north_name on $north_edge $north_layer, not north $pins(edge_layer)"
-        }
-        if {$south_edge ne "south" || $south_layer ne $pins(edge_layer)} {
-            fail "$south_name on $south_edge $south_layer, not south $pins(edge_layer)"
-        }
-        if {$north_x != $south_x} {
-            fail "$north_name and $south_name lie at different x"
-        }
-        set column [expr {$index / $bits}]
-        set column_left [expr {[$core xMin] + $column * $column_width}]
-        if {$north_x < $column_left || $north_x > $column_left + $column_width} {
-            fail "$north_name lies outside PE column $column"
+# Every signal port on the edge and layer of the first rule that fits it
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![info exists pin($name)]} {
+        fail "$name has no pin"
+        continue
+    }
+    lassign $pin($name) edge layer
+    foreach rule $pins(sides) {
+        lassign $rule pattern side side_layer
+        if {[string match $pattern $name]} {
+            if {$edge ne $side || $layer ne $side_layer} {
+                fail "$name on $edge $layer, not $side $side_layer"
+            }
+            break
         }
     }
 }
 
-# Every other signal pin on the west edge, clk at mid-height
-foreach name [array names pin] {
-    if {$name in $column_pins || [[[$block findBTerm $name] getNet] getSigType] in {POWER GROUND}} {
-        continue
-    }
+# Ports at mid-height of the west or east edge, or mid-width of the others
+foreach name $pins(middle) {
     lassign $pin($name) edge layer x y
-    if {$edge ne "west" || $layer ne $pins(west_layer)} {
-        fail "$name on $edge $layer, not west $pins(west_layer)"
+    if {$edge in {west east}} {
+        set off [expr {$y - ($bottom + $top) / 2.0}]
+    } else {
+        set off [expr {$x - ($left + $right) / 2.0}]
+    }
+    if {abs($off) > 0.5 * $unit} {
+        fail [format "%s lies %.3f um off the middle of its edge" $name [expr {$off / $unit}]]
     }
 }
-set middle [expr {($bottom + $top) / 2.0}]
-if {abs([lindex $pin(clk) 3] - $middle) > 0.5 * $unit} {
-    fail [format "clk at y %.3f um, not mid-height" [expr {[lindex $pin(clk) 3] / $unit}]]
+
+# Column buses over their PE column, at one x on north and south
+if {[info exists pins(columns)]} {
+    lassign [lindex $pins(columns) 0] first_bus - first_bits
+    set columns      [llength [array names pin $first_bus\\\[*]]
+    set columns      [expr {$columns / $first_bits}]
+    set column_width [expr {double([$core dx]) / $columns}]
+    foreach entry $pins(columns) {
+        lassign $entry north south bits
+        for {set index 0} {$index < $columns * $bits} {incr index} {
+            set north_name "$north\[$index\]"
+            set south_name "$south\[$index\]"
+            if {![info exists pin($north_name)] || ![info exists pin($south_name)]} {
+                fail "column pins $north_name or $south_name missing"
+                continue
+            }
+            set north_x [lindex $pin($north_name) 2]
+            if {$north_x != [lindex $pin($south_name) 2]} {
+                fail "$north_name and $south_name lie at different x"
+            }
+            set column_left [expr {[$core xMin] + ($index / $bits) * $column_width}]
+            if {$north_x < $column_left || $north_x > $column_left + $column_width} {
+                fail "$north_name lies outside PE column [expr {$index / $bits}]"
+            }
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -64,6 +64,16 @@ set pins(west_order)   {
     scan_en scan_in[3:0] scan_out[3:0] act_first[1] act_code[15:8]
 }
 
+# Edge and layer of every signal port, the first pattern that fits counts,
+# and the ports at mid-height of their edge
+set pins(sides) [list \
+    [list psum_in*  north $pins(edge_layer)] \
+    [list wgt_in*   north $pins(edge_layer)] \
+    [list psum_out* south $pins(edge_layer)] \
+    [list wgt_out*  south $pins(edge_layer)] \
+    [list *         west  $pins(west_layer)]]
+set pins(middle)       {clk}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
