@@ -26,3 +26,12 @@ PNR_HOOKS      = tools/hooks
 EQUIV          = eqcheck
 EQUIV_RUN      = $(EQUIV) --config
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+.PHONY: tools
+tools:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV); do \
+	    command -v $$tool >/dev/null || { echo "FAIL $$tool is not installed"; exit 1; }; \
+	done
