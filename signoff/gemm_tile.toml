@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# gemm_tile.toml  Sign-off configuration of the hardened tile
+# ----------------------------------------------------------------------------
+include = "signoff/gemm_tile.limits.toml"
+design  = "designs/gemm_tile.json"
+
+[files]
+synth = "build/gemm_tile/1_synth.v"
+def   = "build/gemm_tile/6_final.def"
+gds   = "build/gemm_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/gemm_tile.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gemm_tile.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gemm_tile.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile
+# ----------------------------------------------------------------------------
+# Derived from the core's budgets in Port Budgets, section 2.
+[[timing.port]]
+name      = ["act_code*", "act_first*", "array_en", "wgt_shift"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+
+[[timing.port]]
+name      = ["psum_in*", "wgt_in*"]
+modes     = ["func"]
+input_ns  = [-0.016, 0.476]
+
+[[timing.port]]
+name      = ["psum_out*", "wgt_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.476]
+
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "*"
+modes      = ["capture", "shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
