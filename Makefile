@@ -135,6 +135,9 @@ endef
 
 $(foreach level,$(LEVELS),$(if $(CHECKED_$(level)),$(eval $(call check_rules,$(level)))))
 
+# Equivalence of a level's placed netlist and its RTL, after the level rules
+-include tools/equiv.mk
+
 ci: $(addsuffix -global,$(LEVELS)) checks
 
 clean-%:
