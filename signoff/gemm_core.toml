@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# gemm_core.toml  Sign-off configuration of the core
+# ----------------------------------------------------------------------------
+include  = "signoff/gemm_core.limits.toml"
+design   = "designs/gemm_core.json"
+patience = 4
+
+[files]
+synth = "build/gemm_core/1_synth.v"
+def   = "build/gemm_core/6_final.def"
+gds   = "build/gemm_core/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "gemm_tile"
+lef  = "build/gemm_tile/views/gemm_tile.lef"
+gds  = "build/gemm_tile/6_final.gds"
+lib  = { slow = "build/gemm_tile/views/gemm_tile_SS.lib", typical = "build/gemm_tile/views/gemm_tile_TT.lib", fast = "build/gemm_tile/views/gemm_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/gemm_core.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gemm_core.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gemm_core.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_job_crossing.request_toggle_q"]
+reason = "START request toggle from hclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_job_crossing.done_toggle_q"]
+reason = "DONE event toggle from clk into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_reset_control.u_compute_view_reset*"]
+reason = "compute reset level seen by the fabric, two more hclk flops before BUSY, ABORTED and the CTRL error decision"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_ahb_regs.pass_len_q", "u_control.u_ahb_regs.pass_count_q"]
+reason = "PASS_LEN and PASS_COUNT are held while BUSY and captured once when the START request arrives"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test_mode is set before a test and held"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
