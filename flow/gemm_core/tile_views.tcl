@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# tile_views.tcl  Abstract and one corner's timing view of the tile
+# ----------------------------------------------------------------------------
+
+source $::env(SETTINGS)
+source flow/common/platform.tcl
+set run_dir $::env(RUN_DIR)
+set corner  $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Placed tile at this corner
+# ----------------------------------------------------------------------------
+read_db $::env(TILE_DB)
+foreach lib [platform_libs $corner $design(flavours)] {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Constraints without the port driver
+# ----------------------------------------------------------------------------
+# A driving cell on the clock port would be counted into every arc of the
+# view (about 25 ps), which the top already times through its own buffers.
+set source [open $design(sdc)]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+set sdc $run_dir/gemm_tile.views.sdc
+set copy [open $sdc w]
+puts $copy [join $kept "\n"]
+close $copy
+read_sdc $sdc
+
+source $platform(rc)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set name gemm_tile_[string tolower $corner]
+write_timing_model -library_name $name -cell_name gemm_tile $run_dir/$name.lib
+
+# The tile routes on M1 to M5, so the abstract closes those layers over the
+# whole outline and leaves M6 and M7 free for the top.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $run_dir/gemm_tile.lef
+}
