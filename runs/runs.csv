@@ -8,3 +8,15 @@ tile_noaim,gemm_tile,3_4_detail,39.3,0.0,-22.4,0.0993,,2073.6
 tile_place,gemm_tile,3_4_detail,28.5,0.0,-22.4,0.0998,,2072.9
 tile_cols14_place,gemm_tile,3_4_detail,7.2,0.0,-22.4,0.0987,,2420.2
 tile_checks_bad,gemm_tile,checks,,,,,,
+core_synth,gemm_core,synth,2,,,,,2061.5
+core_proto_order,gemm_core,3_4_detail,-578.7,-19813.0,,,,
+core_proto_scan,gemm_core,3_4_detail,-1907.5,-167295.5,,,,
+core_proto_td,gemm_core,3_3_detail,-1107.6,-123151.7,,,,
+core_proto_norepair,gemm_core,3_3_detail,-451.4,-59254.9,,,,
+core_proto_repair,gemm_core,3_3_detail,-248.0,-18984.1,,,,
+core_proto_rows,gemm_core,3_3_detail,-138.0,-1371.9,,,,
+core_fence,gemm_core,3_3_detail,-107.6,-1185.0,-11.8,,,3228.3
+core_guide,gemm_core,3_3_detail,8.6,0.0,-11.8,,,3229.0
+core_feeder,gemm_core,3_3_detail,10.0,0.0,-11.4,,,3219.3
+core_place,gemm_core,3_3_detail,25.3,0.0,-10.8,0.0937,,3153.1
+core_checks_bad,gemm_core,check_floorplan,,,,,,
