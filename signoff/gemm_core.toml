@@ -23,9 +23,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "gemm_tile"
-lef  = "build/gemm_tile/views/gemm_tile.lef"
+lef  = "build/gemm_core/tile_views/gemm_tile.lef"
 gds  = "build/gemm_tile/6_final.gds"
-lib  = { slow = "build/gemm_tile/views/gemm_tile_SS.lib", typical = "build/gemm_tile/views/gemm_tile_TT.lib", fast = "build/gemm_tile/views/gemm_tile_FF.lib" }
+lib  = { slow = "build/gemm_core/tile_views/gemm_tile_ss.lib", typical = "build/gemm_core/tile_views/gemm_tile_tt.lib", fast = "build/gemm_core/tile_views/gemm_tile_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -18,7 +18,7 @@ CHECKED_gemm_core    = 3_1_global
 # ----------------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------------
-# The tile's abstract and its SS and FF timing views come from its placed
+# The tile's abstract and its SS, TT and FF timing views come from its placed
 # database, one corner in each session.
 gemm_core_run    = $(BUILD)/gemm_core$(tag)
 gemm_core_views  = $(gemm_core_run)/tile_views
@@ -38,10 +38,14 @@ endef
 $(gemm_core_views)/gemm_tile_ss.lib $(gemm_core_views)/gemm_tile.lef &: $(gemm_core_inputs)
 	$(call gemm_core_tile_view,SS)
 
+$(gemm_core_views)/gemm_tile_tt.lib: $(gemm_core_inputs)
+	$(call gemm_core_tile_view,TT)
+
 $(gemm_core_views)/gemm_tile_ff.lib: $(gemm_core_inputs)
 	$(call gemm_core_tile_view,FF)
 
-tile-views: $(gemm_core_views)/gemm_tile.lef $(gemm_core_views)/gemm_tile_ss.lib $(gemm_core_views)/gemm_tile_ff.lib
+tile-views: $(gemm_core_views)/gemm_tile.lef $(gemm_core_views)/gemm_tile_ss.lib \
+            $(gemm_core_views)/gemm_tile_tt.lib $(gemm_core_views)/gemm_tile_ff.lib
 
 # Synthesis and every stage key read the views.
 $(gemm_core_run)/1_synth.key: $(gemm_core_views)/gemm_tile.lef $(gemm_core_views)/gemm_tile_ss.lib
