@@ -132,8 +132,8 @@ module result_read_path #(
     wire        push       = fetch_valid & ~(load & skid_empty);
     wire        pop        = load & ~skid_empty;
 
-    // A landing beat is written to the free slot whether or not it goes past
-    // the skid buffer; only the pointer depends on the port.
+    // A landing beat is written into the free slot even when it goes straight
+    // on to the output register. Only the slot pointers depend on the port.
     always @(posedge clk) begin
         if (fetch_valid) begin
             skid_data[write_slot] <= landing;

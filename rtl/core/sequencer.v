@@ -189,8 +189,7 @@ module sequencer (
         end
     end
 
-    // The array runs from the start of the job until the last column sum has
-    // been written to its bank
+    // Array enable from job start to the last bank write
     always @(posedge clk) begin
         if (!rst_n) begin
             array_en <= 1'b0;
