@@ -1733,6 +1733,7 @@ module gemm_core_tb;
       hresetn_level = 1'b1;
       -> reset_change;
       ahb_wait(ticket);
+      $display("first access after hresetn: %s, %0d wait states", describe(x), x.waits);
 
       if (kind % 4 == 3) begin
         expect_read(x, ID_VALUE);
