@@ -175,6 +175,7 @@ module gemm_core (
 
     sram_256x128 u_act_buf0 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (act_buf0_read_en),
         .write_en   (act_buf0_write_en),
         .address    (act_buf0_address),
@@ -184,6 +185,7 @@ module gemm_core (
 
     sram_256x128 u_act_buf1 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (act_buf1_read_en),
         .write_en   (act_buf1_write_en),
         .address    (act_buf1_address),
@@ -249,6 +251,7 @@ module gemm_core (
 
     sram_256x64 u_wgt_buf0 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (wgt_buf0_read_en),
         .write_en   (wgt_buf0_write_en),
         .address    (wgt_buf0_address),
@@ -258,6 +261,7 @@ module gemm_core (
 
     sram_256x64 u_wgt_buf1 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (wgt_buf1_read_en),
         .write_en   (wgt_buf1_write_en),
         .address    (wgt_buf1_address),
@@ -440,6 +444,7 @@ module gemm_core (
 
     sram_256x128 u_acc_a0 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (bank_a_read_en[0]),
         .write_en   (bank_a_write_en),
         .address    (bank_a_address),
@@ -449,6 +454,7 @@ module gemm_core (
 
     sram_256x128 u_acc_a1 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (bank_a_read_en[1]),
         .write_en   (bank_a_write_en),
         .address    (bank_a_address),
@@ -458,6 +464,7 @@ module gemm_core (
 
     sram_256x128 u_acc_a2 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (bank_a_read_en[2]),
         .write_en   (bank_a_write_en),
         .address    (bank_a_address),
@@ -467,6 +474,7 @@ module gemm_core (
 
     sram_256x128 u_acc_b0 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (bank_b_read_en[0]),
         .write_en   (bank_b_write_en),
         .address    (bank_b_address),
@@ -476,6 +484,7 @@ module gemm_core (
 
     sram_256x128 u_acc_b1 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (bank_b_read_en[1]),
         .write_en   (bank_b_write_en),
         .address    (bank_b_address),
@@ -485,6 +494,7 @@ module gemm_core (
 
     sram_256x128 u_acc_b2 (
         .clk        (clk),
+        .reset_n    (compute_rst_n),
         .read_en    (bank_b_read_en[2]),
         .write_en   (bank_b_write_en),
         .address    (bank_b_address),
