@@ -11,6 +11,7 @@ module gemm_core_tb;
   // Constants
   // ==========================================================================
   localparam realtime HCLK_PERIOD    = 2.0;
+  localparam realtime HRESET_RELEASE_DELAY = 0.25;
   localparam realtime RESET_MIN      = 32.0;
   localparam int      ERROR_LIMIT    = 8;
   localparam int      AHB_WAIT_LIMIT = 32;
@@ -201,10 +202,23 @@ module gemm_core_tb;
   logic test_mode_level = 1'b0;
   event reset_change;
 
-  always @(reset_change) begin
+  // The levels are in the list too, since two triggers of the event in one
+  // time step can reach this block as one
+  always @(reset_change or rst_n_level or hresetn_level or test_mode_level) begin
     rst_n     = rst_n_level;
-    hresetn   = hresetn_level;
     test_mode = test_mode_level;
+    if (!hresetn_level)
+      hresetn = 1'b0;
+  end
+
+  // Fabric reset release in step with hclk
+  // AHB-Lite releases HRESETn after a rising edge of HCLK, within the port's
+  // input budget, so the release waits for the next edge. A release on the
+  // edge itself would leave the flops that hresetn clears directly split
+  // between two cycles.
+  always @(posedge hclk) begin
+    if (hresetn_level && hresetn !== 1'b1)
+      hresetn <= #(HRESET_RELEASE_DELAY) 1'b1;
   end
 
   always @(negedge rst_n)
