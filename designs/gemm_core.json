@@ -1,26 +1,82 @@
 {
   "top": "gemm_core",
-  "files": ["rtl/lib/*.v", "rtl/tile/*.v", "rtl/core/*.v"],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  "files": [
+    "rtl/lib/*.v",
+    "rtl/tile/*.v",
+    "rtl/core/*.v"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gemm_core_tb",
-    "files": ["tb/ovp_model.sv", "tb/gemm_core_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/ovp_model.sv",
+      "tb/gemm_core_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=passes",
+      "+test=regs",
+      "+test=reset_compute",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_start",
+      "+test=reset_done"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ovp_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "gemm_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "gemm_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/gemm_core/settings.tcl", "sdc": ["constraints/gemm_core.sdc"]},
-  "goal": {"figure": "bench_accept_pct", "claimed": 96.3},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/gemm_core/settings.tcl",
+    "sdc": [
+      "constraints/gemm_core.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_accept_pct",
+    "claimed": 96.3
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,6 +10,17 @@ def   = "build/gemm_tile/6_final.def"
 gds   = "build/gemm_tile/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Memories of the top, which the top's bench runs around the tile
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
