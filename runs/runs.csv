@@ -20,3 +20,4 @@ core_guide,gemm_core,3_3_detail,8.6,0.0,-11.8,,,3229.0
 core_feeder,gemm_core,3_3_detail,10.0,0.0,-11.4,,,3219.3
 core_place,gemm_core,3_3_detail,25.3,0.0,-10.8,0.0937,,3153.1
 core_checks_bad,gemm_core,check_floorplan,,,,,,
+core_place_ce,gemm_core,3_3_detail,18.2,0.0,-4.5,0.0941,,3183.8
