@@ -89,16 +89,16 @@ endef
 # the database of the one before.
 chain = $(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$(call chain,$(1),$(firstword $(3)).odb,$(wordlist 2,999,$(3))))
 
-# Milestones (floorplan, global, place) end at the stages that
-# MILESTONES_LEVEL names as MILESTONE:STAGE.
-define milestone_rule
+# The targets floorplan, global and place end at the stages that
+# TARGETS_LEVEL names as TARGET:STAGE.
+define target_rule
 .PHONY: $(1)-$(word 1,$(subst :, ,$(2)))
 $(1)-$(word 1,$(subst :, ,$(2))): $$($(1)_DIR)/$(word 2,$(subst :, ,$(2))).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(call chain,$(level),1_synth.v,$(STAGES_$(level))))
-$(foreach level,$(LEVELS),$(foreach milestone,$(MILESTONES_$(level)),$(eval $(call milestone_rule,$(level),$(milestone)))))
+$(foreach level,$(LEVELS),$(foreach target,$(TARGETS_$(level)),$(eval $(call target_rule,$(level),$(target)))))
 
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place:     $(addsuffix -place,$(LEVELS))

@@ -8,7 +8,7 @@ LEVELS              += gemm_core
 # the regions hold the flops that placement sees.
 STAGES_gemm_core     = 2_1_scan 2_2_floorplan 2_3_pins 2_4_grid \
                        3_1_global 3_2_repair 3_3_detail
-MILESTONES_gemm_core = floorplan:2_4_grid global:3_1_global place:3_3_detail
+TARGETS_gemm_core = floorplan:2_4_grid global:3_1_global place:3_3_detail
 
 FLOORPLAN_gemm_core  = 2_4_grid
 CHECKED_gemm_core    = 3_1_global
