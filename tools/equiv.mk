@@ -33,7 +33,7 @@ equiv_libs     = $(shell realpath $(call settings_value,$(1),platform_libs SS [s
 # with its inputs in equiv/in, since eqcheck refuses paths through a link
 # and inputs in its own folder. It passes only where eqcheck ends with 0.
 define equiv_rules
-$(1)_EQUIV_STAGE := $(word 2,$(subst :, ,$(filter global:%,$(MILESTONES_$(1)))))
+$(1)_EQUIV_STAGE := $(word 2,$(subst :, ,$(filter global:%,$(TARGETS_$(1)))))
 $(1)_EQUIV_DIR   := $$($(1)_DIR)/equiv
 
 .PHONY: $(1)-equiv
