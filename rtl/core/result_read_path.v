@@ -32,11 +32,11 @@ module result_read_path #(
     localparam [1:0]  LAST_BEAT = BEATS[1:0] - 2'd1;
 
     // ------------------------------------------------------------------------
-    // Read issue
+    // Read request
     // ------------------------------------------------------------------------
 
     // A read is issued while fewer than three beats are outstanding, which the
-    // output register and the two skid entries can always hold. Issue thus
+    // output register and the two skid entries can always hold. A read thus
     // depends on registered state only.
     reg        active;
     reg        last_row;
