@@ -49,9 +49,11 @@ port takes 40% of the 5.0 ns period. The core's clock insertion delay is at
 most 595 ps, which the chip's clock tree balances against its own registers
 on these ports.
 
-``rst_n`` and ``hresetn`` are asynchronous and active low, and each must be
-held low for at least 16 hclk cycles (32 ns). They may be asserted and
-released in either order, and their release needs no synchronizing in the
+``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously
+and in either order, and each must be held low for at least 16 hclk cycles
+(32 ns). ``hresetn`` must be released synchronously to ``hclk``, within
+1.0 ns after a rising edge, as an AHB-Lite system releases HRESETn.
+``rst_n`` may be released at any time and needs no synchronizing in the
 chip. A fabric reset also resets the compute side. In test mode the reset
 pins drive the internal resets directly, so the tester holds them high
 except where it resets the core on purpose. ``test_mode`` is static.
@@ -62,8 +64,9 @@ the chip's decoder selects the core's 256-byte window with ``hsel``.
 3 Outline and pins
 ==================
 
-The core outline is about 190 x 570 um (planned), three times as tall as
-wide. The port sides are listed in the following table.
+The core die measures 168.1 x 499.8 um at placement (run core_place), three
+times as tall as wide, against 190 x 570 um planned. The port sides are
+listed in the following table.
 
 =====  ==============================================================================
 Side   Ports
@@ -113,7 +116,11 @@ the data-port ready and valid output flops are not on the chains.
 6 Status
 ========
 
-None of the hand-off views has been built yet. The Makefile produces them
-once the layout flow of each level reaches the stage that writes them, and
-until then every size and figure in these notes is the planned value of the
+None of the hand-off views has been built yet. Both levels have been taken
+through detailed placement, and the core's outline above is the one measured
+there. The tile's abstract and its Liberty views at SS, TT and FF are written
+from its placed database for the core's own build (``make tile-views``), not
+from a routed tile. The Makefile produces the hand-off views once the layout
+flow of each level reaches the stage that writes them. Until then every
+other size and figure in these notes is the planned value of the
 Garret-GEMM core specification.

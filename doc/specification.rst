@@ -14,9 +14,16 @@ activation vector per cycle and produces twelve exact column sums.
 
 Activations, weights and results move through three valid/ready ports on the
 compute clock. An AHB-Lite register port on an asynchronous 500 MHz fabric
-clock starts a job and reports its end. The planned size is 209,000 cells,
-24,000 in each tile and 17,000 in the top's own logic. Every size in this
-document that has not been measured yet is marked as planned.
+clock starts a job and reports its end.
+
+The plan called for 209,000 cells, 24,000 in each tile and 17,000 in the
+top's own logic. At first synthesis the tile holds 11,546 cells (run
+tile_cols12) and the top 11,217 (run core_synth), so the core holds
+8 x 11,546 + 11,217 = 103,585 cells, about half the plan. No logic is added
+to reach a planned size, and both gaps are open items of the pending list
+(keys tile_cells and cell_total). Every size in this document that has not
+been measured yet is marked as planned, and every measured one names the
+run that made it.
 
 The ports, registers, data ordering and reset behaviour seen by the host are
 specified in the Garret-GEMM interface document.
@@ -87,14 +94,19 @@ r + M - 1 + D, where D = 3 is the drain's read-to-write distance
 
 The weights of pass p+1 are shifted into the shadow registers while pass p
 computes, and the shift may begin only after every row has copied pass p's
-weights into its active register. If the pass's first code reaches
-``u_tile0`` in cycle n, the last row to copy (row 3 of ``u_tile7``) gets its
-code in cycle n+37 and copies at edge n+40. The loader starts its
-weight-buffer reads in cycle n+38, so that the first shift lands after that
-copy, and needs about 24 reads for the 16 shifts. The reload thus ends about
-62 cycles into the pass, inside the 67-cycle spacing at M = 64. Below M = 64
-the reload sets the spacing, so 64 is the shortest pass length that runs at
-full rate.
+weights into its active register. Counting cycle 0 as the pass's first
+activation read, the pass's codes reach ``u_tile0`` in cycle 2, and the last
+row to copy (row 3 of ``u_tile7``) copies at the edge that ends cycle 41.
+The loader may start its weight-buffer reads in cycle 38, so that the first
+shift lands at the edge that ends cycle 42, and it makes 2 x COLS = 24 reads
+for the 16 shifts. A pass starts only when the weights of the pass before
+it are fully loaded, so passes start
+
+    max(M + 3, 2 x COLS + 39) cycles apart,
+
+counted from first activation read to first activation read. At COLS = 12
+the shortest spacing is 63 cycles. The weight reload sets the spacing below
+M = 60, and the accumulator banks set it from M = 60 on.
 
 The throughput case is one job of P = 16 passes of M = 64 vectors, with the
 host always valid and results always ready. The two activation buffers fill
@@ -106,35 +118,42 @@ window from the first to the last accepted vector:
 
     rate = 1024 / (1024 + 13 x 3) = 1024 / 1063 = 96.3% (planned)
 
-The requirement is at least 95%. One further idle cycle at each boundary would
-give 95.2% and two would give 94.0%, so the pipeline has no other bubble at a
-pass boundary. The testbench's run test=workload measures this figure and
-prints it as accept_pct.
+The requirement is at least 95%. The testbench's run test=workload measures
+the rate and prints it as accept_pct. It accepted the 1,024 vectors in 1,064
+cycles, 96.2%, one cycle more in all than planned. One further idle cycle at
+each boundary would give 95.2% and two would give 94.0%, so no other bubble
+is allowed at a pass boundary.
 
 4 Top units and pipeline
 ========================
 
-The top is synthesized flat around the tiles and SRAMs. Its units and their
-planned sizes are listed in the following table.
+The top is synthesized flat around the tiles and SRAMs. Its units are
+listed in the following table with their planned sizes and their cell counts
+at first synthesis, before the scan swap (run core_synth).
 
-===============================  ================================================  ===============
-Unit                             Function                                          Planned cells
-===============================  ================================================  ===============
-AHB-Lite registers               ID, CTRL, STATUS, IRQ_ENABLE, PASS_LEN,           900
+===============================  ============================================  ================  ======
+Unit                             Function                                      Planned cells     Cells
+===============================  ============================================  ================  ======
+AHB-Lite registers               ID, CTRL, STATUS, IRQ_ENABLE, PASS_LEN,       900               191
                                  PASS_COUNT, error responses, irq
-Clock-domain crossing            start request, status events, reset status        300
-Sequencer                        job and pass control, bank selection,             800
+Crossings and synchronizers      start request, status events, reset status    300               52
+Sequencer                        job and pass control, bank selection,         800               313
                                  valid tokens, pass spacing
-Activation write path            input register, ping-pong fill, act_ready         900
-Skew feeder                      per-code delay lines with first-vector flags      3,500 to 5,500
-Weight write path and loader     ping-pong fill, 64-to-96-bit gearbox, shift       1,300
-Drain accumulator                input register, read register, 12 adders          3,500
+Activation write path            input register, ping-pong fill, act_ready     900               350
+Skew feeder                      per-code delay lines with first-vector flags  3,500 to 5,500    3,084
+Weight write path and loader     ping-pong fill, 64-to-96-bit gearbox, shift   1,300             1,068
+Drain accumulator                input register, read register, 12 adders      3,500             3,199
                                  of 32 bits, write register
-Result read path                 3:1 beat select, two-entry skid buffer,           1,000
+Result read path                 3:1 beat select, two-entry skid buffer,       1,000             1,764
                                  res_last
-Resets, clock gates, SRAM pins   synchronizers, gates, hold buffers                4,800
-Total                                                                              17,000 to 19,000
-===============================  ================================================  ===============
+Top-module logic                 bank address and enable selection                               1,155
+SRAM pins                        wrapper enable gates, hold buffers            4,800             41
+Total                                                                          17,000 to 19,000  11,217
+===============================  ============================================  ================  ======
+
+The top holds 66% of the planned 17,000 cells. The planned 4,800 cells of
+the SRAM pins and resets are mostly hold buffers, which come with the clock
+tree and are not in the count.
 
 Skew feeder
 -----------
@@ -146,6 +165,8 @@ Each stage carries the 8-bit code and its first-vector flag. The delays of the
 296 x 9 = 2,664 flops. ASAP7 flops have only an inverting output, so the lines
 are written to let synthesis alternate the register polarity instead of adding
 an inverter to every stage. The feeder's clock is gated off when no pass runs.
+At first synthesis the feeder holds 3,084 cells, 2,664 of them the
+delay-line flops (run core_synth).
 
 Weight loader
 -------------
@@ -172,6 +193,34 @@ from flops. The exception is ``res_ready``, which drives the load enable of
 the result output register directly (a tree of about 130 loads within the
 533 ps inner budget), so that a beat is neither lost nor repeated.
 
+Latencies
+---------
+
+The latencies of the compute side at COLS = 12 are listed in the following
+table, in clk cycles from the cycle in which the first event occurs to the
+cycle of the second. A pass starts with its first activation read, and m is
+a row of the pass.
+
+======================================  ==================================  ======
+From                                    To                                  Cycles
+======================================  ==================================  ======
+job start from the crossing             act_ready high                      2
+last write into an activation buffer    first read of that buffer's pass    1
+last read of an activation buffer       act_ready high again                1
+pass start                              column sums of row m in the         45 + m
+                                        drain's input register
+pass start                              accumulator write of row m          46 + m
+first activation read of the last pass  res_valid high                      M + 50
+last result beat taken                  job end (``job_done``)              1
+======================================  ==================================  ======
+
+These figures were read from runs test=workload, test=passes and
+test=random (seed 1) with a monitor of the core's internal signals added,
+which is not part of the bench. The result latency held for every M in
+those runs, from 1 to 256. In test=passes, passes of 1 to 20 vectors
+started at least 63 cycles apart, passes of 64 vectors 67 cycles apart and
+passes of 256 vectors 259 cycles apart.
+
 SRAM model
 ----------
 
@@ -188,18 +237,39 @@ kit's module names and ports. Their rules are as follows:
   array X. The array starts as X.
 
 The wrappers ``sram_256x128`` and ``sram_256x64`` drive ce_in = read_en or
-write_en and we_in = write_en, hold ce_in low until the address and we_in are
-known, and assert that read_en and write_en are never high in one cycle. Read
-data is used only in the cycle after the read.
+write_en and we_in = write_en. They hold ce_in low while the compute reset is
+asserted, because the enables, address and write flag are unknown until
+reset has acted, and out of reset they assert that read_en and write_en are
+never high in one cycle. Read data is used only in the cycle after the read.
 
 5 Tile
 ======
 
-A tile holds 4 K rows by 12 columns of PEs. Columns per tile (COLS) is planned
-at 12 and may lie from 8 to 14. It is fixed after the first synthesis at the
-value whose tile cell count is nearest 24,000. Only COLS from 9 to 12 keeps
-ten SRAMs. COLS also sets the weight words per pass (2 x COLS), the gearbox
-width (8 x COLS) and the beats and SRAMs per result row (ceil(COLS / 4)).
+A tile holds 4 K rows by 12 columns of PEs. Columns per tile (COLS) is fixed
+at 12. COLS sets the weight words per pass (2 x COLS), the gearbox width
+(8 x COLS) and the beats and SRAMs per result row (ceil(COLS / 4)).
+
+COLS was to be fixed after the first synthesis at the value from 8 to 14
+whose tile cell count lies nearest 24,000. The tile was synthesized at four
+values with ``make gemm_tile-synth PARAMS=COLS=N``, as the following table
+lists.
+
+=====  ===========  ======
+COLS   Run          Cells
+=====  ===========  ======
+11     tile_cols11  10,630
+12     tile_cols12  11,546
+13     tile_cols13  12,525
+14     tile_cols14  13,643
+=====  ===========  ======
+
+COLS = 14 comes nearest 24,000, but it needs four SRAMs a bank, twelve in
+the core. The requirements fix two banks of three 256x128 accumulator SRAMs,
+ten SRAMs in all, and three SRAMs of four 32-bit columns hold at most 12
+columns. COLS = 12 is thus the value nearest 24,000 among those that keep
+ten SRAMs. The tile holds about half the planned cell count, about 219 cells
+a PE. No logic is added to reach a size, and the gap is an open item of the
+pending list (key tile_cells).
 
 Each PE holds a shadow weight (half a pair code, 4 bits), an active decoded
 weight (4-bit mantissa and 3-bit shift), a registered product and a 24-bit sum
@@ -337,6 +407,15 @@ resets from the synchronizers. Only the synchronizers, the AHB-Lite
 address-phase record and HREADYOUT flops, and the port ready and valid output
 flops use an asynchronous reset, and these stay out of the scan chains.
 
+AHB-Lite releases HRESETn after a rising edge of HCLK. ``hresetn`` is
+therefore required to be released synchronously to ``hclk``, within the
+port's input budget of 1.0 ns after the edge, since it clears the
+address-phase record and HREADYOUT flops directly. Its assertion may be
+asynchronous. ``rst_n`` reaches only synchronizers and may be released at
+any time. The testbench releases ``hresetn`` 0.25 ns after a rising edge of
+``hclk``. A release on the edge itself left the flops that ``hresetn``
+clears directly split between two cycles in one of the simulators.
+
 Crossings
 ---------
 
@@ -423,30 +502,24 @@ the RTL ties ``scan_out`` to zero.
 The core has two levels, the tile (eight instances, ``u_tile0`` to ``u_tile7``)
 and the top. Each level has its own sign-off configuration and locked limits.
 
-Outline areas
--------------
+Outlines
+--------
 
-The outlines follow from the planned cell counts at a planned average of
-0.127 um2 a cell, which the first synthesis replaces with measured areas. The
-derivation is given in the following table.
+The floorplan of each level takes its outline from its utilization target
+and aspect ratio. The outlines were first planned from the planned cell
+counts at 0.127 um2 a cell, and placement has since measured them, as the
+following table lists.
 
-=============================================  ==================  ============
-Item                                           Basis               Area (um2)
-=============================================  ==================  ============
-Tile cells                                     24,000 x 0.127      3,048
-Tile core at 58%                               3,048 / 0.58        5,255
-Tile outline, about 2:1                        103 x 51            5,253
-Top cells                                      17,000 x 0.127      2,159
-Tile outlines                                  8 x 5,253           42,024
-SRAM 256x128 outlines                          8 x 16.72 x 84      11,236
-SRAM 256x64 outlines                           2 x 16.72 x 42      1,404
-Top total                                                          56,823
-Top core at 53%                                56,823 / 0.53       107,214
-Top outline, about 1:3                         190 x 570           108,300
-=============================================  ==================  ============
+=====  ====================  =====================  ===========  ==========
+Level  Planned (um)          Die at placement (um)  Utilization  Run
+=====  ====================  =====================  ===========  ==========
+tile   103 x 51 at 58%       83.538 x 42.93         58.0%        tile_place
+top    190 x 570 at 52.5%    168.1 x 499.8          53.0%        core_place
+=====  ====================  =====================  ===========  ==========
 
-The tile outline of 103 x 51 um gives 58.0%, and the top outline of
-190 x 570 um gives 52.5% (both planned).
+Both utilizations are those of the floorplan. The tile's counts its scan
+flops, and the top's counts the tile and SRAM outlines as section 9 defines
+it. The top die is 3.0 times as tall as wide.
 
 Tile
 ----
@@ -464,14 +537,17 @@ Top
 The tile column runs along the east edge, ``u_tile0`` at the south and
 ``u_tile7`` at the north. Every tile is placed mirrored about the x axis, so
 the partial sums flow north and the weight chain enters at the south. The
-channels between tiles are at most 10 um, which makes the column
-8 x 51 + 7 x 10 = 478 um tall at most. The drain's input register sits at the
-north end of the column.
+tiles abut in the column, each tile's ``psum`` and ``wgt`` pins facing those
+of its neighbour across a channel of about 2.1 um (at most 10 um are
+allowed). The column is thus about 8 x 42.93 + 7 x 2.1 = 358.5 um tall at
+placement (run core_place). The drain's input register sits at the north
+end of the column.
 
 The thermal keep-out is a 30 x 30 um hard placement blockage at the northwest
 corner, blocked on M1 to M5 and crossed only on M6 and M7. Below it the six
 accumulator SRAMs stand in two facing columns on the west, and the read
-register, adders and write path sit in the channel between them. The
+register, adders and write path sit in the channel between them, beside the
+northern pair, so that the add cycle stays short. The
 activation SRAMs stand mid-height on the west, facing the skew feeder, which
 runs as a strip along the west side of the tile column. The weight SRAMs and
 the loader sit at the foot of the column, where the weight chain enters
