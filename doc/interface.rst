@@ -16,7 +16,7 @@ Port           Dir   Width  Clock   Function
 clk            in    1              compute clock, 941 ps
 rst_n          in    1      async   compute reset, active low
 hclk           in    1              fabric clock, 2.0 ns
-hresetn        in    1      async   fabric reset, active low
+hresetn        in    1      hclk    fabric reset, active low
 act_valid      in    1      clk     activation vector valid
 act_ready      out   1      clk     activation vector ready
 act_data       in    128    clk     one activation vector of 16 pair codes
@@ -211,8 +211,10 @@ written in one cycle, and the result phase reads bank (P-1) mod 2 only after
 the last pass has written it. None of this is visible at the ports except as
 throughput. With the host always valid and results always ready, at least 95%
 of the cycles from the first to the last accepted vector accept a vector for
-M = 64 and above (96.3% planned at P = 16). M = 64 is the shortest pass that
-runs at full rate, and shorter passes are spaced by the weight reload.
+M = 64 and above. Run test=workload (P = 16, M = 64) measures 96.2%, against
+96.3% planned. Passes shorter than 60 vectors are spaced by the weight
+reload, at 63 cycles, as the Garret-GEMM core specification, section 3,
+derives.
 
 Activation and weight buffers
 -----------------------------
@@ -264,11 +266,14 @@ table.
 5 Resets
 ========
 
-Each reset pin is asynchronous and active low, and must be held low for at
-least 16 hclk cycles (32 ns). The derivation is given in the Garret-GEMM core
-specification, section 7. The two resets may be asserted and released in
-either order and at any time, including in the middle of a transfer. During
-reset no port accepts a transfer. A reset alone raises no DONE event.
+Each reset pin is active low and must be held low for at least 16 hclk
+cycles (32 ns). The derivation is given in the Garret-GEMM core
+specification, section 7. The two resets may be asserted in either order and
+at any time, including in the middle of a transfer, and their assertion may
+be asynchronous. ``rst_n`` may also be released at any time. ``hresetn`` is
+released synchronously to ``hclk``, as AHB-Lite releases HRESETn and as the
+Garret-GEMM core specification, section 7, requires. During reset no port
+accepts a transfer. A reset alone raises no DONE event.
 
 Compute reset
 -------------
@@ -297,19 +302,21 @@ aborted. Every register returns to its reset value, and ABORTED is not set.
 After ``hresetn`` rises, the compute side leaves reset within three clk
 edges. An access whose address phase falls before the fabric's synchronized
 reset has ended is recorded and held with ``hreadyout`` low until that reset
-ends, then performed normally. An access in the first hclk cycle after
-``hresetn`` rises thus waits two cycles (three if ``hresetn`` rises close to
-an hclk edge). An access that is in error gets its ERROR response without
-waiting.
+ends, then performed normally. The synchronized reset ends at the second
+hclk edge after ``hresetn`` rises, so an access whose address phase ends at
+the first edge gets two wait states. Runs test=reset_fabric and
+test=reset_both place reads and writes there, and every one took two wait
+states. An access that is in error gets its ERROR response without waiting.
 
 Both resets
 -----------
 
 With both resets low, the ports are as under the fabric reset. After both
 have risen every register holds its reset value, the data ports are idle, and
-no event is pending, whichever reset rose first. If ``rst_n`` rises after
-``hresetn``, CTRL writes get ERROR until the compute release has reached the
-fabric, as after a compute reset alone.
+no event is pending, whichever reset rose first. The fabric reset does not
+clear the compute-in-reset level, so CTRL writes get ERROR until the release
+of ``rst_n`` has reached the fabric, as after a compute reset alone,
+whichever reset rose first.
 
 In test mode (``test_mode`` = 1) the internal resets follow the reset pins
 directly, without the synchronizers.
