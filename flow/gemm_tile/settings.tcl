@@ -90,3 +90,45 @@ set global(density)     0.70
 set global(seed)        1
 set timing(density)     0.70
 set detail(max_displacement) 10
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set chains(flop_pattern) SDF*
+set chains(input)        scan_in
+set chains(output)       scan_out
+set chains(strip)        2.0
+set chains(port_buffer)  BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Corners of the stages after placement
+# ----------------------------------------------------------------------------
+set corners(timing)    {SS FF}
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+set tree(wire_layer)   M5
+set tree(root_buffer)  BUFx12f_ASAP7_75t_R
+set tree(buffers)      {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tree(max_skew)     20
+set tree(cluster_size) 24
+set tree(shift_mode)   shift
+set tree(setup_margin) 0
+set tree(hold_margin)  5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set groute(iterations) 50
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill(cells)        {FILLER FILLERxp5}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The first corner also writes the abstract.
+set views(corners)     {SS TT FF}

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# droute.tcl  Detailed routing on the global routes
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/common/corners.tcl
+set_propagated_clock [all_clocks]
+
+lassign [split $design(signal_layers) -] bottom top
+detailed_route \
+    -bottom_routing_layer $bottom \
+    -top_routing_layer    $top \
+    -output_drc           $run_dir/$stage.drc.rpt \
+    -verbose 1
+
+check_wiring
+save_stage
