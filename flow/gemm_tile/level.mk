@@ -110,3 +110,10 @@ doc/images/gemm_tile_layout.png: $(gemm_tile_run)/6_final.def flow/gemm_tile/ima
 	    || { tail -n 30 $(gemm_tile_run)/image.log; exit 1; }
 
 gemm_tile-image: doc/images/gemm_tile_layout.png
+
+# ----------------------------------------------------------------------------
+# Scan shift of the final netlist
+# ----------------------------------------------------------------------------
+include tools/scan.mk
+$(eval $(call scan_shift_rules,gemm_tile,$(gemm_tile_run)/6_final.v,$(gemm_tile_run)/4_1_chains.chains,\
+    $(call gemm_tile_value,lmap vt $$design(flavours) {set platform(suffix,$$vt)})))
