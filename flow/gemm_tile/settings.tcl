@@ -109,8 +109,8 @@ set corners(timing)    {SS FF}
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 set tree(wire_layer)   M5
-set tree(root_buffer)  BUFx12f_ASAP7_75t_R
-set tree(buffers)      {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tree(root_buffer)  BUFx12f_ASAP7_75t_L
+set tree(buffers)      {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree(max_skew)     20
 set tree(cluster_size) 24
 set tree(shift_mode)   shift
