@@ -21,3 +21,8 @@ core_feeder,gemm_core,3_3_detail,10.0,0.0,-11.4,,,3219.3
 core_place,gemm_core,3_3_detail,25.3,0.0,-10.8,0.0937,,3153.1
 core_checks_bad,gemm_core,check_floorplan,,,,,,
 core_place_ce,gemm_core,3_3_detail,18.2,0.0,-4.5,0.0941,,3183.8
+tile_tree_rvt,gemm_tile,6_final,33.9,0.0,7.1,0,0,2216.7
+tile_route,gemm_tile,6_final,42.3,0.0,7.7,0,0,2234.5
+tile_scan_shift,gemm_tile,scan_shift,,,,,,
+tile_scan_shift_tie,gemm_tile,scan_shift,,,,,,
+tile_scan_shift_long,gemm_tile,scan_shift,,,,,,
