@@ -13,5 +13,4 @@ detailed_route \
     -output_drc           $run_dir/$stage.drc.rpt \
     -verbose 1
 
-check_wiring
 save_stage

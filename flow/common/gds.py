@@ -47,5 +47,9 @@ if missing:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-result.write(out)
+
+# Without time stamps the same layout gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out, save)
 print(f"gds: {out}, {result.cells()} cells, top {design}")

@@ -8,16 +8,19 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree is estimated on its own routing layer, whose resistance is a
-# third of the platform's clock wire value.
+# The tree is estimated on its own routing layer, whose resistance is about
+# a third of the platform's clock wire value.
 set_wire_rc -clock -layer $tree(wire_layer)
 estimate_parasitics -placement
 
+# Options that the layout tool alone takes come from its hook.
+set ::tree_options {}
+hook tree
 clock_tree_synthesis \
-    -root_buf     $tree(root_buffer) \
-    -buf_list     $tree(buffers) \
-    -max_skew     $tree(max_skew) \
-    -sink_clustering_size $tree(cluster_size)
+    -root_buf             $tree(root_buffer) \
+    -buf_list             $tree(buffers) \
+    -sink_clustering_size $tree(cluster_size) \
+    {*}$::tree_options
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
