@@ -107,6 +107,10 @@ module gemm_core_tb;
       clk_period = 0.941;
     clk_high = $floor(clk_period * 500.0) / 1000.0;
     clk_low  = clk_period - clk_high;
+
+    // First edge after the resets are asserted at 0.2 ns, so that no
+    // register acts on its power-up state
+    #0.5;
     forever begin
       if (align_request) begin
         @(posedge hclk);
