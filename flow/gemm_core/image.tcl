@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# image.tcl  Picture of the placed top for the documents
+# image.tcl  Picture of the placed or routed top for the documents
 # ----------------------------------------------------------------------------
 
 source $::env(SETTINGS)
@@ -22,23 +22,40 @@ set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[$die dy] / [[ord::get_db_block] getDbUnitsPerMicron] / 600.0}]
 
 # ----------------------------------------------------------------------------
-# Placement view
+# Placement or routed view
 # ----------------------------------------------------------------------------
 # Display controls work only in the viewer, which runs here without a window.
+# The routed view shows the macros and the wires of M4 to M7, where the
+# top's own routes run, over the keep-out and the tiles too.
+if {$::env(IMAGE_VIEW) eq "routed"} {
+    set controls {
+        "Layers/M4" "Layers/M5" "Layers/M6" "Layers/M7"
+        "Nets/Signal" "Nets/Clock" "Shape Types/Routing/*" "Shape Types/Pins"
+        "Instances/*" "Misc/Instances/Names"
+        "Misc/Instances/Blockages" "Misc/Scale bar"
+    }
+} else {
+    set controls {
+        "Layers/*" "Instances/*" "Shape Types/*" "Instances/StdCells/*"
+        "Misc/Instances/Names" "Misc/Instances/Blockages" "Misc/Regions"
+        "Misc/Scale bar" "Misc/Detailed view"
+    }
+}
+if {$::env(IMAGE_VIEW) eq "routed"} {
+    set hidden {"Instances/StdCells/*" "Instances/Physical/*"}
+} else {
+    set hidden {"Shape Types/Routing/*" "Instances/Physical/*"}
+}
+
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
-    gui::set_display_controls "Layers/*" visible true
-    gui::set_display_controls "Instances/*" visible true
-    gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
-    gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Instances/StdCells/*" visible true
-    gui::set_display_controls "Misc/Instances/Names" visible true
-    gui::set_display_controls "Misc/Instances/Blockages" visible true
-    gui::set_display_controls "Misc/Regions" visible true
-    gui::set_display_controls "Misc/Scale bar" visible true
-    gui::set_display_controls "Misc/Detailed view" visible true
+    foreach control $::controls {
+        gui::set_display_controls $control visible true
+    }
+    foreach control $::hidden {
+        gui::set_display_controls $control visible false
+    }
     save_image -resolution $::resolution $::env(IMAGE)
 }
 gui::show $view false

@@ -143,3 +143,86 @@ set grid(macro_halo)   {0.54 0.54 0.54 0.54}
 set global(density)    0.60
 set global(seed)       1
 set detail(max_displacement) 20
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains 0 to 7 take the compute flops and the four chains of one tile each,
+# chain 8 the fabric flops. The tile's chain table gives each tile chain's
+# length and inversion.
+set chains(flop_pattern)    SDF*
+set chains(input)           scan_in
+set chains(output)          scan_out
+set chains(compute_clock)   clk
+set chains(fabric_clock)    hclk
+set chains(tile_master)     gemm_tile
+set chains(tile_chains)     4
+set chains(tile_table)      build/gemm_tile/4_1_chains.chains
+set chains(first_stage)     {*.stage1_q*}
+set chains(strip)           4.0
+set chains(port_buffer)     BUFx2_ASAP7_75t_R
+set chains(constant_inputs) {scan_en test_mode}
+set chains(enable_buffer)   BUFx6f_ASAP7_75t_R
+set chains(enable_fanout)   32
+
+# ----------------------------------------------------------------------------
+# Corners of the stages after placement
+# ----------------------------------------------------------------------------
+set corners(timing)    {SS FF}
+set corners(macro_libs,SS) [list \
+    tile_views/gemm_tile_ss.lib \
+    $kit/lib/NLDM/fakeram_256x128.lib \
+    $kit/lib/NLDM/fakeram_256x64.lib]
+set corners(macro_libs,FF) [list \
+    tile_views/gemm_tile_ff.lib \
+    $kit/lib/NLDM/fakeram_256x128.lib \
+    $kit/lib/NLDM/fakeram_256x64.lib]
+
+# ----------------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------------
+set tree(clock_port)     clk
+set tree(clock_pin)      clk
+set tree(wire_layer)     M5
+set tree(root_buffer)    BUFx12f_ASAP7_75t_R
+set tree(buffers)        {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tree(max_skew)       30
+set tree(cluster_size)   24
+
+# Tile spine: equal buffers tree(spine_offset) um west of the tile column,
+# fed by repeaters at most tree(feed_step) um apart. The tile pins lead the
+# registers' mean arrival by tree(lead) ps at SS, within the tolerance,
+# for the tiles' own tree behind the pin.
+set tree(tile_master)    gemm_tile
+set tree(tiles)          {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
+set tree(spine_buffer)   BUFx12f_ASAP7_75t_R
+set tree(spine_offset)   3.5
+set tree(feed_step)      100.0
+set tree(lead)           190
+set tree(lead_corner)    SS
+set tree(lead_tolerance) 12
+set tree(delay_buffer)   BUFx2_ASAP7_75t_R
+set tree(lead_buffers)   24
+
+set tree(shift_mode)     shift
+set tree(setup_margin)   15
+set tree(hold_margin)    5
+
+# Every SRAM input needs about 50 ps of hold, so hold repair may add more
+# buffers than its usual share of the cells (percent).
+set tree(hold_buffers)   60
+
+# SRAM clock buffers, and the nets above the nearest leaf that they hang on
+set tree(sram_buffer)    BUFx12f_ASAP7_75t_R
+set tree(sram_levels)    1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set groute(iterations) 50
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill(cells)        {FILLER FILLERxp5}
+set tree(hold_cells)     {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# fill.tcl  Top row fill, supply connections and the final timing
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/gemm_core/corners.tcl
+set_propagated_clock [all_clocks]
+
+# Each flavour's rows take that flavour's fillers.
+set fillers {}
+foreach vt $design(flavours) {
+    foreach cell $fill(cells) {
+        lappend fillers ${cell}_ASAP7_75t_$platform(suffix,$vt)
+    }
+}
+filler_placement $fillers
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Extraction drops the router's patches from the database, so the layout
+# is written first.
+save_stage
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+# -for_timing hands the extraction to the timer at once, which otherwise
+# sees it only through a SPEF file.
+extract_parasitics -for_timing -ext_model_file $platform(dir)/rcx_patterns.rules
+clock_report clk $run_dir/$stage
+foreach corner $corners(timing) {
+    puts [format "%-4s setup %8.1f ps  hold %8.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+source flow/common/report.tcl

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# gds.py  Top GDS merged with the tile layout and the cell layouts
+# ----------------------------------------------------------------------------
+
+import fnmatch
+import pya
+
+# Variables given with -rd: design, def_file, tech_file, lefs, cell_gds,
+# block_gds, empty, out
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+
+# The LEF paths are given whole, since the technology file counts its own
+# from the folder of the DEF, and vias are lost without them.
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    raise SystemExit(f"gds: {def_file} has no cell {design}")
+
+# ----------------------------------------------------------------------------
+# Layouts in place of the LEF shapes
+# ----------------------------------------------------------------------------
+vias = set()
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.name.startswith("VIA") or cell.name.startswith("via"):
+        vias.add(cell.name)
+        continue
+    cell.clear()
+
+for file in cell_gds.split():
+    layout.read(file)
+
+# A hardened block's GDS holds the block and the kit's cells again. It
+# replaces the cells of the same name, so no shape is drawn twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for file in block_gds.split():
+    layout.read(file, block_options)
+
+# Cells without a layout of their own stay empty where their names match
+# empty (the SRAM abstracts); any other empty cell stops the merge.
+used = set(top.called_cells())
+missing = [cell.name for cell in layout.each_cell()
+           if cell.cell_index() in used and cell.name not in vias
+           and cell.is_empty() and not cell.is_proxy()
+           and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty.split())]
+if missing:
+    raise SystemExit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+
+# ----------------------------------------------------------------------------
+# Top cell and what it uses
+# ----------------------------------------------------------------------------
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design).copy_tree(top)
+result.write(out)
+print(f"gds: {out}, {result.cells()} cells, top {design}")
