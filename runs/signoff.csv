@@ -8,7 +8,7 @@ gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,2
 gemm_tile,hold_slack_ns,0.007708
 gemm_tile,period_ns,0.941
-gemm_tile,power_mw,6.9085
+gemm_tile,power_mw,6.89739
 gemm_tile,setup_slack_ns,0.042304
 gemm_tile,synth_cells,11546
 gemm_tile,timed_endpoints,17682
