@@ -402,7 +402,7 @@ while {[llength [enable_loads $enable_net]] > $chains(enable_fanout)} {
         }
         set location [list [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]]
         insert_buffer -buffer_cell $chains(enable_buffer) -load_pins $group_pins -location $location \
-            -buffer_name scan_enable_${level}_ -net_name scan_enable_${level}_
+            -buffer_name scan_enable_buffer_${level}_ -net_name scan_enable_net_${level}_
         incr buffers
     }
     puts "chains: scan_en level $level, $buffers buffers"

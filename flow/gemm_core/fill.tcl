@@ -22,6 +22,14 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# A net and a cell of one name make the written netlist unreadable.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        error "fill: net and cell [$inst getName] share a name"
+    }
+}
+
 # Extraction drops the router's patches from the database, so the layout
 # is written first.
 save_stage

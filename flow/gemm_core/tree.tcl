@@ -216,7 +216,7 @@ foreach iterm $sram_pins {
     }
     set sram [$iterm getInst]
     set name [string map {. _} [$sram getName]]_clock
-    set buffer [odb::dbInst_create $block $sram_master $name]
+    set buffer [odb::dbInst_create $block $sram_master ${name}_buffer]
     lassign [dict get $leaves $best] x y
     $buffer setLocation [expr {$x - [$sram_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
@@ -225,7 +225,7 @@ foreach iterm $sram_pins {
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    puts [format "tree: %s behind %s, %d levels above %s at %.1f um" [$sram getName] $name \
+    puts [format "tree: %s behind %s, %d levels above %s at %.1f um" [$sram getName] ${name}_buffer \
         $tree(sram_levels) $best [microns $best_distance]]
 }
 
@@ -271,14 +271,14 @@ while 1 {
     }
     if {$lead > $tree(lead)} {
         set target tile_clock_root
-        set name   tile_clock_delay_
+        set name   tile_clock_delay
     } else {
         set target $register_root
-        set name   register_clock_delay_
+        set name   register_clock_delay
     }
     lassign [[[$block findInst $target] findITerm A] getAvgXY] - x y
     insert_buffer -buffer_cell $tree(delay_buffer) -load_pins [get_pins $target/A] \
-        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+        -location [list [microns $x] [microns $y]] -buffer_name ${name}_buffer_ -net_name ${name}_net_
     set inserted [input_driver $target]
     lappend spine_cells $inserted
     lappend spine_nets [[[[$block findInst $inserted] findITerm Y] getNet] getName]
