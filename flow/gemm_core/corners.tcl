@@ -68,14 +68,9 @@ proc dbu {microns} {
     expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Rising arrival of a clock at a pin, early and late, at one corner
-proc pin_arrival {pin clock corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "pin_arrival: no rising arrival of $clock at [get_full_name $pin]"
-    }
-    list $early $late
-}
+# The clock's arrival at one pin (pin_arrival PIN CLOCK CORNER, early and
+# late) is read by the layout tool's own command, from its hook.
+hook arrival
 
 # Clock report of a stage: the latency and skew of the registers, the
 # arrival at every tile clock pin and its step from the tile below, and the

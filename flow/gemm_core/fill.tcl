@@ -37,9 +37,10 @@ save_stage
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-# -for_timing hands the extraction to the timer at once, which otherwise
-# sees it only through a SPEF file.
-extract_parasitics -for_timing -ext_model_file $platform(dir)/rcx_patterns.rules
+# The extraction reaches the timer through a SPEF file.
+extract_parasitics -ext_model_file $platform(dir)/rcx_patterns.rules
+write_spef $run_dir/$stage.spef
+read_spef $run_dir/$stage.spef
 clock_report clk $run_dir/$stage
 foreach corner $corners(timing) {
     puts [format "%-4s setup %8.1f ps  hold %8.1f ps" $corner \

@@ -15,6 +15,7 @@ options = technology.load_layout_options
 # from the folder of the DEF, and vias are lost without them.
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.instance_property_name = 1
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -41,8 +42,49 @@ for file in cell_gds.split():
 # replaces the cells of the same name, so no shape is drawn twice.
 block_options = pya.LoadLayoutOptions()
 block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+blocks = set()
 for file in block_gds.split():
+    block = pya.Layout()
+    block.read(file)
+    blocks.add(block.top_cell().name)
     layout.read(file, block_options)
+
+# The DEF reader places a block that its LEF gives no shapes of by the
+# origin alone, which puts a mirrored block one outline off. Each block
+# instance is moved so that its outline's lower left corner stands where
+# the DEF places it.
+places = {}
+unit = 1000
+with open(def_file) as text:
+    inside = False
+    for line in text:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            unit = int(words[3])
+        elif line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and len(words) > 2 and words[2] in blocks and "(" in words:
+            at = words.index("(")
+            places[words[1]] = (int(words[at + 1]), int(words[at + 2]))
+
+moved = 0
+for instance in list(top.each_inst()):
+    name = instance.property(1)
+    if name not in places:
+        continue
+    x, y = (round(value / unit / layout.dbu) for value in places[name])
+    box = instance.bbox()
+    shift = pya.Vector(x - box.left, y - box.bottom)
+    if shift.x or shift.y:
+        instance.transform(pya.Trans(shift))
+        moved += 1
+print(f"gds: {moved} block instances moved to their DEF places")
+
+# The names served the move alone, and the GDS keeps none.
+for instance in top.each_inst():
+    instance.prop_id = 0
 
 # Cells without a layout of their own stay empty where their names match
 # empty (the SRAM abstracts); any other empty cell stops the merge.

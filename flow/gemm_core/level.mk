@@ -83,8 +83,10 @@ endif
 
 tile-views: $(addprefix $(gemm_core_views)/,$(gemm_core_view_files))
 
-# Synthesis and every stage key read the views.
-$(gemm_core_run)/1_synth.key: $(gemm_core_views)/gemm_tile.lef $(gemm_core_views)/gemm_tile_ss.lib
+# Synthesis and every stage key read the views. The stages from the tree
+# on also time the FF view, which no key covers, so they follow its date.
+$(gemm_core_run)/1_synth.key: $(addprefix $(gemm_core_views)/,$(gemm_core_view_files))
+$(gemm_core_run)/4_2_tree.odb: $(gemm_core_views)/gemm_tile_ff.lib
 
 # ----------------------------------------------------------------------------
 # Picture of the placed top
@@ -155,3 +157,13 @@ doc/images/gemm_core_layout.png: $(gemm_core_run)/6_final.def flow/gemm_core/ima
 	    || { tail -n 30 $(gemm_core_run)/image.log; exit 1; }
 
 gemm_core-layout-image: doc/images/gemm_core_layout.png
+
+# ----------------------------------------------------------------------------
+# Scan shift of the final netlist
+# ----------------------------------------------------------------------------
+# The core's bench shifts all nine chains, through the routed tile's
+# netlist and the SRAM models.
+include tools/scan.mk
+$(eval $(call scan_shift_rules,gemm_core,$(gemm_core_run)/6_final.v,$(gemm_core_run)/4_1_chains.chains,\
+    $(call gemm_core_value,lmap vt $$design(flavours) {set platform(suffix,$$vt)}),core_scan_shift_tb,\
+    scripts/core_scan_cells.v $(BUILD)/gemm_tile$(tag)/6_final.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v))

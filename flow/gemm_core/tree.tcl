@@ -39,11 +39,14 @@ if {[lsort [dict keys $tile_pins]] ne [lsort $tree(tiles)]} {
 set_wire_rc -clock -layer $tree(wire_layer)
 estimate_parasitics -placement
 
+# Options that the layout tool alone takes come from its hook.
+set ::tree_options {}
+hook tree
 clock_tree_synthesis \
-    -root_buf     $tree(root_buffer) \
-    -buf_list     $tree(buffers) \
-    -max_skew     $tree(max_skew) \
-    -sink_clustering_size $tree(cluster_size)
+    -root_buf             $tree(root_buffer) \
+    -buf_list             $tree(buffers) \
+    -sink_clustering_size $tree(cluster_size) \
+    {*}$::tree_options
 
 set clock_net [[$block findBTerm $tree(clock_port)] getNet]
 set register_root ""
