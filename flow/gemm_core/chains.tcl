@@ -314,10 +314,10 @@ puts [exec cat $run_dir/$stage.chains]
 # ----------------------------------------------------------------------------
 # Every switching port meets a buffer alone, so that its timing and load
 # stay those of one cell. buffer_ports passes over the test inputs, which the
-# constraints hold constant, so they get their buffer here. The clock ports
-# are left to the tree.
+# constraints hold constant, and the resets, so they get their buffer here.
+# The clock ports are left to the tree.
 buffer_ports -inputs -outputs -buffer_cell $chains(port_buffer)
-foreach name $chains(constant_inputs) {
+foreach name $chains(unbuffered_inputs) {
     set net [[$block findBTerm $name] getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set first [[lindex $loads 0] getInst]

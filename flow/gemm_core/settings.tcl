@@ -150,20 +150,20 @@ set detail(max_displacement) 20
 # Chains 0 to 7 take the compute flops and the four chains of one tile each,
 # chain 8 the fabric flops. The tile's chain table gives each tile chain's
 # length and inversion.
-set chains(flop_pattern)    SDF*
-set chains(input)           scan_in
-set chains(output)          scan_out
-set chains(compute_clock)   clk
-set chains(fabric_clock)    hclk
-set chains(tile_master)     gemm_tile
-set chains(tile_chains)     4
-set chains(tile_table)      build/gemm_tile/4_1_chains.chains
-set chains(first_stage)     {*.stage1_q*}
-set chains(strip)           4.0
-set chains(port_buffer)     BUFx2_ASAP7_75t_R
-set chains(constant_inputs) {scan_en test_mode}
-set chains(enable_buffer)   BUFx6f_ASAP7_75t_R
-set chains(enable_fanout)   32
+set chains(flop_pattern)         SDF*
+set chains(input)                scan_in
+set chains(output)               scan_out
+set chains(compute_clock)        clk
+set chains(fabric_clock)         hclk
+set chains(tile_master)          gemm_tile
+set chains(tile_chains)          4
+set chains(tile_table)           build/gemm_tile/4_1_chains.chains
+set chains(first_stage)          {*.stage1_q*}
+set chains(strip)                4.0
+set chains(port_buffer)          BUFx2_ASAP7_75t_R
+set chains(unbuffered_inputs)    {scan_en test_mode rst_n hresetn}
+set chains(enable_buffer)        BUFx6f_ASAP7_75t_R
+set chains(enable_fanout)        32
 
 # ----------------------------------------------------------------------------
 # Corners of the stages after placement
