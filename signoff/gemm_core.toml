@@ -65,11 +65,6 @@ from   = ["u_control.u_job_crossing.done_toggle_q"]
 reason = "DONE event toggle from clk into hclk"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_control.u_reset_control.u_compute_view_reset*"]
-reason = "compute reset level seen by the fabric, two more hclk flops before BUSY, ABORTED and the CTRL error decision"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_control.u_ahb_regs.pass_len_q", "u_control.u_ahb_regs.pass_count_q"]
 reason = "PASS_LEN and PASS_COUNT are held while BUSY and captured once when the START request arrives"
@@ -79,11 +74,34 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "test_mode is set before a test and held"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed, so each reset reaches its flops directly, and the tester holds both resets still while it captures"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after placement"
+reason = "scan flops are swapped in and stitched by location after placement, and each top chain runs through the four chains of one tile"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]",
+          "hrdata[22]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]",
+          "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "no register is wider than 16 bits, so hrdata[31:16] read 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]",
+          "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
+          "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "a transfer is taken on htrans[1] alone, as NONSEQ and SEQ are served alike, and no register holds hwdata[31:16]"
