@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Own checks of the targets that sign-off does not judge
+# ----------------------------------------------------------------------------
+
+# The checks read what the flow and the sign-off runs left in the build and
+# never start them. A missing input fails its check.
+CHECKS       := $(BUILD)/checks
+OPENROAD_RUN  = openroad -threads $(THREADS) -no_init -no_splash -exit
+STA_RUN       = sta -threads $(THREADS) -no_splash -exit
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+CHECK_TILE_DEF      ?= $(BUILD)/gemm_tile/6_final.def
+CHECK_TILE_NETLIST  ?= $(BUILD)/gemm_tile/6_final.v
+CHECK_TILE_VIEWS    ?= $(BUILD)/gemm_core/tile_views
+CHECK_TILE_RUN_DIR  ?= $(BUILD)/gemm_tile
+CHECK_TILE_REPORT   ?= $(BUILD)/signoff/gemm_tile/report.json
+CHECK_CORE_DEF      ?= $(BUILD)/gemm_core/6_final.def
+CHECK_CORE_NETLIST  ?= $(BUILD)/gemm_core/6_final.v
+CHECK_CORE_RUN_DIR  ?= $(BUILD)/gemm_core
+CHECK_CORE_REPORT   ?= $(BUILD)/signoff/gemm_core/report.json
+
+CHECK_TILE_SPEF     := $(CHECKS)/gemm_tile.spef
+CHECK_CORE_SPEF     := $(CHECKS)/gemm_core.spef
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+UTILIZATION_TILE  = 58
+UTILIZATION_CORE  = 53
+CHANNEL_MAX_UM    = 10
+KEEPOUT_UM        = 30
+KEEPOUT_LAYERS    = M1 M2 M3 M4 M5
+LATENCY_MIN_PS    = 150
+LATENCY_MAX_PS    = 230
+INSERTION_MAX_PS  = 595
+SKEW_MAX_PS       = 100
+ADJACENT_MAX_PS   = 15
+SLVT_MAX_PCT      = 32
+IR_TILE_PCT       = 1.0
+IR_CORE_PCT       = 2.0
+IR_TOTAL_PCT      = 3.0
+CELLS_PLANNED     = 209000
+CELLS_TOLERANCE   = 10
+MODEL_ERROR_PS    = 10
+
+CHECK_CORNERS     = SS FF
+CHECK_MODES       = func capture shift
+
+.PHONY: own-checks check-utilization check-channels check-keepout check-latency \
+        check-clock check-slvt check-ir check-cells flat-timing model-compare tile-spef core-spef
+
+# check LOG ENVIRONMENT COMMAND FIGURES: runs COMMAND with the environment,
+# keeps its log as CHECKS/LOG.log, prints the lines that begin with FIGURES
+# and the failures, and sets status to 1 when it failed.
+check = env $(2) $(3) > $(CHECKS)/$(1).log 2>&1 || status=1; \
+        grep -E '^($(4)|FAIL|Error)' $(CHECKS)/$(1).log || status=1
+
+# Level settings of the layout checks
+tile_layout = SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(CHECK_TILE_RUN_DIR) CHECK_DEF=$(CHECK_TILE_DEF)
+core_layout = SETTINGS=flow/gemm_core/settings.tcl RUN_DIR=$(CHECK_CORE_RUN_DIR) CHECK_DEF=$(CHECK_CORE_DEF)
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+check-utilization:
+	@mkdir -p $(CHECKS)
+	@echo "== utilization"
+	@status=0; \
+	$(call check,utilization.tile,$(tile_layout) LIMIT=$(UTILIZATION_TILE),$(OPENROAD_RUN) scripts/check_utilization.tcl,utilization); \
+	$(call check,utilization.core,$(core_layout) LIMIT=$(UTILIZATION_CORE),$(OPENROAD_RUN) scripts/check_utilization.tcl,utilization); \
+	exit $$status
+
+check-channels:
+	@mkdir -p $(CHECKS)
+	@echo "== channels between tiles"
+	@status=0; \
+	$(call check,channels,$(core_layout) LIMIT=$(CHANNEL_MAX_UM),$(OPENROAD_RUN) scripts/check_channels.tcl,widest); \
+	exit $$status
+
+check-keepout:
+	@mkdir -p $(CHECKS)
+	@echo "== thermal keep-out"
+	@status=0; \
+	$(call check,keepout,$(core_layout) KEEPOUT=$(KEEPOUT_UM) KEEPOUT_LAYERS="$(KEEPOUT_LAYERS)",$(OPENROAD_RUN) scripts/check_keepout.tcl,keep-out); \
+	exit $$status
+
+check-slvt:
+	@mkdir -p $(CHECKS)
+	@echo "== SLVT share"
+	@status=0; \
+	$(call check,slvt.tile,$(tile_layout) LIMIT=$(SLVT_MAX_PCT),$(OPENROAD_RUN) scripts/check_slvt.tcl,SLVT); \
+	$(call check,slvt.core,$(core_layout) LIMIT=$(SLVT_MAX_PCT),$(OPENROAD_RUN) scripts/check_slvt.tcl,SLVT); \
+	exit $$status
+
+# The planned total is an estimate, so the count passes within a tolerance.
+check-cells:
+	@mkdir -p $(CHECKS)
+	@echo "== cells of all levels"
+	@status=0; \
+	$(call check,cells,TILE_DEF=$(CHECK_TILE_DEF) CORE_DEF=$(CHECK_CORE_DEF) RUN_DIR=$(CHECK_CORE_RUN_DIR) \
+	    PLANNED=$(CELLS_PLANNED) TOLERANCE=$(CELLS_TOLERANCE),$(OPENROAD_RUN) scripts/check_cells.tcl,cells); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# IR drop
+# ----------------------------------------------------------------------------
+check-ir:
+	@mkdir -p $(CHECKS)
+	@echo "== IR drop"
+	@status=0; \
+	$(call check,ir,TILE_REPORT=$(CHECK_TILE_REPORT) TILE_DEF=$(CHECK_TILE_DEF) TILE_LIMIT=$(IR_TILE_PCT) \
+	    CORE_REPORT=$(CHECK_CORE_REPORT) CORE_DEF=$(CHECK_CORE_DEF) CORE_LIMIT=$(IR_CORE_PCT) TOTAL=$(IR_TOTAL_PCT),tclsh scripts/check_ir.tcl,IR); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Each level's wires are extracted again only when its layout is newer.
+# spef LEVEL DEF SPEF LAYOUT_SETTINGS
+define spef_rule
+$(1)-spef:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	if [ ! -f $(2) ]; then \
+	    echo "FAIL no $(2)"; status=1; \
+	elif [ ! $(3) -nt $(2) ]; then \
+	    rm -f $(3); \
+	    $$(call check,spef.$(1),$(4) SPEF=$(3),$$(OPENROAD_RUN) scripts/write_spef.tcl,write_spef); \
+	fi; \
+	exit $$$$status
+endef
+$(eval $(call spef_rule,tile,$(CHECK_TILE_DEF),$(CHECK_TILE_SPEF),$(tile_layout)))
+$(eval $(call spef_rule,core,$(CHECK_CORE_DEF),$(CHECK_CORE_SPEF),$(core_layout)))
+
+flat_inputs = CORE_NETLIST=$(CHECK_CORE_NETLIST) CORE_SPEF=$(CHECK_CORE_SPEF) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF)
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+check-latency: tile-spef
+	@echo "== tile clock latency"
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(call check,latency.$$corner,SETTINGS=flow/gemm_tile/settings.tcl NETLIST=$(CHECK_TILE_NETLIST) SPEF=$(CHECK_TILE_SPEF) \
+	        CORNER=$$corner LOW=$(LATENCY_MIN_PS) HIGH=$(LATENCY_MAX_PS) SCRATCH=$(CHECKS),$(STA_RUN) scripts/check_tile_latency.tcl,clock latency); \
+	done; \
+	exit $$status
+
+check-clock: tile-spef core-spef
+	@echo "== core clock, flat"
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(call check,clock.$$corner,$(flat_inputs) CORNER=$$corner SCRATCH=$(CHECKS) INSERTION=$(INSERTION_MAX_PS) \
+	        SKEW=$(SKEW_MAX_PS) ADJACENT=$(ADJACENT_MAX_PS),$(STA_RUN) scripts/check_core_clock.tcl,insertion|skew|adjacent); \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat timing and the tile views
+# ----------------------------------------------------------------------------
+flat-timing: tile-spef core-spef
+	@echo "== flat timing"
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        rm -f $(CHECKS)/flat.$$mode.$$corner.ports; \
+	        $(call check,flat.$$mode.$$corner,$(flat_inputs) MODE=$$mode CORNER=$$corner \
+	            PORTS=$(CHECKS)/flat.$$mode.$$corner.ports,$(STA_RUN) scripts/flat_timing.tcl,flat|through); \
+	    done; \
+	done; \
+	exit $$status
+
+# The views are held to the func mode's flat slacks at each port. Those of
+# a flat run on the same inputs are reused, failed on slack or not.
+model-compare: tile-spef core-spef
+	@echo "== tile views against flat timing"
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    ports=$(CHECKS)/flat.func.$$corner.ports; \
+	    view=$(CHECK_TILE_VIEWS)/gemm_tile_$$(echo $$corner | tr A-Z a-z).lib; \
+	    fresh=1; \
+	    for input in $(CHECK_CORE_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_CORE_SPEF) $(CHECK_TILE_SPEF) constraints/gemm_core.sdc; do \
+	        [ $$ports -nt $$input ] || fresh=0; \
+	    done; \
+	    if [ $$fresh = 0 ]; then \
+	        rm -f $$ports; \
+	        env $(flat_inputs) MODE=func CORNER=$$corner PORTS=$$ports $(STA_RUN) scripts/flat_timing.tcl \
+	            > $(CHECKS)/flat.func.$$corner.log 2>&1; \
+	    fi; \
+	    $(call check,model.$$corner,CORNER=$$corner CORE_NETLIST=$(CHECK_CORE_NETLIST) CORE_SPEF=$(CHECK_CORE_SPEF) \
+	        TILE_LIB=$$view FLAT_PORTS=$$ports LIMIT=$(MODEL_ERROR_PS),$(STA_RUN) scripts/model_compare.tcl,tile views|setup|hold); \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# All own checks
+# ----------------------------------------------------------------------------
+# Every check runs, and the first failure ends the target only at the end.
+own-checks:
+	@status=0; \
+	for target in check-utilization check-channels check-keepout check-slvt check-cells check-ir \
+	              check-latency check-clock flat-timing model-compare; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "FAIL $$target"; }; \
+	done; \
+	exit $$status
