@@ -142,3 +142,5 @@ ci: $(addsuffix -global,$(LEVELS)) checks
 
 clean-%:
 	rm -rf $(BUILD)/$*$(tag)
+
+-include scripts/checks.mk
