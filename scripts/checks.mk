@@ -117,17 +117,22 @@ check-ir:
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Each level's wires are extracted again only when its layout is newer.
-# spef LEVEL DEF SPEF LAYOUT_SETTINGS
+# A level's wires are extracted again only when its layout changed, which
+# the layout's hash beside the SPEF tells.
+# spef_rule LEVEL DEF SPEF SETTINGS
 define spef_rule
 $(1)-spef:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	if [ ! -f $(2) ]; then \
 	    echo "FAIL no $(2)"; status=1; \
-	elif [ ! $(3) -nt $(2) ]; then \
-	    rm -f $(3); \
-	    $$(call check,spef.$(1),$(4) SPEF=$(3),$$(OPENROAD_RUN) scripts/write_spef.tcl,write_spef); \
+	else \
+	    hash=$$$$(sha256sum $(2) | cut -d ' ' -f 1); \
+	    if [ ! -s $(3) ] || [ "$$$$hash" != "$$$$(cat $(3).source 2>/dev/null)" ]; then \
+	        rm -f $(3) $(3).source; \
+	        $$(call check,spef.$(1),$(4) SPEF=$(3),$$(OPENROAD_RUN) scripts/write_spef.tcl,write_spef); \
+	        [ $$$$status = 0 ] && echo $$$$hash > $(3).source; \
+	    fi; \
 	fi; \
 	exit $$$$status
 endef
@@ -135,6 +140,11 @@ $(eval $(call spef_rule,tile,$(CHECK_TILE_DEF),$(CHECK_TILE_SPEF),$(tile_layout)
 $(eval $(call spef_rule,core,$(CHECK_CORE_DEF),$(CHECK_CORE_SPEF),$(core_layout)))
 
 flat_inputs = CORE_NETLIST=$(CHECK_CORE_NETLIST) CORE_SPEF=$(CHECK_CORE_SPEF) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF)
+
+# Dates and sizes of what a flat run read, kept beside its port slacks
+flat_stamp  = ls -l --time-style=+%s.%N $(CHECK_CORE_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_CORE_SPEF) \
+              $(CHECK_TILE_SPEF) constraints/gemm_core.sdc scripts/flat_design.tcl scripts/flat_timing.tcl \
+              scripts/tile_ports.tcl 2>&1
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -165,9 +175,11 @@ flat-timing: tile-spef core-spef
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
 	    for corner in $(CHECK_CORNERS); do \
-	        rm -f $(CHECKS)/flat.$$mode.$$corner.ports; \
+	        ports=$(CHECKS)/flat.$$mode.$$corner.ports; \
+	        rm -f $$ports $$ports.inputs; \
 	        $(call check,flat.$$mode.$$corner,$(flat_inputs) MODE=$$mode CORNER=$$corner \
-	            PORTS=$(CHECKS)/flat.$$mode.$$corner.ports,$(STA_RUN) scripts/flat_timing.tcl,flat|through); \
+	            PORTS=$$ports,$(STA_RUN) scripts/flat_timing.tcl,flat|through); \
+	        [ -s $$ports ] && $(flat_stamp) > $$ports.inputs; \
 	    done; \
 	done; \
 	exit $$status
@@ -180,14 +192,11 @@ model-compare: tile-spef core-spef
 	for corner in $(CHECK_CORNERS); do \
 	    ports=$(CHECKS)/flat.func.$$corner.ports; \
 	    view=$(CHECK_TILE_VIEWS)/gemm_tile_$$(echo $$corner | tr A-Z a-z).lib; \
-	    fresh=1; \
-	    for input in $(CHECK_CORE_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_CORE_SPEF) $(CHECK_TILE_SPEF) constraints/gemm_core.sdc; do \
-	        [ $$ports -nt $$input ] || fresh=0; \
-	    done; \
-	    if [ $$fresh = 0 ]; then \
-	        rm -f $$ports; \
+	    if [ ! -s $$ports ] || [ "$$($(flat_stamp))" != "$$(cat $$ports.inputs 2>/dev/null)" ]; then \
+	        rm -f $$ports $$ports.inputs; \
 	        env $(flat_inputs) MODE=func CORNER=$$corner PORTS=$$ports $(STA_RUN) scripts/flat_timing.tcl \
 	            > $(CHECKS)/flat.func.$$corner.log 2>&1; \
+	        [ -s $$ports ] && $(flat_stamp) > $$ports.inputs; \
 	    fi; \
 	    $(call check,model.$$corner,CORNER=$$corner CORE_NETLIST=$(CHECK_CORE_NETLIST) CORE_SPEF=$(CHECK_CORE_SPEF) \
 	        TILE_LIB=$$view FLAT_PORTS=$$ports LIMIT=$(MODEL_ERROR_PS),$(STA_RUN) scripts/model_compare.tcl,tile views|setup|hold); \
