@@ -315,15 +315,14 @@ puts [exec cat $run_dir/$stage.chains]
 # Every switching port meets a buffer alone, so that its timing and load
 # stay those of one cell. buffer_ports passes over the test inputs, which the
 # constraints hold constant, and the resets, so they get their buffer here.
-# The clock ports are left to the tree.
+# Later repairs would take out such a buffer, so it is kept as built. The
+# clock ports are left to the tree.
 buffer_ports -inputs -outputs -buffer_cell $chains(port_buffer)
 foreach name $chains(unbuffered_inputs) {
-    set net [[$block findBTerm $name] getNet]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set first [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match BUF* [[$first getMaster] getName]]} {
-        insert_buffer -net $name -buffer_cell $chains(port_buffer) \
-            -buffer_name ${name}_port_buffer -net_name ${name}_port
+    insert_buffer -net $name -buffer_cell $chains(port_buffer) \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
     }
 }
 
