@@ -84,8 +84,8 @@ reason = "in test mode the reset synchronizers are bypassed, so each reset reach
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement, and each top chain runs through the four chains of one tile"
 
