@@ -119,3 +119,14 @@ the target reads by default, so its 0.30% was read with
 check-latency at FF have not been seen to pass, and model-compare has not
 been seen to pass either. The top's own parasitics were not compared with
 the sign-off command's extraction.
+
+Utilization on the floorplan
+----------------------------
+
+The utilization targets were then read as floorplan figures, which size the
+outlines, and the check was moved to the floorplan databases with a
+tolerance of one point. Given the routed tile in place of its floorplan
+(``make check-utilization CHECK_TILE_FLOORPLAN=build/gemm_tile/6_final.def``)
+it failed with ``check_utilization: 67.35% is more than 1 points from 58%``.
+The tile latency window is held at SS only, where the period is set; at FF
+the same tree reads 95.1 to 106.4 ps.

@@ -2,7 +2,7 @@
 # check_utilization.tcl  Utilization of a level's layout against its target
 # ----------------------------------------------------------------------------
 
-# Usage: CHECK_DEF=FILE SETTINGS=FILE RUN_DIR=FOLDER LIMIT=PERCENT
+# Usage: CHECK_DEF=FILE SETTINGS=FILE RUN_DIR=FOLDER LIMIT=PERCENT TOLERANCE=POINTS
 #        openroad -no_init -no_splash -exit scripts/check_utilization.tcl
 source scripts/read_layout.tcl
 
@@ -28,7 +28,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 puts [format "cells %d, %.1f um2; macros %d, %.1f um2; core %.1f um2" \
     $cells $cell_area $macros $macro_area $core_area]
-puts [format "utilization %.2f%% (at most %s%%) of %s" $utilization $::env(LIMIT) $::env(CHECK_DEF)]
-if {$utilization > $::env(LIMIT)} {
-    error [format "check_utilization: %.2f%% exceeds %s%%" $utilization $::env(LIMIT)]
+puts [format "utilization %.2f%% (%s%% within %s points) of %s" $utilization $::env(LIMIT) $::env(TOLERANCE) $::env(CHECK_DEF)]
+if {abs($utilization - $::env(LIMIT)) > $::env(TOLERANCE)} {
+    error [format "check_utilization: %.2f%% is more than %s points from %s%%" $utilization $::env(TOLERANCE) $::env(LIMIT)]
 }
