@@ -26,3 +26,10 @@ tile_route,gemm_tile,6_final,42.3,0.0,7.7,0,0,2234.5
 tile_scan_shift,gemm_tile,scan_shift,,,,,,
 tile_scan_shift_tie,gemm_tile,scan_shift,,,,,,
 tile_scan_shift_long,gemm_tile,scan_shift,,,,,,
+core_tree_shift,gemm_core,4_2_tree,-124.1,-13150.6,5.4,,,3425.8
+core_groute_noise,gemm_core,5_1_groute,-24.0,-133.3,4.4,0,,3718.1
+core_route_first,gemm_core,6_final,111.9,0.0,13.4,0,,3366.4
+core_route,gemm_core,6_final,115.1,0.0,14.1,0,0,3357.2
+core_sram_clock,gemm_core,4_2_tree,-8.6,-21.7,4.5,,,3401.3
+core_scan_shift,gemm_core,scan_shift,,,,,,
+core_scan_shift_short,gemm_core,scan_shift,,,,,,
