@@ -1,4 +1,19 @@
 name,figure,value
+gemm_core,bench_accept_pct,96.2
+gemm_core,bench_cycles,1376
+gemm_core,cell_area_um2,3357.23
+gemm_core,core_area_um2,82574.4
+gemm_core,die_area_um2,84012.3
+gemm_core,excepted_endpoints,2560
+gemm_core,exceptions,10
+gemm_core,hold_slack_ns,0.014079
+gemm_core,max_delays_ns,5.941
+gemm_core,period_ns,0.941
+gemm_core,power_mw,156.818
+gemm_core,setup_slack_ns,0.115118
+gemm_core,synth_cells,11269
+gemm_core,timed_endpoints,43169
+gemm_core,wire_length_um,361995
 gemm_tile,bench_accept_pct,96.2
 gemm_tile,bench_cycles,1376
 gemm_tile,cell_area_um2,2234.49
