@@ -69,39 +69,45 @@ modes.
 3 Figures
 ---------
 
-The figures of the final layout (run core_route) are given in the
-following table. The tile pin arrivals and the insertion and skew over all
-compute flops come from the layout tool's extraction after fill
-(``6_1_fill.SS.tiles.rpt``, ``6_1_fill.FF.tiles.rpt``), with 5% derates
-unless marked. Insertion and skew count the tiles' own trees by the clock
-tree path of their Liberty views, and the SRAM clock pins. The register
-latency and skew are those of the sign-off run of core_route.
+The clock figures of the final layout (run core_route) are given in the
+following table. The flat rows come from the project's own check of the
+flat top (``make check-clock``), which reads the netlists and extracted
+parasitics of the top and all eight tiles and takes each pin's arrival as
+the mean of its early and late arrival. The other rows come from the layout
+tool's extraction after fill (``6_1_fill.SS.tiles.rpt``,
+``6_1_fill.FF.tiles.rpt``), where the tiles' own trees count by the clock
+tree paths of their Liberty views and the SRAM clock pins count too, and
+from the sign-off run of core_route.
 
-================================================  ==========  ==========
-Figure                                            SS          FF
-================================================  ==========  ==========
-Tile clock pin arrival, early to late (ps)        207.3-239.0 118.0-135.7
-Largest step between adjacent tiles (ps)          0.4         0.1
-Registers' mean arrival, layout tool (ps)         403.1       227.0
-Registers' mean arrival, sign-off (ps)            402.5       227.0
-Lead of the tile pins, from the pin's mid (ps)    180.0       100.2
-Insertion, derated (ps)                           464.1       268.5
-Skew over compute flops, derated (ps)             124.6       73.1
-Skew over compute flops, without derates (ps)     91.6        54.1
-================================================  ==========  ==========
+===================================================  ===========  ===========
+Figure                                               SS           FF
+===================================================  ===========  ===========
+Tile clock pin arrival, flat (ps)                    197.3-199.7  117.8-119.1
+Largest step between adjacent tiles, flat (ps)       2.2          1.1
+Insertion to any compute flop, flat (ps)             376.2        227.9
+Skew over 26,936 compute flops, flat (ps)            17.7         23.9
+Registers' mean arrival, sign-off (ps)               402.5        227.0
+Tile clock pin arrival, layout tool, derated (ps)    207.3-239.0  118.0-135.7
+Lead of the tile pins, layout tool (ps)              180.0        100.2
+Insertion with views and SRAMs, derated (ps)         464.1        268.5
+Skew with views and SRAMs, derated (ps)              124.6        73.1
+Skew with views and SRAMs, without derates (ps)      91.6         54.1
+===================================================  ===========  ===========
 
-The sign-off run reads 14.9 ps of skew between the top's own registers, a
-largest clock slew of 24.3 ps at TT and the port registers within 7.2 ps of
-the mean. The register tree has 258 buffers, a depth of nine to ten cells
-and 6,851 um of wire, and the spine nine buffers, with two BUFx2 ahead of
-the register tree's root for the lead. The latest sink at SS is the SRAM
-``u_acc_a2``, whose nearest leaf stands 54.5 um away below the keep-out.
+The largest step between adjacent tiles lies between u_tile3 and u_tile4,
+which hang on the two halves of the spine. The flat insertion ends in
+u_tile2 and the earliest compute flop is a top register of the weight
+loader. The sign-off run reads 14.9 ps of skew between the top's own
+registers, a largest clock slew of 24.3 ps at TT and the port registers
+within 7.2 ps of the mean. The register tree has 258 buffers, a depth of
+nine to ten cells and 6,851 um of wire, and the spine nine buffers, with
+two BUFx2 ahead of the register tree's root for the lead. The latest SRAM
+clock at SS is that of ``u_acc_a2``, whose nearest leaf stands 54.5 um away
+below the keep-out.
 
 4 Not checked
 -------------
 
-The tile pin arrivals and the skew over all compute flops rest on the
-layout tool's extraction, and were not read from the sign-off timer, which
-times the top's registers alone. Derated skew over all compute flops
-exceeds 100 ps at SS, most of it the 5% derates on over 400 ps of latency
-and the tiles' own 50 ps of skew.
+The flat figures rest on the project's own extraction of both levels, not
+on the sign-off timer's, which times the top's registers alone and the
+tiles by their views.
