@@ -49,6 +49,28 @@ vars = { SIGNOFF_MODE = "shift" }
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_control.u_ahb_regs.data_read_q", "u_control.u_ahb_regs.data_write_q", "u_control.u_ahb_regs.data_select_q*",
+          "u_control.u_ahb_regs.hreadyout_q", "u_control.u_ahb_regs.hresp_q"]
+modes  = ["func"]
+reason = "AHB-Lite releases hresetn after a rising edge of hclk, so these flops clear at once and leave reset in step with hclk, and an address phase in the first cycle after the release is kept while the synchronizer still holds the rest"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+to     = ["u_act_write.act_ready", "u_weight_loader.wgt_ready", "u_result.res_valid"]
+modes  = ["func"]
+reason = "the port ready and valid flops must drop at once, so the compute reset synchronizer's asynchronous assertion clears them, and its synchronized release lets them go"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_control.u_job_crossing.*"]
+modes  = ["func"]
+reason = "the compute reset, asserted asynchronously to hclk, clears the fabric side of the start and done crossings; a flop that settles late on the first hclk edge of that clear is masked by the two cleared stages behind the done detector (test=reset_compute, test=reset_done)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
