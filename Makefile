@@ -144,3 +144,18 @@ clean-%:
 	rm -rf $(BUILD)/$*$(tag)
 
 -include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Every level from RTL to GDS, the tile before the top, each level's whole
+# sign-off run, and the project's own checks. Runs outside CI.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gemm_tile-gds gemm_tile-netlist gemm_tile-views gemm_tile-image gemm_tile-scan-shift
+	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_full
+	$(MAKE) gemm_core-gds gemm_core-netlist gemm_core-layout-image gemm_core-scan-shift
+	signoff run signoff/gemm_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_full
+	$(MAKE) own-checks
