@@ -603,3 +603,15 @@ is in place before the top grid is sized.
 SLVT cells are at most 32% of the cells of each level. Tile utilization is
 standard-cell area over core area. Top utilization is standard-cell area plus
 the outline areas of the tiles and SRAMs, over core area.
+
+The utilization targets are floorplan figures, from which the outlines are
+sized. The 150 to 230 ps window of tile clock latency holds at SS, where the
+period is set. The same tree reads about 100 ps at FF.
+
+10 Status
+=========
+
+The RTL is frozen from commit 9d2fdd9 on. From then on a change of the RTL
+needs a reason from a sign-off report, a row of the design review or a
+failing test. The measured figures of both levels, with the runs that made
+them, are kept with the repository's run records.

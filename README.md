@@ -9,45 +9,56 @@ single-port SRAMs: two activation buffers, two weight buffers and two banks
 of three accumulator buffers. Data enters and leaves on valid/ready ports, and
 software drives jobs through AHB-Lite registers.
 
-![Placed core](doc/images/gemm_core_placed.png)
+![Routed core](doc/images/gemm_core_layout.png)
 
-The picture is the placed core (run core_place): the tile column on the east,
-accumulator SRAMs in two facing columns on the west under the thermal
-keep-out, the activation SRAMs below them and the weight SRAMs at the foot.
+The picture is the routed core (run core_route): the tile column on the
+east, the accumulator SRAMs in two facing columns on the west under the
+thermal keep-out, the activation SRAMs below them and the weight SRAMs at
+the foot. doc/images holds the placed core and the routed tile too.
 
 ## Status
 
-The RTL, the testbench and both levels through detailed placement are done.
-Neither level has a clock tree, routing or a GDS yet, and the design is not
-signed off. The figures below come from commit `HEAD` of this README's last
-change and the runs named in each row; runs/ keeps the records.
+Both levels are routed to GDS and have had whole sign-off runs. The tile
+gives SIGNOFF PASS (signoff/reports/gemm_tile.txt). The core's last whole run
+is in signoff/reports/gemm_core.txt. The RTL is frozen (see below). The
+design is not signed off while items stand in `signoff/pending`: the cell
+count is about two thirds of the planned 209,000, and the tile's Liberty
+views differ from flat timing by more than 10 ps. The figures below come from
+the runs named in each row, on the tile layout of the flow at commit d6239a4 and the core layout of the flow at commit 55ab2df, with the RTL of commit 9d2fdd9; runs/
+keeps the records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 941 ps | tile +28.5 ps, core +18.2 ps worst slack, placed, ideal clocks | tile_place, core_place_ce |
-| Fabric clock | 2.0 ns, asynchronous | met in the same runs | core_place_ce |
-| Hold at FF, 8 ps uncertainty | met | not run (no clock tree) | |
-| Scan shift | 200 MHz | not run (chains not stitched) | |
-| Data port budgets | 380 ps in and out | constrained, early sign-off passes | ci_core_early |
-| AHB-Lite budgets | 1.0 ns | constrained, early sign-off passes | ci_core_early |
-| Tile clock latency | 150 to 230 ps | not run | |
-| Skew across the core | 100 ps | not run | |
-| Insertion delay | at most 595 ps | not run | |
-| Utilization | tile 58%, top 53% | tile 58.0%, top 53.0% at floorplan | tile_place, core_place |
-| Channels between tiles | at most 10 um | 2.2 um | core_place |
-| SLVT share | at most 32% a level | 0% at both levels (RVT and LVT only) | tile_place, core_place |
-| Static IR drop | 3% a rail (1% tile, 2% top) | not run | |
-| Tile Liberty against flat timing | within 10 ps | not run | |
+| Compute clock, setup at SS | 941 ps | tile +42.3 ps, core +115.1 ps, flat +43.7 ps worst slack | tile sign-off, core_route, make flat-timing |
+| Hold at FF | 8 ps uncertainty | tile +7.7 ps, core +14.1 ps, flat +8.2 ps | tile sign-off, core_route, make flat-timing |
+| Fabric clock | 2.0 ns, asynchronous | met in the same runs | core_route |
+| Scan shift | 200 MHz | met (capture and shift modes at 5.0 ns); every chain shifts in simulation | core_route, make gemm_tile-scan-shift, gemm_core-scan-shift |
+| Data port budgets | 380 ps in and out | met, ports within 7.2 ps of the mean arrival | core_route |
+| AHB-Lite budgets | 1.0 ns | met | core_route |
+| Tile clock latency | 150 to 230 ps at SS | 162.4 to 170.9 ps (95.1 to 106.4 ps at FF) | make check-latency |
+| Skew across the core | 100 ps | 17.7 ps at SS, 23.9 ps at FF | make check-clock |
+| Adjacent tile clock pins | 15 ps | 2.2 ps at SS, 1.1 ps at FF | make check-clock |
+| Insertion delay | at most 595 ps | 376.2 ps at SS | make check-clock |
+| Utilization | tile 58%, top 53% | tile 58.05%, top 53.00% at floorplan (67.4% and 54.4% routed) | make check-utilization |
+| Channels between tiles | at most 10 um | 2.19 um | make check-channels |
+| Thermal keep-out | no cell or wire on M1 to M5 | none | make check-keepout |
+| SLVT share | at most 32% a level | 0% at both levels | make check-slvt |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.30%, top 0.79% | tile sign-off, core_route |
+| Tile Liberty against flat timing | within 10 ps | 67.2 ps at SS, 35.2 ps at FF (open) | make model-compare |
 | Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | bench test=workload |
-| Cells | about 209,000 | 103,585 at first synthesis (open) | tile_cols12, core_synth |
+| Cells | about 209,000 | 139,701 routed (8 x 14,705 + 22,061) (open) | make check-cells |
 
-The bench's eleven runs pass at both levels, with 100% of lines and branches
-covered and 96.7% (tile) and 90.0% (core) of the drawn mutants caught
-(runs/mutants.rst). Open items are listed with their figures in
-`signoff/pending`. The tile came
-out at about half its estimated size (11,546 cells at COLS = 12). COLS = 12 is
-the largest value that keeps the ten SRAMs, and no logic is added to reach a
-size.
+The tile came out at about half its estimated size (11,546 cells at COLS =
+12 after synthesis). COLS = 12 is the largest value that keeps the ten SRAMs,
+and no logic is added to reach a size. The bench's eleven runs pass at both
+levels, with 100% of lines and branches covered and 96.7% (tile) and 90.0%
+(core) of the drawn mutants caught (runs/mutants.rst).
+
+### RTL freeze
+
+The RTL is frozen from commit 9d2fdd9 on. A change of the RTL now needs a
+reason from a sign-off report, a design review row or a failing test, given
+in its commit message.
 
 ## Layout of the repository
 
@@ -69,7 +80,8 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, and the `signoff` command, which is the project's
 sign-off. `make place` takes both levels from RTL through detailed placement
-into `build/`. `make gemm_tile-equiv` proves the tile's placed netlist equal to
+into `build/`, and `make signoff` takes both to GDS, runs the whole sign-off of
+each level, tile first, and then the project's own checks (`make own-checks`). `make gemm_tile-equiv` proves the tile's placed netlist equal to
 its RTL. `make bench-poppy`, `make four-state` and `make random-start` run the
 testbench in the simulator.
 
