@@ -68,12 +68,12 @@ table says so.
 |      | SRAMs, so the core has eight SRAMs.            |          | value that keeps ten SRAMs.            | 13 and 14 (runs tile_cols11,   |
 |      |                                                |          |                                        | tile_cols13, tile_cols14).     |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| R8   | Abutment hold was budgeted for zero skew       | high     | One balanced spine feeds all tile      | Not run yet. Flat timing and   |
-|      | between tiles. With the clock of u_tile4 20 ps |          | clock pins, with at most 15 ps between | the skew script come with the  |
-|      | after that of u_tile3 at FF and 5% OCV on the  |          | adjacent tiles at SS and FF. The tile  | clock tree.                    |
-|      | unshared trees, the sum and weight-chain paths |          | pads the hold of psum_in and wgt_in    |                                |
-|      | miss hold by about 30 ps, and the top has no   |          | for a neighbour 15 ps early with OCV   |                                |
-|      | net on which to pad them.                      |          | on both trees, and its views are       |                                |
+| R8   | Abutment hold was budgeted for zero skew       | high     | One balanced spine feeds all tile      | make check-clock: adjacent     |
+|      | between tiles. With the clock of u_tile4 20 ps |          | clock pins, with at most 15 ps between | tile clock pins 2.2 ps apart   |
+|      | after that of u_tile3 at FF and 5% OCV on the  |          | adjacent tiles at SS and FF. The tile  | at SS, 1.1 ps at FF; make      |
+|      | unshared trees, the sum and weight-chain paths |          | pads the hold of psum_in and wgt_in    | flat-timing: worst hold at FF  |
+|      | miss hold by about 30 ps, and the top has no   |          | for a neighbour 15 ps early with OCV   | +8.2 ps, tile port paths       |
+|      | net on which to pad them.                      |          | on both trees, and its views are       | included (run core_route).     |
 |      |                                                |          | written without a driving cell.        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | R9   | The skew feeder was undersized. Its 296 stages | medium   | The delay lines are written for        | run core_synth (feeder 3,084   |
@@ -101,11 +101,11 @@ table says so.
 |      |                                                |          | a toggle cleared by the reset is       |                                |
 |      |                                                |          | masked.                                |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| S3   | The top's IR analysis carried no current for   | medium   | Each tile's power from its own         | Not run yet. The top's IR      |
-|      | the eight tiles, so the top grid would be      |          | workload run is applied at its supply  | analysis comes with routing,   |
-|      | sized for the SRAMs and top cells alone.       |          | pins in the top's analysis, before the | and sign-off applies each      |
-|      |                                                |          | top grid is sized.                     | tile's own power at the top by |
-|      |                                                |          |                                        | default.                       |
+| S3   | The top's IR analysis carried no current for   | medium   | Each tile's power from its own         | Top sign-off run core_route:   |
+|      | the eight tiles, so the top grid would be      |          | workload run is applied at its supply  | each tile counts with the      |
+|      | sized for the SRAMs and top cells alone.       |          | pins in the top's analysis, before the | 6.897 mW of its own run, and   |
+|      |                                                |          | top grid is sized.                     | the top's drop is 0.79% (tile  |
+|      |                                                |          |                                        | 0.30%).                        |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | S4   | An access in the first hclk cycle after        | high     | The address phase is recorded by flops | test=reset_fabric,             |
 |      | hresetn rises is acknowledged while the        |          | reset directly by hresetn, and the     | test=reset_both (access in the |
