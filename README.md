@@ -18,12 +18,13 @@ the foot. doc/images holds the placed core and the routed tile too.
 
 ## Status
 
-Both levels are routed to GDS and have had whole sign-off runs. The tile
-gives SIGNOFF PASS (signoff/reports/gemm_tile.txt). The core's last whole run
-is in signoff/reports/gemm_core.txt. The RTL is frozen (see below). The
-design is not signed off while items stand in `signoff/pending`: the cell
-count is about two thirds of the planned 209,000, and the tile's Liberty
-views differ from flat timing by more than 10 ps. The figures below come from
+Both levels are routed to GDS, and the whole sign-off run of each gives
+SIGNOFF PASS, the tile's first and the core's on top of it
+(signoff/reports/gemm_tile.txt, signoff/reports/gemm_core.txt). The RTL is
+frozen (see below). The design is still not signed off, since two of the
+project's own checks fail and stand in `signoff/pending`: the cell count is
+about two thirds of the planned 209,000, and the tile's Liberty views differ
+from flat timing by more than 10 ps. The figures below come from
 the runs named in each row, on the tile layout of the flow at commit d6239a4 and the core layout of the flow at commit 55ab2df, with the RTL of commit 9d2fdd9; runs/
 keeps the records.
 
