@@ -30,7 +30,7 @@ sim_judge = status=$$?; \
         tail -n 12 $$log; echo "FAIL $$name (log $$log)"; failed=1; \
     fi
 
-.PHONY: sim-tool bench-poppy random-start four-state four-state-x
+.PHONY: sim-tool bench-sim random-start four-state four-state-x
 
 sim-tool:
 	@command -v $(SIM) >/dev/null || { echo "FAIL $(SIM) is not installed"; exit 1; }
@@ -39,7 +39,7 @@ sim-tool:
 # ----------------------------------------------------------------------------
 # Every testbench run in four states
 # ----------------------------------------------------------------------------
-bench-poppy: sim-tool
+bench-sim: sim-tool
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    name=$$(echo $$run | sed 's/test=//; s/:seed=/-seed/'); log=$(SIM_DIR)/bench-$$name.log; \
