@@ -9,7 +9,7 @@ revised plan. Every fix below is part of the Garret-GEMM core specification
 and the Garret-GEMM interface.
 
 The findings are listed in the following table. A covering test named as
-test=NAME is a run of the core testbench. ``make bench-poppy`` runs all
+test=NAME is a run of the core testbench. ``make bench-sim`` runs all
 eleven of them at the 941 ps clock: test=workload, test=random with seeds 1
 to 3, test=passes, test=regs, test=reset_compute, test=reset_fabric,
 test=reset_both, test=reset_start and test=reset_done. ``make random-start``

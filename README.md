@@ -83,7 +83,7 @@ OpenROAD, the synthesis, layout, simulation and equivalence tools named in
 sign-off. `make place` takes both levels from RTL through detailed placement
 into `build/`, and `make signoff` takes both to GDS, runs the whole sign-off of
 each level, tile first, and then the project's own checks (`make own-checks`). `make gemm_tile-equiv` proves the tile's placed netlist equal to
-its RTL. `make bench-poppy`, `make four-state` and `make random-start` run the
+its RTL. `make bench-sim`, `make four-state` and `make random-start` run the
 testbench in the simulator.
 
 The test command is `bash .ci/run`. It runs the tile flow through global
