@@ -19,6 +19,7 @@ PNR            = laypnr
 PNR_RUN        = $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null)
 PNR_HOOKS      = tools/hooks
+PNR_VIEWS      = tools/views.tcl
 
 # ----------------------------------------------------------------------------
 # Equivalence
