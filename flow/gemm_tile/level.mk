@@ -72,18 +72,30 @@ $(gemm_tile_run)/6_final.v: $(gemm_tile_run)/6_final.odb flow/common/netlist.tcl
 gemm_tile-netlist: $(gemm_tile_run)/6_final.v
 
 # ----------------------------------------------------------------------------
+# Parasitics of the routed tile
+# ----------------------------------------------------------------------------
+$(gemm_tile_run)/6_final.spef: $(gemm_tile_run)/6_final.def scripts/write_spef.tcl
+	@echo "== gemm_tile parasitics"
+	@env SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(gemm_tile_run) CHECK_DEF=$< SPEF=$@ \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit scripts/write_spef.tcl \
+	    > $(gemm_tile_run)/6_final.spef.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(gemm_tile_run)/6_final.spef.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
 # Abstract and SS, TT and FF timing views of the routed tile, one corner in
 # each session.
-gemm_tile_view_inputs = $(gemm_tile_run)/6_final.odb flow/gemm_tile/views.tcl flow/common/platform.tcl \
-                        flow/gemm_tile/settings.tcl constraints/gemm_tile.sdc
+gemm_tile_view_inputs = $(gemm_tile_run)/6_final.odb $(gemm_tile_run)/6_final.spef flow/gemm_tile/views.tcl \
+                        flow/common/platform.tcl flow/gemm_tile/settings.tcl constraints/gemm_tile.sdc \
+                        $(PNR_VIEWS)
 
 define gemm_tile_view
 	@mkdir -p $(gemm_tile_views)
 	@echo "== gemm_tile views at $(1)"
 	@env SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(gemm_tile_views) CORNER=$(1) \
-	    TILE_DB=$(gemm_tile_run)/6_final.odb THREADS=$(THREADS) SIGNOFF_MODE=func \
+	    TILE_DB=$(gemm_tile_run)/6_final.odb TILE_SPEF=$(gemm_tile_run)/6_final.spef \
+	    VIEWS_SETTINGS=$(PNR_VIEWS) THREADS=$(THREADS) SIGNOFF_MODE=func \
 	    $(PNR_RUN) flow/gemm_tile/views.tcl > $(gemm_tile_views)/$(1).log 2>&1 \
 	    || { tail -n 30 $(gemm_tile_views)/$(1).log; exit 1; }
 endef

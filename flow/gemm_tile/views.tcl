@@ -35,8 +35,14 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-source $platform(rc)
-extract_parasitics -ext_model_file $platform(dir)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Plain tables and the routed wires
+# ----------------------------------------------------------------------------
+source $::env(VIEWS_SETTINGS)
+
+# The wires are those of the extraction that flat timing reads.
+read_spef $::env(TILE_SPEF)
 
 # ----------------------------------------------------------------------------
 # Views
