@@ -3,6 +3,6 @@
 # ----------------------------------------------------------------------------
 
 # The routed database keeps the aim at sign-off, whose factors (a late share
-# of 0.94, coupling of 2) went into every arc of the views. The top times the
-# views with its own derates, so they are written from the plain tables.
+# of 0.94, coupling of 2) went into every arc of the views. The top reads the
+# views by plain tables, as flat timing does, so they are written without it.
 set_signoff_aim -off
