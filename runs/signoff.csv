@@ -9,7 +9,7 @@ gemm_core,exceptions,10
 gemm_core,hold_slack_ns,0.014079
 gemm_core,max_delays_ns,5.941
 gemm_core,period_ns,0.941
-gemm_core,power_mw,156.818
+gemm_core,power_mw,156.82
 gemm_core,setup_slack_ns,0.115118
 gemm_core,synth_cells,11269
 gemm_core,timed_endpoints,43169
