@@ -45,7 +45,7 @@ keeps the records.
 | Thermal keep-out | no cell or wire on M1 to M5 | none | make check-keepout |
 | SLVT share | at most 32% a level | 0% at both levels | make check-slvt |
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.30%, top 0.79% | tile sign-off, core_route |
-| Tile Liberty against flat timing | within 10 ps | 67.2 ps at SS, 35.2 ps at FF (open) | make model-compare |
+| Tile Liberty against flat timing | within 10 ps | 24.3 ps at SS, 13.3 ps at FF, on the scan ports only (open) | make model-compare |
 | Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | bench test=workload |
 | Cells | about 209,000 | 139,701 routed (8 x 14,705 + 22,061) (open) | make check-cells |
 
