@@ -611,7 +611,7 @@ period is set. The same tree reads about 100 ps at FF.
 10 Status
 =========
 
-The RTL is frozen from commit 9d2fdd9 on. From then on a change of the RTL
+The RTL is frozen from commit 30ea13c on. From then on a change of the RTL
 needs a reason from a sign-off report, a row of the design review or a
 failing test. The measured figures of both levels, with the runs that made
 them, are kept with the repository's run records.

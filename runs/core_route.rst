@@ -79,7 +79,7 @@ core_route         -33.7      -270.0     5.1        22,172  3,357.2
 --------------------
 
 Run core_route_first was the whole sign-off run on the first routed layout
-(the flow of commit 7f69b95). It ended SIGNOFF FAIL on eight checks, with
+(the flow of commit ff34685). It ended SIGNOFF FAIL on eight checks, with
 these lines among others.
 
 ::
@@ -109,7 +109,7 @@ mode.
 ------------------
 
 The whole sign-off run on this layout (the flow and configuration of
-commit 55ab2df) ended SIGNOFF FAIL on crossings alone. Its item
+commit 8d6a4ce) ended SIGNOFF FAIL on crossings alone. Its item
 reset/rst_n stands on the pending list, as it rests on the RTL and the
 crossing entries and not on the layout. The levels check found the tile's
 own run passed on the same GDS. Setup and hold slack in each mode and

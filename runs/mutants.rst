@@ -2,7 +2,7 @@ Mutants and coverage of the first passing bench
 ===============================================
 
 Both levels were run with ``signoff run --only mutants,coverage`` on the RTL
-of commit d13f869 and the bench's eleven runs (folders
+of commit b7b308d and the bench's eleven runs (folders
 ``build/signoff/tile_mut`` and ``build/signoff/core_mut``). The tile is
 tested where it stands, through the top's bench.
 

@@ -25,7 +25,7 @@ frozen (see below). The design is still not signed off, since two of the
 project's own checks fail and stand in `signoff/pending`: the cell count is
 about two thirds of the planned 209,000, and the tile's Liberty views differ
 from flat timing by more than 10 ps. The figures below come from
-the runs named in each row, on the tile layout of the flow at commit d6239a4 and the core layout of the flow at commit 55ab2df, with the RTL of commit 9d2fdd9; runs/
+the runs named in each row, on the tile layout of the flow at commit 80bb987 and the core layout of the flow at commit 8d6a4ce, with the RTL of commit 30ea13c; runs/
 keeps the records.
 
 | Target | Required | Measured | Run |
@@ -57,7 +57,7 @@ levels, with 100% of lines and branches covered and 96.7% (tile) and 90.0%
 
 ### RTL freeze
 
-The RTL is frozen from commit 9d2fdd9 on. A change of the RTL now needs a
+The RTL is frozen from commit 30ea13c on. A change of the RTL now needs a
 reason from a sign-off report, a design review row or a failing test, given
 in its commit message.
 
