@@ -64,3 +64,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_accept_pct"
 min = 95.0
+
+# Outline at 53% utilization, from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 84900.0

@@ -24,3 +24,8 @@ period_ns = 0.941
 name = "*"
 modes = ["capture", "shift"]
 period_ns = 5.0
+
+# Outline at 58% utilization, from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3625.0
