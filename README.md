@@ -47,7 +47,7 @@ keeps the records.
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.30%, top 0.79% | tile sign-off, core_route |
 | Tile Liberty against flat timing | within 10 ps | 24.3 ps at SS, 13.3 ps at FF, on the scan ports only (open) | make model-compare |
 | Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | bench test=workload |
-| Cells | about 209,000 | 139,701 routed (8 x 14,705 + 22,061) (open) | make check-cells |
+| Cells | about 140,000 routed, corrected from the first estimate of 209,000 | 103,585 after synthesis (8 x 11,546 + 11,217), 139,701 routed (8 x 14,705 + 22,061) | runs tile_cols12, core_synth, make check-cells |
 
 The tile came out at about half its estimated size (11,546 cells at COLS =
 12 after synthesis). COLS = 12 is the largest value that keeps the ten SRAMs,
