@@ -44,11 +44,11 @@ SLVT_MAX_PCT      = 32
 IR_TILE_PCT       = 1.0
 IR_CORE_PCT       = 2.0
 IR_TOTAL_PCT      = 3.0
-CELLS_PLANNED     = 209000
+CELLS_PLANNED     = 140000
 CELLS_TOLERANCE   = 10
 MODEL_ERROR_PS    = 10
 
-CHECK_CORNERS     = SS FF
+CHECK_CORNERS     = SS TT FF
 
 # The latency window is the specification's at the slow corner, where the
 # period is set; the fast tree is about 1.6 times as quick.
@@ -195,22 +195,26 @@ flat-timing: tile-spef core-spef
 	done; \
 	exit $$status
 
-# The views are held to the func mode's flat slacks at each port. Those of
-# a flat run on the same inputs are reused, failed on slack or not.
+# The views are held to the flat slacks at each port, in every mode and at
+# every corner at which the top is signed off. Those of a flat run on the
+# same inputs are reused, failed on slack or not.
 model-compare: tile-spef core-spef
 	@echo "== tile views against flat timing"
 	@status=0; \
-	for corner in $(CHECK_CORNERS); do \
-	    ports=$(CHECKS)/flat.func.$$corner.ports; \
-	    view=$(CHECK_TILE_VIEWS)/gemm_tile_$$(echo $$corner | tr A-Z a-z).lib; \
-	    if [ ! -s $$ports ] || [ "$$($(flat_stamp))" != "$$(cat $$ports.inputs 2>/dev/null)" ]; then \
-	        rm -f $$ports $$ports.inputs; \
-	        env $(flat_inputs) MODE=func CORNER=$$corner PORTS=$$ports $(STA_RUN) scripts/flat_timing.tcl \
-	            > $(CHECKS)/flat.func.$$corner.log 2>&1; \
-	        [ -s $$ports ] && $(flat_stamp) > $$ports.inputs; \
-	    fi; \
-	    $(call check,model.$$corner,CORNER=$$corner CORE_NETLIST=$(CHECK_CORE_NETLIST) CORE_SPEF=$(CHECK_CORE_SPEF) \
-	        TILE_LIB=$$view FLAT_PORTS=$$ports LIMIT=$(MODEL_ERROR_PS),$(STA_RUN) scripts/model_compare.tcl,tile views|setup|hold); \
+	for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        ports=$(CHECKS)/flat.$$mode.$$corner.ports; \
+	        view=$(CHECK_TILE_VIEWS)/gemm_tile_$$(echo $$corner | tr A-Z a-z).lib; \
+	        if [ ! -s $$ports ] || [ "$$($(flat_stamp))" != "$$(cat $$ports.inputs 2>/dev/null)" ]; then \
+	            rm -f $$ports $$ports.inputs; \
+	            env $(flat_inputs) MODE=$$mode CORNER=$$corner PORTS=$$ports $(STA_RUN) scripts/flat_timing.tcl \
+	                > $(CHECKS)/flat.$$mode.$$corner.log 2>&1; \
+	            [ -s $$ports ] && $(flat_stamp) > $$ports.inputs; \
+	        fi; \
+	        $(call check,model.$$mode.$$corner,MODE=$$mode CORNER=$$corner CORE_NETLIST=$(CHECK_CORE_NETLIST) \
+	            CORE_SPEF=$(CHECK_CORE_SPEF) TILE_LIB=$$view FLAT_PORTS=$$ports \
+	            LIMIT=$(MODEL_ERROR_PS),$(STA_RUN) scripts/model_compare.tcl,tile views|setup|hold); \
+	    done; \
 	done; \
 	exit $$status
 

@@ -2,13 +2,15 @@
 # model_compare.tcl  Tile timing views against flat timing at tile ports
 # ----------------------------------------------------------------------------
 
-# Usage: CORNER=SS|FF CORE_NETLIST=FILE CORE_SPEF=FILE TILE_LIB=FILE
-#        FLAT_PORTS=FILE LIMIT=PS sta -no_splash -exit scripts/model_compare.tcl
+# Usage: MODE=func|capture|shift CORNER=SS|TT|FF CORE_NETLIST=FILE
+#        CORE_SPEF=FILE TILE_LIB=FILE FLAT_PORTS=FILE LIMIT=PS
+#        sta -no_splash -exit scripts/model_compare.tcl
 #
-# FLAT_PORTS is what flat_timing.tcl wrote in func mode at the same corner.
+# FLAT_PORTS is what flat_timing.tcl wrote in the same mode at the same corner.
 source flow/gemm_core/settings.tcl
 source flow/common/platform.tcl
 set corner $::env(CORNER)
+set mode   $::env(MODE)
 
 foreach file [list $::env(CORE_NETLIST) $::env(CORE_SPEF) $::env(TILE_LIB) $::env(FLAT_PORTS)] {
     if {![file exists $file]} {
@@ -29,7 +31,7 @@ read_liberty $::env(TILE_LIB)
 read_verilog $::env(CORE_NETLIST)
 link_design gemm_core
 
-set ::SIGNOFF_MODE     func
+set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
 read_sdc constraints/gemm_core.sdc
 set_propagated_clock [all_clocks]
