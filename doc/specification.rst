@@ -419,8 +419,8 @@ AHB-Lite releases HRESETn after a rising edge of HCLK. ``hresetn`` is
 therefore required to be released synchronously to ``hclk``, within the
 port's input budget of 1.0 ns after the edge, since it clears the
 address-phase record and HREADYOUT flops directly. Its assertion may be
-asynchronous. ``rst_n`` reaches only synchronizers and may be released at
-any time. The testbench releases ``hresetn`` 0.25 ns after a rising edge of
+asynchronous. ``rst_n`` reaches flops only through synchronizers and may be
+released at any time. The testbench releases ``hresetn`` 0.25 ns after a rising edge of
 ``hclk``. A release on the edge itself left the flops that ``hresetn``
 clears directly split between two cycles in one of the simulators.
 
@@ -440,6 +440,52 @@ that level, so a toggle that the compute reset clears is masked and raises no
 event. The first AHB-Lite address phase after ``hresetn`` rises is recorded by
 flops reset directly by ``hresetn``, and its data phase waits until the
 synchronized fabric reset has ended.
+
+Reset paths outside the synchronizers
+-------------------------------------
+
+Each reset reaches its own synchronizers and, through their outputs, the
+flops of its domain. Three groups of flops are also reached by a reset in a
+way that none of the sign-off command's standard crossing schemes
+describes. The scheme ``reset`` requires the raw reset to reach
+synchronizer chains only, and in all three groups a reset reaches other
+flops, directly or through a synchronizer's asynchronous clear and a gate.
+They are therefore listed as scheme ``other`` in the sign-off configuration,
+which the command takes on their reason without a structural check. Each is
+described in the following table together with the bench runs that exercise
+it.
+
+==================  ========================================  ====================================  ===================================  ========================
+Reset               Flops reached                             Assertion                             Release                              Bench runs
+==================  ========================================  ====================================  ===================================  ========================
+``hresetn``         AHB-Lite address-phase record             the pin's port buffer drives the      required synchronous to ``hclk``     test=reset_fabric,
+                    (``data_read_q``, ``data_write_q``,       flops' asynchronous clear, so they    (section above) and timed as a       test=reset_both,
+                    ``data_select_q``), ``hreadyout_q``       clear at once                         maximum delay of one ``hclk``        test=regs
+                    and ``hresp_q``                                                                 period
+``rst_n`` and       ``act_ready``, ``wgt_ready`` and          the compute synchronizer              ``compute_rst_n`` rises after two    test=reset_compute,
+``hresetn``         ``res_valid``                             ``u_compute_reset`` clears at once    ``clk`` edges, so the flops leave    test=reset_fabric,
+                                                              through its asynchronous clear, and   reset on a ``clk`` edge              test=reset_both
+                                                              its output drives the flops'
+                                                              asynchronous clear through the
+                                                              test-mode bypass gate
+``rst_n``           fabric side of the job crossing           ``u_compute_view_reset`` clears at    ``crossing_rst_n`` rises after two   test=reset_compute,
+                    (``request_toggle_q``, both stages of     once and ``crossing_rst_n`` drops,    ``hclk`` edges, so the flops leave   test=reset_done,
+                    ``u_done_sync``, ``done_seen_q`` and      asynchronously to ``hclk``. These     reset on an ``hclk`` edge            test=reset_start
+                    both ``done_event`` stages)               flops take it as a synchronous
+                                                              clear on the next ``hclk`` edge
+==================  ========================================  ====================================  ===================================  ========================
+
+The first group is what AHB-Lite requires of a slave, so that an address
+phase in the first cycle after the release is recorded. The second holds
+every port's handshake low from the moment a reset asserts, as the
+interface requires. In the third, a clear that arrives close to an
+``hclk`` edge can clear the detector's flops on different edges and show a
+false DONE event for one cycle. The two cleared stages behind the detector
+mask it (section above). test=reset_compute steps the assertion of
+``rst_n`` in 20 ps steps across an ``hclk`` edge, and test=reset_done
+asserts it at 40 times spread over the crossing of a DONE event. None of the three is checked
+for its structure by the sign-off command, and the bench runs above are
+their only check.
 
 Minimum reset length
 --------------------
@@ -503,6 +549,22 @@ with a share of the top's compute flops, on ``scan_in[7:0]`` and
 ``scan_out[7:0]``. The fabric flops form a ninth chain on ``scan_in[8]`` and
 ``scan_out[8]``. The chains are stitched after the first global placement, and
 the RTL ties ``scan_out`` to zero.
+
+The tiles are paired (``u_tile0`` with ``u_tile1`` and so on). Chain 2i runs
+through its top flops and then through tile chains 0 and 1 of the pair, and
+chain 2i+1 through tile chains 2 and 3, alternating between the two tiles,
+as the following table gives for the first pair.
+
+=====  ===============================================================
+Chain  Tile chains in order
+=====  ===============================================================
+0      u_tile0 0, u_tile1 0, u_tile0 1, u_tile1 1
+1      u_tile1 2, u_tile0 2, u_tile1 3, u_tile0 3
+=====  ===============================================================
+
+A tile's ``scan_out`` therefore never returns to the same tile. Every path
+through a tile's scan port runs between two tiles, as an abutment path
+does, and the tile's timing views hold for it (section 9).
 
 8 Levels and floorplan
 ======================
