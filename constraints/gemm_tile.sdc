@@ -58,7 +58,8 @@ set outside [at_mean_arrival clk]
 set west_inputs  [get_ports {act_code* act_first* array_en wgt_shift}]
 set north_inputs [get_ports {psum_in* wgt_in*}]
 set south_output [get_ports {psum_out* wgt_out*}]
-set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_enable  [get_ports scan_en]
+set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports {scan_out*}]
 
 # Budgets as derived in Port Budgets, section 2
@@ -88,8 +89,10 @@ set_input_delay  {*}$outside -min $north_min $north_inputs
 set_output_delay {*}$outside -max $abut_max  $south_output
 set_output_delay {*}$outside -min 0          $south_output
 
-# Scan
+# Scan, chained tile to tile as at the abutment
+set_input_delay  {*}$outside -max $scan_max  $scan_enable
+set_input_delay  {*}$outside -min 0          $scan_enable
 set_input_delay  {*}$outside -max $scan_max  $scan_inputs
-set_input_delay  {*}$outside -min 0          $scan_inputs
+set_input_delay  {*}$outside -min $north_min $scan_inputs
 set_output_delay {*}$outside -max $scan_max  $scan_outputs
 set_output_delay {*}$outside -min 0          $scan_outputs

@@ -41,7 +41,8 @@ Ports                                             Edge   Max     Min   Inside
 act_code, act_first, array_en, wgt_shift (in)     west   380     0     533
 psum_in, wgt_in (in)                              north  476     -16   437
 psum_out, wgt_out (out)                           south  476     0     437
-scan_en, scan_in, scan_out                        west   376.4   0     536.6
+scan_en, scan_out                                 west   376.4   0     536.6
+scan_in                                           west   376.4   -16   536.6
 ================================================  =====  ======  ====  ======
 
 Inside is what the tile keeps for its own half, P - U - Max. In capture
@@ -84,3 +85,12 @@ takes 38 ps off the fastest clock to output of its scan flops at FF
 The scan ports take 40% of the period, as the core's test ports do. In func
 and capture mode scan_en is held low and in shift mode high, so it has no
 timed path in any mode.
+
+The top joins each tile chain's scan_out to a scan_in of the neighbouring
+tile, with no flop between them (specification, section 7). Such a path
+runs from a scan flop of one tile to a scan flop of the next, as an
+abutment path does, and its hold budget is derived in the same way: the
+launching tile's clock can lead by 15 ps, with 23 ps of variation on both
+trees, against the 22 ps fastest clock to output of its scan flops. The
+minimum input delay of scan_in is therefore -16 ps, as that of psum_in.
+scan_out keeps a minimum output delay of 0.

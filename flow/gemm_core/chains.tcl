@@ -182,7 +182,30 @@ lappend orders [keep_synchronizers [snake $fabric]]
 # ----------------------------------------------------------------------------
 # SI of each flop, and scan_in of each tile chain, moves from its tie to the
 # net before it. Chain t runs through its band of top flops and then through
-# the four chains of u_tile<t> in turn. The RTL's ties go with their cells.
+# tile chains of u_tile<t> and its pair neighbour in turn. The RTL's ties go
+# with their cells.
+#
+# No top wire leaves a tile and enters it again. Such a path shares the
+# tile's clock tree at launch and capture, which flat timing credits and a
+# tile view cannot, so the views would not match flat timing there. An even
+# chain takes the first half of each tile's chains and an odd one the
+# second, alternating between the two tiles of a pair and starting at its
+# own tile.
+if {$tile_count % 2 || $chains(tile_chains) % 2} {
+    error "chains: tiles and tile chains must pair up"
+}
+set half [expr {$chains(tile_chains) / 2}]
+set segments {}
+for {set chain 0} {$chain < $tile_count} {incr chain} {
+    set own   [lindex $tiles $chain]
+    set other [lindex $tiles [expr {$chain ^ 1}]]
+    set first [expr {($chain % 2) * $half}]
+    set list {}
+    for {set index $first} {$index < $first + $half} {incr index} {
+        lappend list [list $own $index] [list $other $index]
+    }
+    lappend segments $list
+}
 
 # Remove a net that nothing reads, with the cells that drove only it
 proc sweep {name} {
@@ -236,8 +259,8 @@ proc output_net {iterm name} {
 }
 
 set report [open $run_dir/$stage.chains w]
-puts $report [format "%-6s %-12s %-12s %6s %9s %10s %6s %6s" \
-    chain input output flops inverted wire_um top tiles]
+puts $report [format "%-6s %-12s %-12s %6s %9s %10s %6s %s" \
+    chain input output flops inverted wire_um top tile_chains]
 
 set ties {}
 for {set chain 0} {$chain < $chains_count} {incr chain} {
@@ -261,7 +284,7 @@ for {set chain 0} {$chain < $chains_count} {incr chain} {
     # The tile chains come before the last flop.
     set flops  $top
     set invert [expr {$top % 2}]
-    set linked 0
+    set linked {}
     foreach member [lrange $order 0 end-[expr {$chain < $tile_count}]] {
         lassign $member name x y
         set flop [$block findInst $name]
@@ -272,9 +295,10 @@ for {set chain 0} {$chain < $chains_count} {incr chain} {
         set last_y $y
     }
     if {$chain < $tile_count} {
-        set tile [$block findInst [lindex $tiles $chain]]
-        set box  [$tile getBBox]
-        for {set index 0} {$index < $chains(tile_chains)} {incr index} {
+        foreach segment [lindex $segments $chain] {
+            lassign $segment tile_name index
+            set tile    [$block findInst $tile_name]
+            set box     [$tile getBBox]
             set pin_in  [$tile findITerm "$chains(input)\[$index\]"]
             set pin_out [$tile findITerm "$chains(output)\[$index\]"]
             set x [microns [$box xMin]]
@@ -286,7 +310,7 @@ for {set chain 0} {$chain < $chains_count} {incr chain} {
             set previous [output_net $pin_out "[$tile getName]_scan_out_$index"]
             incr flops  [lindex $tile_lengths $index]
             incr invert [lindex $tile_inverted $index]
-            incr linked
+            lappend linked [string trimleft $tile_name u_tile].$index
         }
         lassign [lindex $order end] name x y
         set flop [$block findInst $name]
@@ -296,9 +320,9 @@ for {set chain 0} {$chain < $chains_count} {incr chain} {
     }
     $output_port connect $previous
 
-    puts $report [format "%-6d %-12s %-12s %6d %9s %10.1f %6d %6d" $chain \
+    puts $report [format "%-6d %-12s %-12s %6d %9s %10.1f %6d %s" $chain \
         [$input_port getName] [$output_port getName] $flops \
-        [expr {$invert % 2 ? "yes" : "no"}] $length $top $linked]
+        [expr {$invert % 2 ? "yes" : "no"}] $length $top [expr {[llength $linked] ? [join $linked ,] : "-"}]]
 }
 close $report
 
