@@ -162,9 +162,12 @@ Each stage carries the 8-bit code and its first-vector flag. The delays of the
 16 codes add up to 5 x 2 x (0 + 1 + ... + 7) + 8 x 2 = 296 stages, or
 296 x 9 = 2,664 flops. ASAP7 flops have only an inverting output, so the lines
 are written to let synthesis alternate the register polarity instead of adding
-an inverter to every stage. The feeder's clock is gated off when no pass runs.
-At first synthesis the feeder holds 3,084 cells, 2,664 of them the
-delay-line flops (run core_synth).
+an inverter to every stage. The feeder's clock gate is open in each cycle in
+which a code is in the read register and in the 37 cycles after it, the depth
+of the longest line, and in the 37 cycles after each cycle of compute reset,
+which flush the lines. It is closed in every other cycle, so the lines take
+no clock edge while no code is in flight. At first synthesis the feeder holds
+3,084 cells, 2,664 of them the delay-line flops (run core_synth).
 
 Weight loader
 -------------
@@ -290,8 +293,11 @@ its own valid tokens.
 Cycle contract
 --------------
 
-The top holds ``array_en`` high for the whole job. With ``array_en`` high the
-tile behaves as follows, with edge k ending cycle k-1:
+The top holds ``array_en`` high for the whole job. The pipeline gate passes
+only the edges that end a cycle with ``array_en`` high, so while it is low the
+decoders, active weights, products, sums and north register take no clock
+edge and hold. With ``array_en`` high the tile behaves as follows, with edge
+k ending cycle k-1:
 
 * A code presented on ``act_code[8j+7:8j]`` in cycle n is taken by the
   decoder's input register at edge n+1. Row 2j's product register loads at
@@ -320,7 +326,8 @@ makes row 2j decode its shadow into its active weight at edge n+2 and row
 2j+1 at edge n+3. The products of that code (edges n+3 and n+4) use the new
 weights, and those of the vector before it use the old ones. The odd row
 swaps one cycle after the even row so that the last vector of a pass keeps
-its weights when passes abut. The weight pair code is decoded by the rules of
+its weights when passes abut. Active weights change only at a rising edge of
+clk, never at a falling one. The weight pair code is decoded by the rules of
 section 2.
 
 Tile ports
@@ -367,7 +374,9 @@ u_acc_b0 to u_acc_b2            fakeram_256x128  16.72 x 84         accumulator 
 ==============================  ===============  =================  ==================================================
 
 SRAM b of a bank holds columns 4b to 4b+3 of every row, column 4b+i in bits
-[32i+31:32i]. The macro inside each wrapper is named ``u_macro``. The macros
+[32i+31:32i]. The macro inside each wrapper is named ``u_macro``. Its chip
+enable (ce_in) is high only in a cycle in which the wrapper reads or writes,
+and low in every other cycle and throughout the compute reset. The macros
 have a single typical Liberty view, so their paths carry the 10% derate for
 typical-only views and every figure that rests on them is an estimate. Their
 inputs need about 50 ps of hold at every corner, and all their pins lie on one
