@@ -7,7 +7,9 @@ SIM_THREADS   ?= 2
 SIM_DIR        = build/sim
 
 SIM_SOURCES    = -I rtl $(sort $(wildcard rtl/*.v rtl/*/*.v)) $(sort $(wildcard tb/models/*.v))
-SIM_BENCH      = tb/ovp_model.sv tb/gemm_core_tb.sv
+# The checks bound inside the core's units run here only, because the
+# sign-off bench may not reach inside the design.
+SIM_BENCH      = tb/ovp_model.sv tb/gemm_core_tb.sv tb/gemm_core_checks.sv
 SIM_RUN        = $(SIM) sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache
 
 # Runs of the testbench, each with its plusargs joined by ':'. The clk period
