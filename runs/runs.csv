@@ -33,3 +33,9 @@ core_route,gemm_core,6_final,115.1,0.0,14.1,0,0,3357.2
 core_sram_clock,gemm_core,4_2_tree,-8.6,-21.7,4.5,,,3401.3
 core_scan_shift,gemm_core,scan_shift,,,,,,
 core_scan_shift_short,gemm_core,scan_shift,,,,,,
+tile_mutants,gemm_tile,mutants,,,,,,
+core_mutants,gemm_core,mutants,,,,,,
+tile_bench,gemm_tile,bench,,,,,,
+core_bench,gemm_core,bench,,,,,,
+bench_checks,gemm_core,bench_sim,,,,,,
+bench_checks_bad,gemm_core,bench_sim,,,,,,
