@@ -213,7 +213,7 @@ model-compare: tile-spef core-spef
 	        fi; \
 	        $(call check,model.$$mode.$$corner,MODE=$$mode CORNER=$$corner CORE_NETLIST=$(CHECK_CORE_NETLIST) \
 	            CORE_SPEF=$(CHECK_CORE_SPEF) TILE_LIB=$$view FLAT_PORTS=$$ports \
-	            LIMIT=$(MODEL_ERROR_PS),$(STA_RUN) scripts/model_compare.tcl,tile views|setup|hold); \
+	            LIMIT=$(MODEL_ERROR_PS),$(STA_RUN) scripts/model_compare.tcl,tile views in|setup|hold); \
 	    done; \
 	done; \
 	exit $$status

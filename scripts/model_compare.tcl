@@ -52,6 +52,7 @@ close $file
 
 set worst     {}
 set unmatched 0
+set view_only 0
 set compared  0
 set over      0
 foreach row [tile_port_slacks] {
@@ -62,6 +63,16 @@ foreach row [tile_port_slacks] {
         continue
     }
     foreach kind {setup hold} view [list $view_setup $view_hold] truth $flat($name) {
+        # The views are written in func mode. In shift mode flat timing
+        # drops the functional ports, since scan_en selects every flop's
+        # scan input, and the scan ports too, since this timer passes no
+        # edge through a clock gate whose test enable is held at 1. Those
+        # ports are counted apart. Their arcs are the func mode's, which
+        # the func and capture comparisons cover.
+        if {$view ne "" && $truth eq "" && $mode eq "shift"} {
+            incr view_only
+            continue
+        }
         if {($view eq "") != ($truth eq "")} {
             puts "FAIL $name $kind is timed only [expr {$view eq "" ? "flat" : "by the view"}]"
             incr unmatched
@@ -91,11 +102,11 @@ set largest 0.0
 dict for {kind entry} $worst {
     set largest [expr {max($largest, abs([lindex $entry 0]))}]
 }
-puts [format "tile views at %s against flat timing: %.1f ps at most (at most %s ps), %d of %d slacks over, %d unmatched" \
-    $corner $largest $::env(LIMIT) $over $compared $unmatched]
+puts [format "tile views in %s at %s against flat timing: %.1f ps at most (at most %s ps), %d of %d slacks over, %d unmatched, %d timed by the view alone in shift" \
+    $mode $corner $largest $::env(LIMIT) $over $compared $unmatched $view_only]
 if {$compared == 0} {
-    error "model_compare: no tile port slack to compare at $corner"
+    error "model_compare: no tile port slack to compare in $mode at $corner"
 }
 if {$unmatched || $largest > $::env(LIMIT)} {
-    error "model_compare: the tile views leave flat timing at $corner"
+    error "model_compare: the tile views leave flat timing in $mode at $corner"
 }
