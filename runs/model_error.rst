@@ -82,24 +82,60 @@ output load of 0 in place of 5 fF (model_error_ports, two sessions). The
 tables do not depend on them, and a tighter slew on the top's nets into
 the tiles was therefore not tried.
 
-3 Open
-------
+3 Scan ports
+------------
 
-The 48 slacks still over at SS and 32 at FF all lie on scan_in[1],
-scan_in[2] and scan_in[3] of every tile. The top stitches the four chains
-of a tile in turn, so u_tile2/scan_out[2] drives u_tile2/scan_in[3] with
-nothing between them, and the path leaves the tile and enters it again.
-Flat timing removes the clock reconvergence pessimism of the clock path
-that launch and capture share down into the tile (55.3 ps at SS on
-u_tile2/scan_in[3]). A Liberty view can only share the path up to its clk
-pin (31.2 ps). The views are therefore about 24 ps pessimistic there at
-SS, for setup and hold alike, and 13.3 ps at FF. The error is on the safe side,
-but above the 10 ps target.
+The 48 slacks still over at SS and 32 at FF with model_error_spef all lay
+on scan_in[1], scan_in[2] and scan_in[3] of every tile. The top stitched
+the four chains of a tile in turn, so u_tile2/scan_out[2] drove
+u_tile2/scan_in[3] with nothing between them, and the path left the tile
+and entered it again. Flat timing removes the clock reconvergence
+pessimism of the clock path that launch and capture share down into the
+tile (55.3 ps at SS on u_tile2/scan_in[3]). A Liberty view can only share
+the path up to its clk pin (31.2 ps). The views were therefore about 24 ps
+pessimistic there at SS, for setup and hold alike, and 13.3 ps at FF. No
+setting of the views removes it.
 
-No setting of the views removes it. A scan flop of the top between two
-tile chains would end every path at a port of the tile, where the views
-match flat timing. That changes the top's chains and needs the top's
-flow and whole sign-off again, and was not tried.
+Run model_error_pairs restitched the top's compute chains so that no top
+wire leaves a tile and enters it again. Chain 2i runs through tile chains
+0 and 1 of tiles 2i and 2i+1 in turn, and chain 2i+1 through chains 2 and
+3 the other way round (``flow/gemm_core/chains.tcl``). Every chain keeps
+its length (3,366 or 3,367 flops, 54 in the fabric chain), and every chain
+of the routed core shifts in simulation (``make gemm_core-scan-shift``, 0
+bits wrong of 256 on each). The tile's scan_in took the abutment's hold
+budget of -16 ps (Port Budgets, section 2.3), and the tile and top were
+laid out again from synthesis.
+
+``make model-compare`` now compares in func, capture and shift mode at SS,
+TT and FF. Its lines on the rechained layouts were:
+
+.. code-block:: text
+
+   tile views in func at SS against flat timing: 1.9 ps at most (at most 10 ps), 0 of 11968 slacks over, 0 unmatched, 0 timed by the view alone in shift
+   tile views in func at TT against flat timing: 1.2 ps at most (at most 10 ps), 0 of 11968 slacks over, 0 unmatched, 0 timed by the view alone in shift
+   tile views in func at FF against flat timing: 0.8 ps at most (at most 10 ps), 0 of 11968 slacks over, 0 unmatched, 0 timed by the view alone in shift
+   tile views in shift at SS against flat timing: 0.1 ps at most (at most 10 ps), 0 of 32 slacks over, 0 unmatched, 11656 timed by the view alone in shift
+
+Capture mode gave the func figures at each corner. In shift mode flat
+timing leaves every tile port untimed but array_en and wgt_shift. The
+functional ports drop out because scan_en selects each flop's scan input,
+and the scan ports because the timer passes no edge through a clock gate
+whose test enable is held at 1, and every tile flop is behind one. The
+check counts those slacks apart instead of failing on them. The arcs that
+the view gives them are those of func mode, which the func and capture
+comparisons cover at every port. The first run of the mode loop failed on
+exactly these ports (11,656 slacks "timed only by the view" in shift at SS
+and TT) before the check was changed.
+
+=====================  ===========  ======  ===========  ======  ===========  ======
+Run                    SS (ps)      SS      TT (ps)      TT      FF (ps)      FF
+                       worst        over    worst        over    worst        over
+=====================  ===========  ======  ===========  ======  ===========  ======
+model_error_spef       -24.3        48      not run              -13.3        32
+model_error_pairs      -1.9         0       -1.2         0       -0.8         0
+=====================  ===========  ======  ===========  ======  ===========  ======
+
+The pending row model_error was removed with this run.
 
 The placed views that the top takes before the tile is routed
 (``flow/gemm_core/tile_views.tcl``) were not changed.

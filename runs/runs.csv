@@ -39,3 +39,4 @@ tile_bench,gemm_tile,bench,,,,,,
 core_bench,gemm_core,bench,,,,,,
 bench_checks,gemm_core,bench_sim,,,,,,
 bench_checks_bad,gemm_core,bench_sim,,,,,,
+model_error_pairs,gemm_core,model_compare,,,,,,
