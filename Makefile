@@ -144,12 +144,14 @@ clean-%:
 	rm -rf $(BUILD)/$*$(tag)
 
 -include scripts/checks.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Every level from RTL to GDS, the tile before the top, each level's whole
-# sign-off run, and the project's own checks. Runs outside CI.
+# sign-off run, the project's own checks and the hand-off views. Runs
+# outside CI.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
@@ -159,3 +161,4 @@ signoff:
 	$(MAKE) gemm_core-gds gemm_core-netlist gemm_core-layout-image gemm_core-scan-shift
 	signoff run signoff/gemm_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_full
 	$(MAKE) own-checks
+	$(MAKE) views
