@@ -190,9 +190,12 @@ foreach name [array names own] {
     incr unmatched
 }
 
-foreach entry [lrange [lsort -real -decreasing -index 0 $all] 0 4] {
-    lassign $entry - kind name view truth difference
-    puts [format "largest %-5s %-14s view %7.1f ps, own %7.1f ps, difference %+6.1f ps" $kind $name $view $truth $difference]
+foreach kind {setup hold} {
+    set entries [lsearch -all -inline -index 1 $all $kind]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $entries] 0 2] {
+        lassign $entry - kind name view truth difference
+        puts [format "largest %-5s %-14s view %7.1f ps, own %7.1f ps, difference %+6.1f ps" $kind $name $view $truth $difference]
+    }
 }
 set largest 0.0
 foreach kind {setup hold} {
