@@ -9,7 +9,7 @@ LEVELS              += gemm_core
 STAGES_gemm_core     = 2_1_scan 2_2_floorplan 2_3_pins 2_4_grid \
                        3_1_global 3_2_repair 3_3_detail \
                        4_1_chains 4_2_tree 5_1_groute 5_2_droute \
-                       6_1_fill
+                       5_3_eco 6_1_fill
 TARGETS_gemm_core = floorplan:2_4_grid global:3_1_global place:3_3_detail \
                     tree:4_2_tree route:5_2_droute
 
@@ -19,6 +19,7 @@ ARRAYS_gemm_core_chains = design chains detail
 ARRAYS_gemm_core_tree   = design corners tree detail
 ARRAYS_gemm_core_groute = design corners tree groute detail
 ARRAYS_gemm_core_droute = design corners tree
+ARRAYS_gemm_core_eco    = design corners tree detail eco
 ARRAYS_gemm_core_fill   = design corners tree fill
 
 FLOORPLAN_gemm_core  = 2_4_grid

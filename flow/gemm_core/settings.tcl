@@ -226,3 +226,13 @@ set groute(iterations) 50
 # ----------------------------------------------------------------------------
 set fill(cells)        {FILLER FILLERxp5}
 set tree(hold_cells)     {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+# The routed top is held to the margins of the repair on global routes,
+# with the same hold cells and buffer share.
+set eco(setup_margin)  $tree(setup_margin)
+set eco(hold_margin)   $tree(hold_margin)
+set eco(hold_cells)    $tree(hold_cells)
+set eco(hold_buffers)  $tree(hold_buffers)

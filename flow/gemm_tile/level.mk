@@ -7,7 +7,7 @@ LEVELS              += gemm_tile
 STAGES_gemm_tile     = 2_1_floorplan 2_2_scan 2_3_pins 2_4_grid \
                        3_1_global 3_2_repair 3_3_timing 3_4_detail \
                        4_1_chains 4_2_tree 5_1_groute 5_2_droute \
-                       6_1_fill
+                       5_3_eco 6_1_fill
 TARGETS_gemm_tile = floorplan:2_4_grid global:3_3_timing place:3_4_detail
 
 # The grid takes the PE columns from the pin settings.
@@ -22,6 +22,7 @@ ARRAYS_gemm_tile_chains = design chains detail
 ARRAYS_gemm_tile_tree   = design corners tree detail
 ARRAYS_gemm_tile_groute = design corners groute
 ARRAYS_gemm_tile_droute = design corners
+ARRAYS_gemm_tile_eco    = design corners tree detail eco
 ARRAYS_gemm_tile_fill   = design corners fill
 
 .PHONY: gemm_tile-final gemm_tile-gds gemm_tile-views gemm_tile-image gemm_tile-netlist

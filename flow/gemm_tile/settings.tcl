@@ -123,6 +123,15 @@ set tree(hold_margin)  5
 set groute(iterations) 50
 
 # ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+# The routed tile is held to the margins of the repair after the tree.
+set eco(setup_margin)  $tree(setup_margin)
+set eco(hold_margin)   $tree(hold_margin)
+set eco(hold_cells)    {}
+set eco(hold_buffers)  20
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 set fill(cells)        {FILLER FILLERxp5}
