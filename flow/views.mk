@@ -169,7 +169,7 @@ views-readback:
 	    $(call readback,liberty.own.$$corner,SIDE=own CORNER=$$corner VIEWS=$(HANDOFF) PORTS=$$ports \
 	        SCRATCH=$(handoff_work),$(handoff_sta) scripts/check_core_liberty.tcl,core own); \
 	    $(call readback,liberty.view.$$corner,SIDE=view CORNER=$$corner VIEWS=$(HANDOFF) PORTS=$$ports \
-	        SCRATCH=$(handoff_work),$(handoff_sta) scripts/check_core_liberty.tcl,core view|worst|largest); \
+	        SCRATCH=$(handoff_work),$(handoff_sta) scripts/check_core_liberty.tcl,core view|worst|port ); \
 	done; \
 	[ $$status = 0 ] && echo "views-readback: every view of $(HANDOFF) read back" || echo "FAIL views-readback"; \
 	exit $$status

@@ -190,11 +190,18 @@ foreach name [array names own] {
     incr unmatched
 }
 
+# The three ports at each end of the differences, for setup and hold
 foreach kind {setup hold} {
-    set entries [lsearch -all -inline -index 1 $all $kind]
-    foreach entry [lrange [lsort -real -decreasing -index 0 $entries] 0 2] {
+    set entries [lsort -real -index 5 [lsearch -all -inline -index 1 $all $kind]]
+    set ends [lrange $entries 0 2]
+    foreach entry [lrange $entries end-2 end] {
+        if {$entry ni $ends} {
+            lappend ends $entry
+        }
+    }
+    foreach entry $ends {
         lassign $entry - kind name view truth difference
-        puts [format "largest %-5s %-14s view %7.1f ps, own %7.1f ps, difference %+6.1f ps" $kind $name $view $truth $difference]
+        puts [format "port %-5s %-14s view %7.1f ps, own %7.1f ps, difference %+6.1f ps" $kind $name $view $truth $difference]
     }
 }
 set largest 0.0
