@@ -6,27 +6,72 @@ Garret-GEMM chip integration notes
 ================
 
 The core is delivered as one hard macro, ``gemm_core``, which contains eight
-instances of the hardened tile ``gemm_tile``. The tile views serve the core's
-own build and flat timing, and the core views serve chip integration. The
-views are listed in the following table.
+instances of the hardened tile ``gemm_tile``. Both levels are handed off,
+the tile for flat timing of the core inside the chip and the core for chip
+integration. ``make views`` writes every view from the routed layouts into
+``build/views/gemm_tile`` and ``build/views/gemm_core`` and reads them back.
+The views are listed in the following table.
 
-==========  ===========================  ===========  ===============================================
-Level       View                         Corners      Use
-==========  ===========================  ===========  ===============================================
-gemm_tile   abstract LEF                              placement and routing of the core
-gemm_tile   Liberty                      SS, TT, FF   timing of the core, within 10 ps of flat timing
-gemm_core   GDS                                       chip assembly, DRC and LVS
-gemm_core   abstract LEF                              chip floorplan, placement and routing
-gemm_core   Liberty                      SS, TT, FF   chip timing
-gemm_core   Verilog netlist                           chip simulation, equivalence and LVS
-gemm_core   SPEF                         per corner   flat chip timing
-gemm_core   SDC                          per mode     func, capture and shift constraints
-==========  ===========================  ===========  ===============================================
+=========  ===============================  ==========================  =====================================
+Level      View                             Corners or modes            File
+=========  ===============================  ==========================  =====================================
+gemm_tile  GDS                                                          ``gemm_tile.gds``
+gemm_tile  abstract LEF                                                 ``gemm_tile.lef``
+gemm_tile  Liberty                          SS, TT, FF                  ``gemm_tile_ss.lib`` and so on
+gemm_tile  Verilog netlist                                              ``gemm_tile.v``
+gemm_tile  SPEF                             every corner                ``gemm_tile.spef``
+gemm_tile  SDC                              func, capture, shift        ``gemm_tile_func.sdc`` and so on
+gemm_core  GDS with the eight tiles merged                              ``gemm_core.gds``
+gemm_core  abstract LEF                                                 ``gemm_core.lef``
+gemm_core  Liberty                          SS, TT, FF                  ``gemm_core_ss.lib`` and so on
+gemm_core  Verilog netlist, tile as a cell                              ``gemm_core.v``
+gemm_core  Verilog netlist, flat                                        ``gemm_core_flat.v``
+gemm_core  SPEF of the top                  every corner                ``gemm_core.spef``
+gemm_core  SDC                              func, capture, shift        ``gemm_core_func.sdc`` and so on
+=========  ===============================  ==========================  =====================================
 
-The SRAM macros have a single typical Liberty view. Paths through them carry
-the 10% derate for typical-only views, and every timing figure that rests on
-them is an estimate. The Liberty views of both levels are written from
-constraints without a driving cell, so the chip's own drivers apply.
+The tile's abstract has its ``psum`` and ``wgt`` pins on M5 at the same x
+on the north and south edges, its other pins on M4 on the west edge, and
+its M5 straps as the VDD and VSS pins. It closes M1 to M5 over the whole
+outline and leaves M6 and M7 free. The core's abstract has its pins on the
+sides that section 3 gives, and its M7 straps as the supply pins over the
+M6 straps. It closes M1 to M7 over the whole outline, the 30 x 30 um
+keep-out at the northwest corner among it. The SRAMs stand in the core's
+GDS as empty cells, since the kit has no layout of them.
+
+The Liberty views of both levels are written from the routed layout and
+its extracted wires, one corner a session, from constraints without a
+driving cell, so that the chip's own drivers apply. The SRAM macros have
+a single typical Liberty view. Paths through them carry the 10% derate for
+typical-only views, and every timing figure that rests on them is an
+estimate. One extraction serves every corner. For flat timing of the core,
+each tile copy reads ``gemm_tile.spef`` under its instance name, and the
+top reads ``gemm_core.spef``.
+
+The SDC files are complete in themselves and need no other file. The port
+budgets count from a register clock pin of the level near the clock's
+mean arrival, named in each ``-reference_pin``. A timer that passes no
+clock edge through a clock gate held open by ``scan_en`` finds no clock at
+the tile's reference register in shift mode, and then times nothing with
+``gemm_tile_shift.sdc``.
+
+The tile's Liberty views must lie within 10 ps of flat timing at the tile
+ports, which the project's own checks hold them to. The core's view has no
+such target. Against the core's own timing in func mode it reads the two
+reset ports with more slack, by up to 236.8 ps on ``hresetn`` at SS,
+because their bound ignores clock latency, which a Liberty check cannot
+express. The paths from ``rst_n`` and ``hresetn`` must therefore be timed
+from the netlist and SPEF. At every other port the view lay between
+19.1 ps pessimistic and 1.9 ps optimistic against the core's own timing
+(run views_handoff).
+
+Each view was read back once. Both abstracts matched their DEF in every
+pin, layer and shape and in the outline, and the Liberty views matched the
+abstracts' pins. The GDS matched the DEF's die, with the tile's own layout
+in all eight places. The netlists linked, the flat netlist held the same
+139,822 cells as the hierarchical one, the parasitics annotated the
+netlists, and the SDC files read without a warning. The read-back is
+described in the record "Hand-off views and their read-back".
 
 2 Clocks and resets at the boundary
 ===================================
