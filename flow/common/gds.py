@@ -2,7 +2,18 @@
 # gds.py  GDS of a routed DEF merged with the cell layouts
 # ----------------------------------------------------------------------------
 
+import os
+import sys
+
 import pya
+
+
+# klayout returns 0 on a SystemExit with a message, so a failure leaves
+# through os._exit.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.stderr.flush()
+    os._exit(1)
 
 # Variables given with -rd: design, def_file, tech_file, lefs, cell_gds, out
 technology = pya.Technology()
@@ -18,7 +29,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    raise SystemExit(f"gds: {def_file} has no cell {design}")
+    fail(f"gds: {def_file} has no cell {design}")
 
 # ----------------------------------------------------------------------------
 # Cell layouts in place of the LEF shapes
@@ -39,7 +50,7 @@ missing = [cell.name for cell in layout.each_cell()
            if cell.cell_index() != top.cell_index() and cell.name not in vias
            and cell.is_empty() and not cell.is_proxy() and top.is_parent_of(cell.cell_index())]
 if missing:
-    raise SystemExit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+    fail(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
 
 # ----------------------------------------------------------------------------
 # Top cell and what it uses

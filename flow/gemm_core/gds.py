@@ -3,7 +3,18 @@
 # ----------------------------------------------------------------------------
 
 import fnmatch
+import os
+import sys
+
 import pya
+
+
+# klayout returns 0 on a SystemExit with a message, so a failure leaves
+# through os._exit.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.stderr.flush()
+    os._exit(1)
 
 # Variables given with -rd: design, def_file, tech_file, lefs, cell_gds,
 # block_gds, empty, out
@@ -21,7 +32,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    raise SystemExit(f"gds: {def_file} has no cell {design}")
+    fail(f"gds: {def_file} has no cell {design}")
 
 # ----------------------------------------------------------------------------
 # Layouts in place of the LEF shapes
@@ -94,7 +105,7 @@ missing = [cell.name for cell in layout.each_cell()
            and cell.is_empty() and not cell.is_proxy()
            and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty.split())]
 if missing:
-    raise SystemExit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+    fail(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
 
 # ----------------------------------------------------------------------------
 # Top cell and what it uses
