@@ -151,14 +151,17 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 # Every level from RTL to GDS, the tile before the top, each level's whole
 # sign-off run, the project's own checks and the hand-off views. Runs
-# outside CI.
+# outside CI. A failed run or check stops none of the later steps, and the
+# target fails at the end.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gemm_tile-gds gemm_tile-netlist gemm_tile-views gemm_tile-image gemm_tile-scan-shift
-	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_full
-	$(MAKE) gemm_core-gds gemm_core-netlist gemm_core-layout-image gemm_core-scan-shift
-	signoff run signoff/gemm_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_full
-	$(MAKE) own-checks
-	$(MAKE) views
+	@status=0; \
+	$(MAKE) gemm_tile-gds gemm_tile-netlist gemm_tile-views gemm_tile-image gemm_tile-scan-shift || exit 1; \
+	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_full || status=1; \
+	$(MAKE) gemm_core-gds gemm_core-netlist gemm_core-layout-image gemm_core-scan-shift || exit 1; \
+	signoff run signoff/gemm_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
