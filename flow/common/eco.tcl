@@ -192,8 +192,11 @@ if {[llength $found] == 0} {
     # ------------------------------------------------------------------------
     # Nets of the changed cells
     # ------------------------------------------------------------------------
-    # Every net of a cell that was added, removed, resized, moved or rewired
-    # loses its wire and is routed anew.
+    # The nets of a cell that was added, removed, moved or resized to another
+    # footprint lose their wires and are routed anew. A cell that stays in
+    # its place with the same pins (another flavour, or pins joined to other
+    # nets) keeps the wires of the pins whose net is unchanged, so that its
+    # clock net keeps its route.
     set new_cells [cells]
     set touched {}
     dict for {name old} $old_cells {
@@ -212,18 +215,26 @@ if {[llength $found] == 0} {
         if {$old eq $new} {
             continue
         }
-        # A cell that only takes another flavour keeps its wires.
+        set kept [expr {[lrange $old 1 2] eq [lrange $new 1 2]}]
         if {[lindex $old 0] ne [lindex $new 0]} {
             dict lappend changes resized "$name [lindex $old 0] -> [lindex $new 0]"
-            if {[lrange $old 1 end] eq [lrange $new 1 end] && [same_footprint [lindex $old 0] [lindex $new 0]]} {
-                continue
-            }
-        } elseif {[lrange $old 1 2] ne [lrange $new 1 2]} {
+            set kept [expr {$kept && [same_footprint [lindex $old 0] [lindex $new 0]]}]
+        } elseif {!$kept} {
             dict lappend changes moved "$name [lindex $old 0]"
         } else {
             dict lappend changes rewired "$name [lindex $old 0]"
         }
-        lappend touched {*}[dict values [lindex $old 3]] {*}[dict values [lindex $new 3]]
+        if {!$kept} {
+            lappend touched {*}[dict values [lindex $old 3]] {*}[dict values [lindex $new 3]]
+            continue
+        }
+        foreach {one other} [list [lindex $old 3] [lindex $new 3] [lindex $new 3] [lindex $old 3]] {
+            dict for {pin net} $one {
+                if {![dict exists $other $pin] || [dict get $other $pin] ne $net} {
+                    lappend touched $net
+                }
+            }
+        }
     }
     foreach name [lsort -unique $touched] {
         set net [$block findNet $name]
