@@ -1,30 +1,30 @@
 name,figure,value
 gemm_core,bench_accept_pct,96.2
 gemm_core,bench_cycles,1376
-gemm_core,cell_area_um2,3357.23
+gemm_core,cell_area_um2,3323.96
 gemm_core,core_area_um2,82574.4
 gemm_core,die_area_um2,84012.3
 gemm_core,excepted_endpoints,2560
 gemm_core,exceptions,10
-gemm_core,hold_slack_ns,0.014079
+gemm_core,hold_slack_ns,0.013993
 gemm_core,max_delays_ns,5.941
 gemm_core,period_ns,0.941
-gemm_core,power_mw,156.82
-gemm_core,setup_slack_ns,0.115118
-gemm_core,synth_cells,11269
+gemm_core,power_mw,156.681
+gemm_core,setup_slack_ns,0.081775
+gemm_core,synth_cells,11295
 gemm_core,timed_endpoints,43169
-gemm_core,wire_length_um,361995
+gemm_core,wire_length_um,364333
 gemm_tile,bench_accept_pct,96.2
 gemm_tile,bench_cycles,1376
-gemm_tile,cell_area_um2,2234.49
+gemm_tile,cell_area_um2,2234.95
 gemm_tile,core_area_um2,3317.78
 gemm_tile,die_area_um2,3586.29
 gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,2
-gemm_tile,hold_slack_ns,0.007708
+gemm_tile,hold_slack_ns,0.00725
 gemm_tile,period_ns,0.941
-gemm_tile,power_mw,6.89739
-gemm_tile,setup_slack_ns,0.042304
+gemm_tile,power_mw,6.89762
+gemm_tile,setup_slack_ns,0.042531
 gemm_tile,synth_cells,11546
 gemm_tile,timed_endpoints,17682
-gemm_tile,wire_length_um,48589.4
+gemm_tile,wire_length_um,48604.9
