@@ -40,3 +40,12 @@ core_bench,gemm_core,bench,,,,,,
 bench_checks,gemm_core,bench_sim,,,,,,
 bench_checks_bad,gemm_core,bench_sim,,,,,,
 model_error_pairs,gemm_core,model_compare,,,,,,
+eco_tile,gemm_tile,5_3_eco,43.9,0.0,6.7,,,2235.0
+eco_core,gemm_core,5_3_eco,16.0,0.0,8.5,,,3324.0
+eco_core_0da110e,gemm_core,5_3_eco,29.3,0.0,5.3,,0,3358.2
+eco_core_all_ends,gemm_core,5_3_eco,14.4,0.0,9.7,,0,3359.0
+eco_core_missed_only,gemm_core,5_3_eco,14.9,0.0,8.5,,0,3357.2
+eco_tile_seed,gemm_tile,5_3_eco,23.9,0.0,6.8,,0,2235.0
+eco_tile_tight,gemm_tile,5_3_eco,50.7,0.0,9.8,,0,2241.0
+eco_signoff,gemm_tile,6_final,42.5,0.0,7.3,0,0,2235.0
+eco_signoff,gemm_core,6_final,81.8,0.0,14.0,0,0,3324.0
