@@ -49,3 +49,7 @@ eco_tile_seed,gemm_tile,5_3_eco,23.9,0.0,6.8,,0,2235.0
 eco_tile_tight,gemm_tile,5_3_eco,50.7,0.0,9.8,,0,2241.0
 eco_signoff,gemm_tile,6_final,42.5,0.0,7.3,0,0,2235.0
 eco_signoff,gemm_core,6_final,81.8,0.0,14.0,0,0,3324.0
+pre_release,gemm_tile,signoff,42.5,0.0,7.25,,0,2235.0
+pre_release,gemm_core,signoff,81.8,0.0,14.0,,0,3324.0
+release,gemm_tile,signoff,42.5,0.0,7.25,,0,2235.0
+release,gemm_core,signoff,81.8,0.0,14.0,,0,3324.0
