@@ -69,11 +69,11 @@ table says so.
 |      |                                                |          |                                        | tile_cols13, tile_cols14).     |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | R8   | Abutment hold was budgeted for zero skew       | high     | One balanced spine feeds all tile      | make check-clock: adjacent     |
-|      | between tiles. With the clock of u_tile4 20 ps |          | clock pins, with at most 15 ps between | tile clock pins 2.2 ps apart   |
-|      | after that of u_tile3 at FF and 5% OCV on the  |          | adjacent tiles at SS and FF. The tile  | at SS, 1.1 ps at FF; make      |
+|      | between tiles. With the clock of u_tile4 20 ps |          | clock pins, with at most 15 ps between | tile clock pins 1.2 ps apart   |
+|      | after that of u_tile3 at FF and 5% OCV on the  |          | adjacent tiles at SS and FF. The tile  | at SS, 0.8 ps at FF; make      |
 |      | unshared trees, the sum and weight-chain paths |          | pads the hold of psum_in and wgt_in    | flat-timing: worst hold at FF  |
-|      | miss hold by about 30 ps, and the top has no   |          | for a neighbour 15 ps early with OCV   | +8.2 ps, tile port paths       |
-|      | net on which to pad them.                      |          | on both trees, and its views are       | included (run core_route).     |
+|      | miss hold by about 30 ps, and the top has no   |          | for a neighbour 15 ps early with OCV   | +8.1 ps, tile port paths       |
+|      | net on which to pad them.                      |          | on both trees, and its views are       | included (run release).        |
 |      |                                                |          | written without a driving cell.        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | R9   | The skew feeder was undersized. Its 296 stages | medium   | The delay lines are written for        | run core_synth (feeder 3,084   |
@@ -101,9 +101,9 @@ table says so.
 |      |                                                |          | a toggle cleared by the reset is       |                                |
 |      |                                                |          | masked.                                |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| S3   | The top's IR analysis carried no current for   | medium   | Each tile's power from its own         | Top sign-off run core_route:   |
+| S3   | The top's IR analysis carried no current for   | medium   | Each tile's power from its own         | Top sign-off of run release:   |
 |      | the eight tiles, so the top grid would be      |          | workload run is applied at its supply  | each tile counts with the      |
-|      | sized for the SRAMs and top cells alone.       |          | pins in the top's analysis, before the | 6.897 mW of its own run, and   |
+|      | sized for the SRAMs and top cells alone.       |          | pins in the top's analysis, before the | 6.898 mW of its own run, and   |
 |      |                                                |          | top grid is sized.                     | the top's drop is 0.79% (tile  |
 |      |                                                |          |                                        | 0.30%).                        |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
@@ -123,3 +123,33 @@ two victims), the product and sum widths, the 5t + 2j skew against the
 handoffs of both buffers, the outlines at 58% and 53%, the pin counts on the
 tile edges and the IR split, and found them consistent. The plan's largest
 column sum was corrected from 294,912 to 147,456, which still fits 24 bits.
+
+Findings on the routed design
+=============================
+
+Rows T1 to T6 are findings on the routed and signed-off design of the
+first landing. They are listed in the following table with the fix and the
+run that shows it.
+
+=====  =====================================================  ==============================================  ===============================
+Row    Finding                                                Fix, or reason for none                         Covering test or run
+=====  =====================================================  ==============================================  ===============================
+T1     The tile views were up to 24.3 ps off flat timing at   The top's chains run through tile chains of a   make model-compare, run
+       SS on scan_in[1..3], where a tile's scan output fed    pair of tiles in turn (specification, section   model_error_pairs: 1.9 ps at
+       its own next chain and flat timing removed clock       7), and scan_in takes the abutment's hold       SS, 1.2 ps at TT, 0.8 ps at FF
+       pessimism inside the tile that a view cannot carry.    budget.                                         in func and capture
+T2     Four mutants survived the draw with no test.           The specification states the behaviour each     tb/gemm_core_checks.sv in make
+                                                              breaks. Checks inside the units catch all four  bench-sim and make random-start;
+                                                              in the simulator's bench. The sign-off bench    runs/mutants.rst gives the
+                                                              may not reach inside the design, so the draw    argument for each survivor
+                                                              is unchanged.
+T3     The flow had no post-route ECO stage.                  Stage 5_3_eco at both levels repairs what the   runs/eco.rst
+                                                              routed layout still misses and reports it.
+T4     Three reset crossings are taken on their reasons.      Each is described with its flops, assertion,    test=reset_compute,
+                                                              release and bench runs (specification,          test=reset_done,
+                                                              section 7). None fits a standard scheme.        test=reset_fabric
+T5     The core's figures rest on typical-only SRAM views.    Marked as estimates in the README, the          none
+                                                              specification and the integration notes.
+T6     The planned size of 209,000 cells was never in reach   The planned size is corrected to the measured   make check-cells
+       at COLS = 12.                                          counts (specification, sections 1 and 5).
+=====  =====================================================  ==============================================  ===============================

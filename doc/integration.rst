@@ -58,18 +58,18 @@ the tile's reference register in shift mode, and then times nothing with
 The tile's Liberty views must lie within 10 ps of flat timing at the tile
 ports, which the project's own checks hold them to. The core's view has no
 such target. Against the core's own timing in func mode it reads the two
-reset ports with more slack, by up to 236.8 ps on ``hresetn`` at SS,
+reset ports with more slack, by up to 257.6 ps on ``hresetn`` at SS,
 because their bound ignores clock latency, which a Liberty check cannot
 express. The paths from ``rst_n`` and ``hresetn`` must therefore be timed
 from the netlist and SPEF. At every other port the view lay between
-19.1 ps pessimistic and 1.9 ps optimistic against the core's own timing
-(run views_handoff).
+19.9 ps pessimistic and 1.9 ps optimistic against the core's own timing
+(run release).
 
 Each view was read back once. Both abstracts matched their DEF in every
 pin, layer and shape and in the outline, and the Liberty views matched the
 abstracts' pins. The GDS matched the DEF's die, with the tile's own layout
 in all eight places. The netlists linked, the flat netlist held the same
-139,822 cells as the hierarchical one, the parasitics annotated the
+139,172 cells as the hierarchical one, the parasitics annotated the
 netlists, and the SDC files read without a warning. The read-back is
 described in the record "Hand-off views and their read-back".
 
@@ -86,13 +86,26 @@ clk      west   941 ps          5.0 ns       act_*, wgt_*, res_*, scan chains 0 
 hclk     south  2.0 ns          5.0 ns       AHB-Lite, irq, scan chain 8
 =======  =====  ==============  ===========  ==============================================
 
+The core's clock figures measured on the routed layout are listed in the
+following table (make check-clock and make check-latency on the layouts of
+the release run, flat timing of the top with all eight tiles).
+
+======================================  ==================  ==========  =============
+Figure                                  SS                  FF          Limit
+======================================  ==================  ==========  =============
+clk insertion, port to flop, largest    400.1 ps            227.3 ps    595 ps
+clk skew over the compute flops         38.8 ps             22.9 ps     100 ps
+clk pins of adjacent tiles apart        1.2 ps              0.8 ps      15 ps
+tile latency, tile clk pin to flop      162.1 to 171.2 ps   not held    150 to 230 ps
+======================================  ==================  ==========  =============
+
 Port budgets count from the mean clock arrival at the core's port registers,
 and the uncertainty is 28 ps for setup and 8 ps for hold. The data ports take
 380 ps of input and output delay against ``clk`` and the AHB-Lite ports and
 ``irq`` take 1.0 ns against ``hclk``. In the capture and shift modes every
-port takes 40% of the 5.0 ns period. The core's clock insertion delay is at
-most 595 ps, which the chip's clock tree balances against its own registers
-on these ports.
+port takes 40% of the 5.0 ns period. The chip's clock tree balances the
+core's insertion delay against its own registers on these ports. The core's
+Liberty views carry the port timing at SS, TT and FF.
 
 ``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously
 and in either order, and each must be held low for at least 16 hclk cycles
@@ -101,17 +114,17 @@ and in either order, and each must be held low for at least 16 hclk cycles
 ``rst_n`` may be released at any time and needs no synchronizing in the
 chip. A fabric reset also resets the compute side. In test mode the reset
 pins drive the internal resets directly, so the tester holds them high
-except where it resets the core on purpose. ``test_mode`` is static.
+except where it resets the core on purpose. ``test_mode`` is static. The
+reset ports must be timed from the netlist and SPEF (section 1).
 
 ``irq`` is a level on ``hclk``. The AHB-Lite port decodes ``haddr[7:0]``, so
 the chip's decoder selects the core's 256-byte window with ``hsel``.
 
-3 Outline and pins
-==================
+3 Outline, pins and keep-out
+============================
 
-The core die measures 168.1 x 499.8 um at placement (run core_place), three
-times as tall as wide, against 190 x 570 um planned. The port sides are
-listed in the following table.
+The core measures 168.102 x 499.77 um (84,012 um2), three times as tall as
+wide. The port sides are listed in the following table.
 
 =====  ==============================================================================
 Side   Ports
@@ -120,32 +133,82 @@ west   res_* (north part), act_*, clk and rst_n (middle), wgt_* (south part)
 south  hclk, hresetn, AHB-Lite, irq, test_mode, scan_en, scan_in, scan_out
 =====  ==============================================================================
 
-A 30 x 30 um keep-out at the core's northwest corner is reserved for the
-chip's thermal monitor. The core places nothing there and blocks M1 to M5
-over it, and crosses it only on M6 and M7.
+Signal pins lie on M4 on the west side and on M5 on the south side. A
+30 x 30 um keep-out at the core's northwest corner is reserved for the
+chip's thermal monitor. The core places no cell there and routes no wire on
+M1 to M5 over it (make check-keepout), and crosses it only on M6 and M7.
+The core's abstract closes M1 to M7 over the whole outline, the keep-out
+among it, so the chip routes over the core only on M8 and above.
 
-The core routes signals on M1 to M7. Its power grid has M6 and M7 straps over
-the whole core, and the M7 straps are its supply pins (VDD and VSS). The chip
-grid connects to them from above.
+4 Supply and power
+==================
 
-4 IR drop
-=========
+The core's grid has M6 and M7 straps over the whole core, joined to the tile
+straps on M5 and to the SRAM supply pins on M4. The M7 straps are the core's
+supply pins (VDD and VSS), and the chip grid connects to them from above.
 
 The static IR drop limit is 3% of each rail, shared as 1% inside the tile and
 2% in the core's top level, measured from the core's supply pins. The chip's
 own grid drop adds to this, so the chip's budget for each rail must leave the
-core its 3%. In the core's analysis each 256x128 SRAM draws 6 mW and each
-256x64 SRAM 3 mW, and each tile draws the power of its own workload run.
+core its 3%. The figures of the release run are listed in the following
+table. Power is the sign-off command's figure from the workload run of the
+bench (test=workload) at TT.
 
-5 Scan
-======
+==========  ===========  ===========  ==========
+Level       IR drop      Limit        Power
+==========  ===========  ===========  ==========
+gemm_tile   0.30%        1%           6.90 mW
+gemm_core   0.79%        2%           156.7 mW
+==========  ===========  ===========  ==========
+
+In the core's analysis each 256x128 SRAM draws 6 mW and each 256x64 SRAM
+3 mW, and each tile draws the power of its own run.
+
+5 SRAMs
+=======
+
+The ten SRAMs are the kit's fakeram macros (eight fakeram_256x128 and two
+fakeram_256x64). The kit gives them a LEF abstract and a single typical
+Liberty view, and no layout. The core's GDS therefore holds them as empty
+cells. The chip must merge the real SRAM layout in their place and time the
+core again with the SRAMs' own corner views. The constraints derate the
+SRAM views by 10% in place of the missing corners. Every timing, power and
+IR figure of the core that rests on them is an estimate: the core's slack at
+each corner, its power and its IR drop.
+
+6 Test and scan
+===============
 
 The core has nine scan chains, which never mix the two clocks. Chains 0 to 7
-(``scan_in[7:0]``, ``scan_out[7:0]``) are clocked by ``clk`` and each links
-four tile chains with a share of the top's compute flops. Chain 8
-(``scan_in[8]``, ``scan_out[8]``) is clocked by ``hclk`` and holds the fabric
-flops. The chains are stitched after placement, so their lengths are known
-only from the routed netlist. The modes are listed in the following table.
+(``scan_in[7:0]``, ``scan_out[7:0]``) are clocked by ``clk``. Each holds a
+band of the top's compute flops and then four tile chains of one pair of
+tiles, alternating between them, so that no tile's scan output returns to
+the same tile. Chain 8 (``scan_in[8]``, ``scan_out[8]``) is clocked by
+``hclk`` and holds the fabric flops. The chains of the release run are
+listed in the following table (``4_1_chains.chains`` of the top's run,
+where tile chain 2.1 is chain 1 of ``u_tile2``).
+
+=====  ======  ========  ========  =========  ========================
+Chain  Clock   Flops     Inverted  Top flops  Tile chains in order
+=====  ======  ========  ========  =========  ========================
+0      clk        3,366  no              616  0.0, 1.0, 0.1, 1.1
+1      clk        3,366  no              616  1.2, 0.2, 1.3, 0.3
+2      clk        3,367  yes             617  2.0, 3.0, 2.1, 3.1
+3      clk        3,366  no              616  3.2, 2.2, 3.3, 2.3
+4      clk        3,366  no              616  4.0, 5.0, 4.1, 5.1
+5      clk        3,367  yes             617  5.2, 4.2, 5.3, 4.3
+6      clk        3,366  no              616  6.0, 7.0, 6.1, 7.1
+7      clk        3,367  yes             617  7.2, 6.2, 7.3, 6.3
+8      hclk          54  no               54  none
+=====  ======  ========  ========  =========  ========================
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. A compute chain
+begins at a top flop near its ports, runs through its band of top flops and
+its four tile chains, and ends at a top flop near its ports. ASAP7's scan
+flop has an inverting output, so a chain marked inverted returns its input
+inverted. Every chain of the routed core shifted 256 bits
+without error in simulation (make gemm_core-scan-shift). The modes are
+listed in the following table.
 
 =========  =============================  ==============================
 Mode       Case analysis                  Periods
@@ -158,14 +221,19 @@ shift      test_mode = 1, scan_en = 1     clk and hclk 5.0 ns (200 MHz)
 The reset synchronizers, the AHB-Lite address-phase and HREADYOUT flops and
 the data-port ready and valid output flops are not on the chains.
 
-6 Status
-========
+7 What was checked
+==================
 
-None of the hand-off views has been built yet. Both levels have been taken
-through detailed placement, and the core's outline above is the one measured
-there. The tile's abstract and its Liberty views at SS, TT and FF are written
-from its placed database for the core's own build (``make tile-views``), not
-from a routed tile. The Makefile produces the hand-off views once the layout
-flow of each level reaches the stage that writes them. Until then every
-other size and figure in these notes is the planned value of the
-Garret-GEMM core specification.
+Both levels were signed off by the sign-off command in every mode at SS, TT
+and FF, with the tile's views in the core (release run, section "Status" of
+the README). The project's own checks held the floorplan targets, the clock
+figures above, the SLVT share, the IR split, the cell count and the tile
+views against flat timing at every corner and mode. The hand-off views were
+read back as section 1 says.
+
+The following were not checked. The SRAMs have no layout and no corner
+views, so the core's DRC and LVS stop at their abstracts and their timing
+is an estimate. No antenna rule applies in the kit, and the abstracts carry
+no antenna values. Static IR drop was analysed, and dynamic drop was not.
+The core's Liberty view cannot carry the reset ports' bound. No test
+pattern generation or fault coverage run was made for the scan chains.

@@ -679,6 +679,12 @@ the top. In the top's analysis each 256x128 instance draws 6 mW and each
 analysis of the workload run, is applied at its supply pins. The tile's power
 is in place before the top grid is sized.
 
+The kit's SRAM macros have a single typical Liberty view and no layout. The
+constraints derate their cell delays by 10% in place of slow and fast
+views. Every timing, power and IR figure of the core that rests on them is
+therefore an estimate until the chip times the core with the real SRAMs'
+views.
+
 SLVT cells are at most 32% of the cells of each level. Tile utilization is
 standard-cell area over core area. Top utilization is standard-cell area plus
 the outline areas of the tiles and SRAMs, over core area.
@@ -692,5 +698,6 @@ period is set. The same tree reads about 100 ps at FF.
 
 The RTL is frozen from commit 30ea13c on. From then on a change of the RTL
 needs a reason from a sign-off report, a row of the design review or a
-failing test. The measured figures of both levels, with the runs that made
-them, are kept with the repository's run records.
+failing test. Release 1.0 is signed off at both levels, and its measured
+figures, with the runs that made them, are kept with the repository's run
+records.
