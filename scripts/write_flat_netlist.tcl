@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Usage: TILE_NETLIST=FILE CORE_NETLIST=FILE NETLIST=FILE
-#        laypnr -exit scripts/write_flat_netlist.tcl
+#        run by the layout tool (make views)
 source flow/gemm_tile/settings.tcl
 set tile_flavours $design(flavours)
 source flow/gemm_core/settings.tcl

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Usage: SETTINGS=FILE LAYOUT_DB=FILE SPEF=FILE MODE=func|capture|shift
-#        SDC=FILE THREADS=N [TILE_VIEWS=FOLDER] laypnr -exit scripts/write_sdc.tcl
+#        SDC=FILE THREADS=N [TILE_VIEWS=FOLDER], run by the layout tool (make views)
 source $::env(SETTINGS)
 source flow/common/platform.tcl
 set_thread_count $::env(THREADS)

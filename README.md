@@ -21,7 +21,7 @@ doc/images holds the routed tile and the placed core too.
 This README describes release 1.0 (tag v1.0). Its figures come from one
 `make signoff` from a clean checkout of commit f01d797 with an empty build
 folder, at 8 threads (run release, runs/release.rst). The commits after it
-change only documents and run records. Both levels end
+change only documents, run records and script comments. Both levels end
 SIGNOFF PASS in their whole sign-off runs, every own check passes, and
 signoff/pending is empty. The core's timing, power and IR figures rest on
 the kit's SRAM views, which are typical only and derated by 10% in the
