@@ -53,16 +53,17 @@ real SRAMs' views (Garret-GEMM chip integration notes, section 5).
 | Bench coverage and mutants | 90% lines and branches, 85% mutants | 100% and 100%; 96.7% (tile), 90.0% (core) | release: sign-off |
 
 Sign-off verdicts and excerpts of both reports are in
-`signoff/reports/gemm_tile.txt` and `signoff/reports/gemm_core.txt`, and
-every run is in `runs/runs.csv` and `runs/signoff.csv`.
+`signoff/reports/gemm_tile.txt` and `signoff/reports/gemm_core.txt`. The
+runs are listed in `runs/runs.csv`, and `runs/signoff.csv` holds the
+figures that the sign-off record check compares against.
 
 ### Open items
 
 Nothing stands in signoff/pending. The following are known and left as
 they are.
 
-- Four mutants survive the sign-off command's draw at both levels (tile
-  96.7%, core 90.0%, above the 85% bar). The sign-off bench may not reach
+- Four mutants survive the sign-off command's draw, one at the tile and
+  three at the core (96.7% and 90.0% caught, above the 85% bar). The sign-off bench may not reach
   inside the design, so they are caught by checks inside the units that run
   in the simulator's bench (`make bench-sim`, `make random-start`), and
   runs/mutants.rst argues why none changes a port of the core.
