@@ -138,7 +138,7 @@ register is reset to the value shown by ``hresetn`` only.
 Offset  Register    Access                  Bits    Field    Reset  Description
 ======  ==========  ======================  ======  =======  =====  ===============================
 0x00    ID          read, writes ignored    [7:0]   COLS     0x0C   columns per tile
-0x00    ID          read, writes ignored    [15:8]  VERSION  0x01   design version
+0x00    ID          read, writes ignored    [15:8]  VERSION  0x02   design version
 0x04    CTRL        write, reads 0          [0]     START    0      1 starts a job, 0 has no effect
 0x08    STATUS      read                    [0]     BUSY     0      job running
 0x08    STATUS      read, write 1 to clear  [1]     DONE     0      job ended
@@ -147,9 +147,12 @@ Offset  Register    Access                  Bits    Field    Reset  Description
 0x0C    IRQ_ENABLE  read, write             [2]     ABORTED  0      interrupt on STATUS.ABORTED
 0x10    PASS_LEN    read, write             [7:0]   LENGTH   0      vectors per pass less 1 (M-1)
 0x14    PASS_COUNT  read, write             [15:0]  COUNT    0      passes per job less 1 (P-1)
+0x18    PROGRESS    read, writes ignored    [16:0]  PASSES   0      passes of the current or last
+                                                                    job written to their bank
 ======  ==========  ======================  ======  =======  =====  ===============================
 
-ID therefore reads 0x0000010C. ``irq`` is a registered level equal to
+ID therefore reads 0x0000020C. Release 1.0 has no PROGRESS register and
+reads ID as 0x0000010C. ``irq`` is a registered level equal to
 (STATUS.DONE and IRQ_ENABLE.DONE) or (STATUS.ABORTED and IRQ_ENABLE.ABORTED),
 and changes at the same hclk edge as the bits it depends on. START leaves
 DONE and ABORTED as they are.
@@ -173,8 +176,8 @@ listed in the following table.
 ==================================================  ==========================================
 Transfer                                            Condition
 ==================================================  ==========================================
-any access                                          haddr is not 0x00, 0x04, 0x08, 0x0C, 0x10
-                                                    or 0x14 (includes haddr[1:0] not 0)
+any access                                          haddr is not 0x00, 0x04, 0x08, 0x0C, 0x10,
+                                                    0x14 or 0x18 (includes haddr[1:0] not 0)
 any access                                          hsize is not 3'b010 (32 bits)
 write to CTRL, PASS_LEN or PASS_COUNT               BUSY
 write to CTRL                                       compute side in reset
@@ -188,12 +191,41 @@ gets ERROR if its address phase ends from the third hclk edge after ``rst_n``
 falls up to the fourth edge after ``rst_n`` rises, or one edge later where
 ``rst_n`` changes close to an hclk edge.
 A CTRL write of 0 that is not in error is an OKAY with no effect. Writes to
-STATUS and IRQ_ENABLE are allowed while BUSY.
+STATUS and IRQ_ENABLE are allowed while BUSY. A write to ID or PROGRESS is an
+OKAY with no effect, also while BUSY.
 
 A read returns the register values as they stand after the edge that ends its
 address phase. A read placed directly behind a write therefore returns what
 that write left, and a STATUS read directly behind an accepted START returns
 BUSY = 1.
+
+Job progress
+------------
+
+PROGRESS.PASSES counts the passes of the current job, or of the last one,
+whose results have been written to their accumulator bank. A pass counts
+from the clk edge that writes its last accumulator row. The count runs from
+0 to P and obeys the following rules:
+
+* A read directly behind an accepted START (a CTRL write of START = 1 that
+  gets OKAY) returns 0, and so does every read until the job's first pass
+  is written.
+* During a job PASSES never decreases and never exceeds the number of passes
+  written so far.
+* PASSES trails the compute side by at most four hclk cycles. A read whose
+  address phase ends at the fourth hclk edge after the clk edge that writes
+  the last row of pass p, or at any later edge, counts pass p. The Garret-GEMM
+  core specification, section 7, derives the bound.
+* From the STATUS read that first shows DONE until the next START, PASSES
+  reads P.
+* A compute reset leaves PASSES as it stands. After it has aborted a job,
+  PASSES holds at most the number of passes written before the reset, and
+  shows only values that the count of that job took. A compute reset while
+  no job runs leaves PASSES unchanged.
+* ``hresetn`` clears PASSES to 0.
+
+A START that meets the compute side entering reset (ABORTED set, no job
+runs, section 4) also clears PASSES to 0, since it was accepted.
 
 4 Requests that meet
 ====================
@@ -262,6 +294,15 @@ table.
 | Read directly behind a write or a START        | The read returns the values that the write   |
 |                                                | left.                                        |
 +------------------------------------------------+----------------------------------------------+
+| PROGRESS read directly behind an accepted      | PASSES reads 0.                              |
+| START                                          |                                              |
++------------------------------------------------+----------------------------------------------+
+| PROGRESS read in the hclk cycle in which a     | PASSES reads the count before or after the   |
+| pass is written                                | pass, never another value.                   |
++------------------------------------------------+----------------------------------------------+
+| STATUS read that first shows DONE, and any     | PASSES reads P.                              |
+| later PROGRESS read before the next START      |                                              |
++------------------------------------------------+----------------------------------------------+
 
 5 Resets
 ========
@@ -284,7 +325,7 @@ is aborted, partly transferred data is discarded, and the SRAM contents
 become undefined. The AHB-Lite port keeps working. If BUSY was set, BUSY is
 cleared and ABORTED set within three hclk edges of ``rst_n`` falling, and
 ``irq`` rises if IRQ_ENABLE.ABORTED is set. If no job was running, STATUS is
-unchanged. The other registers keep their values.
+unchanged. The other registers keep their values, PROGRESS included.
 
 After ``rst_n`` rises the data ports stay idle until a new job starts. CTRL
 writes get ERROR until the release has reached the fabric, four hclk edges

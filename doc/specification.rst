@@ -450,6 +450,56 @@ event. The first AHB-Lite address phase after ``hresetn`` rises is recorded by
 flops reset directly by ``hresetn``, and its data phase waits until the
 synchronized fabric reset has ended.
 
+Pass count
+----------
+
+PROGRESS.PASSES (Garret-GEMM interface, section 3) is built from a pass count
+that crosses from clk to hclk as a Gray code. The drain raises a pass-written
+strobe in the cycle whose ending edge writes the last accumulator row of a
+pass, and at that edge the compute side advances a 17-bit Gray count of
+every pass written since the last fabric reset. The count is not cleared at
+a job start, nor by a compute reset alone, so the crossing word changes in
+exactly one bit at an edge that writes a pass and in none at any other edge.
+Only the fabric reset clears it, through a synchronizer of ``hresetn`` in
+the clk domain, while the fabric side is itself in reset.
+
+The fabric synchronizes the 17 bits in two flops each, with no clear, and
+decodes them to a binary total. An accepted START copies that total into a
+base register and sets a valid flag, and PASSES reads the total less the
+base, modulo 2^17, while the flag is set, and 0 before. The fabric reset
+clears the flag. The base is taken while no pass can be written, because
+START is refused while BUSY and while the compute side is seen in reset,
+and the last pass of a job, aborted or done, was written at least four hclk
+cycles earlier. The difference thus counts exactly the passes of the
+current job. P is at most 65,536, below the count's range of 2^17.
+
+A synchronizer flop that samples a changing bit settles to the old or the
+new value. Since only one bit changes, the decoded total is the count
+before or after the pass, never a third value. A compute reset asserts
+asynchronously and may leave the strobe's flops unsettled, but the Gray
+register's next value differs from its present one in one bit only, so the
+count either takes the pass or does not. An assertion in the pass crossing
+checks in every simulation that the crossing word changes in at most one
+bit at each clk edge outside test mode, from the first edge at which it is
+known, and the fabric reset is its only exception.
+
+The lag of PASSES behind the compute side is bounded as follows. Let the
+clk edge that writes the last row of pass p change the Gray word, and let e1
+be the next hclk edge. The first synchronizer stage takes the new word at
+e1, or at e2 where the change falls within the flop's setup window or the
+flop resolves late. The second stage holds it after e2 or e3. A read returns
+the second stage's value at the edge that ends its address phase, so a read
+whose address phase ends at e3, or e4 in the late case, counts pass p. PASSES
+therefore trails the compute side by at most four hclk cycles (8.0 ns).
+
+The DONE event of a job leaves the compute side when its last result beat
+is taken, which is after the last pass was written. On the fabric side it
+passes two synchronizer stages, the detector, a mask stage and the STATUS
+flop, so a read first shows DONE at the fifth hclk edge after the first
+hclk edge behind the event, or later. The last pass reaches PASSES by the
+fourth such edge at the latest, so the first STATUS read that shows DONE is
+never ahead of PASSES = P.
+
 Reset paths outside the synchronizers
 -------------------------------------
 
@@ -517,6 +567,8 @@ rst_n     compute-in-reset synchronizer and two further       2 + 2 hclk        
 hresetn   fabric synchronizer, fabric logic and START         2 hclk            4.00
           toggle cleared
 hresetn   START toggle receiver and detector                  2 + 2 clk         3.76
+hresetn   pass count reset synchronizer and Gray count        2 + 1 clk, then   6.82
+          cleared, then the pass count synchronizer           2 hclk
 either    phase allowance                                     1 clk + 1 hclk    2.94
 ========  ==================================================  ================  =========
 
@@ -525,7 +577,8 @@ then passes the fabric's receiver in 5 hclk, while the compute-in-reset level
 reaches BUSY and ABORTED in 4 hclk alongside it. With the phase allowance this
 gives 1.88 + 10.00 + 2.94 = 14.8 ns. For ``hresetn`` the fabric side clears in
 2 hclk and the cleared START toggle then passes the compute receiver in 4 clk,
-giving 4.00 + 3.76 + 2.94 = 10.7 ns. With both resets asserted the chains run
+giving 4.00 + 3.76 + 2.94 = 10.7 ns. The cleared pass count reaches the
+fabric's decoder in 2.82 + 4.00 ns, inside the same bound. With both resets asserted the chains run
 at once and the longer one governs. The required minimum is thus 14.8 ns,
 about 7.4 hclk cycles.
 
@@ -701,3 +754,9 @@ needs a reason from a sign-off report, a row of the design review or a
 failing test. Release 1.0 is signed off at both levels, and its measured
 figures, with the runs that made them, are kept with the repository's run
 records.
+
+Release 1.1 adds PROGRESS and sets ID.VERSION to 0x02. It is made as a
+functional ECO on release 1.0's routed core, so the frozen RTL, testbench
+and scripts stay as they are and still rebuild release 1.0. The RTL and
+testbench changes of release 1.1 are patches applied to a copy at build
+time. The tile does not change.
