@@ -100,6 +100,10 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(call chain,$(level),1_synth.v,$(STAGES_$(level))))
 $(foreach level,$(LEVELS),$(foreach target,$(TARGETS_$(level)),$(eval $(call target_rule,$(level),$(target)))))
 
+# Levels that are only synthesized here, such as the patched RTL of an ECO,
+# whose layout stages their own rules give
+$(foreach level,$(SYNTH_ONLY),$(eval $(call synth_rules,$(level))))
+
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place:     $(addsuffix -place,$(LEVELS))
 
