@@ -153,3 +153,37 @@ T5     The core's figures rest on typical-only SRAM views.    Marked as estimate
 T6     The planned size of 209,000 cells was never in reach   The planned size is corrected to the measured   make check-cells
        at COLS = 12.                                          counts (specification, sections 1 and 5).
 =====  =====================================================  ==============================================  ===============================
+
+Review of release 1.1
+=====================
+
+The PROGRESS change of release 1.1 adds a crossing from clk to hclk, so its
+design was reviewed against the requirements before the RTL was patched.
+The reviewer had no part in the change and read the requirements, the
+specification and the interface. It worked through a job start, the last
+pass against DONE, a compute reset in each cycle around a count change, the
+fabric reset, both resets, back-to-back jobs, the minimum reset length, the
+lag bound and the wrap of the 17-bit count. It showed four faults, listed
+in the following table. It found none in the fabric reset, both resets, the
+minimum reset length (the new chain of 6.8 ns lies inside the 14.8 ns
+bound) or the wrap of the count.
+
+=====  =====================================================  ==============================================  ===============================
+Row    Failing case                                           Fix, or reason for none                         Covering test or run
+=====  =====================================================  ==============================================  ===============================
+P1     medium: rst_n falls 0.5 ns before the edge that        The pass-written strobe is gated by the         test=progress (compute reset
+       writes the last row of pass k. The wrappers hold the   compute reset, as the macros' enables are, so   stepped across the strobe), the
+       macros' enables low, so the row is not written, but    a row that is not written is not counted. A     pass check in the unit checks
+       the strobe flop still counts pass k.                   pass whose edge meets the assertion may or may
+                                                              not be counted (interface, section 3).
+P2     low: a PROGRESS read whose address phase ends at the   The interface states that a read returns the    test=regs and test=progress
+       edge of an accepted START's data phase returns the     crossed count before the edge less the base     (read pipelined behind START,
+       last job's P, if base and flag are read before the     after it, and the RTL forces 0 in that cycle.   after a finished job)
+       edge.
+P3     low: with a stale DONE, "from the STATUS read that     The span is defined from the edge at which the  test=progress and test=workload
+       first shows DONE" does not give the P window, nor      DONE event sets STATUS.DONE until the next      (PASSES = P from the DONE read
+       its end at hresetn.                                    accepted START or hresetn.                      on, 0 after hresetn)
+P4     low: the lag bound fails if the Gray word takes 1.95   The constraints bound every path from clk to    sign-off timing in func mode at
+       ns to reach the first synchronizer stage.              hclk to 941 ps, and the derivation now states   SS and FF (crossing max delay),
+                                                              it (specification, section 7).                  the lag check in the unit checks
+=====  =====================================================  ==============================================  ===============================

@@ -216,13 +216,22 @@ from the clk edge that writes its last accumulator row. The count runs from
   address phase ends at the fourth hclk edge after the clk edge that writes
   the last row of pass p, or at any later edge, counts pass p. The Garret-GEMM
   core specification, section 7, derives the bound.
-* From the STATUS read that first shows DONE until the next START, PASSES
-  reads P.
+* From the hclk edge at which the job's DONE event sets STATUS.DONE until
+  the next accepted START or ``hresetn``, PASSES reads P. The first STATUS
+  read that shows DONE, and every read after it in that span, thus sees
+  PASSES = P.
 * A compute reset leaves PASSES as it stands. After it has aborted a job,
   PASSES holds at most the number of passes written before the reset, and
-  shows only values that the count of that job took. A compute reset while
-  no job runs leaves PASSES unchanged.
+  shows only values that the count of that job took. A pass whose last row
+  is due at the clk edge at which the reset asserts may or may not be
+  counted, as its row write races the reset at that edge. A compute reset
+  while no job runs leaves PASSES unchanged.
 * ``hresetn`` clears PASSES to 0.
+
+A PROGRESS read returns the crossed count as it stood before the hclk edge
+that ends the read's address phase, less the job's base as it stands after
+that edge. The base moves only at an accepted START, so a read at the edge
+that ends the START's data phase returns 0.
 
 A START that meets the compute side entering reset (ABORTED set, no job
 runs, section 4) also clears PASSES to 0, since it was accepted.
@@ -300,8 +309,8 @@ table.
 | PROGRESS read in the hclk cycle in which a     | PASSES reads the count before or after the   |
 | pass is written                                | pass, never another value.                   |
 +------------------------------------------------+----------------------------------------------+
-| STATUS read that first shows DONE, and any     | PASSES reads P.                              |
-| later PROGRESS read before the next START      |                                              |
+| STATUS read that first shows DONE, and any     | PASSES reads P until the next accepted START |
+| later PROGRESS read                            | or ``hresetn``.                              |
 +------------------------------------------------+----------------------------------------------+
 
 5 Resets

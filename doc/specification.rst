@@ -475,22 +475,28 @@ current job. P is at most 65,536, below the count's range of 2^17.
 
 A synchronizer flop that samples a changing bit settles to the old or the
 new value. Since only one bit changes, the decoded total is the count
-before or after the pass, never a third value. A compute reset asserts
-asynchronously and may leave the strobe's flops unsettled, but the Gray
-register's next value differs from its present one in one bit only, so the
-count either takes the pass or does not. An assertion in the pass crossing
+before or after the pass, never a third value. The strobe is gated by the
+compute reset, which the SRAM wrappers also use to drop the macros' enables
+from the moment it asserts, so a pass whose last row is not written is not
+counted. That reset asserts asynchronously, so at the edge where it meets
+the strobe both the row write and the count may or may not take place, but
+the Gray register's next value differs from its present one in one bit
+only, so the count either takes the pass or does not. An assertion in the pass crossing
 checks in every simulation that the crossing word changes in at most one
 bit at each clk edge outside test mode, from the first edge at which it is
 known, and the fabric reset is its only exception.
 
 The lag of PASSES behind the compute side is bounded as follows. Let the
 clk edge that writes the last row of pass p change the Gray word, and let e1
-be the next hclk edge. The first synchronizer stage takes the new word at
-e1, or at e2 where the change falls within the flop's setup window or the
-flop resolves late. The second stage holds it after e2 or e3. A read returns
-the second stage's value at the edge that ends its address phase, so a read
-whose address phase ends at e3, or e4 in the late case, counts pass p. PASSES
-therefore trails the compute side by at most four hclk cycles (8.0 ns).
+be the next hclk edge. The constraints bound every path from clk to hclk to
+941 ps, less than an hclk period less a flop's setup time, so the new word
+is at the first synchronizer stage before the setup window of e2. That stage
+takes it at e1, or at e2 where it arrives within the setup window of e1 or
+the flop resolves to the old value. The second stage holds it after e2 or
+e3. A read returns the second stage's value as it stood before the edge
+that ends its address phase, so a read whose address phase ends at e3, or
+e4 in the late case, counts pass p. PASSES therefore trails the compute
+side by at most four hclk cycles (8.0 ns).
 
 The DONE event of a job leaves the compute side when its last result beat
 is taken, which is after the last pass was written. On the fabric side it
