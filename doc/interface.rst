@@ -212,8 +212,8 @@ from the clk edge that writes its last accumulator row. The count runs from
   is written.
 * During a job PASSES never decreases and never exceeds the number of passes
   written so far.
-* PASSES trails the compute side by at most four hclk cycles. A read whose
-  address phase ends at the fourth hclk edge after the clk edge that writes
+* PASSES trails the compute side by at most five hclk cycles. A read whose
+  address phase ends at the fifth hclk edge after the clk edge that writes
   the last row of pass p, or at any later edge, counts pass p. The Garret-GEMM
   core specification, section 7, derives the bound.
 * From the hclk edge at which the job's DONE event sets STATUS.DONE until

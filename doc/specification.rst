@@ -464,12 +464,13 @@ Only the fabric reset clears it, through a synchronizer of ``hresetn`` in
 the clk domain, while the fabric side is itself in reset.
 
 The fabric synchronizes the 17 bits in two flops each, with no clear, and
-decodes them to a binary total. An accepted START copies that total into a
+decodes them to a binary total in a register of its own, so that the read
+path holds only the subtraction below and the read select. An accepted START copies that total into a
 base register and sets a valid flag, and PASSES reads the total less the
 base, modulo 2^17, while the flag is set, and 0 before. The fabric reset
 clears the flag. The base is taken while no pass can be written, because
 START is refused while BUSY and while the compute side is seen in reset,
-and the last pass of a job, aborted or done, was written at least four hclk
+and the last pass of a job, aborted or done, was written at least five hclk
 cycles earlier. The difference thus counts exactly the passes of the
 current job. P is at most 65,536, below the count's range of 2^17.
 
@@ -493,18 +494,21 @@ be the next hclk edge. The constraints bound every path from clk to hclk to
 is at the first synchronizer stage before the setup window of e2. That stage
 takes it at e1, or at e2 where it arrives within the setup window of e1 or
 the flop resolves to the old value. The second stage holds it after e2 or
-e3. A read returns the second stage's value as it stood before the edge
-that ends its address phase, so a read whose address phase ends at e3, or
-e4 in the late case, counts pass p. PASSES therefore trails the compute
-side by at most four hclk cycles (8.0 ns).
+e3, and the total register after e3 or e4. A read returns the total
+register's value as it stood before the edge that ends its address phase,
+so a read whose address phase ends at e4, or e5 in the late case, counts
+pass p. PASSES therefore trails the compute side by at most five hclk
+cycles (10.0 ns).
 
 The DONE event of a job leaves the compute side when its last result beat
 is taken, which is after the last pass was written. On the fabric side it
 passes two synchronizer stages, the detector, a mask stage and the STATUS
 flop, so a read first shows DONE at the fifth hclk edge after the first
 hclk edge behind the event, or later. The last pass reaches PASSES by the
-fourth such edge at the latest, so the first STATUS read that shows DONE is
-never ahead of PASSES = P.
+fifth such edge at the latest, so the first STATUS read that shows DONE is
+never ahead of PASSES = P. In fact the last result beat is taken at least
+eight clk cycles after the last row is written (M = 1), so PASSES leads
+DONE by two hclk edges or more.
 
 Reset paths outside the synchronizers
 -------------------------------------

@@ -280,7 +280,7 @@ diff -ruN a/rtl/core/gemm_core.v b/rtl/core/gemm_core.v
 diff -ruN a/rtl/core/pass_crossing.v b/rtl/core/pass_crossing.v
 --- a/rtl/core/pass_crossing.v
 +++ b/rtl/core/pass_crossing.v
-@@ -0,0 +1,72 @@
+@@ -0,0 +1,79 @@
 +// ----------------------------------------------------------------------------
 +// pass_crossing.v  Gray-coded pass count from clk to hclk
 +// ----------------------------------------------------------------------------
@@ -299,6 +299,7 @@ diff -ruN a/rtl/core/pass_crossing.v b/rtl/core/pass_crossing.v
 +    wire [16:0] pass_gray_change;
 +    wire [16:0] synced_gray;
 +    reg  [16:0] synced_binary;
++    reg  [16:0] pass_total_q;
 +
 +    integer bit_index;
 +
@@ -350,7 +351,13 @@ diff -ruN a/rtl/core/pass_crossing.v b/rtl/core/pass_crossing.v
 +            synced_binary[bit_index] = synced_binary[bit_index + 1] ^ synced_gray[bit_index];
 +    end
 +
-+    assign pass_total = synced_binary;
++    // The decoded total is registered, so that the read path holds only the
++    // job's subtraction and the read select.
++    always @(posedge hclk) begin
++        pass_total_q <= synced_binary;
++    end
++
++    assign pass_total = pass_total_q;
 +
 +endmodule
 diff -ruN a/rtl/core/reset_control.v b/rtl/core/reset_control.v
