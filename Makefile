@@ -104,6 +104,9 @@ $(foreach level,$(LEVELS),$(foreach target,$(TARGETS_$(level)),$(eval $(call tar
 # whose layout stages their own rules give
 $(foreach level,$(SYNTH_ONLY),$(eval $(call synth_rules,$(level))))
 
+# ECO levels chain their stages from a database that another level built
+$(foreach level,$(ECO_LEVELS),$(call chain,$(level),$(ECO_START_$(level)),$(STAGES_$(level))))
+
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place:     $(addsuffix -place,$(LEVELS))
 

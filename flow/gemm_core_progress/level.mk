@@ -38,3 +38,79 @@ progress-sources:
 # ----------------------------------------------------------------------------
 SYNTH_ONLY       += gemm_core_progress
 $(progress_dir)/1_synth.key: progress-sources build/gemm_core/tile_views/gemm_tile_ss.lib
+
+# ----------------------------------------------------------------------------
+# Released core
+# ----------------------------------------------------------------------------
+# The ECO starts from release 1.0's final database, which the gemm_core
+# rules build. Its key is the content of the released DEF.
+progress_release = $(gemm_core_run)/6_final
+
+$(progress_dir)/6_release.key: FORCE $(progress_release).def
+	@mkdir -p $(@D)
+	@RUN_DIR=$(progress_dir) $(KEY) $@ flow/gemm_core_progress/settings.tcl "" "$(PNR_VERSION)" $(progress_release).def
+
+$(progress_dir)/6_release.odb: $(progress_dir)/6_release.key $(progress_release).odb
+	@cp $(progress_release).odb $@
+	@cp $(progress_release).def $(progress_dir)/6_release.def
+
+# ----------------------------------------------------------------------------
+# Netlist patch
+# ----------------------------------------------------------------------------
+# The patch is made from the patched RTL's netlist and the released core's
+# netlist, with the slow corner's cell functions.
+progress_libs = $(shell printf '%s\n' 'source flow/gemm_core_progress/settings.tcl' \
+    'source flow/common/platform.tcl' 'puts [platform_libs SS $$design(flavours)]' | tclsh)
+
+$(progress_dir)/patch.tcl: $(progress_dir)/1_synth.v $(progress_release).v flow/gemm_core_progress/cones.py
+	@echo "== $(PROGRESS) netlist patch"
+	@python3 flow/gemm_core_progress/cones.py $(progress_dir)/1_synth.v $(progress_release).v \
+	    $@.new $(progress_dir)/patch.rpt $(progress_libs) > $(progress_dir)/patch.log 2>&1 \
+	    || { rm -f $@.new; tail -n 20 $(progress_dir)/patch.log; exit 1; }
+	@cat $(progress_dir)/patch.log
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(progress_dir)/7_1_patch.key: $(progress_dir)/patch.tcl
+
+# ----------------------------------------------------------------------------
+# ECO stages
+# ----------------------------------------------------------------------------
+# The patch stage places and routes the new cells, the ECO stage repairs
+# timing on extracted wires and the fill stage ends the layout.
+STAGES_gemm_core_progress = 7_1_patch 7_2_eco 7_3_fill
+ARRAYS_gemm_core_progress_patch = design corners patch detail
+ARRAYS_gemm_core_progress_eco   = design corners tree detail eco patch
+ARRAYS_gemm_core_progress_fill  = design corners tree fill patch
+ECO_LEVELS       += gemm_core_progress
+ECO_START_gemm_core_progress = 6_release.odb
+
+$(progress_dir)/6_final.odb $(progress_dir)/6_final.def &: $(progress_dir)/7_3_fill.odb
+	@cp $(progress_dir)/7_3_fill.def $(progress_dir)/6_final.def
+	@cp $(progress_dir)/7_3_fill.odb $(progress_dir)/6_final.odb
+
+.PHONY: progress-patch progress-final progress-gds progress-netlist
+progress-patch: $(progress_dir)/7_1_patch.odb
+progress-final: $(progress_dir)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS and netlist of the ECO layout
+# ----------------------------------------------------------------------------
+# The cells, tiles and SRAMs take their layouts as at the released core.
+$(progress_dir)/6_final.gds: $(progress_dir)/6_final.def $(gemm_core_views)/gemm_tile.gds flow/gemm_core/gds.py
+	@echo "== $(PROGRESS) GDS"
+	@rm -f $@
+	@klayout -zz -r flow/gemm_core/gds.py -rd design=gemm_core -rd def_file=$< \
+	    -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd lefs="$(gemm_core_lefs)" -rd cell_gds="$(gemm_core_gds)" \
+	    -rd block_gds="$(gemm_core_views)/gemm_tile.gds" -rd empty="fakeram_*" -rd out=$@ \
+	    > $(progress_dir)/6_final.gds.log 2>&1 \
+	    || { tail -n 20 $(progress_dir)/6_final.gds.log; exit 1; }
+	@tail -n 1 $(progress_dir)/6_final.gds.log
+
+$(progress_dir)/6_final.v: $(progress_dir)/6_final.odb flow/common/netlist.tcl
+	@env STAGE_INPUT=$< NETLIST=$@ REMOVED_PORTS="" $(PNR_RUN) flow/common/netlist.tcl \
+	    > $(progress_dir)/6_final.v.log 2>&1 \
+	    || { tail -n 20 $(progress_dir)/6_final.v.log; exit 1; }
+
+progress-gds: $(progress_dir)/6_final.gds
+progress-netlist: $(progress_dir)/6_final.v
