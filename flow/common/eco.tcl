@@ -16,23 +16,11 @@ set block [ord::get_db_block]
 set input [file rootname $::env(STAGE_INPUT)]
 set prefix $run_dir/$stage
 
+source flow/common/wires.tcl
+
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
-# The layout tool's extraction drops the router's patches from the loaded
-# database, so the wires are extracted from the written DEF in an OpenROAD
-# session of their own, as for the tile's views. The stage key does not
-# cover that script.
-proc read_wires {def spef} {
-    global corners
-    exec env CHECK_DEF=$def SPEF=$spef \
-        openroad -threads $::env(THREADS) -no_init -no_splash -exit scripts/write_spef.tcl \
-        >@ stdout 2>@ stderr
-    foreach corner $corners(timing) {
-        read_spef -corner $corner $spef
-    }
-}
-
 # Slack at each corner, the ends under the margins and the limit violations
 proc figures {} {
     global corners eco
@@ -279,6 +267,7 @@ set lines [list \
     "eco $stage of $design(top) on [file tail $input].odb, mode $::env(SIGNOFF_MODE)" \
     [format "margins: setup %.1f ps, hold %.1f ps" $eco(setup_margin) $eco(hold_margin)] \
     "wires: extracted from each DEF by scripts/write_spef.tcl, read for [join $corners(timing) {, }]" \
+    "timing: on the Liberty tables alone, as at sign-off" \
     "" \
     [format "%-24s %10s %10s" figure before after]]
 dict for {name number} $before {

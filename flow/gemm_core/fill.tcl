@@ -30,17 +30,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Extraction drops the router's patches from the database, so the layout
-# is written first.
+# The final timing extracts the written DEF, so the layout is saved first.
 save_stage
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-# The extraction reaches the timer through a SPEF file.
-extract_parasitics -ext_model_file $platform(dir)/rcx_patterns.rules
-write_spef $run_dir/$stage.spef
-read_spef $run_dir/$stage.spef
+source flow/common/wires.tcl
+read_wires $run_dir/$stage.def $run_dir/$stage.spef
 clock_report clk $run_dir/$stage
 foreach corner $corners(timing) {
     puts [format "%-4s setup %8.1f ps  hold %8.1f ps" $corner \
