@@ -84,10 +84,9 @@ endif
 
 tile-views: $(addprefix $(gemm_core_views)/,$(gemm_core_view_files))
 
-# Synthesis and every stage key read the views. The stages from the tree
-# on also time the FF view, which no key covers, so they follow its date.
+# Synthesis and every stage key read the views, and the keys of the stages
+# from the tree on, which also time the FF view, cover that one too.
 $(gemm_core_run)/1_synth.key: $(addprefix $(gemm_core_views)/,$(gemm_core_view_files))
-$(gemm_core_run)/4_2_tree.odb: $(gemm_core_views)/gemm_tile_ff.lib
 
 # ----------------------------------------------------------------------------
 # Picture of the placed top
