@@ -57,8 +57,9 @@ report_worst_slack -min -digits 1
 set name gemm_core_[string tolower $corner]
 write_timing_model -library_name $name -cell_name gemm_core $out_dir/$name.lib
 
-# The top routes on every layer up to M7, so the abstract closes M1 to M7
-# over the whole outline, the keep-out with it.
+# The top routes on every layer up to M7, so the tool's abstract closes M1
+# to M7 over the whole outline, the keep-out with it. The views rule cuts
+# the keep-out out of M1 to M5 afterwards.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/gemm_core.lef
+    write_abstract_lef -bloat_occupied_layers $work_dir/gemm_core.tool.lef
 }
