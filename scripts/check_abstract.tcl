@@ -34,6 +34,12 @@ proc microns {dbu} {
 # ----------------------------------------------------------------------------
 # Abstract read beside the layout
 # ----------------------------------------------------------------------------
+# The kit's technology LEF has no OVERLAP layer, and OpenROAD drops a
+# footprint on a layer that it lacks, so the check adds the layer first.
+set tech [[ord::get_db] getTech]
+if {[$tech findLayer OVERLAP] eq "NULL"} {
+    odb::dbTechLayer_create $tech OVERLAP OVERLAP
+}
 set libs_before [[ord::get_db] getLibs]
 read_lef $::env(LEF)
 set master "NULL"
@@ -200,27 +206,74 @@ if {[llength $supplies] != 2} {
 # ----------------------------------------------------------------------------
 # The level's routing layers, from M1 to the top signal layer, are closed
 # over the whole outline, and the layers above stay open to the level
-# above.
+# above. A level with a keep-out leaves it open on the keep-out layers.
 regexp {^M(\d+)-M(\d+)$} $design(signal_layers) -> - highest
 set obstructions {}
 foreach box [$master getObstructions] {
     dict lappend obstructions [[$box getTechLayer] getName] $box
 }
 
+# A rectangle is covered where, in every strip between the boxes' x edges,
+# the boxes that span the strip join up from its bottom to its top.
+proc covered_by {boxes x0 y0 x1 y1} {
+    set edges [list $x0 $x1]
+    foreach box $boxes {
+        foreach x [list [$box xMin] [$box xMax]] {
+            if {$x > $x0 && $x < $x1} {
+                lappend edges $x
+            }
+        }
+    }
+    set edges [lsort -integer -unique $edges]
+    for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+        set left  [lindex $edges $index]
+        set right [lindex $edges $index+1]
+        set spans {}
+        foreach box $boxes {
+            if {[$box xMin] <= $left && [$box xMax] >= $right && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend spans [list [$box yMin] [$box yMax]]
+            }
+        }
+        set reach $y0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high
+            if {$low > $reach} {
+                break
+            }
+            set reach [expr {max($reach, $high)}]
+        }
+        if {$reach < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc covered {layer x0 y0 x1 y1} {
     if {![dict exists $::obstructions $layer]} {
         return 0
     }
-    foreach box [dict get $::obstructions $layer] {
-        if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
-            return 1
-        }
-    }
-    return 0
+    covered_by [dict get $::obstructions $layer] $x0 $y0 $x1 $y1
+}
+
+# Boxes that share more than an edge with the rectangle
+proc meets {box x0 y0 x1 y1} {
+    expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+# The keep-out at the northwest corner, and the outline less it as two
+# rectangles
+set keepout_layers {}
+if {[info exists floorplan(keepout)]} {
+    set keepout_layers $floorplan(keepout_layers)
+    set size  [expr {round($floorplan(keepout) * $unit)}]
+    set notch [list 0 [expr {$height - $size}] $size $height]
+    set rest  [list [list 0 0 $width [expr {$height - $size}]] [list $size [expr {$height - $size}] $width $height]]
 }
 
 set closed {}
-foreach layer [[[ord::get_db] getTech] getLayers] {
+set notched {}
+foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} {
         continue
     }
@@ -228,7 +281,19 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     if {![regexp {^M(\d+)$} $name -> level]} {
         continue
     }
-    if {$level <= $highest} {
+    if {$level <= $highest && $name in $keepout_layers} {
+        set whole 1
+        foreach part $rest {
+            if {![covered $name {*}$part]} {
+                set whole 0
+            }
+        }
+        if {$whole} {
+            lappend notched $name
+        } else {
+            fail "$name is not closed over the outline less the keep-out"
+        }
+    } elseif {$level <= $highest} {
         if {[covered $name 0 0 $width $height]} {
             lappend closed $name
         } else {
@@ -239,16 +304,21 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     }
 }
 puts "abstract $top: closed over the outline on [join $closed {, }]"
+if {[llength $notched]} {
+    puts "abstract $top: closed over the outline less the keep-out on [join $notched {, }]"
+}
 
-# The top's keep-out: the DEF blocks its layers there, and so must the
-# abstract.
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# The DEF blocks the keep-out layers there. The abstract must leave every
+# layer below the first routing layer above them free of obstructions and
+# pins in the keep-out, so that the chip can place and wire into it, close
+# it on the layers from that one to the top signal layer, which the level
+# crosses it on, and give a footprint (OVERLAP) of the outline less it.
 if {[info exists floorplan(keepout)]} {
-    set size [expr {round($floorplan(keepout) * $unit)}]
-    set x0 0
-    set y0 [expr {$height - $size}]
-    set x1 $size
-    set y1 $height
-    foreach layer $floorplan(keepout_layers) {
+    lassign $notch x0 y0 x1 y1
+    foreach layer $keepout_layers {
         set blocked 0
         foreach blockage [$block getObstructions] {
             set box [$blockage getBBox]
@@ -260,11 +330,75 @@ if {[info exists floorplan(keepout)]} {
         if {!$blocked} {
             fail "the DEF has no blockage of the keep-out on $layer"
         }
-        if {![covered $layer $x0 $y0 $x1 $y1]} {
-            fail "the keep-out is not obstructed on $layer"
+    }
+
+    set highest_open [tcl::mathfunc::max {*}[lmap layer $keepout_layers {string range $layer 1 end}]]
+    set first_crossing [$tech findLayer M[expr {$highest_open + 1}]]
+    set limit [$first_crossing getNumber]
+    set below {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getNumber] < $limit && [$layer getType] ne "OVERLAP"} {
+            lappend below [$layer getName]
         }
     }
-    puts "abstract $top: keep-out [microns $x1] x [microns [expr {$y1 - $y0}]] um at the northwest corner obstructed on [join $floorplan(keepout_layers) {, }]"
+
+    set inside 0
+    dict for {name boxes} $obstructions {
+        if {$name ni $below} {
+            continue
+        }
+        foreach box $boxes {
+            if {[meets $box {*}$notch]} {
+                fail "obstruction [box_text $box] of the abstract in the keep-out"
+                incr inside
+            }
+        }
+    }
+    set pin_shapes 0
+    foreach mterm [$master getMTerms] {
+        foreach box [pin_boxes [$mterm getName]] {
+            if {[[$box getTechLayer] getName] in $below && [meets $box {*}$notch]} {
+                fail "pin [$mterm getName] at [box_text $box] in the keep-out"
+                incr pin_shapes
+            }
+        }
+    }
+    puts "abstract $top: keep-out [microns $x1] x [microns [expr {$y1 - $y0}]] um at the northwest corner open on\
+        [lindex $below 0] to [lindex $below end]: $inside obstructions and $pin_shapes pin shapes there (at most 0)"
+
+    set crossing {}
+    for {set level [expr {$highest_open + 1}]} {$level <= $highest} {incr level} {
+        if {[covered M$level {*}$notch]} {
+            lappend crossing M$level
+        } else {
+            fail "the keep-out is not closed on M$level"
+        }
+    }
+    puts "abstract $top: keep-out closed on [join $crossing {, }]"
+
+    set footprint {}
+    foreach name [dict keys $obstructions] {
+        if {[[$tech findLayer $name] getType] eq "OVERLAP"} {
+            lappend footprint {*}[dict get $obstructions $name]
+        }
+    }
+    set whole [expr {[llength $footprint] > 0}]
+    foreach part $rest {
+        if {![covered_by $footprint {*}$part]} {
+            set whole 0
+        }
+    }
+    set into 0
+    foreach box $footprint {
+        if {[meets $box {*}$notch]} {
+            incr into
+        }
+    }
+    if {!$whole || $into} {
+        fail "the footprint of [llength $footprint] OVERLAP boxes is not the outline less the keep-out"
+    } else {
+        puts "abstract $top: footprint of [llength $footprint] OVERLAP boxes, the outline less the keep-out"
+    }
 }
 
 # ----------------------------------------------------------------------------

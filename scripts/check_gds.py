@@ -1,14 +1,18 @@
 # ----------------------------------------------------------------------------
-# check_gds.py  Hand-off GDS read back against the DEF
+# check_gds.py  Hand-off GDS read back against the DEF and abstract
 # ----------------------------------------------------------------------------
 
+import re
 import sys
 
 import pya
 
 # Variables given with -rd: design, gds, def_file, and for a level with
-# hardened blocks block_gds, the blocks' own hand-off GDS
+# hardened blocks block_gds, the blocks' own hand-off GDS. A level with a
+# keep-out adds keepout (um), keepout_layers, signal_layers, tech_file (the
+# kit's KLayout technology), tech_lef and lef, its abstract.
 block_gds = globals().get("block_gds", "")
+keepout = float(globals().get("keepout", "0"))
 faults = []
 
 
@@ -109,6 +113,119 @@ for name, (file, block_layout) in sources.items():
     shapes = sum(counts.values()) - counts["instances"]
     print(f"gds {design}: {found} copies of {name} at their DEF places, each with the "
           f"{counts['instances']} instances and {shapes} shapes of {file}")
+
+
+# ----------------------------------------------------------------------------
+# Keep-out in the GDS and in the abstract
+# ----------------------------------------------------------------------------
+# The GDS holds nothing in the keep-out on the keep-out layers and the vias
+# that land on them, labels and fill included. In the abstract as KLayout
+# reads it, every layer below the first routing layer above them leaves the
+# keep-out free, the routing layers from there to the top signal layer close
+# it, and the footprint is the outline less the keep-out.
+def level(name):
+    return int(name[1:])
+
+
+def plural(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
+
+
+# Shapes and labels of one layer of a cell and its children within a box,
+# those that only touch its edge not counted
+def inside(cell, index, box):
+    shapes = pya.Region(cell.begin_shapes_rec_overlapping(index, box)) & pya.Region(box)
+    texts = pya.Texts(cell.begin_shapes_rec_overlapping(index, box))
+    labels = [text for text in texts.each()
+              if box.left < text.position().x < box.right and box.bottom < text.position().y < box.top]
+    return shapes.count() + len(labels)
+
+
+if keepout:
+    open_layers = keepout_layers.split()
+    highest_open = max(level(name) for name in open_layers)
+    highest_signal = int(re.fullmatch(r"M\d+-M(\d+)", signal_layers).group(1))
+    crossing = [f"M{number}" for number in range(highest_open + 1, highest_signal + 1)]
+    notch = pya.DBox(die.left, die.top - keepout, die.left + keepout, die.top)
+
+    technology = pya.Technology()
+    technology.load(tech_file)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    layer_map = config.layer_map
+    names = {name for metal in open_layers for name in (metal, f"V{level(metal) - 1}", f"V{level(metal)}")}
+    names = sorted(names, key=lambda name: (level(name), name))
+    numbers = {}
+    for name in names:
+        if not layer_map.is_mapped(pya.LayerInfo(name)):
+            stop(f"check_gds: {tech_file} maps no layer {name}")
+        numbers[layer_map.mapping(layer_map.logical(pya.LayerInfo(name))).layer] = name
+
+    box = notch.to_itype(layout.dbu)
+    found = 0
+    present = set()
+    census = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        count = inside(top, index, box)
+        if info.layer in numbers:
+            present.add(numbers[info.layer])
+            if count:
+                fail(f"{plural(count, 'shape')} of layer {info} ({numbers[info.layer]}) in the keep-out")
+                found += count
+        if count:
+            census.append(f"{info} {count}")
+    missing = [name for name in names if name not in present]
+    if missing:
+        fail(f"{gds} has no layer {', '.join(missing)}, so the keep-out check reads nothing there")
+    print(f"gds {design}: keep-out {keepout:g} x {keepout:g} um at the northwest corner holds "
+          f"{plural(found, 'shape')} on {', '.join(names)} (at most 0)")
+    print(f"gds {design}: keep-out holds {', '.join(census) or 'nothing'}")
+
+    config.lef_files = [tech_lef]
+    config.read_lef_with_def = False
+    config.produce_obstructions = True
+    options.lefdef_config = config
+    abstract = pya.Layout()
+    abstract.read(lef, options)
+    macro = abstract.cell(design)
+    if macro is None:
+        stop(f"check_gds: KLayout reads no macro {design} from {lef}")
+    outline = pya.Region(pya.DBox(0, 0, die.width(), die.height()).to_itype(abstract.dbu))
+    hole = pya.Region(pya.DBox(0, die.height() - keepout, keepout, die.height()).to_itype(abstract.dbu))
+    layers = {}
+    for index in abstract.layer_indexes():
+        region = pya.Region(macro.begin_shapes_rec(index))
+        if not region.is_empty():
+            layers[abstract.get_info(index).name] = region
+    footprint = layers.pop("OVERLAP.OBS", None)
+    if footprint is None:
+        fail(f"the abstract {lef} has no OVERLAP footprint")
+    elif not (footprint ^ (outline - hole)).is_empty():
+        fail(f"the footprint spans {footprint.bbox().to_dtype(abstract.dbu)} um, not the outline less the keep-out")
+    opened = []
+    closed = []
+    for name, region in sorted(layers.items()):
+        base = name.split(".")[0]
+        if base == "DIEAREA":
+            continue
+        if re.fullmatch(r"[MV]\d+", base) and level(base) > highest_open:
+            if base in crossing and name.endswith(".OBS"):
+                if not (hole - region).is_empty():
+                    fail(f"{name} leaves part of the keep-out open in the abstract")
+                else:
+                    closed.append(base)
+            continue
+        if not (region & hole).is_empty():
+            fail(f"{name} of the abstract reaches into the keep-out")
+        else:
+            opened.append(name)
+    for name in crossing:
+        if name not in closed:
+            fail(f"{name} does not close the keep-out in the abstract")
+    shapes = footprint.count() if footprint is not None else 0
+    print(f"gds {design}: abstract as KLayout reads it, footprint of {plural(shapes, 'polygon')}, "
+          f"keep-out open on {len(opened)} layers ({', '.join(opened)}), closed on {', '.join(closed) or 'none'}")
 
 if faults:
     stop(f"check_gds: {len(faults)} faults in {gds}")
