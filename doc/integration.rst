@@ -35,9 +35,11 @@ on the north and south edges, its other pins on M4 on the west edge, and
 its M5 straps as the VDD and VSS pins. It closes M1 to M5 over the whole
 outline and leaves M6 and M7 free. The core's abstract has its pins on the
 sides that section 3 gives, and its M7 straps as the supply pins over the
-M6 straps. It closes M1 to M7 over the whole outline, the 30 x 30 um
-keep-out at the northwest corner among it. The SRAMs stand in the core's
-GDS as empty cells, since the kit has no layout of them.
+M6 straps. It closes M6 and M7 over the whole outline, and every layer
+below M6 over the outline less the 30 x 30 um keep-out at the northwest
+corner. Its footprint is the outline less the keep-out (section 3). The
+SRAMs stand in the core's GDS as empty cells, since the kit has no layout
+of them.
 
 The Liberty views of both levels are written from the routed layout and
 its extracted wires, one corner a session, from constraints without a
@@ -71,7 +73,10 @@ abstracts' pins. The GDS matched the DEF's die, with the tile's own layout
 in all eight places. The netlists linked, the flat netlist held the same
 139,172 cells as the hierarchical one, the parasitics annotated the
 netlists, and the SDC files read without a warning. The read-back is
-described in the record "Hand-off views and their read-back".
+described in the record "Hand-off views and their read-back". The core's
+abstract with the keep-out open was read back in OpenROAD and in KLayout,
+and its GDS was read for shapes in the keep-out (run views_keepout, record
+"Keep-out in the core's abstract").
 
 2 Clocks and resets at the boundary
 ===================================
@@ -133,12 +138,41 @@ west   res_* (north part), act_*, clk and rst_n (middle), wgt_* (south part)
 south  hclk, hresetn, AHB-Lite, irq, test_mode, scan_en, scan_in, scan_out
 =====  ==============================================================================
 
-Signal pins lie on M4 on the west side and on M5 on the south side. A
-30 x 30 um keep-out at the core's northwest corner is reserved for the
-chip's thermal monitor. The core places no cell there and routes no wire on
-M1 to M5 over it (make check-keepout), and crosses it only on M6 and M7.
-The core's abstract closes M1 to M7 over the whole outline, the keep-out
-among it, so the chip routes over the core only on M8 and above.
+Signal pins lie on M4 on the west side and on M5 on the south side. The
+chip routes over the core only on M8 and above.
+
+A 30 x 30 um keep-out at the core's northwest corner is reserved for the
+chip's thermal monitor. The core places no cell there and has no shape on
+M1 to M5 or on V0 to V5 over it, fill included (make check-keepout on the
+DEF, and the GDS read-back). It crosses the keep-out on M6 and M7 only,
+with its supply straps and 19 signal nets (run views_keepout). The
+keep-out is given in the following table, in the core's coordinates from
+the lower left corner of its outline.
+
+================  ========================================================================
+Item              Value
+================  ========================================================================
+Corners           (0, 469.77) um and (30, 499.77) um
+Open edges        north edge from x = 0 to 30 um, west edge from y = 469.77 to 499.77 um
+Open layers       every layer below M6 (implants, M1 to M5, V0 to V5)
+Closed layers     M6 and M7
+Footprint         outline less the keep-out, an OVERLAP polygon of six corners
+================  ========================================================================
+
+The chip places the monitor in the notch of the core's footprint, within
+these corners and on M5 and below, since M6 and M7 above it are the core's.
+The abstract has no obstruction and no pin in the notch on any layer below
+M6. The notch's edges are the edges of the core's obstructions, and the
+chip keeps each layer's spacing from them. The monitor is reached on M1 to
+M5 across the core's north and west edges. The core has no pin there, and
+its nearest west pin (res_valid on M4) ends at y = 466.152 um, 3.6 um south
+of the notch.
+
+The footprint is the last shape of the abstract's obstructions. The kit's
+technology LEF holds the OVERLAP layer only as a comment, and the chip's
+technology LEF must define it (a layer of type OVERLAP) for its tools to
+read the footprint. Without it OpenROAD warns (ODB-0176) and reads the
+core's obstructions alone, which leave the notch open as well.
 
 4 Supply and power
 ==================
@@ -163,6 +197,14 @@ gemm_core   0.79%        2%           156.7 mW
 
 In the core's analysis each 256x128 SRAM draws 6 mW and each 256x64 SRAM
 3 mW, and each tile draws the power of its own run.
+
+The core gives the thermal monitor no supply. Over the keep-out its grid
+has three VDD and three VSS straps on M7, which are part of the supply
+pins, and five VDD and six VSS straps on M6, joined to them by V6 arrays.
+It has no M5 strap and no V5 there (run views_keepout). The abstract closes M6 over the
+keep-out, so no via of the chip may land on the core's straps above the
+monitor. The monitor is supplied from the chip's own grid, brought in on M1
+to M5 across the core's north or west edge.
 
 5 SRAMs
 =======
@@ -229,11 +271,14 @@ and FF, with the tile's views in the core (release run, section "Status" of
 the README). The project's own checks held the floorplan targets, the clock
 figures above, the SLVT share, the IR split, the cell count and the tile
 views against flat timing at every corner and mode. The hand-off views were
-read back as section 1 says.
+read back as section 1 says, the keep-out in the core's abstract and GDS
+among them.
 
 The following were not checked. The SRAMs have no layout and no corner
 views, so the core's DRC and LVS stop at their abstracts and their timing
 is an estimate. No antenna rule applies in the kit, and the abstracts carry
 no antenna values. Static IR drop was analysed, and dynamic drop was not.
 The core's Liberty view cannot carry the reset ports' bound. No test
-pattern generation or fault coverage run was made for the scan chains.
+pattern generation or fault coverage run was made for the scan chains. No
+monitor was placed in the keep-out in a chip layout, so the notch's use by
+a chip's placer and router is not proven.
