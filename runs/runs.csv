@@ -53,3 +53,12 @@ pre_release,gemm_tile,signoff,42.5,0.0,7.25,,0,2235.0
 pre_release,gemm_core,signoff,81.8,0.0,14.0,,0,3324.0
 release,gemm_tile,signoff,42.5,0.0,7.25,,0,2235.0
 release,gemm_core,signoff,81.8,0.0,14.0,,0,3324.0
+flow_timing_parts,gemm_core,5_3_eco,87.3,0.0,14.7,,,3324.0
+flow_timing_stages,gemm_tile,5_3_eco,43.9,0.0,8.1,,,2235.0
+flow_timing_stages,gemm_core,5_3_eco,85.5,0.0,14.7,,,3324.0
+flow_timing_stages,gemm_tile,6_1_fill,43.9,0.0,8.1,,,2235.0
+flow_timing_stages,gemm_core,6_1_fill,85.5,0.0,14.7,,,3324.0
+flow_timing_tight,gemm_tile,5_3_eco,50.7,0.0,10.1,,0,2235.9
+flat_unannotated,gemm_core,flat_timing,44.3,,26.1,,,
+stage_keys,gemm_tile,keys,,,,,,
+stage_keys,gemm_core,keys,,,,,,

@@ -77,10 +77,12 @@ they are.
   a clock gate held open by `scan_en`, so the shift-mode comparison of the
   tile views covers only the ungated tile ports. The sign-off command times
   those flops.
-- The ECO stage's key does not cover the extraction script that it runs,
-  and at the top the flow's own timing reads about 65 ps more pessimistic
-  than sign-off's, so the stage can repair what sign-off passes
-  (runs/eco.rst).
+- The stages up to detailed routing time with the layout tool's aim at
+  sign-off, which read the routed top 65.8 ps more pessimistic than
+  sign-off at SS setup. The ECO stage and the final report time as
+  sign-off does, within 3.7 ps of it at the top and 1.4 ps at the tile
+  (runs/flow_timing.rst). The flow's extraction sets no via resistance,
+  3.1 ps optimistic on the top's worst path.
 - No dynamic IR drop, antenna or test pattern generation run was made.
 
 ### RTL freeze
