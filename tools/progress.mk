@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# progress.mk  Simulator runs of the release 1.1 patched copy
+# ----------------------------------------------------------------------------
+
+PROGRESS_SRC      = $(progress_src)
+PROGRESS_SIM_DIR ?= build/sim-progress
+
+# The patched copy is made by progress-sources first, so its files are
+# listed when a recipe runs, not when this file is read.
+PROGRESS_SIM_SOURCES = -I $(PROGRESS_SRC)/rtl $(sort $(wildcard $(PROGRESS_SRC)/rtl/*.v $(PROGRESS_SRC)/rtl/*/*.v)) \
+                       $(sort $(wildcard $(PROGRESS_SRC)/tb/models/*.v))
+PROGRESS_SIM_BENCH   = $(PROGRESS_SRC)/tb/ovp_model.sv $(PROGRESS_SRC)/tb/gemm_core_tb.sv \
+                       $(PROGRESS_SRC)/tb/gemm_core_checks.sv
+PROGRESS_SIM_RUN     = $(SIM) sim --threads $(SIM_THREADS) --cache $(PROGRESS_SIM_DIR)/cache
+
+# The sign-off runs and one job of 65,536 passes, which takes about four
+# minutes here and is too long for sign-off
+PROGRESS_BENCH_RUNS  = $(BENCH_RUNS) test=progress test=full_count:watchdog_us=5000
+PROGRESS_RESET_RUNS  = $(RESET_RUNS) test=progress
+
+.PHONY: progress-sim-tool progress-bench-sim progress-random-start progress-four-state \
+        progress-four-state-x
+
+progress-sim-tool: progress-sources
+	@command -v $(SIM) >/dev/null || { echo "FAIL $(SIM) is not installed"; exit 1; }
+	@mkdir -p $(PROGRESS_SIM_DIR)
+
+# ----------------------------------------------------------------------------
+# Every testbench run in four states
+# ----------------------------------------------------------------------------
+progress-bench-sim: progress-sim-tool
+	@failed=0; \
+	for run in $(PROGRESS_BENCH_RUNS); do \
+	    name=$$(echo $$run | sed 's/test=//; s/:seed=/-seed/; s/:.*//'); log=$(PROGRESS_SIM_DIR)/bench-$$name.log; \
+	    $(PROGRESS_SIM_RUN) $(PROGRESS_SIM_SOURCES) $(PROGRESS_SIM_BENCH) --top gemm_core_tb \
+	        +$$(echo $$run | sed 's/:/ +/g') $(CLK_PERIOD_ARG) > $$log 2>&1; \
+	    $(sim_judge); \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Reset runs from a random start state of the core
+# ----------------------------------------------------------------------------
+progress-random-start: progress-sim-tool
+	@failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	    for run in $(PROGRESS_RESET_RUNS); do \
+	        name=$$(echo $$run | sed 's/test=//')-start$$seed; log=$(PROGRESS_SIM_DIR)/random-$$name.log; \
+	        $(PROGRESS_SIM_RUN) $(PROGRESS_SIM_SOURCES) $(PROGRESS_SIM_BENCH) --top gemm_core_tb \
+	            --two-state=random:$$seed --two-state-module gemm_core \
+	            +$$(echo $$run | sed 's/:/ +/g') $(CLK_PERIOD_ARG) > $$log 2>&1; \
+	        $(sim_judge); \
+	    done; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Control outputs and PROGRESS known after reset
+# ----------------------------------------------------------------------------
+progress-four-state: progress-sim-tool
+	@failed=0; name=four-state; log=$(PROGRESS_SIM_DIR)/four-state.log; \
+	$(PROGRESS_SIM_RUN) $(PROGRESS_SIM_SOURCES) $(PROGRESS_SRC)/tb/four_state_tb.sv --top four_state_tb > $$log 2>&1; \
+	$(sim_judge); \
+	exit $$failed
+
+# The same check with hresetn unknown during its reset must fail
+progress-four-state-x: progress-sim-tool
+	@log=$(PROGRESS_SIM_DIR)/four-state-x.log; \
+	$(PROGRESS_SIM_RUN) $(PROGRESS_SIM_SOURCES) $(PROGRESS_SRC)/tb/four_state_tb.sv --top four_state_tb +x_input=hresetn > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log; then \
+	    echo "pass four-state-x (the check failed as it must)"; \
+	else \
+	    tail -n 12 $$log; echo "FAIL four-state-x: an unknown hresetn went unreported"; exit 1; \
+	fi
