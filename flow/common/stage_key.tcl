@@ -47,22 +47,31 @@ proc relative {path folder} {
     file join {*}$parts
 }
 
-# Name of a file in the key. A file of the run folder is named from there,
-# one given by a relative path as given, and one beside the run folder from
-# the run folder, so that the key does not change with the build folder.
-proc key_name {file} {
-    global repository run_dir build_dir
-    set path [file normalize $file]
-    if {[inside $path $run_dir]} {
-        return RUN_DIR/[relative $path $run_dir]
-    }
+# Name of a file in the key. A file that the settings or a script name
+# keeps the name that they give it. Any other is named from the run folder
+# where it lies in the build folder, else from the repository's root, so
+# that the key does not change with the build folder.
+set literal {}
+proc named {file} {
+    global literal
+    set name $file
     if {[file pathtype $file] eq "relative"} {
-        return [file join {*}[lmap part [file split $file] {
+        set name [file join {*}[lmap part [file split $file] {
             if {$part eq "."} {
                 continue
             }
             set part
         }]]
+    }
+    dict set literal [file normalize $file] $name
+    return $file
+}
+
+proc key_name {file} {
+    global literal repository run_dir build_dir
+    set path [file normalize $file]
+    if {[dict exists $literal $path]} {
+        return [dict get $literal $path]
     }
     if {[inside $path $build_dir]} {
         return RUN_DIR/[relative $path $run_dir]
@@ -133,21 +142,22 @@ foreach name $arrays {
             sdc -
             sources {
                 foreach pattern $value {
-                    lappend files {*}[glob $pattern]
+                    lappend files {*}[lmap file [glob $pattern] {named $file}]
                 }
             }
             include {
                 foreach folder $value {
-                    lappend files {*}[glob -nocomplain $folder/*.vh]
+                    lappend files {*}[lmap file [glob -nocomplain $folder/*.vh] {named $file}]
                 }
             }
             macro_lefs -
             macro_libs* {
                 foreach file $value {
                     if {[file pathtype $file] eq "relative" && ![file exists $file]} {
-                        set file [file join $::env(RUN_DIR) $file]
+                        lappend files [file join $::env(RUN_DIR) $file]
+                    } else {
+                        lappend files [named $file]
                     }
-                    lappend files $file
                 }
             }
             default {
@@ -155,7 +165,7 @@ foreach name $arrays {
                 if {![catch {llength $value}]} {
                     foreach word $value {
                         if {[file isfile $word]} {
-                            lappend files $word
+                            lappend files [named $word]
                         }
                     }
                 }
@@ -176,7 +186,9 @@ for {set index 0} {$index < [llength $files]} {incr index} {
     }
     dict set covered $path [key_name $file]
     if {[file extension $file] in {.tcl .sdc .py}} {
-        lappend files {*}[named_scripts $file]
+        foreach script [named_scripts $file] {
+            lappend files [named $script]
+        }
     }
 }
 set lines {}
