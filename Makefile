@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/progress.mk
 
 SHELL   := /bin/bash
 BUILD   := build
