@@ -54,7 +54,8 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=reset_start",
-      "+test=reset_done"
+      "+test=reset_done",
+      "+test=progress"
     ]
   },
   "spec": "doc/specification.rst",
