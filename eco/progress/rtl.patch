@@ -280,7 +280,7 @@ diff -ruN a/rtl/core/gemm_core.v b/rtl/core/gemm_core.v
 diff -ruN a/rtl/core/pass_crossing.v b/rtl/core/pass_crossing.v
 --- a/rtl/core/pass_crossing.v
 +++ b/rtl/core/pass_crossing.v
-@@ -0,0 +1,79 @@
+@@ -0,0 +1,78 @@
 +// ----------------------------------------------------------------------------
 +// pass_crossing.v  Gray-coded pass count from clk to hclk
 +// ----------------------------------------------------------------------------
@@ -292,8 +292,8 @@ diff -ruN a/rtl/core/pass_crossing.v b/rtl/core/pass_crossing.v
 +    output wire [16:0] pass_total
 +);
 +
++    reg  [16:0] pass_binary_q;
 +    reg  [16:0] pass_gray_q;
-+    reg  [16:0] pass_binary;
 +    wire [16:0] pass_binary_next;
 +    wire [16:0] pass_gray_next;
 +    wire [16:0] pass_gray_change;
@@ -309,20 +309,19 @@ diff -ruN a/rtl/core/pass_crossing.v b/rtl/core/pass_crossing.v
 +    // Neither a job start nor a compute reset clears the count, so the
 +    // crossing word moves in one bit at a written pass and holds otherwise.
 +    // Only the fabric reset clears it, while the fabric side is in reset.
-+    always @* begin
-+        pass_binary[16] = pass_gray_q[16];
-+        for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1)
-+            pass_binary[bit_index] = pass_binary[bit_index + 1] ^ pass_gray_q[bit_index];
-+    end
-+
-+    assign pass_binary_next = pass_binary + 17'd1;
++    // A binary twin of the count gives the next Gray word without a decode,
++    // and the Gray word is always the code of the binary count.
++    assign pass_binary_next = pass_binary_q + 17'd1;
 +    assign pass_gray_next   = pass_written ? (pass_binary_next ^ (pass_binary_next >> 1)) : pass_gray_q;
 +
 +    always @(posedge clk) begin
-+        if (!count_rst_n)
-+            pass_gray_q <= 17'd0;
-+        else
-+            pass_gray_q <= pass_gray_next;
++        if (!count_rst_n) begin
++            pass_binary_q <= 17'd0;
++            pass_gray_q   <= 17'd0;
++        end else if (pass_written) begin
++            pass_binary_q <= pass_binary_next;
++            pass_gray_q   <= pass_gray_next;
++        end
 +    end
 +
 +    // One bit a clk edge outside the fabric reset
