@@ -132,3 +132,48 @@ names  = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "
           "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
           "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "a transfer is taken on htrans[1] alone, as NONSEQ and SEQ are served alike, and no register holds hwdata[31:16]"
+
+# ----------------------------------------------------------------------------
+# ECO on release 1.0
+# ----------------------------------------------------------------------------
+# The removed cells are those that the netlist patch lists (patch.rpt of the
+# ECO's run folder), all in the released read data and response cones. The
+# added clock sinks are the patch's new registers. M6 and M7 are not held:
+# the router moves released wires to make way for the new ones, and a try
+# that held every net with wires there could not close the route (run
+# progress_eco). The grid and the keep-out crossings on M6 and M7 are
+# compared by make progress-upper-layers.
+[frozen]
+start  = "build/gemm_core_progress/6_release.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "hold45255", "hold45743", "hold45745", "hold49980", "hold49993", "hold50013", "u_control.u_ahb_regs._180_",
+    "u_control.u_ahb_regs._181_", "u_control.u_ahb_regs._191_", "u_control.u_ahb_regs._195_",
+    "u_control.u_ahb_regs._205_", "u_control.u_ahb_regs._207_", "u_control.u_ahb_regs._208_",
+    "u_control.u_ahb_regs._209_", "u_control.u_ahb_regs._214_", "u_control.u_ahb_regs._217_",
+    "u_control.u_ahb_regs._221_", "u_control.u_ahb_regs._224_", "u_control.u_ahb_regs._228_",
+    "u_control.u_ahb_regs._231_", "u_control.u_ahb_regs._233_", "u_control.u_ahb_regs._235_",
+    "u_control.u_ahb_regs._237_", "u_control.u_ahb_regs._239_", "u_control.u_ahb_regs._241_",
+    "u_control.u_ahb_regs._244_", "u_control.u_ahb_regs._246_", "u_control.u_ahb_regs._271_",
+    "u_control.u_ahb_regs._272_", "u_control.u_ahb_regs._273_", "u_control.u_ahb_regs._274_",
+    "u_control.u_ahb_regs._275_", "u_control.u_ahb_regs._276_", "u_control.u_ahb_regs._277_",
+    "u_control.u_ahb_regs._278_",
+    "u_control.u_pass_crossing.*",
+    "u_control.u_reset_control.u_count_reset.*",
+    "u_control.u_ahb_regs.progress_*",
+    "u_control.u_ahb_regs.hrdata_q[16]*",
+    "u_control.u_ahb_regs.data_select_q[6]*",
+    "u_drain.write_last*",
+]
+reason = "the PROGRESS patch removes the old read data and response gates that drive nothing once their registers take the new cones, and adds 108 registers on the hclk and clk trees"
+
+# The patch was estimated at 400 cells: its 108 registers, about 250 gates of
+# the new read data, response, Gray count and decode cones, and about 60
+# buffers, ties and hold cells of the repair. At most twice that may be added.
+[[goal]]
+figure = "cells_added"
+max    = 800.0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0.0

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # cones.py  Netlist patch of a functional ECO from changed cones
 # ----------------------------------------------------------------------------
-"""Usage: cones.py NEW.v ROUTED.v PATCH.tcl REPORT LIB...
+"""Usage: cones.py NEW.v ROUTED.v ROUTED.def PATCH.tcl REPORT LIB...
 
 NEW.v is the synthesized netlist of the patched RTL, ROUTED.v the netlist
 of the released layout. Every net of both is simulated on the same random
@@ -12,7 +12,10 @@ whatever its gates are called. An end point (register input, macro input,
 clock gate input or output port) whose net has another value in the routed
 netlist, or that only NEW.v has, takes NEW.v's cone, built from routed nets
 wherever one carries the same value. The routed cells that then drive
-nothing are removed. PATCH.tcl holds the edits for the layout tool.
+nothing are removed. A routed net with wires on M6 or M7 (ROUTED.def) is
+taken only where no other net or gate gives its value, since a new load
+would make the router take up those wires. PATCH.tcl holds the edits for
+the layout tool.
 """
 
 import gzip
@@ -308,6 +311,32 @@ def macro_output(master, pin):
     raise SystemExit("cones: no view of " + master)
 
 
+def upper_nets(path):
+    """Signal nets of a DEF with wires or vias on M6 or M7"""
+    found = set()
+    inside = False
+    name = None
+    upper = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1].replace("\\", "")
+                upper = False
+            if re.search(r"(ROUTED|NEW) M[67] |VIA56|VIA67", text):
+                upper = True
+            if text.endswith(";") and upper and name:
+                found.add(name)
+    return found
+
+
 # ----------------------------------------------------------------------------
 # Simulation on random words
 # ----------------------------------------------------------------------------
@@ -496,10 +525,11 @@ def port_buffer_input(netlist, point):
 # Patch
 # ----------------------------------------------------------------------------
 def main():
-    if len(sys.argv) < 6:
+    if len(sys.argv) < 7:
         raise SystemExit(__doc__)
-    new_path, routed_path, patch_path, report_path = sys.argv[1:5]
-    cells = read_liberty(sys.argv[5:])
+    new_path, routed_path, def_path, patch_path, report_path = sys.argv[1:6]
+    cells = read_liberty(sys.argv[6:])
+    upper = upper_nets(def_path)
     new = Netlist(new_path, cells)
     routed = Netlist(routed_path, cells)
     new_functions = cell_functions(cells, new)
@@ -514,12 +544,13 @@ def main():
     # port's own net, and a root net before the nets of its buffers.
     def rank(net):
         ports = 1 if net in routed.inputs or net in routed.outputs else 0
+        high = 1 if net in upper else 0
         driver = routed.driver.get(net)
         buffered = 0
         if driver is not None:
             master = routed.instances[driver[0]][0]
             buffered = 1 if re.match(r"^(BUF|HB|CKINV)", master) else 0
-        return (ports, buffered, net)
+        return (high, ports, buffered, net)
 
     by_value = {}
     for net, number in routed_value.items():
@@ -609,7 +640,7 @@ def main():
                 return made_nets[net]
             for found in by_value.get(new_value.get(net), []):
                 verdict = proved.get((net, found))
-                if verdict is False:
+                if verdict is False or (found in upper and driver is not None):
                     continue
                 if verdict is None:
                     unproved.append((net, found))
@@ -666,25 +697,24 @@ def main():
         for pair, equal in zip(unproved, verdicts):
             proved[pair] = equal
 
-    # Nets that a new register drives and that a routed net also carries
-    # were taken from the routed netlist above. They are remade as the
-    # register's own, since a new register's value is free here.
-    # Clock siblings: routed registers whose clock pin has the same value.
-    clock_siblings = {}
+    # Clock classes: the routed registers whose clock pin has the value of a
+    # new register's clock. A new register takes its clock leaf from one of
+    # its class, chosen by place in the layout.
+    classes = {}
+    register_class = {}
     for register in registers:
-        inst, master, connections = register
-        clock = new.instances[inst][1].get("CLK")
-        number = new_value.get(clock)
-        prefix = inst.rpartition(".")[0]
-        siblings = []
-        for name, (other_master, pins) in routed.instances.items():
-            if "CLK" in pins and not routed.combinational(name) and routed.library(other_master) is not None \
-                    and other_master.startswith(("SDF", "DFF")) and routed_value.get(pins["CLK"]) == number:
-                siblings.append(name)
-        siblings.sort(key=lambda name: (0 if name.startswith(prefix) else 1, name))
-        if not siblings:
-            raise SystemExit("cones: no routed register shares the clock of " + inst)
-        clock_siblings[inst] = siblings[:400]
+        inst = register[0]
+        number = new_value.get(new.instances[inst][1].get("CLK"))
+        if number not in classes:
+            siblings = []
+            for name, (other_master, pins) in routed.instances.items():
+                if "CLK" in pins and other_master.startswith(("SDF", "DFF")) \
+                        and routed_value.get(pins["CLK"]) == number:
+                    siblings.append(name)
+            if not siblings:
+                raise SystemExit("cones: no routed register shares the clock of " + inst)
+            classes[number] = (len(classes), sorted(siblings))
+        register_class[inst] = classes[number][0]
 
     # Routed cells that drive nothing once the changed end points move
     loads = {net: len(items) for net, items in routed.loads.items()}
@@ -732,11 +762,14 @@ def main():
             pins = " ".join("%s %s" % (pin, tcl(net)) for pin, net in sorted(connections.items()))
             handle.write("    {%s %s {%s}}\n" % (tcl(name), master, pins))
         handle.write("}\n")
+        handle.write("set eco_clock_classes {\n")
+        for index, siblings in sorted(classes.values()):
+            handle.write("    %d {%s}\n" % (index, " ".join(tcl(name) for name in siblings)))
+        handle.write("}\n")
         handle.write("set eco_registers {\n")
         for inst, master, connections in registers:
             pins = " ".join("%s %s" % (pin, tcl(net)) for pin, net in sorted(connections.items()))
-            siblings = " ".join(tcl(name) for name in clock_siblings[inst])
-            handle.write("    {%s %s {%s} {%s}}\n" % (tcl(inst), master, pins, siblings))
+            handle.write("    {%s %s {%s} %d}\n" % (tcl(inst), master, pins, register_class[inst]))
         handle.write("}\n")
         handle.write("set eco_reconnect {\n")
         for inst, pin, made, old in reconnect:
@@ -753,6 +786,7 @@ def main():
         handle.write("cells added          %6d\n" % len(added))
         handle.write("routed nets reused   %6d\n" % len(used_routed))
         handle.write("end points proved    %6d\n" % proved_points)
+        handle.write("reused nets on M6/M7 %6d\n" % len([net for net in used_routed if net in upper]))
         handle.write("net pairs proved     %6d of %d\n" % (sum(proved.values()), len(proved)))
         handle.write("cells removed        %6d\n" % len(removed))
         handle.write("\n")

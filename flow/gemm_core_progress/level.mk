@@ -62,9 +62,9 @@ $(progress_dir)/6_release.odb: $(progress_dir)/6_release.key $(progress_release)
 progress_libs = $(shell printf '%s\n' 'source flow/gemm_core_progress/settings.tcl' \
     'source flow/common/platform.tcl' 'puts [platform_libs SS $$design(flavours)]' | tclsh)
 
-$(progress_dir)/patch.tcl: $(progress_dir)/1_synth.v $(progress_release).v flow/gemm_core_progress/cones.py
+$(progress_dir)/patch.tcl: $(progress_dir)/1_synth.v $(progress_release).v $(progress_release).def flow/gemm_core_progress/cones.py
 	@echo "== $(PROGRESS) netlist patch"
-	@python3 flow/gemm_core_progress/cones.py $(progress_dir)/1_synth.v $(progress_release).v \
+	@python3 flow/gemm_core_progress/cones.py $(progress_dir)/1_synth.v $(progress_release).v $(progress_release).def \
 	    $@.new $(progress_dir)/patch.rpt $(progress_libs) > $(progress_dir)/patch.log 2>&1 \
 	    || { rm -f $@.new; tail -n 20 $(progress_dir)/patch.log; exit 1; }
 	@cat $(progress_dir)/patch.log
@@ -114,3 +114,34 @@ $(progress_dir)/6_final.v: $(progress_dir)/6_final.odb flow/common/netlist.tcl
 
 progress-gds: $(progress_dir)/6_final.gds
 progress-netlist: $(progress_dir)/6_final.v
+
+# ----------------------------------------------------------------------------
+# Tile views in the run folder
+# ----------------------------------------------------------------------------
+# The project's checks find the tile's views in the level's run folder, as
+# at the released core.
+$(addprefix $(progress_dir)/tile_views/,$(gemm_core_view_files)): $(progress_dir)/tile_views/%: $(gemm_core_views)/%
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+progress-tile-views: $(addprefix $(progress_dir)/tile_views/,$(gemm_core_view_files))
+
+# ----------------------------------------------------------------------------
+# Scan shift of the ECO netlist
+# ----------------------------------------------------------------------------
+# The patch stage's chain table gives the new lengths and inversions.
+$(eval $(call scan_shift_rules,gemm_core_progress,$(progress_dir)/6_final.v,$(progress_dir)/7_1_patch.chains,\
+    $(call gemm_core_value,lmap vt $$design(flavours) {set platform(suffix,$$vt)}),core_scan_shift_tb,\
+    scripts/core_scan_cells.v $(BUILD)/gemm_tile$(tag)/6_final.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v))
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO layout
+# ----------------------------------------------------------------------------
+# The released core's checks, on the ECO database and its sign-off run. The
+# floorplan is the released one, which the ECO keeps.
+.PHONY: progress-own-checks progress-tile-views
+progress-own-checks: $(progress_dir)/6_final.def $(progress_dir)/6_final.v progress-tile-views
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks-progress \
+	    CHECK_CORE_DEF=$(progress_dir)/6_final.def CHECK_CORE_NETLIST=$(progress_dir)/6_final.v \
+	    CHECK_CORE_RUN_DIR=$(progress_dir) CHECK_CORE_FLOORPLAN=$(gemm_core_run)/2_4_grid.def \
+	    CHECK_CORE_REPORT=$(BUILD)/signoff/gemm_core_progress_full/report.json

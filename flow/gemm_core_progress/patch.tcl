@@ -12,6 +12,34 @@ set prefix $run_dir/$stage
 source $run_dir/patch.tcl
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# The database keeps a bus-like name of a cell or net with its brackets
+# escaped, as synthesis wrote it, so that the netlist and SPEF writers do
+# not read it as a bus bit. A true bus bit (a port's net) has no escape.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [escaped $name]]
+    }
+    return $net
+}
+
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [escaped $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    return $inst
+}
+
+# ----------------------------------------------------------------------------
 # Released state
 # ----------------------------------------------------------------------------
 remove_fillers
@@ -36,7 +64,7 @@ global_route -start_incremental
 # Removed cells
 # ----------------------------------------------------------------------------
 foreach name $eco_removed {
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     if {$inst eq "NULL"} {
         error "patch: no cell $name to remove"
     }
@@ -62,9 +90,9 @@ proc eco_net {name} {
         incr ties
         return $net
     }
-    set net [$block findNet $name]
+    set net [find_net $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [escaped $name]]
     }
     return $net
 }
@@ -82,7 +110,7 @@ proc connect {inst pin name} {
 set added {}
 foreach entry $eco_cells {
     lassign $entry name master connections
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
     foreach {pin net} $connections {
         connect $inst $pin $net
     }
@@ -93,18 +121,18 @@ foreach entry $eco_cells {
 # released core. A flop with an asynchronous clear has no scan twin.
 set registers {}
 foreach entry $eco_registers {
-    lassign $entry name master connections siblings
+    lassign $entry name master connections class
     if {[regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> edge drive flavour]} {
         set master SDF${edge}${drive}_ASAP7_75t_${flavour}
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
     foreach {pin net} $connections {
         if {$pin ne "CLK"} {
             connect $inst $pin $net
         }
     }
     lappend added $inst
-    lappend registers [list $inst $siblings]
+    lappend registers [list $inst [dict get $eco_clock_classes $class]]
 }
 
 # End points of the released cells that take a new cone
@@ -118,10 +146,10 @@ foreach entry $eco_reconnect {
         touch [$bterm getNet]
         continue
     }
-    set iterm [[$block findInst $name] findITerm $pin]
+    set iterm [[find_inst $name] findITerm $pin]
     touch [$iterm getNet]
     $iterm disconnect
-    connect [$block findInst $name] $pin $net
+    connect [find_inst $name] $pin $net
 }
 
 # ----------------------------------------------------------------------------
@@ -243,37 +271,69 @@ proc distance {one other} {
     expr {abs($x - $other_x) + abs($y - $other_y)}
 }
 
-proc nearest {inst siblings pin} {
-    set block [ord::get_db_block]
-    set best NULL
-    set best_distance 0
+# Nets with wires on M6 or M7, which a new pin would make the router take up
+proc upper_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {$layer in {M6 M7}} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The nearest released register of the clock class whose net on PIN has
+# room for one more load and no wire on M6 or M7, else the nearest whose net
+# has no wire there, else the nearest
+proc nearest {inst siblings pin limit} {
+    set candidates {}
     foreach name $siblings {
-        set sibling [$block findInst $name]
-        if {$sibling eq "NULL" || [$sibling findITerm $pin] eq "NULL"} {
-            continue
-        }
-        set gap [distance $inst $sibling]
-        if {$best eq "NULL" || $gap < $best_distance} {
-            set best $sibling
-            set best_distance $gap
+        set sibling [find_inst $name]
+        if {$sibling ne "NULL" && [$sibling findITerm $pin] ne "NULL" && [[$sibling findITerm $pin] getNet] ne "NULL"} {
+            lappend candidates [list [distance $inst $sibling] $sibling]
         }
     }
-    if {$best eq "NULL"} {
-        error "patch: no released register with $pin near [$inst getName] on its clock"
+    set candidates [lsort -integer -index 0 $candidates]
+    foreach tier {room free any} {
+        foreach candidate $candidates {
+            set sibling [lindex $candidate 1]
+            set net [[$sibling findITerm $pin] getNet]
+            if {$tier ne "any" && [upper_wire $net]} {
+                continue
+            }
+            if {$tier eq "room" && [llength [$net getITerms]] >= $limit} {
+                continue
+            }
+            return $sibling
+        }
     }
-    return $best
+    error "patch: no released register with $pin near [$inst getName] on its clock"
 }
 
 set clock_sinks {}
 foreach entry $registers {
     lassign $entry inst siblings
-    set best [nearest $inst $siblings CLK]
+    set best [nearest $inst $siblings CLK $patch(clock_fanout)]
     set clock [[$best findITerm CLK] getNet]
     [$inst findITerm CLK] connect $clock
     touch $clock
     lappend clock_sinks [list [$inst getName] [$clock getName] [$best getName]]
     if {[$inst findITerm SE] ne "NULL"} {
-        set enable [[[nearest $inst $siblings SE] findITerm SE] getNet]
+        set enable [[[nearest $inst $siblings SE $chains(enable_fanout)] findITerm SE] getNet]
         [$inst findITerm SE] connect $enable
         touch $enable
     }
@@ -285,10 +345,83 @@ foreach entry $registers {
 source flow/gemm_core_progress/stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Repair of the new cells
+# ----------------------------------------------------------------------------
+# Slew and load on the new cells' nets are repaired on placement wires before
+# routing, with every released cell and every other net held, so that the
+# ECO stage after it finds little left to repair. A released pin that repair
+# moves to another net marks both nets.
+proc pin_nets {} {
+    global released
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $released [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets "[$inst getName] [[$iterm getMTerm] getName]" [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+
+set before_repair [pin_nets]
+set new_nets {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set new_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
+unset_dont_touch [get_nets [dict keys $new_nets]]
+estimate_parasitics -placement
+repair_design
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+set after_repair [pin_nets]
+dict for {pin net} $before_repair {
+    if {![dict exists $after_repair $pin] || [dict get $after_repair $pin] ne $net} {
+        touch [$block findNet $net]
+        if {[dict exists $after_repair $pin]} {
+            touch [$block findNet [dict get $after_repair $pin]]
+        }
+    }
+}
+set repaired {}
+foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+        lappend repaired $inst
+    }
+}
+foreach inst [concat $added $repaired] {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement $patch(max_displacement)
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-# The changed nets are routed on M2 to M5, so that the released grid and the
-# keep-out crossings on M6 and M7 stay as they are. Nets left with no pin go.
+# The changed nets lose their old wires and get global routes on M2 to M5.
+# Nets left with no pin go.
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -308,12 +441,21 @@ foreach name [lsort [dict keys $touched]] {
 set_routing_layers -signal $patch(signal_layers) -clock $patch(clock_layers)
 global_route -end_incremental
 
+# The router keeps the released layer range, since it takes up every net
+# with wires above its top layer, and it may move released wires to make
+# way. A call that leaves violations is followed by another, which goes on
+# from its wires.
 lassign [split $design(signal_layers) -] bottom top
-detailed_route \
-    -bottom_routing_layer $bottom \
-    -top_routing_layer    $top \
-    -output_drc           $prefix.drc.rpt \
-    -verbose 1
+for {set call 0} {$call < $patch(route_calls)} {incr call} {
+    detailed_route \
+        -bottom_routing_layer $bottom \
+        -top_routing_layer    $top \
+        -output_drc           $prefix.drc.rpt \
+        -verbose 1
+    if {[file size $prefix.drc.rpt] == 0} {
+        break
+    }
+}
 if {[file size $prefix.drc.rpt] > 0} {
     error "patch: the router left violations, see $prefix.drc.rpt"
 }
@@ -328,6 +470,7 @@ set lines [list "patch $stage of $design(top) on [file tail $::env(STAGE_INPUT)]
     [format "%-24s %6d" "tie cells added" $ties] \
     [format "%-24s %6d" "registers added" [llength $registers]] \
     [format "%-24s %6d" "end points reconnected" [llength $eco_reconnect]] \
+    [format "%-24s %6d" "repair cells added" [llength $repaired]] \
     [format "%-24s %6d" "nets rerouted" [dict size $touched]]]
 foreach sink $clock_sinks {
     lappend lines "clock [lindex $sink 0] on [lindex $sink 1] beside [lindex $sink 2]"
@@ -335,9 +478,10 @@ foreach sink $clock_sinks {
 foreach name [lsort [dict keys $touched]] {
     lappend lines "rerouted $name"
 }
+
 set channel [open $prefix.rpt w]
 puts $channel [join $lines \n]
 close $channel
-puts [join [lrange $lines 0 6] \n]
+puts [join [lrange $lines 0 7] \n]
 
 source flow/common/report.tcl

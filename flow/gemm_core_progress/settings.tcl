@@ -33,10 +33,9 @@ set synth(include)     {build/gemm_core_progress/src/rtl}
 # Netlist patch
 # ----------------------------------------------------------------------------
 # New cells go into free sites near their nets, every released cell locked.
-# The global routes of the changed nets keep to M2 to M5, so that M6 and M7
-# keep the released grid and keep-out crossings. The detailed router keeps
-# the released layer range, since it would take up every net with wires
-# above its top layer.
+# The changed nets get global routes on M2 to M5, and the new clock and scan
+# enable loads join nets with no wire on M6 or M7, so that the grid and the
+# keep-out crossings there stay as released.
 set patch(max_displacement) 40
 
 # The Gray count sits beside the drain's write register, which raises the
@@ -48,7 +47,9 @@ set patch(seeds) {
     u_control.u_pass_crossing.u_pass_sync.*       {u_control.u_ahb_regs.hrdata_q\[0\]*}
     u_control.u_pass_crossing.pass_total_q*       {u_control.u_ahb_regs.hrdata_q\[0\]*}
 }
+set patch(clock_fanout)     32
 set patch(signal_layers)    M2-M5
+set patch(route_calls)      3
 set patch(clock_layers)     M4-M5
 set patch(chains_table)     build/gemm_core/4_1_chains.chains
 set patch(sources)          {build/gemm_core_progress/patch.tcl build/gemm_core/4_1_chains.chains}
