@@ -157,14 +157,21 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Every level from RTL to GDS, the tile before the top, each level's whole
-# sign-off run, the project's own checks and the hand-off views. Runs
-# outside CI. A failed run or check stops none of the later steps, and the
-# target fails at the end.
+# Release 1.0 from RTL to GDS, the tile before the top, each level's whole
+# sign-off run, the project's own checks and the hand-off views. Release 1.1
+# then follows as the ECO on release 1.0's core, with its own sign-off run,
+# checks and views. Runs outside CI. A failed run or check stops none of the
+# later steps, and the target fails at the end.
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0 signoff-1.1
 signoff:
+	@status=0; \
+	$(MAKE) signoff-1.0 || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0:
 	@status=0; \
 	$(MAKE) gemm_tile-gds gemm_tile-netlist gemm_tile-views gemm_tile-image gemm_tile-scan-shift || exit 1; \
 	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_full || status=1; \
@@ -172,4 +179,13 @@ signoff:
 	signoff run signoff/gemm_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
+	exit $$status
+
+signoff-1.1:
+	@status=0; \
+	$(MAKE) progress-gds progress-netlist progress-image gemm_core_progress-scan-shift || exit 1; \
+	signoff run signoff/gemm_core_progress.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_progress_full || status=1; \
+	$(MAKE) progress-own-checks || status=1; \
+	$(MAKE) progress-upper-layers || status=1; \
+	$(MAKE) progress-views || status=1; \
 	exit $$status

@@ -187,3 +187,33 @@ P4     low: the lag bound fails if the Gray word takes 1.95   The constraints bo
        ns to reach the first synchronizer stage.              hclk to 941 ps, and the derivation now states   SS and FF (crossing max delay),
                                                               it (specification, section 7).                  the lag check in the unit checks
 =====  =====================================================  ==============================================  ===============================
+
+Findings of the release review
+==============================
+
+Rows F1 to F5 are the findings of the review of release 1.0. They are
+listed in the following table with the fix and the run that shows it.
+
+=====  =====================================================  ==============================================  ===============================
+Row    Finding                                                Fix, or reason for none                         Covering test or run
+=====  =====================================================  ==============================================  ===============================
+F1     The core's abstract closed the 30 x 30 um keep-out on  The abstract leaves the keep-out open below     make views, run views_keepout:
+       M1 to M7, so the chip could not place its thermal      M6 with an OVERLAP footprint and keeps it       both read-backs pass, and fail
+       monitor there.                                         closed on M6 and M7. The read-back checks the   on release 1.0's abstract and on
+                                                              abstract and that the GDS holds nothing on M1   a GDS with a stray M3 shape
+                                                              to M5 there (integration notes, section on
+                                                              the keep-out).
+F2     The README cited an annotated tag that does not        The README keeps a release table of commits     README, section on releases
+       travel with the repository.                            and run records and cites no tag.
+F3     The release record did not give make signoff's exit    The release record of 1.1 gives it.             run release_1_1
+       status.
+F4     Stage keys left out scripts run through exec           Every key covers every script that a covered    run stage_keys: 29 of 29 keys
+       (scripts/write_spef.tcl in the ECO stage), the level   script names and the files that settings name,  equal in three build folders,
+       corners and the FF tile view, and held the build       and names build files from the run folder.      none rewritten on a touch
+       folder's path.
+F5     The flow's routed timing at the top read 65.8 ps more  The ECO and fill stages time on wires           runs flow_timing_parts and
+       pessimistic at SS setup than sign-off's, from the      extracted from the written DEF, with the        flow_timing_stages: top 85.5
+       layout tool's aim at sign-off (crosstalk and a 1.04    constraints read again and the aim off.         against 81.8 ps, tile 43.9
+       share), and the tile's final report timed without      The released databases stay byte-identical.     against 42.5 ps
+       wires.
+=====  =====================================================  ==============================================  ===============================

@@ -145,3 +145,34 @@ progress-own-checks: $(progress_dir)/6_final.def $(progress_dir)/6_final.v progr
 	    CHECK_CORE_DEF=$(progress_dir)/6_final.def CHECK_CORE_NETLIST=$(progress_dir)/6_final.v \
 	    CHECK_CORE_RUN_DIR=$(progress_dir) CHECK_CORE_FLOORPLAN=$(gemm_core_run)/2_4_grid.def \
 	    CHECK_CORE_REPORT=$(BUILD)/signoff/gemm_core_progress_full/report.json
+
+# ----------------------------------------------------------------------------
+# M6 and M7 against the released core
+# ----------------------------------------------------------------------------
+# The router may move released signal wires on M6 and M7, which sign-off's
+# frozen check therefore does not hold. The grid and the keep-out crossings
+# there must stay as released.
+.PHONY: progress-upper-layers
+progress-upper-layers: $(progress_dir)/6_final.def $(progress_dir)/6_release.def
+	@echo "== $(PROGRESS) M6 and M7 against release 1.0"
+	@python3 scripts/check_upper_layers.py $(progress_dir)/6_release.def $(progress_dir)/6_final.def 30 \
+	    | tee $(progress_dir)/upper_layers.log; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Picture and hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+.PHONY: progress-image progress-views
+doc/images/gemm_core_progress_layout.png: $(progress_dir)/6_final.def flow/gemm_core/image.tcl
+	@mkdir -p $(@D)
+	@env SETTINGS=flow/gemm_core_progress/settings.tcl RUN_DIR=$(progress_dir) IMAGE_DEF=$< IMAGE=$@ \
+	    IMAGE_VIEW=routed QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/gemm_core/image.tcl > $(progress_dir)/image.log 2>&1 \
+	    || { tail -n 30 $(progress_dir)/image.log; exit 1; }
+
+progress-image: doc/images/gemm_core_progress_layout.png
+
+# The views of release 1.1 are those of release 1.0's rules, with the core
+# taken from the ECO database, in a hand-off folder of their own.
+progress-views: $(progress_dir)/6_final.gds $(progress_dir)/6_final.v progress-tile-views
+	@$(MAKE) --no-print-directory views HANDOFF=$(BUILD)/views-1.1 VIEWS_CORE_RUN=$(progress_dir) \
+	    VIEWS_CORE_SETTINGS=flow/gemm_core_progress/settings.tcl
