@@ -258,7 +258,22 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        finish_bench();
    endfunction
  
-@@ -252,6 +258,11 @@
+@@ -228,8 +234,12 @@
+   always @(negedge rst_n)
+     rst_fall = $realtime;
+ 
+-  always @(negedge hresetn)
+-    hreset_fall = $realtime;
++  // The count of hclk edges in fabric reset starts here, so that an edge
++  // at the very time of the fall is not counted
++  always @(negedge hresetn) begin
++    hreset_fall  = $realtime;
++    hreset_edges = 0;
++  end
+ 
+   // The levels count too, because a procedure clears its expectations as it
+   // sets them, possibly ahead of a monitor on the same edge
+@@ -252,6 +262,11 @@
    logic [128:0] res_expect[$];
    int           beat_index;
  
@@ -270,7 +285,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
    logic [127:0] act_queue[$];
    logic [63:0]  wgt_queue[$];
    int           act_allowed;
-@@ -284,6 +295,9 @@
+@@ -284,6 +299,9 @@
        else
          void'(act_queue.pop_front());
        act_accepted++;
@@ -280,7 +295,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        if (first_act_cycle < 0)
          first_act_cycle = cycle;
        last_act_cycle = cycle;
-@@ -373,6 +387,12 @@
+@@ -373,6 +391,12 @@
      return text;
    endfunction
  
@@ -293,7 +308,32 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
    always @(posedge clk) begin : result_monitor
      bit taken;
  
-@@ -520,6 +540,7 @@
+@@ -435,9 +459,9 @@
+   int          ien_quiet_edges;
+ 
+   always @(posedge hclk) begin : fabric_reset_check
+-    if (!hresetn)
++    if (!hresetn && $realtime > hreset_fall)
+       hreset_edges++;
+-    else
++    else if (hresetn)
+       hreset_edges = 0;
+ 
+     if ((model_ien & 32'h6) == 32'h0)
+@@ -449,8 +473,10 @@
+       if (!hresetn && $realtime > hreset_fall) begin
+         if (hreadyout !== 1'b1 || hresp !== 1'b0)
+           fail($sformatf("fabric in reset but hreadyout %b hresp %b", hreadyout, hresp));
+-        if (hreset_edges > 2 && irq !== 1'b0)
+-          fail($sformatf("irq %b during fabric reset", irq));
++        // irq clears at the first edge after the fall, which this second
++        // edge sees
++        if (hreset_edges >= 2 && irq !== 1'b0)
++          fail($sformatf("irq %b %0d hclk edges into the fabric reset", irq, hreset_edges));
+       end else if ($isunknown({hreadyout, hresp, irq})) begin
+         fail($sformatf("unknown fabric control: hreadyout %b hresp %b irq %b", hreadyout, hresp, irq));
+       end else if (ien_quiet_edges > 3 && irq !== 1'b0) begin
+@@ -520,6 +546,7 @@
      bit          resp;
      logic [31:0] rdata;
      int          waits;
@@ -301,7 +341,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      realtime     end_time;
      bit          at_release;
  
-@@ -565,6 +586,7 @@
+@@ -565,6 +592,7 @@
      active_job = job;
      job_number++;
      beat_index = 0;
@@ -309,7 +349,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      act_allowed += job.rows * job.passes;
      wgt_allowed += WORDS * job.passes;
      res_expect.delete();
-@@ -579,6 +601,28 @@
+@@ -579,6 +607,28 @@
      end
    endfunction
  
@@ -338,7 +378,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
    function automatic void close_xfer(input ahb_transfer x, input bit aborted);
      x.aborted  = aborted;
      x.done     = !aborted;
-@@ -624,6 +668,7 @@
+@@ -624,6 +674,7 @@
            engine_data.resp  = hresp;
            engine_data.rdata = hrdata;
            close_xfer(engine_data, 1'b0);
@@ -346,7 +386,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
            arm_on_start(engine_data);
            engine_data = null;
          end else begin
-@@ -640,6 +685,7 @@
+@@ -640,6 +691,7 @@
        if (engine_address != null && engine_data == null && hready === 1'b1) begin
          engine_data    = engine_address;
          engine_address = null;
@@ -354,7 +394,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
          hwdata <= engine_data.wdata;
          if (engine_data.other) begin
            other_phase <= 1'b1;
-@@ -679,6 +725,7 @@
+@@ -679,6 +731,7 @@
    // STATUS poller
    // ==========================================================================
    bit          poll_enable;
@@ -362,7 +402,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
    ahb_transfer     poll_list[$];
    logic [31:0] poll_last;
    int          poll_reads;
-@@ -697,7 +744,8 @@
+@@ -697,7 +750,8 @@
      poll_last = x.rdata;
    endfunction
  
@@ -372,7 +412,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
    always @(posedge hclk) begin : status_poller
      bit      finished;
      ahb_transfer x;
-@@ -708,12 +756,12 @@
+@@ -708,12 +762,12 @@
          finished = 1'b0;
      if (finished) begin
        foreach (poll_list[i])
@@ -388,7 +428,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
            poll_list.push_back(x);
            ahb_work.push_back(x);
          end
-@@ -725,11 +773,11 @@
+@@ -725,11 +779,11 @@
    // ==========================================================================
    // Address lists and crossing times
    // ==========================================================================
@@ -405,7 +445,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
  
    realtime ready_rise;
  
-@@ -738,8 +786,12 @@
+@@ -738,8 +792,12 @@
  
    realtime irq_rise;
  
@@ -419,7 +459,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
  
    // ==========================================================================
    // Procedures
-@@ -771,9 +823,11 @@
+@@ -771,9 +829,11 @@
      // Register access
      // ========================================================================
      function automatic void model_reset();
@@ -434,7 +474,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      endfunction
  
      function automatic string reg_name(input logic [7:0] addr);
-@@ -784,6 +838,7 @@
+@@ -784,6 +844,7 @@
          ADDR_IRQ_ENABLE: return "IRQ_ENABLE";
          ADDR_PASS_LEN:   return "PASS_LEN";
          ADDR_PASS_COUNT: return "PASS_COUNT";
@@ -442,7 +482,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
          default:         return "unmapped";
        endcase
      endfunction
-@@ -893,12 +948,20 @@
+@@ -893,12 +954,20 @@
        expect_read(x, expected);
      endtask
  
@@ -463,7 +503,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      endtask
  
      task automatic check_irq(input logic [31:0] status);
-@@ -1011,16 +1074,23 @@
+@@ -1011,16 +1080,23 @@
      endtask
  
      // Just after rst_n rises START can meet the crossed compute reset and get
@@ -491,7 +531,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        end
        pending_job = null;
        fail($sformatf("START of job M %0d P %0d refused %0d times", job.rows, job.passes, attempts));
-@@ -1096,6 +1166,23 @@
+@@ -1096,6 +1172,23 @@
        finish_job(watch_status);
      endtask
  
@@ -515,7 +555,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      task automatic set_traffic(input int act_gap, input int wgt_gap, input ready_mode_t mode,
                                 input int ready_pct = 100);
        act_gap_pct   = act_gap;
-@@ -1123,6 +1210,8 @@
+@@ -1123,6 +1216,8 @@
          hresetn_level = 1'b0;
        -> reset_change;
        abort_traffic();
@@ -524,7 +564,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        if (fabric)
          model_reset();
      endtask
-@@ -1212,7 +1301,9 @@
+@@ -1212,7 +1307,9 @@
        first_act_cycle = -1;
        window_vectors  = 0;
        start_job(job);
@@ -535,7 +575,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
  
        pct = 100.0 * window_vectors / real'(last_act_cycle - first_act_cycle + 1);
        $display("FIGURE accept_pct %0.1f", pct);
-@@ -1320,8 +1411,11 @@
+@@ -1320,8 +1417,11 @@
        start_job(first);
        queue_job(second);
        finish_job(1'b1);
@@ -547,7 +587,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      endtask
  
      // ========================================================================
-@@ -1354,6 +1448,7 @@
+@@ -1354,6 +1454,7 @@
        write_reg(ADDR_PASS_COUNT, 32'h0001_ABCD);
        check_reg(ADDR_PASS_COUNT, 32'hABCD);
        write_reg(ADDR_ID, 32'hFFFF_FFFF);
@@ -555,7 +595,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        write_reg(ADDR_CTRL, 32'hFFFF_FFFE);
        write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
        check_registers();
-@@ -1435,12 +1530,14 @@
+@@ -1435,12 +1536,14 @@
        list.push_back(wr(ADDR_IRQ_ENABLE, 32'h4));
        list.push_back(rd(ADDR_IRQ_ENABLE));
        list.push_back(wr(ADDR_PASS_LEN, 32'h05));
@@ -571,7 +611,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        ahb_run(list);
        expect_resp(list[0], OKAY);
        expect_read(list[1], 32'h4);
-@@ -1451,6 +1548,8 @@
+@@ -1451,6 +1554,8 @@
        expect_resp(list[6], OKAY);
        expect_read(list[7], 32'h09);
        expect_read(list[8], ID_VALUE);
@@ -580,7 +620,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        write_reg(ADDR_IRQ_ENABLE, '0);
  
        // writes while BUSY
-@@ -1463,6 +1562,7 @@
+@@ -1463,6 +1568,7 @@
        write_reg(ADDR_PASS_LEN, 32'h77, ERROR);
        write_reg(ADDR_PASS_COUNT, 32'h77, ERROR);
        write_reg(ADDR_ID, 32'h77);
@@ -588,7 +628,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        write_reg(ADDR_STATUS, 32'h7);
        write_reg(ADDR_IRQ_ENABLE, 32'h6);
        write_reg(ADDR_IRQ_ENABLE, 32'h0);
-@@ -1474,6 +1574,11 @@
+@@ -1474,6 +1580,11 @@
        // interrupt enables against DONE
        $display("DONE, IRQ_ENABLE and irq");
        check_status(DONE);
@@ -600,7 +640,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        write_reg(ADDR_IRQ_ENABLE, DONE);
        check_status(DONE);
        write_reg(ADDR_IRQ_ENABLE, ABORTED);
-@@ -1531,7 +1636,7 @@
+@@ -1531,7 +1642,7 @@
  
        // a second write right behind START
        $display("writes pipelined behind START");
@@ -609,7 +649,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
          job = random_job(3, 2);
          queue_job(job);
          write_reg(ADDR_PASS_LEN, 32'h2);
-@@ -1546,6 +1651,8 @@
+@@ -1546,6 +1657,8 @@
            4: list.push_back(wr(ADDR_IRQ_ENABLE, 32'h2));
            5: list.push_back(rd(ADDR_STATUS));
            6: list.push_back(wr(ADDR_STATUS, 32'h6));
@@ -618,7 +658,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
            default: list.push_back(wr(ADDR_PASS_LEN, 32'h2));
          endcase
          pending_job = job;
-@@ -1554,6 +1661,7 @@
+@@ -1554,6 +1667,7 @@
          case (variant)
            0, 1, 2, 3: expect_resp(list[1], ERROR);
            5: expect_read(list[1], BUSY);
@@ -626,7 +666,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
            default: expect_resp(list[1], OKAY);
          endcase
          if (variant == 7) begin
-@@ -1583,6 +1691,7 @@
+@@ -1583,6 +1697,7 @@
          list.push_back(wr(ADDR_PASS_LEN, 32'h3F));
          list.push_back(rd(ADDR_STATUS));
          list.push_back(rd(ADDR_PASS_LEN));
@@ -634,7 +674,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
          pending_job = job;
          ahb_run(list);
          expect_resp(list[0], OKAY);
-@@ -1590,6 +1699,7 @@
+@@ -1590,6 +1705,7 @@
          expect_resp(list[2], ERROR);
          expect_read(list[3], BUSY);
          expect_read(list[4], job.rows - 1);
@@ -642,7 +682,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
          finish_job();
        end
  
-@@ -1651,6 +1761,8 @@
+@@ -1651,6 +1767,8 @@
      // Test: compute reset alone
      // ========================================================================
      task automatic compute_reset_recovery(input int iteration);
@@ -651,7 +691,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        if (iteration % 2 == 0) begin
          // first access: START as soon as rst_n has risen
          ovp_job job = random_job(random_range(1, 6), 1, 20);
-@@ -1661,6 +1773,7 @@
+@@ -1661,6 +1779,7 @@
          write_start(job, 8);
          finish_job(1'b0, DONE | ABORTED);
        end else begin
@@ -659,7 +699,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
          expect_no_job(24);
          check_status(ABORTED);
          write_reg(ADDR_STATUS, ABORTED);
-@@ -1670,17 +1783,21 @@
+@@ -1670,17 +1789,21 @@
      endtask
  
      task automatic test_reset_compute();
@@ -683,7 +723,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
          small_job(4);
        end
  
-@@ -1704,6 +1821,7 @@
+@@ -1704,6 +1827,7 @@
        end
  
        // rst_n falling around an hclk edge while STATUS is read back to back
@@ -691,7 +731,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        for (int step = 0; step < 11; step++) begin
          set_traffic(0, 0, READY_ALWAYS);
          job = random_job(40, 2, 20);
-@@ -1719,6 +1837,7 @@
+@@ -1719,6 +1843,7 @@
          stop_poller();
          compute_reset_recovery(step + 1);
        end
@@ -699,7 +739,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      endtask
  
      // ========================================================================
-@@ -1742,7 +1861,7 @@
+@@ -1742,7 +1867,7 @@
            pending_job = job;
            x = wr(ADDR_CTRL, 32'h1);
          end
@@ -708,7 +748,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        endcase
        list.push_back(x);
        ticket = ahb_queue(list, 1'b1);
-@@ -1754,7 +1873,7 @@
+@@ -1754,7 +1879,7 @@
        $display("first access after hresetn: %s, %0d wait states", describe(x), x.waits);
  
        if (kind % 4 == 3) begin
@@ -717,7 +757,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
        end else begin
          expect_resp(x, OKAY);
          if (kind % 4 == 2)
-@@ -1854,7 +1973,7 @@
+@@ -1854,7 +1979,7 @@
              assert_resets(1'b1, 1'b1);
              stop_poller();
              #(RESET_MIN);
@@ -726,7 +766,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
              write_reg(ADDR_CTRL, 32'h1, ERROR);
              check_status('0);
              if (hreset_fall + RESET_MIN + lead > $realtime)
-@@ -1981,6 +2100,10 @@
+@@ -1981,6 +2106,10 @@
                  errors_seen++;
                check_status(status);
                write_reg(ADDR_STATUS, ABORTED);
@@ -737,7 +777,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
              end
            end else begin
              check_registers();
-@@ -2063,6 +2186,7 @@
+@@ -2063,6 +2192,7 @@
                fail($sformatf("STATUS %h after rst_n %0.3f ns before the last beat, ABORTED expected",
                               status, delta));
              check_irq(status);
@@ -745,7 +785,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
              write_reg(ADDR_STATUS, DONE | ABORTED);
              if (status == DONE)
                jobs_done++;
-@@ -2086,6 +2210,227 @@
+@@ -2086,6 +2216,230 @@
        res_mode = READY_ALWAYS;
      endtask
  
@@ -911,20 +951,23 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
 +        $display("rst_n from -1.5 to 1.5 ns about that edge, PASSES after it:%s", outcome);
 +      end
 +
-+      // resets against a held count
++      // resets against a held count, with DONE and irq left high
 +      $display("resets against a held count");
-+      run_job(random_job(2, 3, 20));
++      job = random_job(2, 3, 20);
++      queue_job(job);
++      start_job(job);
++      finish_job(1'b0, DONE, 1'b0);
 +      check_progress(3);
 +      pulse_resets(1'b1, 1'b0);
 +      repeat (8)
 +        @(posedge hclk);
 +      check_progress(3);
-+      small_job(8);
-+      check_progress(progress.passes);
++      check_status(DONE);
 +      assert_resets(1'b0, 1'b1);
 +      #(RESET_MIN);
 +      first_fabric_access(7, 1'b1);
 +      check_registers();
++      check_status('0);
 +      job = random_job(2, 3, 20);
 +      queue_job(job);
 +      start_job(job);
@@ -973,7 +1016,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      task automatic run_test(input string name);
        case (name)
          "workload":      test_workload();
-@@ -2097,6 +2442,8 @@
+@@ -2097,6 +2451,8 @@
          "reset_both":    test_reset_both();
          "reset_start":   test_reset_start();
          "reset_done":    test_reset_done();
@@ -982,7 +1025,7 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
          default:         fail($sformatf("unknown test %s", name));
        endcase
      endtask
-@@ -2113,10 +2460,12 @@
+@@ -2113,10 +2469,12 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
