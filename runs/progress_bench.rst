@@ -6,9 +6,9 @@ Release 1.1 adds PROGRESS.PASSES at offset 0x18 and raises ID.VERSION to
 frozen, so its changes are the patch ``eco/progress/tb.patch``, which
 ``make progress-sources`` applies after the RTL patch to the copy in
 build/gemm_core_progress/src. All runs below read that copy, made from the
-RTL patch as it stood in the checkout (sha256 ac87621f..., the binary twin
-of the pass count and the registered total of commit 0492714) and the bench
-patch (sha256 fc94d84c...).
+RTL patch of commit 2639d64 (sha256 ac87621f..., with the binary twin of
+the pass count and the registered total) and the bench patch (sha256
+fc94d84c...).
 
 1 Checks
 --------
