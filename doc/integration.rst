@@ -6,7 +6,12 @@ Garret-GEMM chip integration notes
 ================
 
 The core is delivered as one hard macro, ``gemm_core``, which contains eight
-instances of the hardened tile ``gemm_tile``. Both levels are handed off,
+instances of the hardened tile ``gemm_tile``. Release 1.1 is the current
+release. It adds the PROGRESS register (Garret-GEMM interface, section 3)
+as an ECO on release 1.0's routed core, with the same outline, ports, pins
+and tile, and its views are written by ``make progress-views`` into
+``build/views-1.1``, with the tile's views unchanged. Release 1.0's views
+are still written by ``make views``. Both levels are handed off,
 the tile for flat timing of the core inside the chip and the core for chip
 integration. ``make views`` writes every view from the routed layouts into
 ``build/views/gemm_tile`` and ``build/views/gemm_core`` and reads them back.
@@ -243,6 +248,16 @@ Chain  Clock   Flops     Inverted  Top flops  Tile chains in order
 7      clk        3,367  yes             617  7.2, 6.2, 7.3, 6.3
 8      hclk          54  no               54  none
 =====  ======  ========  ========  =========  ========================
+
+Release 1.1 splices its new flops into the chains of their clocks. The 35
+new compute flops join chain 4, which then holds 3,401 flops and returns
+its input inverted, and the 70 new fabric flops join chain 8, which then
+holds 124 flops and is not inverted. The other chains are as above. The
+select flop of the new register and the two flops of the new count reset
+synchronizer have asynchronous clears and stay off the chains, as the
+flops of their kind in release 1.0 do. Every chain of release 1.1 shifted
+256 bits without error (make gemm_core_progress-scan-shift, record
+"Release 1.1 ECO").
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. A compute chain
 begins at a top flop near its ports, runs through its band of top flops and

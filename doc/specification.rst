@@ -149,7 +149,9 @@ SRAM pins                        wrapper enable gates, hold buffers            4
 Total                                                                          17,000 to 19,000  11,217
 ===============================  ============================================  ================  ======
 
-The top holds 66% of the planned 17,000 cells. The planned 4,800 cells of
+In release 1.1 the AHB-Lite registers hold 277 cells and the new pass
+crossing 186, and the top 11,710 in all, at synthesis of the patched copy
+(run progress_synth). The top holds 66% of the planned 17,000 cells. The planned 4,800 cells of
 the SRAM pins and resets are mostly hold buffers, which come with the clock
 tree and are not in the count.
 

@@ -145,6 +145,12 @@ progress-own-checks: $(progress_dir)/6_final.def $(progress_dir)/6_final.v progr
 	    CHECK_CORE_DEF=$(progress_dir)/6_final.def CHECK_CORE_NETLIST=$(progress_dir)/6_final.v \
 	    CHECK_CORE_RUN_DIR=$(progress_dir) CHECK_CORE_FLOORPLAN=$(gemm_core_run)/2_4_grid.def \
 	    CHECK_CORE_REPORT=$(BUILD)/signoff/gemm_core_progress_full/report.json
+	@echo "== $(PROGRESS) floorplan targets on the ECO layout"
+	@env SETTINGS=flow/gemm_core_progress/settings.tcl LIMITS=signoff/gemm_core.limits.toml RUN_DIR=$(progress_dir) \
+	    CHECK_KIND=placed CHECK_DEF=$(progress_dir)/6_final.def \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(progress_dir)/check_floorplan.placed.log 2>&1 \
+	    || { grep -E '^FAIL|rror' $(progress_dir)/check_floorplan.placed.log; exit 1; }
+	@grep -E '^(utilization|check_floorplan)' $(progress_dir)/check_floorplan.placed.log
 
 # ----------------------------------------------------------------------------
 # M6 and M7 against the released core
