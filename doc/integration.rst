@@ -289,6 +289,14 @@ views against flat timing at every corner and mode. The hand-off views were
 read back as section 1 says, the keep-out in the core's abstract and GDS
 among them.
 
+Release 1.1 was signed off in the same way as the configuration
+``gemm_core_progress``, on the released tile's views and run, with a frozen
+table that holds the ports, pins, pin order, outline, placement and clock
+tree of release 1.0's core but for the cells and sinks that the ECO lists
+(run release_1_1). The ECO moved released signal wires on M6 and M7, while
+the grid and the 19 nets that cross the keep-out there are unchanged (make
+progress-upper-layers, record "Release 1.1 ECO").
+
 The following were not checked. The SRAMs have no layout and no corner
 views, so the core's DRC and LVS stop at their abstracts and their timing
 is an estimate. No antenna rule applies in the kit, and the abstracts carry

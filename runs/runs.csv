@@ -62,3 +62,7 @@ flow_timing_tight,gemm_tile,5_3_eco,50.7,0.0,10.1,,0,2235.9
 flat_unannotated,gemm_core,flat_timing,44.3,,26.1,,,
 stage_keys,gemm_tile,keys,,,,,,
 stage_keys,gemm_core,keys,,,,,,
+progress_synth,gemm_core_progress,synth,,,,,,
+progress_patch,gemm_core_progress,7_1_patch,-56.3,-160.8,11.2,,0,
+progress_eco,gemm_core_progress,7_2_eco,22.5,0.0,11.2,,0,3395.4
+progress_full,gemm_core_progress,signoff,20.3,0.0,9.6,,0,3395.4
