@@ -66,3 +66,6 @@ progress_synth,gemm_core_progress,synth,,,,,,
 progress_patch,gemm_core_progress,7_1_patch,-56.3,-160.8,11.2,,0,
 progress_eco,gemm_core_progress,7_2_eco,22.5,0.0,11.2,,0,3395.4
 progress_full,gemm_core_progress,signoff,20.3,0.0,9.6,,0,3395.4
+release_1_1,gemm_tile,signoff,42.5,0.0,7.25,,0,2235.0
+release_1_1,gemm_core,signoff,81.8,0.0,14.0,,0,3324.0
+release_1_1,gemm_core_progress,signoff,20.3,0.0,9.6,,0,3395.4
