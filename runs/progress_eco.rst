@@ -64,7 +64,11 @@ wire on M6 or M7, and its scan enable the same way. The 70 new hclk flops
 follow ``pass_count_q[6]`` in chain 8, and the 35 new clk flops follow a
 feeder flop in chain 4, each synchronizer's second stage behind its first.
 The data-phase select flop and the two reset synchronizer flops have
-asynchronous clears and stay off the chains, as their released siblings do.
+asynchronous clears and stay off the chains, as their released siblings do,
+since ASAP7's scan flop has no clear. Scan can neither set nor observe
+them, so stuck-at faults on their pins, on the select term of a held read
+of 0x18 and on the count's reset are left to functional patterns. No fault
+coverage was computed for either release.
 The chain table of the patch stage gives chain 4 3,401 flops (inverted) and
 chain 8 124, and ``make gemm_core_progress-scan-shift`` shifted 256 bits
 through every chain with no error. With the released chain table it failed
