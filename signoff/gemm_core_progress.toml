@@ -138,14 +138,13 @@ reason = "a transfer is taken on htrans[1] alone, as NONSEQ and SEQ are served a
 # ----------------------------------------------------------------------------
 # The removed cells are those that the netlist patch lists (patch.rpt of the
 # ECO's run folder), all in the released read data and response cones. The
-# added clock sinks are the patch's new registers. M6 and M7 are not held:
-# the router moves released wires to make way for the new ones, and a try
-# that held every net with wires there could not close the route (run
-# progress_eco). The grid and the keep-out crossings on M6 and M7 are
-# compared by make progress-upper-layers.
+# added clock sinks are the patch's new registers. M6 and M7, with the vias
+# that reach them, are held: every net with wires there is held while the
+# router runs, and the changed nets route on M2 to M5 (run progress_hold).
 [frozen]
 start  = "build/gemm_core_progress/6_release.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7"]
 except = [
     "hold45255", "hold45743", "hold45745", "hold49980", "hold49993", "hold50013", "u_control.u_ahb_regs._180_",
     "u_control.u_ahb_regs._181_", "u_control.u_ahb_regs._191_", "u_control.u_ahb_regs._195_",

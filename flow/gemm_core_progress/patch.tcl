@@ -44,6 +44,9 @@ proc find_inst {name} {
 # ----------------------------------------------------------------------------
 remove_fillers
 
+# Nets with wires on M6 or M7, held as released (hold.tcl)
+source flow/gemm_core_progress/hold.tcl
+
 set released {}
 foreach inst [$block getInsts] {
     dict set released [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
@@ -155,10 +158,29 @@ foreach entry $eco_reconnect {
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Registers that the settings seed start beside a released cell and stay
-# there. Every other new cell starts at the mean place of the placed cells
-# it shares nets with, repeated so that cells joined only to new cells
-# follow them. Legal placement then moves only the new cells, with every
+# Legal placement of the new cells, every released cell locked, each new
+# cell padded so that the new pins are not packed tighter than the
+# released ones, and off the held nets' pin-layer shapes
+proc place_new {cells} {
+    global locked patch
+    block_held_pins
+    set_placement_padding -instances [get_cells [lmap inst $cells { $inst getName }]] \
+        -left $patch(padding) -right $patch(padding)
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement -max_displacement $patch(max_displacement)
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    clear_held_pins
+    check_placement -verbose
+}
+
+# Registers that the settings seed start beside a released cell, or at a
+# place given in um, and stay there. Every other new cell starts at the mean
+# place of the placed cells it shares nets with, repeated so that cells
+# joined only to new cells follow them. Legal placement then moves only the new cells, with every
 # released cell locked.
 proc centre {inst} {
     set box [$inst getBBox]
@@ -181,6 +203,13 @@ set seeded {}
 foreach inst $added {
     foreach {pattern anchor} $patch(seeds) {
         if {[string match $pattern [plain [$inst getName]]]} {
+            if {[llength $anchor] == 2 && [string is double -strict [lindex $anchor 0]]} {
+                # A place in um
+                lassign $anchor x y
+                dict set placed [$inst getName] [list [dbu $x] [dbu $y]]
+                dict set seeded [$inst getName] 1
+                break
+            }
             set anchor_inst ""
             foreach name [dict keys $released] {
                 if {[string match $anchor [plain $name]]} {
@@ -237,15 +266,10 @@ foreach inst $added {
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-detailed_placement -max_displacement $patch(max_displacement)
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new $added
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -269,31 +293,6 @@ proc distance {one other} {
     lassign [centre $one] x y
     lassign [centre $other] other_x other_y
     expr {abs($x - $other_x) + abs($y - $other_y)}
-}
-
-# Nets with wires on M6 or M7, which a new pin would make the router take up
-proc upper_wire {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
-    }
-    set itr [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-        } else {
-            set layers [list [[$shape getTechLayer] getName]]
-        }
-        foreach layer $layers {
-            if {$layer in {M6 M7}} {
-                return 1
-            }
-        }
-    }
-    return 0
 }
 
 # The nearest released register of the clock class whose net on PIN has
@@ -408,20 +407,19 @@ foreach inst [concat $added $repaired] {
     }
 }
 
-foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement -max_displacement $patch(max_displacement)
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new [concat $added $repaired]
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 # The changed nets lose their old wires and get global routes on M2 to M5.
-# Nets left with no pin go.
+# Nets left with no pin go. A changed net with wires on M6 or M7 would lose
+# them, so the stage stops on one.
+foreach name [lsort [dict keys $touched]] {
+    if {$name in $::upper_nets} {
+        error "patch: changed net $name has wires on M6 or M7"
+    }
+}
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -438,14 +436,17 @@ foreach name [lsort [dict keys $touched]] {
     }
 }
 
+# Each net with wires on M6 or M7 is held while the changed nets are routed
+# (hold.tcl).
+set held [hold_upper_nets]
+
 set_routing_layers -signal $patch(signal_layers) -clock $patch(clock_layers)
 global_route -end_incremental
 
-# The router keeps the released layer range, since it takes up every net
-# with wires above its top layer, and it may move released wires to make
-# way. A call that leaves violations is followed by another, which goes on
-# from its wires.
-lassign [split $design(signal_layers) -] bottom top
+# The router keeps to M2 to M5, so that no other net moves onto M6 or M7,
+# and it may move released wires below M6 to make way. A call that leaves
+# violations is followed by another, which goes on from its wires.
+lassign [split $patch(signal_layers) -] bottom top
 for {set call 0} {$call < $patch(route_calls)} {incr call} {
     detailed_route \
         -bottom_routing_layer $bottom \
@@ -459,6 +460,7 @@ for {set call 0} {$call < $patch(route_calls)} {incr call} {
 if {[file size $prefix.drc.rpt] > 0} {
     error "patch: the router left violations, see $prefix.drc.rpt"
 }
+release_upper_nets $held
 save_stage
 
 # ----------------------------------------------------------------------------
@@ -471,7 +473,8 @@ set lines [list "patch $stage of $design(top) on [file tail $::env(STAGE_INPUT)]
     [format "%-24s %6d" "registers added" [llength $registers]] \
     [format "%-24s %6d" "end points reconnected" [llength $eco_reconnect]] \
     [format "%-24s %6d" "repair cells added" [llength $repaired]] \
-    [format "%-24s %6d" "nets rerouted" [dict size $touched]]]
+    [format "%-24s %6d" "nets rerouted" [dict size $touched]] \
+    [format "%-24s %6d" "nets held on M6 and M7" [llength $held]]]
 foreach sink $clock_sinks {
     lappend lines "clock [lindex $sink 0] on [lindex $sink 1] beside [lindex $sink 2]"
 }
@@ -482,6 +485,6 @@ foreach name [lsort [dict keys $touched]] {
 set channel [open $prefix.rpt w]
 puts $channel [join $lines \n]
 close $channel
-puts [join [lrange $lines 0 7] \n]
+puts [join [lrange $lines 0 8] \n]
 
 source flow/common/report.tcl
