@@ -16,19 +16,19 @@ gemm_core,timed_endpoints,43169
 gemm_core,wire_length_um,364333
 gemm_core_progress,bench_accept_pct,96.2
 gemm_core_progress,bench_cycles,1376
-gemm_core_progress,cell_area_um2,3395.42
+gemm_core_progress,cell_area_um2,3390.2
 gemm_core_progress,core_area_um2,82574.4
 gemm_core_progress,die_area_um2,84012.3
 gemm_core_progress,excepted_endpoints,2982
 gemm_core_progress,exceptions,10
-gemm_core_progress,hold_slack_ns,0.009592
+gemm_core_progress,hold_slack_ns,0.008023
 gemm_core_progress,max_delays_ns,5.941
 gemm_core_progress,period_ns,0.941
-gemm_core_progress,power_mw,156.749
-gemm_core_progress,setup_slack_ns,0.02033
+gemm_core_progress,power_mw,156.72
+gemm_core_progress,setup_slack_ns,0.08164
 gemm_core_progress,synth_cells,11692
 gemm_core_progress,timed_endpoints,43818
-gemm_core_progress,wire_length_um,379519
+gemm_core_progress,wire_length_um,372020
 gemm_tile,bench_accept_pct,96.2
 gemm_tile,bench_cycles,1376
 gemm_tile,cell_area_um2,2234.95

@@ -6,8 +6,9 @@
 
 Compares the shapes on M6 and M7, and the vias that reach them, of two DEFs
 of one die. Every supply net must be unchanged there, and so must every
-signal net that has a point on M6 or M7 inside the keep-out square of
-KEEPOUT_UM at the die's northwest corner. Other signal nets are counted.
+signal net with shapes there: those with a point on M6 or M7 inside the
+keep-out square of KEEPOUT_UM at the die's northwest corner are reported
+apart.
 """
 
 import re
@@ -104,8 +105,13 @@ def main():
 
     other = [name for name in set(start_signal) | set(final_signal)
              if start_signal.get(name) != final_signal.get(name) and name not in crossing]
-    print("upper-layers other: %d of %d signal nets with M6 or M7 shapes differ" %
-          (len(other), len(set(start_signal) | set(final_signal))))
+    if other:
+        print("FAIL signal nets on M6 and M7 changed: %d of %d, such as %s" %
+              (len(other), len(set(start_signal) | set(final_signal)), ", ".join(sorted(other)[:10])))
+        failed = True
+    else:
+        print("upper-layers other: %d signal nets with M6 or M7 shapes, unchanged" %
+              len(set(start_signal) | set(final_signal)))
     if failed:
         sys.exit(1)
 
