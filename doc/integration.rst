@@ -252,7 +252,10 @@ Chain  Clock   Flops     Inverted  Top flops  Tile chains in order
 Release 1.1 splices its new flops into the chains of their clocks. The 35
 new compute flops join chain 4, which then holds 3,401 flops and returns
 its input inverted, and the 70 new fabric flops join chain 8, which then
-holds 124 flops and is not inverted. The other chains are as above. The
+holds 124 flops and is not inverted. In the ECO revision on main after
+7929b3f, which places the count elsewhere, the 35 join chain 1 instead,
+which then holds 3,401 flops and returns its input inverted, and chain 4
+stays as in release 1.0 (record "Release 1.1 ECO", section 6). The other chains are as above. The
 select flop of the new register and the two flops of the new count reset
 synchronizer have asynchronous clears and stay off the chains, as the
 flops of their kind in release 1.0 do. Every chain of release 1.1 shifted
@@ -295,7 +298,10 @@ table that holds the ports, pins, pin order, outline, placement and clock
 tree of release 1.0's core but for the cells and sinks that the ECO lists
 (run release_1_1). The ECO moved released signal wires on M6 and M7, while
 the grid and the 19 nets that cross the keep-out there are unchanged (make
-progress-upper-layers, record "Release 1.1 ECO").
+progress-upper-layers, record "Release 1.1 ECO"). The ECO revision on main
+holds every wire on M6 and M7 as released, and the frozen check compares
+V5 to M7 (run progress_hold2); it has not yet been through a clean
+``make signoff``.
 
 The following were not checked. The SRAMs have no layout and no corner
 views, so the core's DRC and LVS stop at their abstracts and their timing

@@ -157,3 +157,77 @@ and the other figures are in the release record.
 Not run: gate-level simulation of the patch beyond sign-off's gatesim, a
 flop that resolves late in the synchronizer (the simulator never does), and
 the 17-bit wrap of the count.
+
+6 Revision: M6 and M7 held
+--------------------------
+
+After run release_1_1, the ECO was changed so that M6 and M7 stay as
+released (commits f9f27bc and c9f792c). The runs were made in the
+checkout's build folder at ``THREADS=8`` (the tries at 6), on release 1.0's
+database of run release.
+
+Method (``flow/gemm_core_progress/hold.tcl``): every net with wires on M6
+or M7 (3,202) is held as a special net, its shapes copied as special
+wires and its own wire detached, while the changed nets are routed on M2
+to M5, and takes its wire back after. The patch stage and the ECO stage
+(``flow/gemm_core_progress/eco.tcl``, the released ECO stage with its
+placement and routing commands wrapped) both do so. New and resized cells
+are legalized with the held nets' shapes on M1, M2 and the vias from them
+as placement blockages, and new cells are padded by a site on each side.
+The stage stops if a changed net had wires on M6 or M7, or if a held shape
+on the pin layers lies over a changed cell. The first stop was seen on a
+copy of the patch stage that marked one held net as changed ("changed net
+_0172_ has wires on M6 or M7"), the second on a try that ran setup repair
+on placement wires, which resized a released cell under a held net.
+
+Tries (run progress_hold), each judged by the router's violations and the
+flow's timing after the ECO stage:
+
+====================================================================  ===============  =============
+Try                                                                   Route            SS setup
+====================================================================  ===============  =============
+all 3,202 nets held, new cells placed as before                       27 left          not timed
+as above, cells padded by a site (no blockages)                       75 left          not timed
+padded and kept off the held pin-layer shapes                         clean            17.4 ps [1]_
+whole count seeded beside the drain's write register                  1,378 left       not timed
+count seeded in the channel at (30, 335) um                           clean            -15.1 ps
+count seeded in the channel at (30, 150) um, near the job crossing    clean            85.0 ps
+====================================================================  ===============  =============
+
+.. [1] with the ECO stage not yet holding the nets, so that its reroute
+   changed 48 nets on M6 and M7.
+
+The violations of the first try lay in one 12 x 14 um spot, where the
+Gray count's 34 flops and their logic had been packed beside the drain's
+write register, and 22 of the 67 nets named there were held. The channel
+beside the drain is 50 to 70% full, against 5% further south. With the
+count seeded at (30, 335) um, its carry logic settled 50 to 95 um south of
+its flops, pulled by the job start and the count's other inputs, and the
+ECO stage, now routing below M6, left the carry chain 15.1 ps short. Near
+the job crossing, the count, its logic and the job start lie together, the
+Gray word runs 150 um to its synchronizer, and the pass strobe is the one
+net that runs the length of the core.
+
+Figures of the last layout (patch and ECO stage reports, and run
+progress_hold2, ``signoff run signoff/gemm_core_progress.toml`` on it):
+
+::
+
+  patch stage: cells added 377, repair cells 28, nets rerouted 537, nets held 3,202
+  ECO stage: 1 buffer added, 1 cell resized, 2 nets rerouted; SS setup 84.9 -> 85.0 ps, FF hold 8.6 ps
+  frozen: cells_added=406, cells_removed=35, cells_resized=0, cells_moved=0, nets_rerouted=712
+  frozen layers V5, M6, V6, M7: 0 changes
+  slack func: setup SS 81.6 ps, hold FF 8.0 ps
+  flat func: setup SS 44.3 ps, hold FF 8.1 ps (make progress-own-checks)
+  make progress-upper-layers: 9,641 supply lines, 19 keep-out crossings and 3,202 signal nets unchanged
+  make gemm_core_progress-scan-shift: every chain shifted 256 bits, chain 1 3,401 flops (inverted), chain 8 124
+
+Run progress_hold2 passed 30 checks and failed the record check, whose
+setup slack was still 7929b3f's 20.3 ps; runs/signoff.csv was then set to
+this run's figures. ``make progress-upper-layers`` now fails on any
+changed signal net on M6 or M7, and failed on the layout of 7929b3f (736
+of 3,397 nets). In ``make progress-own-checks`` every check passed but the
+IR check, which stopped because the tile's sign-off report in that build
+folder was dated before the tile's DEF; it was not run again. Not run on
+this revision: ``make signoff`` from a clean checkout, and the hand-off
+views of 1.1 (``make progress-views``).

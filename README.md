@@ -43,8 +43,9 @@ layouts byte for byte.
 The figures below come from one `make signoff THREADS=8 SIGNOFF_CORES=8`
 from a clean checkout of commit 7929b3f with an empty build folder (run
 release_1_1, runs/release_1_1.rst). It built release 1.0 and then the ECO,
-and ended with exit status 0 after 68 minutes. The commits after it change
-only documents and run records. gemm_tile,
+and ended with exit status 0 after 68 minutes. Main has changed the ECO's
+layout since then (next section), so these figures are those of 7929b3f,
+not of main. gemm_tile,
 gemm_core (release 1.0) and gemm_core_progress (release 1.1) each ended
 SIGNOFF PASS in their whole sign-off runs, every own check passed, and
 signoff/pending is empty. The core's timing, power and IR figures rest on
@@ -83,6 +84,35 @@ its record. Sign-off verdicts and excerpts of the reports are in
 `runs/signoff.csv` holds the figures that the sign-off record check
 compares against.
 
+### ECO revision on main: M6 and M7 held
+
+Commits f9f27bc and c9f792c hold M6 and M7 as released (runs/progress_eco.rst,
+section 6). Every net with wires there is held while the patch and ECO
+stages route the changed nets on M2 to M5, new cells keep off those nets'
+pin-layer shapes, and the pass count is placed in an open channel. Figures
+of this revision come from the checkout's build folder, not from a clean
+release run:
+
+| Figure | 7929b3f (run release_1_1) | Main (runs progress_hold, progress_hold2) |
+|---|---|---|
+| Signal nets on M6 and M7 changed | 736 of 3,397 | 0 of 3,202; sign-off's frozen check keeps V5, M6, V6 and M7 |
+| Cells added, removed, moved | 474, 35, 0 | 406, 35, 0 |
+| Nets rerouted (frozen check) | 2,010 | 712 |
+| Core setup at SS, sign-off | 20.3 ps | 81.6 ps |
+| Core hold at FF, sign-off | 9.6 ps | 8.0 ps |
+| Flat func setup at SS, hold at FF | 27.7 ps, 8.1 ps | 44.3 ps, 8.1 ps |
+| Power, workload at TT | 156.7 mW | 156.7 mW |
+| Chain of the 35 new compute flops | chain 4, 3,401 flops, inverted | chain 1, 3,401 flops, inverted |
+
+Run progress_hold2 (`signoff run signoff/gemm_core_progress.toml` on
+this layout) passed 30 checks and failed only the record check, which held
+7929b3f's setup slack; runs/signoff.csv now holds this run's figures. The
+own checks passed but for the IR check, which stopped because the tile's
+sign-off report in that build folder was older than the tile's DEF (a
+date in the build folder, not a figure). `make signoff` from a clean
+checkout has not been run on this revision, so release 1.1's row in the
+release table stays at 7929b3f until it has.
+
 ### Changed from release 1.0
 
 - PROGRESS at 0x18 and ID.VERSION 0x02, with a design review of the
@@ -106,13 +136,14 @@ compares against.
 Nothing stands in signoff/pending. The following are known and left as
 they are.
 
-- The ECO does not hold M6 and M7: the router moves released wires to make
-  way for new ones, and every try to hold them left the route open
-  (runs/progress_eco.rst). 736 of 3,397 signal nets with shapes there
-  differ from release 1.0, while the grid and the 19 keep-out crossings are
-  unchanged (make progress-upper-layers).
-- The core's setup slack at SS fell from 81.8 ps to 20.3 ps. The worst path
-  runs from the new count reset synchronizer to the Gray count.
+- Release 1.1 of 7929b3f does not hold M6 and M7: 736 of 3,397 signal
+  nets with shapes there differ from release 1.0, while the grid and the
+  19 keep-out crossings are unchanged. Main holds them (previous section),
+  but `make signoff` from a clean checkout of main has not been run, so
+  that revision is not yet a release.
+- In 7929b3f the core's setup slack at SS fell from 81.8 ps to 20.3 ps,
+  with the worst path from the new count reset synchronizer to the Gray
+  count. Main's revision reads 81.6 ps (run progress_hold2).
 - Three mutants survive the sign-off command's draw at the core and one at
   the tile, caught by checks inside the units in the simulator's bench, as
   in release 1.0 (runs/mutants.rst).
