@@ -11,7 +11,8 @@ software drives jobs and reads their progress through AHB-Lite registers.
 
 <img src="doc/images/gemm_core_progress_layout.png" alt="Routed core" width="240">
 
-The picture is the routed core of release 1.1: the tile column on the east,
+The picture (`make progress-image`) is the routed core of the ECO revision
+on main (run progress_hold): the tile column on the east,
 the accumulator SRAMs in two facing columns on the west under the thermal
 keep-out, the activation SRAMs below them and the weight SRAMs at the foot.
 doc/images holds release 1.0's core, the routed tile and the placed core
