@@ -205,8 +205,9 @@ F1     The core's abstract closed the 30 x 30 um keep-out on  The abstract leave
                                                               the keep-out).
 F2     The README cited an annotated tag that does not        The README keeps a release table of commits     README, section on releases
        travel with the repository.                            and run records and cites no tag.
-F3     The release record did not give make signoff's exit    The release record of 1.1 gives it.             run release_1_1
-       status.
+F3     The release record did not give make signoff's exit    The release record of 1.1 gives it.             runs release_1_1 and
+       status.                                                                                                release_1_1b: exit status 0,
+                                                                                                              4,589 s
 F4     Stage keys left out scripts run through exec           Every key covers every script that a covered    run stage_keys: 29 of 29 keys
        (scripts/write_spef.tcl in the ECO stage), the level   script names and the files that settings name,  equal in three build folders,
        corners and the FF tile view, and held the build       and names build files from the run folder.      none rewritten on a touch

@@ -70,7 +70,18 @@ because their bound ignores clock latency, which a Liberty check cannot
 express. The paths from ``rst_n`` and ``hresetn`` must therefore be timed
 from the netlist and SPEF. At every other port the view lay between
 19.9 ps pessimistic and 1.9 ps optimistic against the core's own timing
-(run release).
+(run release). In release 1.1's views the reset ports read up to 260.5 ps
+optimistic and every other port between 21.2 ps pessimistic and 1.9 ps
+optimistic (run release_1_1b).
+
+The views are timed with no driving cell on the inputs. So timed, hold on
+``hwdata[8]`` and ``hwdata[15]`` at FF reads -1.3 and -1.4 ps in release
+1.1's own timing and -10.3 and -9.5 ps in its Liberty view, against a
+minimum input delay of 0 and 8 ps of hold uncertainty (run release_1_1b).
+Sign-off, with the constraints' driving cell, reads every hold at FF at
+8.0 ps or more. The chip must time these inputs' hold with its own
+drivers and launch paths, from the Liberty view, which reads the lower
+slack.
 
 Each view was read back once. Both abstracts matched their DEF in every
 pin, layer and shape and in the outline, and the Liberty views matched the
@@ -250,17 +261,14 @@ Chain  Clock   Flops     Inverted  Top flops  Tile chains in order
 =====  ======  ========  ========  =========  ========================
 
 Release 1.1 splices its new flops into the chains of their clocks. The 35
-new compute flops join chain 4, which then holds 3,401 flops and returns
+new compute flops join chain 1, which then holds 3,401 flops and returns
 its input inverted, and the 70 new fabric flops join chain 8, which then
-holds 124 flops and is not inverted. In the ECO revision on main after
-7929b3f, which places the count elsewhere, the 35 join chain 1 instead,
-which then holds 3,401 flops and returns its input inverted, and chain 4
-stays as in release 1.0 (record "Release 1.1 ECO", section 6). The other chains are as above. The
-select flop of the new register and the two flops of the new count reset
+holds 124 flops and is not inverted (run release_1_1b). The other chains
+are as above. The select flop of the new register and the two flops of the new count reset
 synchronizer have asynchronous clears and stay off the chains, as the
 flops of their kind in release 1.0 do. Every chain of release 1.1 shifted
-256 bits without error (make gemm_core_progress-scan-shift, record
-"Release 1.1 ECO").
+256 bits without error (make gemm_core_progress-scan-shift, run
+release_1_1b).
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. A compute chain
 begins at a top flop near its ports, runs through its band of top flops and
@@ -285,8 +293,8 @@ the data-port ready and valid output flops are not on the chains.
 ==================
 
 Both levels were signed off by the sign-off command in every mode at SS, TT
-and FF, with the tile's views in the core (release run, section "Status" of
-the README). The project's own checks held the floorplan targets, the clock
+and FF, with the tile's views in the core (run release, and run release_1_1b for
+release 1.1; README, section "Releases"). The project's own checks held the floorplan targets, the clock
 figures above, the SLVT share, the IR split, the cell count and the tile
 views against flat timing at every corner and mode. The hand-off views were
 read back as section 1 says, the keep-out in the core's abstract and GDS
@@ -296,12 +304,10 @@ Release 1.1 was signed off in the same way as the configuration
 ``gemm_core_progress``, on the released tile's views and run, with a frozen
 table that holds the ports, pins, pin order, outline, placement and clock
 tree of release 1.0's core but for the cells and sinks that the ECO lists
-(run release_1_1). The ECO moved released signal wires on M6 and M7, while
-the grid and the 19 nets that cross the keep-out there are unchanged (make
-progress-upper-layers, record "Release 1.1 ECO"). The ECO revision on main
-holds every wire on M6 and M7 as released, and the frozen check compares
-V5 to M7 (run progress_hold2); it has not yet been through a clean
-``make signoff``.
+and the layers V5, M6, V6 and M7 (run release_1_1b). The ECO holds every
+released wire on M6 and M7: the grid, the 19 nets that cross the keep-out
+there and the 3,202 signal nets with wires there are as released (make
+progress-upper-layers, record "Release 1.1 ECO", section 6).
 
 The following were not checked. The SRAMs have no layout and no corner
 views, so the core's DRC and LVS stop at their abstracts and their timing

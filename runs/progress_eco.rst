@@ -228,6 +228,9 @@ this run's figures. ``make progress-upper-layers`` now fails on any
 changed signal net on M6 or M7, and failed on the layout of 7929b3f (736
 of 3,397 nets). In ``make progress-own-checks`` every check passed but the
 IR check, which stopped because the tile's sign-off report in that build
-folder was dated before the tile's DEF; it was not run again. Not run on
-this revision: ``make signoff`` from a clean checkout, and the hand-off
-views of 1.1 (``make progress-views``).
+folder was dated before the tile's DEF; it was not run again in that
+folder. ``make signoff`` from a clean checkout of commit 512193c (run
+release_1_1b, record "Release 1.1 sign-off from a clean checkout, M6 and
+M7 held") then made the same final DEF, ended SIGNOFF PASS for the ECO
+configuration with the figures above, passed every own check, the IR
+check among them, and wrote and read back the hand-off views of 1.1.

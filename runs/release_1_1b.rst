@@ -1,0 +1,137 @@
+Release 1.1 sign-off from a clean checkout, M6 and M7 held
+==========================================================
+
+Run release_1_1b was ``make signoff THREADS=8 SIGNOFF_CORES=8`` in a fresh
+clone of commit 512193c, with the build folder linked to an empty folder
+and make started with an empty HOME. It built release 1.0 from RTL to GDS
+and ran its whole sign-off of the tile and the core, its own checks and its
+views, and then built release 1.1 as the ECO on release 1.0's final core,
+with its whole sign-off run, own checks, the comparison of M6 and M7 and
+its views. It is the release run of the ECO revision that holds M6 and M7
+as released (record "Release 1.1 ECO", section 6), and it takes the place
+of run release_1_1 (commit 7929b3f, record "Release 1.1 sign-off from a
+clean checkout") as release 1.1's run. It ran for 4,589 s (76 minutes),
+and make's exit status was 0, written by the shell that ran it:
+
+::
+
+  exit 0 seconds 4589
+
+1 Release 1.0 rebuilt
+---------------------
+
+The final DEFs of both levels and the tile's GDS are byte-identical to
+those of run release (commit f01d797). The core's GDS has the same size,
+and its bytes differ only in the date fields of its library header and of
+181 structure headers, which the GDS writer stamps with the time of the
+run (read record by record from both files). Both whole sign-off runs
+ended SIGNOFF PASS, with the record check within 2% of runs/signoff.csv,
+and every own check gave the figures of run release.
+
+::
+
+  SIGNOFF PASS gemm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gemm_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+2 Release 1.1
+-------------
+
+The ECO's final DEF is byte-identical to that of runs progress_hold and
+progress_hold2, made in the working copy. Its whole sign-off run ended as
+follows (excerpt in signoff/reports/, written by
+scripts/signoff_excerpt.py from the run's output and report).
+
+::
+
+  SIGNOFF PASS gemm_core_progress: 31 passed; not applicable: antenna, rebuilt, faults
+
+The worst slacks of each mode and corner are given in the following table,
+as setup / hold in ps, with release 1.0's and those of run release_1_1
+beside them.
+
+========  ================  ================  ================  ================  ================  ================
+Mode      SS, 1.1           SS, 1.0           SS, release_1_1   FF, 1.1           FF, 1.0           FF, release_1_1
+========  ================  ================  ================  ================  ================  ================
+func      81.6 / 41.4       81.8 / 43.5       20.3 / 36.8       294.5 / 8.0       294.6 / 14.0      294.4 / 9.6
+capture   567.2 / 41.4      576.6 / 43.5      357.0 / 36.8      756.1 / 8.0       759.8 / 14.0      642.2 / 9.6
+shift     567.2 / 41.4      576.6 / 43.5      357.0 / 36.8      756.1 / 8.0       759.8 / 14.0      642.2 / 9.6
+========  ================  ================  ================  ================  ================  ================
+
+The worst setup path at SS is release 1.0's, from ``res_ready`` to
+``u_result.outstanding[1]``. The worst hold at FF, 8.0 ps, is a new scan
+path, from ``u_job_crossing.done_toggle_q`` into the scan input of
+``u_pass_crossing.pass_binary_q[2]``. The frozen check kept the ports, pins,
+pin order, outline, placement, clock tree and the layers V5, M6, V6 and M7
+of release 1.0 but for the 35 removed cells and 108 new clock sinks it
+lists, and the goals passed:
+
+::
+
+  frozen layer/V5   0 changes
+  frozen layer/M6   0 changes
+  frozen layer/V6   0 changes
+  frozen layer/M7   0 changes
+  frozen figures: cells_added=406, cells_moved=0, cells_removed=35, cells_resized=0, nets_rerouted=712
+  goal cells_added      406 (at most 800)
+  goal cells_moved      0 (at most 0)
+
+Equivalence with the patched synthesis, the RTL check, the bench (16
+items), gate-level simulation, coverage, mutants, crossings (the Gray
+synchronizer among them), IR (0.79% VDD, 0.77% VSS), power (156.7 mW at
+TT on the workload), DRC and LVS all passed. The three mutant survivors are
+those of release 1.0, in the feeder, a tile clock gate and an SRAM enable.
+
+3 Own checks of release 1.1
+---------------------------
+
+``make progress-own-checks`` ran every own check of release 1.0 on the ECO
+layout, and each passed. The figures are listed in the following table.
+
+==============================  ==================================  ==================
+Check                           Release 1.1                         Release 1.0
+==============================  ==================================  ==================
+Cells                           139,533 (8 x 14,709 + 21,861)       139,162
+Insertion at SS                 400.1 ps                            400.1 ps
+Skew at SS and FF               38.8 ps, 22.7 ps                    38.8 ps, 22.9 ps
+Adjacent tile clock pins        1.2 ps at SS                        1.2 ps
+Tile clock latency at SS        162.1 to 171.2 ps                   the same
+Flat func setup SS, hold FF     44.3 ps, 8.1 ps                     44.3 ps, 8.1 ps
+IR, tile and top                0.30% and 0.79%, 1.09% together     the same
+Keep-out, M1 to M5              0 cells and wires                   0
+SLVT share                      0% at both levels                   0%
+Tile views against flat         1.9 ps at SS                        1.9 ps
+Floorplan targets, placed       hold (utilization 54.16%)           hold
+==============================  ==================================  ==================
+
+``make gemm_core_progress-scan-shift`` shifted 256 bits through all nine
+chains without error, chain 1 at 3,401 flops (inverted) and chain 8 at
+124. ``make progress-upper-layers`` found the 9,641 supply lines on M6 and
+M7, the 19 keep-out crossings and all 3,202 signal nets with shapes there
+unchanged. ``make progress-views`` wrote release 1.1's views from the ECO
+database into ``build/views-1.1`` and read every one back, the open
+keep-out of the core's abstract (no obstruction or pin on LVTN to V5, M6
+and M7 closed, a footprint of two OVERLAP boxes) and the empty keep-out of
+its GDS (no shape on V0 to V5) among them.
+
+The core's Liberty against its own timing read the reset ports up to
+260.5 ps optimistic at SS (``hresetn``; 257.6 ps in release 1.0's views of
+the same run), since a Liberty check cannot carry their bound, and every
+other port between 21.2 ps pessimistic and 1.9 ps optimistic. The views'
+own timing, which has no driving cell on the inputs, read hold on
+``hwdata[8]`` and ``hwdata[15]`` at FF as -1.3 and -1.4 ps, with the 8 ps
+hold uncertainty, and the Liberty view 9 ps lower still (-10.3 and
+-9.5 ps). In release 1.0's views of this run ``hwdata[8]`` read +12.2 ps
+own and +3.0 ps in the view, and in run release_1_1 +1.5 and -7.6 ps.
+Sign-off, with the constraints' driving cell on the inputs, reads every
+hold at FF at 8.0 ps or more. This was found by reading this run's log; it
+is left as an open item for chip integration, and no flow change was made
+for it.
+
+4 Not run
+---------
+
+Dynamic IR drop, test pattern generation, a flop that resolves late in the
+synchronizer, the 17-bit wrap of the pass count and a chip-level placement
+of the thermal monitor were not run. The CI script was run from a clean
+clone with an empty HOME at 4 threads; its result is in the README's
+section on building.

@@ -11,12 +11,12 @@ software drives jobs and reads their progress through AHB-Lite registers.
 
 <img src="doc/images/gemm_core_progress_layout.png" alt="Routed core" width="240">
 
-The picture (`make progress-image`) is the routed core of the ECO revision
-on main (run progress_hold): the tile column on the east,
-the accumulator SRAMs in two facing columns on the west under the thermal
-keep-out, the activation SRAMs below them and the weight SRAMs at the foot.
-doc/images holds release 1.0's core, the routed tile and the placed core
-too.
+The picture (`make progress-image`) is the routed core of release 1.1
+(run progress_hold, the same DEF as run release_1_1b): the tile column on
+the east, the accumulator SRAMs in two facing columns on the west under the
+thermal keep-out, the activation SRAMs below them and the weight SRAMs at
+the foot. doc/images holds release 1.0's core, the routed tile and the
+placed core too.
 
 ## Releases
 
@@ -27,7 +27,11 @@ is the current one, and `make signoff` builds both.
 | Release | Commit of the figures | Run record | Change |
 |---|---|---|---|
 | 1.0 | f01d797 | runs/release.rst (run release) | first release, both levels signed off |
-| 1.1 | 7929b3f | runs/release_1_1.rst (run release_1_1) | PROGRESS register at 0x18 and ID.VERSION 0x02, as an ECO on release 1.0's routed core; the release review's findings F1 to F5 |
+| 1.1 | 512193c | runs/release_1_1b.rst (run release_1_1b) | PROGRESS register at 0x18 and ID.VERSION 0x02, as an ECO on release 1.0's routed core with M6 and M7 held as released; the release review's findings F1 to F5 |
+
+An earlier build of release 1.1, commit 7929b3f (runs/release_1_1.rst, run
+release_1_1), also ended SIGNOFF PASS but moved 736 of 3,397 released
+signal nets on M6 and M7. It is superseded by 512193c and is not a release.
 
 ## Release 1.1
 
@@ -37,16 +41,14 @@ count (Garret-GEMM interface, section 3, and specification, section 7).
 It is a functional ECO on release 1.0's final core database: the RTL and
 testbench changes are patches in `eco/progress/` that the build applies to
 a copy, the patched RTL's cones are brought into the released database
-with every released cell locked, and the tile is unchanged. Release 1.0's
-RTL, bench and scripts stay as they were, and `make signoff` rebuilds its
-layouts byte for byte.
+with every released cell locked, every released wire on M6 and M7 held,
+and the tile is unchanged. Release 1.0's RTL, bench and scripts stay as
+they were, and `make signoff` rebuilds its layouts byte for byte.
 
 The figures below come from one `make signoff THREADS=8 SIGNOFF_CORES=8`
-from a clean checkout of commit 7929b3f with an empty build folder (run
-release_1_1, runs/release_1_1.rst). It built release 1.0 and then the ECO,
-and ended with exit status 0 after 68 minutes. Main has changed the ECO's
-layout since then (next section), so these figures are those of 7929b3f,
-not of main. gemm_tile,
+from a clean checkout of commit 512193c with an empty build folder and an
+empty HOME (run release_1_1b, runs/release_1_1b.rst). It built release 1.0
+and then the ECO, and ended with exit status 0 after 76 minutes. gemm_tile,
 gemm_core (release 1.0) and gemm_core_progress (release 1.1) each ended
 SIGNOFF PASS in their whole sign-off runs, every own check passed, and
 signoff/pending is empty. The core's timing, power and IR figures rest on
@@ -56,28 +58,29 @@ real SRAMs' views (Garret-GEMM chip integration notes, section 5).
 
 | Target | Required | Release 1.1 | Run |
 |---|---|---|---|
-| Compute clock, setup at SS | 941 ps | tile +42.5 ps, core +20.3 ps, flat +27.7 ps worst slack, TNS 0 | release_1_1: sign-off, make progress-own-checks |
-| Hold at FF | 8 ps uncertainty | tile +7.25 ps, core +9.6 ps, flat +8.1 ps | release_1_1: sign-off, make progress-own-checks |
-| Fabric clock | 2.0 ns, asynchronous | met in every mode and corner | release_1_1: core sign-off |
-| Scan shift | 200 MHz | met in capture and shift at 5.0 ns; every chain shifts 256 bits in simulation | release_1_1: sign-off, make gemm_core_progress-scan-shift |
-| Data port and AHB-Lite budgets | 380 ps, 1.0 ns | met | release_1_1: core sign-off |
-| Tile clock latency | 150 to 230 ps at SS | 162.1 to 171.2 ps | release_1_1: make check-latency |
-| Skew across the core | 100 ps | 41.4 ps at SS, 24.7 ps at FF | release_1_1: make check-clock |
-| Adjacent tile clock pins | 15 ps | 1.2 ps at SS, 0.8 ps at FF | release_1_1: make check-clock |
-| Insertion delay | at most 595 ps | 402.7 ps at SS | release_1_1: make check-clock |
-| Utilization | tile 58%, top 53% | 58.05%, 53.00% at floorplan (unchanged by the ECO) | release_1_1: make check-utilization |
-| Die area goals | tile 3,625 um2, core 84,900 um2 | 3,586.3 um2, 84,012 um2 | release_1_1: sign-off goals |
-| Channels between tiles | at most 10 um | 2.19 um | release_1_1: make check-channels |
-| Thermal keep-out | no cell or wire on M1 to M5 | none, and the abstract leaves it open below M6 | release_1_1: make check-keepout, make progress-views |
-| SLVT share | at most 32% a level | 0% at both levels | release_1_1: make check-slvt |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.30%, top 0.79% (estimate) | release_1_1: sign-off, make check-ir |
-| Tile Liberty against flat timing | within 10 ps | 1.9 ps at SS, 1.2 ps at TT, 0.8 ps at FF | release_1_1: make model-compare |
-| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | release_1_1: bench test=workload |
-| Cells | about 140,000 routed | 139,601 routed (8 x 14,709 + 21,929) | release_1_1: make check-cells |
-| ECO cells added | at most 800, twice the estimate of 400 | 474 added, 35 removed, 0 resized, 0 moved | release_1_1: sign-off frozen and goals |
-| Released placement, ports, pins, outline, clock tree | unchanged | unchanged but for the listed cells and sinks | release_1_1: sign-off frozen |
-| Power, workload at TT | none | core 156.7 mW (estimate) | release_1_1: sign-off |
-| Bench coverage and mutants | 90% lines and branches, 85% mutants | 100% and 100%; 27 of 30 and 20 of 20 | release_1_1: sign-off |
+| Compute clock, setup at SS | 941 ps | tile +42.5 ps, core +81.6 ps, flat +44.3 ps worst slack, TNS 0 | release_1_1b: sign-off, make progress-own-checks |
+| Hold at FF | 8 ps uncertainty | tile +7.25 ps, core +8.0 ps, flat +8.1 ps | release_1_1b: sign-off, make progress-own-checks |
+| Fabric clock | 2.0 ns, asynchronous | met in every mode and corner | release_1_1b: core sign-off |
+| Scan shift | 200 MHz | met in capture and shift at 5.0 ns; every chain shifts 256 bits in simulation | release_1_1b: sign-off, make gemm_core_progress-scan-shift |
+| Data port and AHB-Lite budgets | 380 ps, 1.0 ns | met at sign-off (see open items on hwdata hold in the views) | release_1_1b: core sign-off |
+| Tile clock latency | 150 to 230 ps at SS | 162.1 to 171.2 ps | release_1_1b: make check-latency |
+| Skew across the core | 100 ps | 38.8 ps at SS, 22.7 ps at FF | release_1_1b: make check-clock |
+| Adjacent tile clock pins | 15 ps | 1.2 ps at SS, 0.8 ps at FF | release_1_1b: make check-clock |
+| Insertion delay | at most 595 ps | 400.1 ps at SS | release_1_1b: make check-clock |
+| Utilization | tile 58%, top 53% | 58.05%, 53.00% at floorplan (unchanged by the ECO) | release_1_1b: make check-utilization |
+| Die area goals | tile 3,625 um2, core 84,900 um2 | 3,586.3 um2, 84,012 um2 | release_1_1b: sign-off goals |
+| Channels between tiles | at most 10 um | 2.19 um | release_1_1b: make check-channels |
+| Thermal keep-out | no cell or wire on M1 to M5 | none, and the abstract leaves it open below M6 | release_1_1b: make check-keepout, make progress-views |
+| SLVT share | at most 32% a level | 0% at both levels | release_1_1b: make check-slvt |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.30%, top 0.79% (estimate) | release_1_1b: sign-off, make check-ir |
+| Tile Liberty against flat timing | within 10 ps | 1.9 ps at SS, 1.2 ps at TT, 0.8 ps at FF | release_1_1b: make model-compare |
+| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | release_1_1b: bench test=workload |
+| Cells | about 140,000 routed | 139,533 routed (8 x 14,709 + 21,861) | release_1_1b: make check-cells |
+| ECO cells added | at most 800, twice the estimate of 400 | 406 added, 35 removed, 0 resized, 0 moved | release_1_1b: sign-off frozen and goals |
+| Released placement, ports, pins, outline, clock tree | unchanged | unchanged but for the listed cells and sinks | release_1_1b: sign-off frozen |
+| Released M6 and M7 (grid, keep-out crossings, signal wires) | unchanged where the router allows | unchanged: V5 to M7 0 changes, 3,202 signal nets and 9,641 supply lines as released | release_1_1b: sign-off frozen, make progress-upper-layers |
+| Power, workload at TT | none | core 156.7 mW (estimate) | release_1_1b: sign-off |
+| Bench coverage and mutants | 90% lines and branches, 85% mutants | 100% and 100%; 27 of 30 and 20 of 20 | release_1_1b: sign-off |
 
 Release 1.0's figures are those of its own row in the release table and
 its record. Sign-off verdicts and excerpts of the reports are in
@@ -85,16 +88,16 @@ its record. Sign-off verdicts and excerpts of the reports are in
 `runs/signoff.csv` holds the figures that the sign-off record check
 compares against.
 
-### ECO revision on main: M6 and M7 held
+### Against the first build of 1.1
 
-Commits f9f27bc and c9f792c hold M6 and M7 as released (runs/progress_eco.rst,
-section 6). Every net with wires there is held while the patch and ECO
-stages route the changed nets on M2 to M5, new cells keep off those nets'
-pin-layer shapes, and the pass count is placed in an open channel. Figures
-of this revision come from the checkout's build folder, not from a clean
-release run:
+The release holds M6 and M7 as released (runs/progress_eco.rst, section
+6). Every net with wires there is held while the patch and ECO stages
+route the changed nets on M2 to M5, new cells keep off those nets'
+pin-layer shapes, and the pass count is placed in an open channel near the
+job crossing. The figures of both builds come from their clean release
+runs:
 
-| Figure | 7929b3f (run release_1_1) | Main (runs progress_hold, progress_hold2) |
+| Figure | 7929b3f (run release_1_1) | 512193c (run release_1_1b) |
 |---|---|---|
 | Signal nets on M6 and M7 changed | 736 of 3,397 | 0 of 3,202; sign-off's frozen check keeps V5, M6, V6 and M7 |
 | Cells added, removed, moved | 474, 35, 0 | 406, 35, 0 |
@@ -105,22 +108,15 @@ release run:
 | Power, workload at TT | 156.7 mW | 156.7 mW |
 | Chain of the 35 new compute flops | chain 4, 3,401 flops, inverted | chain 1, 3,401 flops, inverted |
 
-Run progress_hold2 (`signoff run signoff/gemm_core_progress.toml` on
-this layout) passed 30 checks and failed only the record check, which held
-7929b3f's setup slack; runs/signoff.csv now holds this run's figures. The
-own checks passed but for the IR check, which stopped because the tile's
-sign-off report in that build folder was older than the tile's DEF (a
-date in the build folder, not a figure). `make signoff` from a clean
-checkout has not been run on this revision, so release 1.1's row in the
-release table stays at 7929b3f until it has.
-
 ### Changed from release 1.0
 
 - PROGRESS at 0x18 and ID.VERSION 0x02, with a design review of the
   change (doc/design_review.rst, rows P1 to P4). The lag bound is five hclk
-  cycles. The ECO adds 108 registers: 35 join scan chain 4 and 70 chain 8,
+  cycles. The ECO adds 108 registers: 35 join scan chain 1 and 70 chain 8,
   and three flops with asynchronous clears stay off the chains (runs
   progress_eco.rst).
+- The ECO holds every released wire on M6 and M7, and sign-off's frozen
+  check keeps V5 to M7 unchanged.
 - The core's abstract leaves the keep-out open on M1 to M5 with an OVERLAP
   footprint, and the read-back checks the abstract and the GDS there
   (finding F1).
@@ -137,22 +133,21 @@ release table stays at 7929b3f until it has.
 Nothing stands in signoff/pending. The following are known and left as
 they are.
 
-- Release 1.1 of 7929b3f does not hold M6 and M7: 736 of 3,397 signal
-  nets with shapes there differ from release 1.0, while the grid and the
-  19 keep-out crossings are unchanged. Main holds them (previous section),
-  but `make signoff` from a clean checkout of main has not been run, so
-  that revision is not yet a release.
-- In 7929b3f the core's setup slack at SS fell from 81.8 ps to 20.3 ps,
-  with the worst path from the new count reset synchronizer to the Gray
-  count. Main's revision reads 81.6 ps (run progress_hold2).
 - Three mutants survive the sign-off command's draw at the core and one at
   the tile, caught by checks inside the units in the simulator's bench, as
   in release 1.0 (runs/mutants.rst).
 - Three reset crossings of scheme "other" are taken on their reasons
   (specification, section 7).
-- The core's Liberty views read the reset ports up to 241.3 ps optimistic
-  at SS, since a Liberty check cannot carry their bound. The chip must
-  time the resets from the netlist and SPEF.
+- The core's Liberty views read the reset ports up to 260.5 ps optimistic
+  at SS (257.6 ps in release 1.0's), since a Liberty check cannot carry
+  their bound. The chip must time the resets from the netlist and SPEF.
+- Without a driving cell on the inputs, as the hand-off views are timed,
+  hold on `hwdata[8]` and `hwdata[15]` at FF reads -1.3 and -1.4 ps in the
+  core's own timing and -10.3 and -9.5 ps in its Liberty view, with the
+  8 ps hold uncertainty (run release_1_1b; release 1.0's views read
+  +12.2 ps and +3.0 ps for `hwdata[8]`). Sign-off, with the constraints'
+  driving cell, reads every hold at FF at 8.0 ps or more. The chip must
+  time these inputs' hold with its own drivers.
 - In shift mode the open timer used for flat timing passes no clock
   through a clock gate held open by `scan_en`, so the shift comparison of
   the tile views covers only the ungated tile ports.
@@ -179,7 +174,7 @@ in its commit message. Release 1.1's change stands as a patch in
 | constraints/ | SDC of both levels in the modes func, capture and shift |
 | flow/ | Layout scripts and settings of each level, the release 1.1 ECO (flow/gemm_core_progress) and the hand-off views |
 | tools/ | The tool commands, the synthesis script, hooks and the tool versions |
-| scripts/ | The project's own checks, flat timing and the view read-back |
+| scripts/ | The project's own checks, flat timing, the view read-back and the writer of the sign-off report excerpts |
 | designs/, signoff/ | Design descriptions, sign-off configurations, locked limits, pending items and report excerpts |
 | doc/ | Specification, interface, port budgets, design review and integration notes |
 | runs/ | Table of runs and a record of each run that decided something |
