@@ -74,14 +74,18 @@ from the netlist and SPEF. At every other port the view lay between
 optimistic and every other port between 21.2 ps pessimistic and 1.9 ps
 optimistic (run release_1_1b).
 
-The views are timed with no driving cell on the inputs. So timed, hold on
-``hwdata[8]`` and ``hwdata[15]`` at FF reads -1.3 and -1.4 ps in release
-1.1's own timing and -10.3 and -9.5 ps in its Liberty view, against a
-minimum input delay of 0 and 8 ps of hold uncertainty (run release_1_1b).
-Sign-off, with the constraints' driving cell, reads every hold at FF at
-8.0 ps or more. The chip must time these inputs' hold with its own
-drivers and launch paths, from the Liberty view, which reads the lower
-slack.
+This comparison counts every port budget from the clock edge at the
+core's clock pin, not from the constraints' reference register, so its
+slacks are sign-off's less the clock's mean arrival. Counted so, the
+lowest hold slacks of release 1.1 at FF are on ``hwdata[8]`` and
+``hwdata[15]``. That of ``hwdata[8]``, into ``u_ahb_regs.pass_count_q[8]``,
+is -1.3 ps in the core's own timing and -10.3 ps in its Liberty view, with
+8 ps of hold uncertainty (+12.2 and +3.0 ps in release 1.0). The view thus asks that ``hwdata[8]`` change no
+sooner than 10.3 ps after the hclk edge at the core's pin. The budget's
+minimum input delay of 0 counts from the reference register, whose clock
+arrives 47.3 ps after that edge at FF, and from there the same path has
+46.0 ps of hold slack (run hwdata_hold, on the views of run
+release_1_1b).
 
 Each view was read back once. Both abstracts matched their DEF in every
 pin, layer and shape and in the outline, and the Liberty views matched the

@@ -116,22 +116,33 @@ its GDS (no shape on V0 to V5) among them.
 The core's Liberty against its own timing read the reset ports up to
 260.5 ps optimistic at SS (``hresetn``; 257.6 ps in release 1.0's views of
 the same run), since a Liberty check cannot carry their bound, and every
-other port between 21.2 ps pessimistic and 1.9 ps optimistic. The views'
-own timing, which has no driving cell on the inputs, read hold on
-``hwdata[8]`` and ``hwdata[15]`` at FF as -1.3 and -1.4 ps, with the 8 ps
-hold uncertainty, and the Liberty view 9 ps lower still (-10.3 and
--9.5 ps). In release 1.0's views of this run ``hwdata[8]`` read +12.2 ps
-own and +3.0 ps in the view, and in run release_1_1 +1.5 and -7.6 ps.
-Sign-off, with the constraints' driving cell on the inputs, reads every
-hold at FF at 8.0 ps or more. This was found by reading this run's log; it
-is left as an open item for chip integration, and no flow change was made
-for it.
+other port between 21.2 ps pessimistic and 1.9 ps optimistic. This comparison counts
+the port budgets from the clock edge at the core's clock pin, not from the
+constraints' reference register, so its slacks are sign-off's less the
+clock's mean arrival. Counted so, hold on ``hwdata[8]`` and ``hwdata[15]``
+at FF reads -1.3 and -1.4 ps in the core's own timing and -10.3 and
+-9.5 ps in its Liberty view, with 8 ps of hold uncertainty; in release
+1.0's views of this run ``hwdata[8]`` read +12.2 and +3.0 ps, and in run
+release_1_1 +1.5 and -7.6 ps. The path of ``hwdata[8]`` runs through an
+input buffer, two gates and a hold buffer into
+``u_ahb_regs.pass_count_q[8]``, whose clock arrives 58.4 ps after the edge
+at the pin. Run hwdata_hold timed that path by hand
+(``report_checks -from hwdata[8] -path_delay min`` at FF on the hand-off
+netlist, SPEF and tile view of this run): -1.3 ps as above with the
+budgets counted from the pin, and +46.0 ps with the hand-off constraints
+of func mode, which count them from the reference register, whose clock
+arrives 47.3 ps after the edge at the pin. The chip's fabric meets the
+view if ``hwdata`` changes no sooner than 10.3 ps after the hclk edge at
+the core's pin, which the budget's minimum of 0 from the reference
+register covers.
 
 4 Not run
 ---------
 
 Dynamic IR drop, test pattern generation, a flop that resolves late in the
 synchronizer, the 17-bit wrap of the pass count and a chip-level placement
-of the thermal monitor were not run. The CI script was run from a clean
-clone with an empty HOME at 4 threads; its result is in the README's
-section on building.
+of the thermal monitor were not run. The CI script was run from clean
+clones with an empty HOME at 4 threads: of commit 512193c, 25 steps passed
+and none failed in 1,026 s, and of commit 559053b, which adds this record
+and changes no script that CI or make runs, 25 passed and none failed in
+933 s.

@@ -62,7 +62,7 @@ real SRAMs' views (Garret-GEMM chip integration notes, section 5).
 | Hold at FF | 8 ps uncertainty | tile +7.25 ps, core +8.0 ps, flat +8.1 ps | release_1_1b: sign-off, make progress-own-checks |
 | Fabric clock | 2.0 ns, asynchronous | met in every mode and corner | release_1_1b: core sign-off |
 | Scan shift | 200 MHz | met in capture and shift at 5.0 ns; every chain shifts 256 bits in simulation | release_1_1b: sign-off, make gemm_core_progress-scan-shift |
-| Data port and AHB-Lite budgets | 380 ps, 1.0 ns | met at sign-off (see open items on hwdata hold in the views) | release_1_1b: core sign-off |
+| Data port and AHB-Lite budgets | 380 ps, 1.0 ns | met | release_1_1b: core sign-off |
 | Tile clock latency | 150 to 230 ps at SS | 162.1 to 171.2 ps | release_1_1b: make check-latency |
 | Skew across the core | 100 ps | 38.8 ps at SS, 22.7 ps at FF | release_1_1b: make check-clock |
 | Adjacent tile clock pins | 15 ps | 1.2 ps at SS, 0.8 ps at FF | release_1_1b: make check-clock |
@@ -141,13 +141,6 @@ they are.
 - The core's Liberty views read the reset ports up to 260.5 ps optimistic
   at SS (257.6 ps in release 1.0's), since a Liberty check cannot carry
   their bound. The chip must time the resets from the netlist and SPEF.
-- Without a driving cell on the inputs, as the hand-off views are timed,
-  hold on `hwdata[8]` and `hwdata[15]` at FF reads -1.3 and -1.4 ps in the
-  core's own timing and -10.3 and -9.5 ps in its Liberty view, with the
-  8 ps hold uncertainty (run release_1_1b; release 1.0's views read
-  +12.2 ps and +3.0 ps for `hwdata[8]`). Sign-off, with the constraints'
-  driving cell, reads every hold at FF at 8.0 ps or more. The chip must
-  time these inputs' hold with its own drivers.
 - In shift mode the open timer used for flat timing passes no clock
   through a clock gate held open by `scan_en`, so the shift comparison of
   the tile views covers only the ungated tile ports.
