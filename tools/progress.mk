@@ -72,3 +72,43 @@ progress-four-state-x: progress-sim-tool
 	else \
 	    tail -n 12 $$log; echo "FAIL four-state-x: an unknown hresetn went unreported"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Every testbench run with synchronizers that may resolve late
+# ----------------------------------------------------------------------------
+# The model tb/late_sync/sync_2ff.sv of the patched copy stands in for the
+# synchronizer, and each first stage that samples a change settles to the
+# old value at half of them. test=progress keeps the START request's
+# synchronizer on time, since its compute reset sweep places the edge that
+# writes pass 0 from the START latency of an earlier job. A run passes when
+# the simulator exits 0, the last line of the bench is BENCH PASS, the four
+# synchronizers each print their count, and at least one change resolved
+# late.
+LATE_SYNC_SEEDS   = 1 2
+LATE_SYNC_RUNS    = $(BENCH_RUNS) test=progress:late_sync_skip=u_request_sync
+LATE_SYNC_SOURCES = -I $(PROGRESS_SRC)/rtl \
+                    $(sort $(filter-out %/lib/sync_2ff.v,$(wildcard $(PROGRESS_SRC)/rtl/*.v $(PROGRESS_SRC)/rtl/*/*.v))) \
+                    $(sort $(wildcard $(PROGRESS_SRC)/tb/models/*.v)) $(PROGRESS_SRC)/tb/late_sync/sync_2ff.sv
+
+.PHONY: progress-late-sync
+
+progress-late-sync: progress-sim-tool
+	@test -s $(PROGRESS_SRC)/tb/late_sync/sync_2ff.sv || { echo "FAIL no late synchronizer model in the patched copy"; exit 1; }
+	@failed=0; \
+	for seed in $(LATE_SYNC_SEEDS); do \
+	    for run in $(LATE_SYNC_RUNS); do \
+	        name=$$(echo $$run | sed 's/test=//; s/:seed=/-seed/; s/:.*//')-late$$seed; log=$(PROGRESS_SIM_DIR)/late-$$name.log; \
+	        $(PROGRESS_SIM_RUN) $(LATE_SYNC_SOURCES) $(PROGRESS_SIM_BENCH) --top gemm_core_tb --seed $$seed \
+	            +$$(echo $$run | sed 's/:/ +/g') $(CLK_PERIOD_ARG) > $$log 2>&1; \
+	        status=$$?; \
+	        last=$$(grep -v '^[[:space:]]*$$' $$log | grep -v '^late_sync ' | tail -n 1); \
+	        counts=$$(grep -c '^late_sync .*: [0-9]* of [0-9]* changes resolved late' $$log); \
+	        late=$$(sed -n 's/^late_sync .*: \([0-9]*\) of [0-9]* changes resolved late.*/\1/p' $$log | awk '{s += $$1} END {print s + 0}'); \
+	        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ "$$counts" -eq 4 ] && [ "$$late" -gt 0 ]; then \
+	            echo "pass $$name ($$late late resolutions)"; \
+	        else \
+	            tail -n 12 $$log; echo "FAIL $$name (log $$log, $$counts counts, $$late late)"; failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$failed
