@@ -112,3 +112,36 @@ progress-late-sync: progress-sim-tool
 	    done; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Every testbench run with the pass count preset near the end of its range
+# ----------------------------------------------------------------------------
+# tb/wrap/pass_count_preset.sv of the patched copy sets the pass count to
+# each value of WRAP_PRESETS after each release of its reset, so that the
+# total crosses 0 during the runs' jobs. A run passes when the simulator
+# exits 0, the last line of the bench is BENCH PASS, and the preset module
+# reports at least one preset and one carry of the total across 0.
+WRAP_PRESETS = 131064 131071
+
+.PHONY: progress-wrap
+
+progress-wrap: progress-sim-tool
+	@test -s $(PROGRESS_SRC)/tb/wrap/pass_count_preset.sv || { echo "FAIL no pass count preset in the patched copy"; exit 1; }
+	@failed=0; \
+	for preset in $(WRAP_PRESETS); do \
+	    for run in $(BENCH_RUNS) test=progress; do \
+	        name=$$(echo $$run | sed 's/test=//; s/:seed=/-seed/; s/:.*//')-preset$$preset; log=$(PROGRESS_SIM_DIR)/wrap-$$name.log; \
+	        $(PROGRESS_SIM_RUN) $(PROGRESS_SIM_SOURCES) $(PROGRESS_SIM_BENCH) $(PROGRESS_SRC)/tb/wrap/pass_count_preset.sv \
+	            --top gemm_core_tb +pass_preset=$$preset +$$(echo $$run | sed 's/:/ +/g') $(CLK_PERIOD_ARG) > $$log 2>&1; \
+	        status=$$?; \
+	        last=$$(grep -v '^[[:space:]]*$$' $$log | grep -v '^pass_wrap: ' | tail -n 1); \
+	        report=$$(sed -n 's/^pass_wrap: \([0-9]*\) presets, total carried across 0 \([0-9]*\) times$$/\1 \2/p' $$log); \
+	        presets=$${report% *}; carries=$${report#* }; \
+	        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ "$${presets:-0}" -gt 0 ] && [ "$${carries:-0}" -gt 0 ]; then \
+	            echo "pass $$name ($$presets presets, $$carries carries)"; \
+	        else \
+	            tail -n 12 $$log; echo "FAIL $$name (log $$log, presets $${presets:-none}, carries $${carries:-none})"; failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$failed
