@@ -185,7 +185,9 @@ P3     low: with a stale DONE, "from the STATUS read that     The span is define
        its end at hresetn.                                    accepted START or hresetn.                      on, 0 after hresetn)
 P4     low: the lag bound fails if the Gray word takes 1.95   The constraints bound every path from clk to    sign-off timing in func mode at
        ns to reach the first synchronizer stage.              hclk to 941 ps, and the derivation now states   SS and FF (crossing max delay),
-                                                              it (specification, section 7).                  the lag check in the unit checks
+                                                              it (specification, section 7).                  the lag check in the unit checks,
+                                                                                                              its late case in make
+                                                                                                              progress-late-sync
 =====  =====================================================  ==============================================  ===============================
 
 Findings of the release review

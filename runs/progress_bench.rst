@@ -171,10 +171,16 @@ low and the row was not written, but the count took the pass. The unit
 check failed on test=progress, and the draft was changed to gate the
 strobe. The copy "strobe not gated" above restores that draft's line.
 
-With two more total stages the lag grows to six hclk edges, which the
-unit check catches and the sign-off files alone do not, since their bound
-rests on res_valid, four clk cycles after the write. With one more stage
-every run passes, because the simulator never resolves a synchronizer
-late, so the lag is then five edges and within the bound. The late case of
-the bound is thus not exercised. The wrap of the 17-bit count needs 131,072 passes and was
-not run, and gate-level simulation was not part of these sign-off groups.
+With two more total stages the lag grows to six hclk edges, which the unit
+check catches and the sign-off files alone do not, since their bound rests
+on res_valid, four clk cycles after the write. With one more stage every
+run passes, because the simulator never resolves a synchronizer late, so
+the lag is then five edges and within the bound. The late case of the bound
+is thus not exercised by these runs. ``make progress-late-sync`` (record
+"Release 1.1 bench with synchronizers that resolve late") runs the bench
+with a model of the synchronizer that resolves late, and fails that copy in
+15 of its 24 runs. The wrap of the 17-bit count needs 131,072 passes and
+was not run here; ``make progress-wrap`` (record "Release 1.1 bench with
+the pass count across the end of its range") presets the count near the end
+of its range instead. Gate-level simulation was not part of these sign-off
+groups.

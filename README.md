@@ -31,7 +31,10 @@ is the current one, and `make signoff` builds both.
 
 An earlier build of release 1.1, commit 7929b3f (runs/release_1_1.rst, run
 release_1_1), also ended SIGNOFF PASS but moved 736 of 3,397 released
-signal nets on M6 and M7. It is superseded by 512193c and is not a release.
+signal nets on M6 and M7. It is superseded by 512193c and is not a
+release. Later commits add simulator runs of release 1.1's bench
+(runs/late_sync.rst and runs/pass_wrap.rst) and change no RTL, sign-off
+bench, constraint or layout script of either release.
 
 ## Release 1.1
 
@@ -146,9 +149,15 @@ they are.
   the tile views covers only the ungated tile ports.
 - The stages up to detailed routing still time with the layout tool's aim
   at sign-off, about 65 ps more pessimistic at the top.
+- test=progress's compute reset sweep fails with the START request's
+  synchronizer resolving late, since it places the write edge of pass 0
+  from an earlier job's START latency, so `make progress-late-sync` keeps
+  that one synchronizer on time in test=progress (runs/late_sync.rst).
+- The pass count's carry across 0 is run only from a preset near the end
+  of its range, not by 131,072 written passes (runs/pass_wrap.rst).
 - Not run: dynamic IR drop, antenna checks (the kit has none), test pattern
-  generation, a synchronizer flop that resolves late, and the 17-bit wrap
-  of the pass count.
+  generation, and a synchronizer stage that settles after the next stage
+  has sampled it.
 
 ### RTL freeze
 
@@ -187,6 +196,7 @@ project's sign-off.
 | `make progress-final` | the release 1.1 ECO database from release 1.0's core |
 | `make progress-views` | release 1.1's hand-off views into `build/views-1.1/`, read back |
 | `make progress-bench-sim`, `make progress-four-state`, `make progress-random-start` | the release 1.1 testbench in the simulator |
+| `make progress-late-sync`, `make progress-wrap` | the release 1.1 testbench with synchronizers that resolve late, and with the pass count preset near the end of its range |
 | `make own-checks` | the project's own target checks on the routed layouts |
 | `make views` | the hand-off views of both levels into `build/views/`, read back |
 | `make gemm_tile-equiv` | equivalence of the tile's placed netlist and its RTL |
@@ -197,7 +207,9 @@ repeat exactly. Stages are redone when the content of their inputs changes.
 
 The test command is `bash .ci/run`. It runs the tile flow through global
 placement with its checks, the equivalence check, the simulator runs of
-both releases, the top through placement on the tile's views, the release
-1.1 synthesis, the floorplan checks of both levels, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels and on the release 1.1
-configuration, and `signoff run --early` on both levels.
+both releases (release 1.1's also with synchronizers that resolve late and
+with the pass count preset near its end), the top through placement on the
+tile's views, the release 1.1 synthesis, the floorplan checks of both
+levels, `signoff run --only lock,design,bench,coverage,mutants` on both
+levels and on the release 1.1 configuration, and `signoff run --early` on
+both levels.
