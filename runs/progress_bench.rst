@@ -123,35 +123,35 @@ PASSES off by one       regs                    ``PASSES 1 with at most 0 passes
 base 0 at START         regs                    ``PASSES 1 with at most 0 passes written``
 base never taken        regs, with unit checks  ``PROGRESS read 000Xxxxx, PASSES [16:0] alone expected``, then
                                                 ``u_pass_progress_check: PROGRESS read 000Xxxxx``
-count cleared by the    reset_compute           ``PASSES fell from 2 to 0``, then ``read PROGRESS ...: expected
-compute reset                                   00000002, seen 00000000`` (idle reset)
-read behind START not   regs                    ``PASSES 1 with at most 0 passes written``, then ``read
-forced to 0                                     PROGRESS ...: expected 00000000, seen 00000001``
-strobe not gated by     progress                ``PASSES 1 after rst_n fell -0.900 ns from the edge that
-the compute reset                               writes pass 0``
+count cleared by the    reset_compute           "PASSES fell from 2 to 0", then "read PROGRESS ...: expected
+compute reset                                   00000002, seen 00000000" (idle reset)
+read behind START not   regs                    "PASSES 1 with at most 0 passes written", then "read
+forced to 0                                     PROGRESS ...: expected 00000000, seen 00000001"
+strobe not gated by     progress                "PASSES 1 after rst_n fell -0.900 ns from the edge that
+the compute reset                               writes pass 0"
 the same                progress, unit checks   ``u_pass_progress_check: PASSES 1 with 0 passes written``
-flag not cleared by     reset_fabric,           ``PROGRESS read 000Xxxxx``, and in four-state ``PROGRESS read
-hresetn                 four-state              000Xxxxx after both resets, expected 00000000``
+flag not cleared by     reset_fabric,           "PROGRESS read 000Xxxxx", and in four-state "PROGRESS read
+hresetn                 four-state              000Xxxxx after both resets, expected 00000000"
 VERSION 0x01            regs                    ``read ID ...: expected 0000020c, seen 0000010c``
 0x18 decoded as error   regs                    ``read PROGRESS ...: expected OKAY, seen ERROR``
-PROGRESS write takes    regs, with unit checks  ``PASSES fell from 1 to 0``, then ``u_pass_progress_check:
-the base                                        PASSES fell from 1 to 0``
+PROGRESS write takes    regs, with unit checks  "PASSES fell from 1 to 0", then "u_pass_progress_check:
+the base                                        PASSES fell from 1 to 0"
 hrdata[16] dropped      full_count              ``PASSES fell from 65526 to 0``
-base taken at the       progress                ``pass 0 lost with rst_n falling 0.300 ns after the edge that
-compute reset                                   writes it``
-bit 0 of the total      workload                ``PASSES of job 1 (P 16) read as 0 2 4 6 8 10 12 14 16, every
-dropped                                         count from 0 expected``
-START taken while BUSY  progress                a wrong result beat, then ``START of job 11 taken at attempt 0,
-                                                not directly after DONE``
+base taken at the       progress                "pass 0 lost with rst_n falling 0.300 ns after the edge that
+compute reset                                   writes it"
+bit 0 of the total      workload                "PASSES of job 1 (P 16) read as 0 2 4 6 8 10 12 14 16, every
+dropped                                         count from 0 expected"
+START taken while BUSY  progress                a wrong result beat, then "START of job 11 taken at attempt 0,
+                                                not directly after DONE"
 base taken only when    reset_start             ``PASSES 1 with at most 0 passes written``
 START goes to clk
 flag never set          progress                ``PASSES 0 where 6 passes were written 5 hclk edges before``,
                                                 later ``PASSES 0 late in a job of three passes``
 four more total stages  progress                ``PASSES 5 where 6 passes were written 5 hclk edges before``
-30 more total stages    progress                the same, then ``PASSES 5 from the DONE edge at 495.000 ns on,
-                                                P 6 expected``
-two more total stages   workload, unit checks   ``u_pass_progress_check: PASSES 0, 1 passes written 5 hclk
-                                                edges before the read``
+30 more total stages    progress                the same, then "PASSES 5 from the DONE edge at 495.000 ns on,
+                                                P 6 expected"
+two more total stages   workload, unit checks   "u_pass_progress_check: PASSES 0, 1 passes written 5 hclk
+                                                edges before the read"
 fabric reset            progress                ``irq 1 2 hclk edges into the fabric reset``
 synchronizer's second
 stage not reset
