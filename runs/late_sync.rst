@@ -94,6 +94,10 @@ reset's view at seeds 1 to 4, and every check of the bench and of the unit
 check ``pass_progress_check`` held, among them the lag of five hclk edges
 and PASSES = P from the first read that shows DONE.
 
+The test command, ``bash .ci/run`` in a clean clone of commit 34e90bc
+with an empty build folder and an empty HOME at 4 threads, ran the target
+among its 27 steps, and all 27 passed in 1,074 s.
+
 3 Bad inputs
 ------------
 

@@ -48,6 +48,10 @@ test=reset_both (13 of 14), test=reset_start and test=reset_done (40 of 41)
 and test=progress (2 of 3), where one preset was not followed by eight
 passes before the next fabric reset or the end of the run.
 
+The test command, ``bash .ci/run`` in a clean clone of commit 34e90bc
+with an empty build folder and an empty HOME at 4 threads, ran the target
+among its 27 steps, and all 27 passed in 1,074 s.
+
 3 Bad inputs
 ------------
 
