@@ -136,13 +136,40 @@ view if ``hwdata`` changes no sooner than 10.3 ps after the hclk edge at
 the core's pin, which the budget's minimum of 0 from the reference
 register covers.
 
-4 Not run
+4 Repeat at commit 6ecb6c8
+--------------------------
+
+Run release_1_1c was the same command in a fresh clone of commit 6ecb6c8,
+which adds the bench patches and simulator targets of the records "Release
+1.1 bench with synchronizers that resolve late" and "Release 1.1 bench
+with the pass count across the end of its range", with an empty build
+folder and an empty HOME. It ran for 3,954 s (66 minutes), and make's exit
+status was 0:
+
+::
+
+  exit 0 seconds 3954
+
+All three sign-off runs ended SIGNOFF PASS as above, and their reports
+give the same figures as run release_1_1b's, with only folder paths
+differing. The final DEFs of the
+tile, the core and the ECO, the tile's GDS, the ECO's synthesis netlist and
+netlist patch, and every file of the views of release 1.1 but the GDS and
+SPEF files are byte-identical to those of run release_1_1b. The SPEF files
+differ only in their date line, and the GDS files of the core, of the ECO
+and of the core's view only in the date fields of their library header and
+of 181 structure headers (read record by record). Sorted, the lines that
+make printed are the same as run release_1_1b's but for run times and the
+count of patches applied (4 for 2).
+
+5 Not run
 ---------
 
-Dynamic IR drop, test pattern generation, a flop that resolves late in the
-synchronizer, the 17-bit wrap of the pass count and a chip-level placement
-of the thermal monitor were not run. The CI script was run from clean
-clones with an empty HOME at 4 threads: of commit 512193c, 25 steps passed
-and none failed in 1,026 s, and of commit 559053b, which adds this record
-and changes no script that CI or make runs, 25 passed and none failed in
-933 s.
+Dynamic IR drop, test pattern generation and a chip-level placement of the
+thermal monitor were not run. A synchronizer that resolves late and the
+17-bit wrap of the pass count were not part of make signoff; the simulator
+targets of the two records named in section 4 run them, and CI runs both.
+The CI script was run from clean clones with an empty HOME at 4 threads: of
+commit 512193c, 25 steps passed and none failed in 1,026 s, and of commit
+559053b, which adds this record and changes no script that CI or make
+runs, 25 passed and none failed in 933 s.

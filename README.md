@@ -34,7 +34,10 @@ release_1_1), also ended SIGNOFF PASS but moved 736 of 3,397 released
 signal nets on M6 and M7. It is superseded by 512193c and is not a
 release. Later commits add simulator runs of release 1.1's bench
 (runs/late_sync.rst and runs/pass_wrap.rst) and change no RTL, sign-off
-bench, constraint or layout script of either release.
+bench, constraint or layout script of either release. `make signoff` from
+a clean checkout of 6ecb6c8 (run release_1_1c, runs/release_1_1b.rst,
+section 4) ended with exit status 0 in 66 minutes, with the same verdicts
+and byte-identical DEFs of both releases.
 
 ## Release 1.1
 
