@@ -162,7 +162,52 @@ of 181 structure headers (read record by record). Sorted, the lines that
 make printed are the same as run release_1_1b's but for run times and the
 count of patches applied (4 for 2).
 
-5 Not run
+5 Repeat at commit a9730ec on a replaced machine
+------------------------------------------------
+
+Run release_1_1d was the same command in a fresh clone of commit a9730ec,
+with an empty build folder and an empty HOME, on a machine whose build
+cache of the earlier runs was gone (Debian 13.6, 15 cores, 47 GB). It ran
+for 5,749 s (96 minutes), and make's exit status was 0:
+
+::
+
+  EXIT 0 5749 s
+
+The CI script ran beside it at 4 threads for its first 25 minutes, so its
+run time does not compare with those above. All three sign-off runs ended
+SIGNOFF PASS:
+
+::
+
+  SIGNOFF PASS gemm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gemm_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS gemm_core_progress: 31 passed; not applicable: antenna, rebuilt, faults
+
+Excerpts of the three runs were written by scripts/signoff_excerpt.py from
+this run's output and reports, outside the repository, and compared line
+by line with those in signoff/reports/. Every check line, slack, frozen
+figure, IR and power figure is the same; they differ in their header
+lines, in the order in which the checks ended, in the checks' run times,
+and in the goal lines, which the excerpts of gemm_tile and gemm_core
+(written by an earlier version of the script, in run release) do not
+list. Every own check printed the figures of the README's table for
+release 1.1 (for example cells 139,533, flat func setup +44.3 ps at SS and
+hold +8.1 ps at FF, skew 38.8 ps at SS, the core Liberty's reset ports
++260.5 ps at SS), and both view folders were read back.
+
+The earlier runs' build folders were not on this machine, so only files
+whose hash a record gives could be compared byte for byte: the core's
+final DEF has sha256 7f3af3ca..., that of release 1.0 in the record
+"Keep-out in the core's abstract", and the picture that ``make progress-image`` drew
+from this run's ECO DEF is byte-identical to the committed one. The
+tile's final DEF had sha256 d2cf9375... and the ECO's 81f207c6..., given
+here for later runs.
+
+The CI script, run from a fresh clone of a9730ec with an empty HOME at 4
+threads beside this run, passed 27 steps and failed none in 1,523 s.
+
+6 Not run
 ---------
 
 Dynamic IR drop, test pattern generation and a chip-level placement of the

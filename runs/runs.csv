@@ -83,3 +83,6 @@ pass_wrap_bad,gemm_core_progress,bench_sim,,,,,,
 release_1_1c,gemm_tile,signoff,42.5,0.0,7.25,,0,2235.0
 release_1_1c,gemm_core,signoff,81.8,0.0,14.0,,0,3324.0
 release_1_1c,gemm_core_progress,signoff,81.6,0.0,8.0,,0,3390.2
+release_1_1d,gemm_tile,signoff,42.5,0.0,7.25,,0,2235.0
+release_1_1d,gemm_core,signoff,81.8,0.0,14.0,,0,3324.0
+release_1_1d,gemm_core_progress,signoff,81.6,0.0,8.0,,0,3390.2

@@ -37,7 +37,10 @@ release. Later commits add simulator runs of release 1.1's bench
 bench, constraint or layout script of either release. `make signoff` from
 a clean checkout of 6ecb6c8 (run release_1_1c, runs/release_1_1b.rst,
 section 4) ended with exit status 0 in 66 minutes, with the same verdicts
-and byte-identical DEFs of both releases.
+and byte-identical DEFs of both releases. From a clean checkout of a9730ec
+on a replaced machine with no build cache (run release_1_1d, section 5),
+it ended with exit status 0 in 96 minutes, with the same verdicts and
+figures and release 1.0's core DEF.
 
 ## Release 1.1
 
