@@ -94,3 +94,17 @@ launching tile's clock can lead by 15 ps, with 23 ps of variation on both
 trees, against the 22 ps fastest clock to output of its scan flops. The
 minimum input delay of scan_in is therefore -16 ps, as that of psum_in.
 scan_out keeps a minimum output delay of 0.
+
+3 The 1200 MHz grade
+--------------------
+
+The grade's clk period is 833 ps. The core's data port budgets stay 380 ps
+and the AHB-Lite budgets 1.0 ns, so the inner halves shrink to 425 ps and
+stay 972 ps. The tile's west inputs keep 380 ps. The abutment budgets are
+derived as in section 2.2 with P = 833:
+
+  422 + 422 >= P - U + 15 + 0.05 x (230 + 230) = 833 - 28 + 15 + 23 = 843,
+
+so each abutment port takes 422 ps and leaves 383 ps inside. The scan ports
+take 40% of the period, 333.2 ps. The minimum delays are unchanged.
+

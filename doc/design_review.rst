@@ -220,3 +220,57 @@ F5     The flow's routed timing at the top read 65.8 ps more  The ECO and fill s
        share), and the tile's final report timed without      The released databases stay byte-identical.     against 42.5 ps
        wires.
 =====  =====================================================  ==============================================  ===============================
+
+Review of the 1200 MHz grade
+============================
+
+The plan of the 1200 MHz grade (specification, section 11) was reviewed
+against the requirements before the first flow change was committed. The
+reviewer had no part in the plan and read the requirements, the
+specification, the interface, the port budgets and the constraints. It worked through the port
+budgets of both levels, every crossing bound, the lag bound, the order of
+DONE and PASSES, the minimum reset length, the latencies and throughput
+counted in cycles, the scan chains and the utilization rule at a fixed
+outline. It showed ten faults, listed in the following table. It found none
+in the core and tile budgets, the crossing and lag bounds, the order of DONE
+and PASSES, or the figures counted in cycles.
+
+=====  =====================================================  ==============================================  ===============================
+Row    Failing case                                           Fix, or reason for none                         Covering test or run
+=====  =====================================================  ==============================================  ===============================
+Q1     high: the res_ready tree to u_result.outstanding was   The grade places the core anew with SLVT        run grade_trial (+79.4 ps at
+       the core's worst path in release 1.1 (81.6 ps at 941   allowed; the inner half is stated in sections   placement), sign-off timing of
+       ps); with the 380 ps budget fixed it keeps 425 ps      4 and 11 of the specification. An RTL change    gemm_core_1200
+       inside and would miss by about 26 ps.                  is not allowed there, since it would change
+                                                              the port behaviour.
+Q2     medium: nothing showed that the grade closes; the      Both levels were taken through placement at     run grade_trial
+       tile's release slack of 42.5 ps reads -65.5 ps at 833  833 ps from release 1.1's RTL before the plan
+       ps.                                                    was committed.
+Q3     medium: "must not exceed 58%" fails on release 1.0's   The rule is stated as the checks read it:       make gemm_tile_1200-check-
+       own floorplan (58.05%).                                within half a point at the floorplan, one       floorplan, make grade-own-
+                                                              point on the routed layout.                     checks
+Q4     low: the list of flops off the chains left out         Section 11 lists them after section 7 and says  none (document)
+       act_ready, wgt_ready, res_valid, hreadyout_q and       that no fault coverage is computed.
+       hresp_q, and pointed to a coverage figure that was
+       never computed.
+Q5     low: the pass count's reset chain left out the total   Recounted in sections 7 and 11. The 14.8 ns     none (document)
+       register: 3 clk + 3 hclk, not 2 hclk, also in section  and 14.5 ns of rst_n still govern.
+       7 (8.82 ns, not 6.82 ns).
+Q6     low: two tiles' scan budgets add up to 666.4 ps        Section 11 states that these paths are closed   sign-off timing of
+       against the 843 ps that the path between them needs    at the top through both tiles' views and in     gemm_core_1200 in all modes,
+       (4000 against 5010 ps in shift).                       flat timing, not by the tile budgets; the       make grade-flat-timing
+                                                              core's test port row is added.
+Q7     low: section 7 said the hresetn release is bounded to  Section 7 says one clk period of the mode.      none (document)
+       one hclk period, where the constraints give one clk
+       period.
+Q8     low: "at its own period" left open at which period     Section 11 states that sign-off and the         sign-off bench of
+       the bench runs; it falls back to 941 ps without        grade's runs pass +period_ns=0.833; the four-   gemm_core_1200
+       +period_ns.                                            state check keeps its 941 ps clock (locked
+                                                              bench).
+Q9     low: the interface, the port budgets and the           Each names the grade; section 11 says that the  none (document)
+       integration notes describe only 941 ps, and the grade  grade core is built and signed off on the
+       core's tile views were not named.                      grade tile's views.
+Q10    low: the pre-routing timing settings held the layout   The settings name only the reading              runs grade_trial and flow_gap
+       tool's option values in the level settings.            (pre_route_timing tables); the tool's options
+                                                              stay in its hook.
+=====  =====================================================  ==============================================  ===============================

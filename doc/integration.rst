@@ -111,6 +111,10 @@ clk      west   941 ps          5.0 ns       act_*, wgt_*, res_*, scan chains 0 
 hclk     south  2.0 ns          5.0 ns       AHB-Lite, irq, scan chain 8
 =======  =====  ==============  ===========  ==============================================
 
+The 1200 MHz grade (release 1.2) takes clk at 833 ps in func mode and keeps
+every other figure of this table, every port budget, pin and the outline
+(specification, section 11).
+
 The core's clock figures measured on the routed layout are listed in the
 following table (make check-clock and make check-latency on the layouts of
 the release run, flat timing of the top with all eight tiles).

@@ -13,7 +13,7 @@ following table, with COLS = 12.
 =============  ====  =====  ======  ======================================================
 Port           Dir   Width  Clock   Function
 =============  ====  =====  ======  ======================================================
-clk            in    1              compute clock, 941 ps
+clk            in    1              compute clock, 941 ps (833 ps in the 1200 MHz grade)
 rst_n          in    1      async   compute reset, active low
 hclk           in    1              fabric clock, 2.0 ns
 hresetn        in    1      hclk    fabric reset, active low

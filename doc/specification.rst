@@ -194,7 +194,8 @@ output feeds logic in the cycle it appears except into a register.
 Every data port registers its inputs at the first flop and drives its outputs
 from flops. The exception is ``res_ready``, which drives the load enable of
 the result output register directly (a tree of about 130 loads within the
-533 ps inner budget), so that a beat is neither lost nor repeated.
+533 ps inner budget, 425 ps in the 1200 MHz grade), so that a beat is
+neither lost nor repeated.
 
 Latencies
 ---------
@@ -531,8 +532,8 @@ Reset               Flops reached                             Assertion         
 ==================  ========================================  ====================================  ===================================  ========================
 ``hresetn``         AHB-Lite address-phase record             the pin's port buffer drives the      required synchronous to ``hclk``     test=reset_fabric,
                     (``data_read_q``, ``data_write_q``,       flops' asynchronous clear, so they    (section above) and timed as a       test=reset_both,
-                    ``data_select_q``), ``hreadyout_q``       clear at once                         maximum delay of one ``hclk``        test=regs
-                    and ``hresp_q``                                                                 period
+                    ``data_select_q``), ``hreadyout_q``       clear at once                         maximum delay of one ``clk``         test=regs
+                    and ``hresp_q``                                                                 period of the mode
 ``rst_n`` and       ``act_ready``, ``wgt_ready`` and          the compute synchronizer              ``compute_rst_n`` rises after two    test=reset_compute,
 ``hresetn``         ``res_valid``                             ``u_compute_reset`` clears at once    ``clk`` edges, so the flops leave    test=reset_fabric,
                                                               through its asynchronous clear, and   reset on a ``clk`` edge              test=reset_both
@@ -579,8 +580,9 @@ rst_n     compute-in-reset synchronizer and two further       2 + 2 hclk        
 hresetn   fabric synchronizer, fabric logic and START         2 hclk            4.00
           toggle cleared
 hresetn   START toggle receiver and detector                  2 + 2 clk         3.76
-hresetn   pass count reset synchronizer and Gray count        2 + 1 clk, then   6.82
-          cleared, then the pass count synchronizer           2 hclk
+hresetn   pass count reset synchronizer and Gray count        2 + 1 clk, then   8.82
+          cleared, then the pass count synchronizer and       3 hclk
+          the total register
 either    phase allowance                                     1 clk + 1 hclk    2.94
 ========  ==================================================  ================  =========
 
@@ -590,7 +592,8 @@ reaches BUSY and ABORTED in 4 hclk alongside it. With the phase allowance this
 gives 1.88 + 10.00 + 2.94 = 14.8 ns. For ``hresetn`` the fabric side clears in
 2 hclk and the cleared START toggle then passes the compute receiver in 4 clk,
 giving 4.00 + 3.76 + 2.94 = 10.7 ns. The cleared pass count reaches the
-fabric's decoder in 2.82 + 4.00 ns, inside the same bound. With both resets asserted the chains run
+fabric's total register in 2.82 + 6.00 ns, 11.8 ns with the phase allowance,
+which lies inside the 14.8 ns of ``rst_n``. With both resets asserted the chains run
 at once and the longer one governs. The required minimum is thus 14.8 ns,
 about 7.4 hclk cycles.
 
@@ -772,3 +775,154 @@ functional ECO on release 1.0's routed core, so the frozen RTL, testbench
 and scripts stay as they are and still rebuild release 1.0. The RTL and
 testbench changes of release 1.1 are patches applied to a copy at build
 time. The tile does not change.
+
+Release 1.2 is a speed grade of release 1.1 at 1200 MHz, built anew from
+release 1.1's RTL at both levels (section 11). Releases 1.0 and 1.1 stay as
+they are and still rebuild byte for byte.
+
+11 The 1200 MHz grade
+=====================
+
+Release 1.2 is a second grade of the same engine, for a compute clock of
+833 ps (1200 MHz) at SS, 0.63 V and 100 C, with hold checked at FF. Its
+function is release 1.1's (PROGRESS at 0x18, ID.VERSION 0x02), and its
+levels, ``gemm_tile_1200`` and ``gemm_core_1200``, hold the modules
+``gemm_tile`` and ``gemm_core`` as before: eight copies of one hardened
+tile and the top. It drops into the place of release 1.1 on the chip: the
+tile keeps release 1.0's tile outline, ports, pins and pin order, and the
+core release 1.1's (which are release 1.0's). Placement, clock trees and
+routing are new. Only the period changes; every other target of this
+specification holds for the grade as written, and where a figure below is
+derived from the period it replaces the 941 ps figure for the grade only.
+
+Clocks and modes
+----------------
+
+=========  =============================  ===========================================
+Mode       Case analysis                  Periods of the grade
+=========  =============================  ===========================================
+func       test_mode = 0, scan_en = 0     clk 0.833 ns, hclk 2.0 ns
+capture    test_mode = 1, scan_en = 0     clk and hclk 5.0 ns
+shift      test_mode = 1, scan_en = 1     clk and hclk 5.0 ns
+=========  =============================  ===========================================
+
+Setup uncertainty stays 28 ps and hold uncertainty 8 ps. The testbench is
+that of release 1.1 and is not changed for the grade. Sign-off and the
+grade's own runs give it the grade's period (``+period_ns=0.833``), so that
+it runs at a clk to hclk ratio of 2.4. The four-state check keeps its
+built-in 941 ps clock. Every latency and the throughput figure are counted
+in clk cycles, which the grade keeps.
+
+Budgets
+-------
+
+The data port budgets stay absolute times, not shares of the period, so the
+inner half-path shrinks with the period. The budgets of the grade are given
+in the following table (ps, SS, func mode).
+
+===========================================  ======================  ==================================
+Ports                                        Outside                 Inside
+===========================================  ======================  ==================================
+act_*, wgt_*, res_* of the core              380 against clk         833 - 380 - 28 = 425
+AHB-Lite, irq                                1000 against hclk       2000 - 1000 - 28 = 972
+tile west inputs                             380                     425
+tile psum_in, wgt_in, psum_out, wgt_out      422                     833 - 28 - 422 = 383
+tile scan_en, scan_in, scan_out              40% of P = 333.2        471.8
+core test_mode, scan_en, scan chains 0 to 7  40% of P = 333.2        471.8
+every port in capture and shift              2000                    as before
+===========================================  ======================  ==================================
+
+The abutment budgets follow Port Budgets, section 2.2, with P = 833: the two
+halves must add up to at least 833 - 28 + 15 + 0.05 x (230 + 230) = 843 ps,
+split evenly as 422 + 422 = 844 ps. The minimum delays are unchanged, since
+they rest on clock-to-output times and tree variation, not on the period:
+-16 ps at psum_in, wgt_in and scan_in, 0 elsewhere. The tile's clock
+latency of 150 to 230 ps, the skew of 100 ps across the core, the insertion
+delay of at most 595 ps and the 15 ps between adjacent tile clock pins are
+unchanged.
+
+The ``res_ready`` tree of section 4 keeps 425 ps inside, 108 ps less than at
+941 ps. Its path to ``u_result.outstanding`` was the core's worst in
+release 1.1, with 81.6 ps of slack at 941 ps, so it would miss by about
+26 ps on release 1.1's layout. The grade places it anew with SLVT allowed
+on its cone.
+
+The tile's scan ports take 40% of the period on each side, as the core's
+test ports do, so the budgets of two neighbouring tiles add up to 666.4 ps
+in func mode and 4000 ps in shift, less than the 843 ps and 5010 ps that a
+path from one tile's scan_out to the next tile's scan_in needs. These
+paths are therefore closed at the top, which times them through both
+tiles' views, and in flat timing, not by the tile budgets. The same holds
+at 941 ps.
+
+Crossings and the lag bound
+---------------------------
+
+Every path between clk and hclk is bounded to one clk period of the grade,
+833 ps, and every path from the resets to 833 ps in func mode. The bound
+keeps each crossing inside one sampling edge of the receiver: 833 ps is less
+than an hclk period (2000 ps) less a flop's setup time, and no more than one
+clk period, so a START toggle reaches the compute side's first stage before
+the setup window of the second clk edge after it leaves its flop.
+
+For the pass count, the derivation of section 7 holds with 833 ps in place
+of 941 ps: the word that a pass-writing clk edge sets is at the first
+synchronizer stage before the setup window of the second hclk edge e2 after
+it, so PASSES trails the compute side by at most five hclk cycles
+(10.0 ns), as in release 1.1. The bus bound of the Gray word is the same
+833 ps: its bits change one at a time and at least 63 clk cycles apart
+(passes are max(M + 3, 2 x COLS + 39) cycles apart), so a bound of one clk
+period keeps every change at the first stage before the next can leave,
+whatever the skew between the bits within it.
+
+Minimum reset length
+--------------------
+
+The chains of section 7, counted at 833 ps, are: for ``rst_n`` 2 clk
+(1.67 ns), then 5 hclk (10.00 ns), with the phase allowance of 1 clk and
+1 hclk (2.83 ns), 14.5 ns in all; for ``hresetn`` 2 hclk (4.00 ns), then
+4 clk (3.33 ns), with the allowance, 10.2 ns; the pass count's reset
+synchronizer and Gray count, 3 clk, then its synchronizer and total
+register, 3 hclk, 8.50 ns, with the allowance 11.3 ns. The required
+minimum is 14.5 ns, below the 14.8 ns of the 941 ps clock, and the
+specified 16 hclk cycles (32 ns) hold with more than twice the need.
+
+Scan
+----
+
+The grade is built from RTL, so its flops are swapped and stitched as in
+release 1.0, and the ECO's placement of the new flops in chains 1 and 8 is
+not carried over. ASAP7's scan flop has no asynchronous clear, so every flop
+with one stays off the chains, as in release 1.0. These are the flops of
+the reset synchronizers of both domains, the AHB-Lite address-phase record
+(``data_read_q``, ``data_write_q``, ``data_select_q``, with the select bit
+that release 1.1 adds for PROGRESS), ``hreadyout_q`` and ``hresp_q``, and
+``act_ready``, ``wgt_ready`` and ``res_valid`` (section 7), with the two
+stages of the pass count's reset synchronizer that release 1.1 adds. In
+test mode the resets reach the other flops past the synchronizers, so those
+are plain scan flops in shift and capture. Scan can neither set nor observe
+the flops off the chains, so stuck-at faults on their pins are left to
+functional patterns. No fault coverage is computed for any release.
+
+Implementation
+--------------
+
+The grade core is built and signed off on the grade tile's views, and both
+grades' tiles keep the module name ``gemm_tile``. The grade's settings allow
+SLVT cells, at most 32% of the cells of each level, and pay for faster
+critical cones by recovery elsewhere (RVT and smaller cells on cones with
+slack), since the outline is fixed. Swapping a cell's Vt recovers no area,
+only downsizing does. The utilization targets (58% tile, 53% top) stay
+floorplan figures: with the outline fixed, the grade's floorplan
+utilization is its synthesized cell area, with the scan flops, over the
+released core area, and it must lie within half a point of the target at
+the floorplan and within one point on the routed layout, as for release
+1.0. The tile's 3,317.8 um2 of core thus holds at most 1,941 um2 of cells
+at the floorplan. The flow's stages before routing time as sign-off does,
+on the Liberty tables alone with no margin beyond the constraints: no
+crosstalk, no added share on late or early data, and port delays that stay
+fixed as the period is approached, since the budgets are absolute. An RTL
+change is made only where a report shows that a cone's logic depth cannot
+meet 833 ps with SLVT; it keeps every latency of this specification and the
+port behaviour, and stands as a patch on a copy, so that releases 1.0 and
+1.1 rebuild unchanged.
