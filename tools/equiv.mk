@@ -10,13 +10,18 @@ comma         := ,
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-EQUIV_LEVELS               = gemm_tile
+EQUIV_LEVELS               = gemm_tile gemm_tile_1200
 EQUIV_CLOCKS_gemm_tile     = clk
 EQUIV_CONSTANTS_gemm_tile  = scan_en: 0
 
 # The RTL ties the scan outputs low, which holds only until the chains are
 # stitched, so both designs are compared without them.
 EQUIV_REMOVED_gemm_tile    = scan_out
+
+# The 1200 MHz grade's tile, the same module from release 1.1's copy
+EQUIV_CLOCKS_gemm_tile_1200    = $(EQUIV_CLOCKS_gemm_tile)
+EQUIV_CONSTANTS_gemm_tile_1200 = $(EQUIV_CONSTANTS_gemm_tile)
+EQUIV_REMOVED_gemm_tile_1200   = $(EQUIV_REMOVED_gemm_tile)
 
 # settings_value LEVEL EXPRESSION: a Tcl expression on the level's settings
 settings_value = $(shell printf '%s\n' 'source flow/$(1)/settings.tcl' \
@@ -49,7 +54,7 @@ $(1)-equiv: $$($(1)_DIR)/$$($(1)_EQUIV_STAGE).odb
 	    > $$($(1)_EQUIV_DIR)/netlist.log 2>&1 \
 	    || { tail -n 20 $$($(1)_EQUIV_DIR)/netlist.log; exit 1; }
 
-	@$(SYNTH) ref --top $(1) --threads $(EQUIV_THREADS) \
+	@$(SYNTH) ref --top $$(call settings_value,$(1),set design(top)) --threads $(EQUIV_THREADS) \
 	    $$(addprefix --lib ,$$(call equiv_libs,$(1))) \
 	    $$(addprefix -I ,$$(call settings_value,$(1),set synth(include))) \
 	    $$(addprefix --remove-port ,$(EQUIV_REMOVED_$(1))) \
@@ -59,7 +64,7 @@ $(1)-equiv: $$($(1)_DIR)/$$($(1)_EQUIV_STAGE).odb
 	    > $$($(1)_EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -n 20 $$($(1)_EQUIV_DIR)/ref.log; exit 1; }
 
-	@sed -e "s|@TOP@|$(1)|" \
+	@sed -e "s|@TOP@|$$(call settings_value,$(1),set design(top))|" \
 	    -e "s|@LIBRARIES@|$$(call quoted_list,$$(call equiv_libs,$(1)))|" \
 	    -e "s|@CLOCKS@|$$(call quoted_list,$(EQUIV_CLOCKS_$(1)))|" \
 	    -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS_$(1))|" \
