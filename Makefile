@@ -11,6 +11,11 @@ BUILD   := build
 .DEFAULT_GOAL := place
 KEY      = tclsh flow/common/stage_key.tcl
 
+# Settings of the tile and core levels that the checks and views read, those
+# of a grade where its targets run
+export TILE_SETTINGS = flow/$(gemm_tile_level)/settings.tcl
+export CORE_SETTINGS = flow/$(gemm_core_level)/settings.tcl
+
 # Parameter overrides of synthesis (PARAMS="COLS=10") build in a folder of
 # their own, so the default build stays as it is.
 PARAMS  ?=
@@ -25,12 +30,19 @@ tag      = $(if $(strip $(PARAMS)),-$(subst $(space),-,$(subst =,,$(strip $(PARA
 LEVELS  :=
 include $(sort $(wildcard flow/*/level.mk))
 
-# Stage NUMBER_NAME runs flow/LEVEL/NAME.tcl, else flow/common/NAME.tcl, and
-# its key covers the settings arrays design and NAME unless ARRAYS_LEVEL_NAME
+# A level with BASE_LEVEL set is a grade of that level: it takes the base's
+# stages, targets and checked stages unless its level.mk gives its own.
+$(foreach level,$(LEVELS),$(if $(BASE_$(level)),$(foreach var,STAGES TARGETS FLOORPLAN CHECKED,\
+    $(eval $(var)_$(level) ?= $$($(var)_$(BASE_$(level)))))))
+
+# Stage NUMBER_NAME runs flow/LEVEL/NAME.tcl, else that of the level that
+# BASE_LEVEL names, else flow/common/NAME.tcl, and its key covers the settings
+# arrays design and NAME unless ARRAYS_LEVEL_NAME, or that of the base level,
 # names others.
 stage_name = $(word 3,$(subst _, ,$(1)))
-script     = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
-arrays     = $(or $(ARRAYS_$(1)_$(2)),design $(2))
+script     = $(firstword $(wildcard flow/$(1)/$(2).tcl) $(if $(BASE_$(1)),$(wildcard flow/$(BASE_$(1))/$(2).tcl)) \
+                 flow/common/$(2).tcl)
+arrays     = $(or $(ARRAYS_$(1)_$(2)),$(if $(BASE_$(1)),$(ARRAYS_$(BASE_$(1))_$(2))),design $(2))
 
 .PHONY: FORCE synth floorplan place checks ci
 FORCE:
@@ -142,6 +154,20 @@ checks: $(1)-checks $(1)-check-floorplan
 endef
 
 $(foreach level,$(LEVELS),$(if $(CHECKED_$(level)),$(eval $(call check_rules,$(level)))))
+
+# LEVEL-paths reports the worst setup path of each class that the level's
+# settings name (paths(classes)) on the stage that PATHS_LEVEL names.
+define paths_rules
+.PHONY: $(1)-paths
+$(1)-paths: $$($(1)_DIR)/$(PATHS_$(1)).odb
+	@env SETTINGS=flow/$(1)/settings.tcl RUN_DIR=$$($(1)_DIR) STAGE=$(PATHS_$(1)) \
+	    STAGE_INPUT=$$< THREADS=$(THREADS) HOOKS=$(PNR_HOOKS) SIGNOFF_MODE=func \
+	    $(PNR_RUN) flow/common/paths.tcl > $$($(1)_DIR)/paths.log 2>&1 \
+	    || { tail -n 20 $$($(1)_DIR)/paths.log; exit 1; }
+	@cat $$($(1)_DIR)/$(PATHS_$(1)).paths.rpt
+endef
+
+$(foreach level,$(LEVELS),$(if $(PATHS_$(level)),$(eval $(call paths_rules,$(level)))))
 
 # Equivalence of a level's placed netlist and its RTL, after the level rules
 -include tools/equiv.mk

@@ -14,11 +14,24 @@ if {$mode ni {func capture shift}} {
     error "gemm_core.sdc: unknown mode $mode"
 }
 
+# Grade: 941 ps for releases 1.0 and 1.1, 833 ps for the 1200 MHz grade
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    set grade 1062
+}
+if {$grade ni {1062 1200}} {
+    error "gemm_core.sdc: unknown grade $grade"
+}
+set func_period [dict get {1062 941 1200 833} $grade]
+
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
 if {$mode eq "func"} {
-    set clk_period 941
+    set clk_period $func_period
 } else {
     set clk_period 5000
 }
@@ -58,7 +71,7 @@ set_timing_derate -late  1.10 -cell_delay $srams
 # two-flop synchronizer. Its delay is bounded to one clk period so that the
 # toggle arrives within one sampling edge, and hold between the clocks has
 # no meaning.
-set crossing_max 941
+set crossing_max $func_period
 set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]

@@ -14,11 +14,24 @@ if {$mode ni {func capture shift}} {
     error "gemm_tile.sdc: unknown mode $mode"
 }
 
+# Grade: 941 ps for releases 1.0 and 1.1, 833 ps for the 1200 MHz grade
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    set grade 1062
+}
+if {$grade ni {1062 1200}} {
+    error "gemm_tile.sdc: unknown grade $grade"
+}
+set func_period [dict get {1062 941 1200 833} $grade]
+
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
 if {$mode eq "func"} {
-    set clk_period 941
+    set clk_period $func_period
 } else {
     set clk_period 5000
 }
@@ -62,10 +75,11 @@ set scan_enable  [get_ports scan_en]
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports {scan_out*}]
 
-# Budgets as derived in Port Budgets, section 2
+# Budgets as derived in Port Budgets, section 2, and for the 1200 MHz grade
+# in the specification, section 11
 if {$mode eq "func"} {
     set west_max  380
-    set abut_max  476
+    set abut_max  [dict get {1062 476 1200 422} $grade]
     set scan_max  [expr {0.4 * $clk_period}]
 } else {
     set west_max  [expr {0.4 * $clk_period}]

@@ -9,7 +9,7 @@
 # run of the top, with that run's settings, into another hand-off folder.
 HANDOFF          := $(BUILD)/views$(tag)
 VIEWS_CORE_RUN      ?= $(gemm_core_run)
-VIEWS_CORE_SETTINGS ?= flow/gemm_core/settings.tcl
+VIEWS_CORE_SETTINGS ?= flow/$(gemm_core_level)/settings.tcl
 handoff_tile      = $(HANDOFF)/gemm_tile
 handoff_core      = $(HANDOFF)/gemm_core
 handoff_work      = $(HANDOFF)/work
@@ -130,7 +130,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(handoff_work)/$(1).odb.sha256 $(HANDOFF)/$(1)/$(1)
 	    || { rm -f $$@; tail -n 20 $(handoff_work)/$(1)_$$*.sdc.log; exit 1; }
 endef
 
-$(eval $(call handoff_sdc,gemm_tile,$(gemm_tile_run)/6_final.odb,flow/gemm_tile/settings.tcl))
+$(eval $(call handoff_sdc,gemm_tile,$(gemm_tile_run)/6_final.odb,flow/$(gemm_tile_level)/settings.tcl))
 $(eval $(call handoff_sdc,gemm_core,$(VIEWS_CORE_RUN)/6_final.odb,$(VIEWS_CORE_SETTINGS),\
     $(foreach corner,$(handoff_corners),$(handoff_tile)/gemm_tile_$(corner).lib)))
 
@@ -170,7 +170,7 @@ views-readback:
 	@mkdir -p $(handoff_work)
 	@echo "== hand-off views read back from $(HANDOFF)"
 	@status=0; \
-	$(call readback,abstract.gemm_tile,SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(gemm_tile_run) \
+	$(call readback,abstract.gemm_tile,SETTINGS=flow/$(gemm_tile_level)/settings.tcl RUN_DIR=$(gemm_tile_run) \
 	    CHECK_DEF=$(gemm_tile_run)/6_final.def LEF=$(handoff_tile)/gemm_tile.lef \
 	    LIBS="$(call readback_libs,gemm_tile)",$(handoff_openroad) scripts/check_abstract.tcl,abstract|check_abstract); \
 	$(call readback,abstract.gemm_core,SETTINGS=$(VIEWS_CORE_SETTINGS) RUN_DIR=$(VIEWS_CORE_RUN) \

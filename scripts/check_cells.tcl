@@ -2,11 +2,11 @@
 # check_cells.tcl  Standard cells of all levels against the planned total
 # ----------------------------------------------------------------------------
 
-# Usage: TILE_DEF=FILE CORE_DEF=FILE RUN_DIR=TOP_FOLDER PLANNED=CELLS
+# Usage: TILE_SETTINGS=FILE CORE_SETTINGS=FILE TILE_DEF=FILE CORE_DEF=FILE RUN_DIR=TOP_FOLDER PLANNED=CELLS
 #        TOLERANCE=PERCENT openroad -no_init -no_splash -exit scripts/check_cells.tcl
 #
 # Fill, decap and tap cells are left out, as in read_layout.tcl.
-set ::env(SETTINGS)  flow/gemm_tile/settings.tcl
+set ::env(SETTINGS)  $::env(TILE_SETTINGS)
 set ::env(CHECK_DEF) $::env(TILE_DEF)
 source scripts/read_layout.tcl
 set tile_flavours $design(flavours)
@@ -24,7 +24,7 @@ odb::dbChip_destroy [[ord::get_db] getChip]
 if {![file exists $::env(CORE_DEF)]} {
     error "no layout $::env(CORE_DEF)"
 }
-source flow/gemm_core/settings.tcl
+source $::env(CORE_SETTINGS)
 foreach vt $design(flavours) {
     if {$vt ni $tile_flavours} {
         read_lef [platform_lefs $vt]

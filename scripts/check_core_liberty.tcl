@@ -8,7 +8,7 @@
 # SIDE=own times the routed top from its hand-off netlist, parasitics and
 # tile views, and writes every port's slack to PORTS. SIDE=view times the
 # core's Liberty view of the same corner in a shell and compares.
-source flow/gemm_core/settings.tcl
+source $::env(CORE_SETTINGS)
 source flow/common/platform.tcl
 set side    $::env(SIDE)
 set corner  $::env(CORNER)

@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Usage: VIEWS=FOLDER sta -no_splash -exit scripts/check_flat_netlist.tcl
-source flow/gemm_tile/settings.tcl
+source $::env(TILE_SETTINGS)
 set tile_flavours $design(flavours)
-source flow/gemm_core/settings.tcl
+source $::env(CORE_SETTINGS)
 source flow/common/platform.tcl
 set handoff $::env(VIEWS)
 

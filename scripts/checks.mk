@@ -11,17 +11,21 @@ STA_RUN       = sta -threads $(THREADS) -no_splash -exit
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-CHECK_TILE_DEF      ?= $(BUILD)/gemm_tile/6_final.def
-CHECK_TILE_NETLIST  ?= $(BUILD)/gemm_tile/6_final.v
-CHECK_TILE_VIEWS    ?= $(BUILD)/gemm_core/tile_views
-CHECK_TILE_RUN_DIR  ?= $(BUILD)/gemm_tile
-CHECK_TILE_REPORT   ?= $(BUILD)/signoff/gemm_tile_full/report.json
-CHECK_CORE_DEF      ?= $(BUILD)/gemm_core/6_final.def
-CHECK_TILE_FLOORPLAN ?= $(BUILD)/gemm_tile/2_4_grid.def
-CHECK_CORE_FLOORPLAN ?= $(BUILD)/gemm_core/2_4_grid.def
-CHECK_CORE_NETLIST  ?= $(BUILD)/gemm_core/6_final.v
-CHECK_CORE_RUN_DIR  ?= $(BUILD)/gemm_core
-CHECK_CORE_REPORT   ?= $(BUILD)/signoff/gemm_core_full/report.json
+# The levels are those that gemm_tile_level and gemm_core_level name, so a
+# grade's run of these checks reads its own layouts.
+CHECK_TILE_SETTINGS ?= flow/$(gemm_tile_level)/settings.tcl
+CHECK_TILE_DEF      ?= $(BUILD)/$(gemm_tile_level)/6_final.def
+CHECK_TILE_NETLIST  ?= $(BUILD)/$(gemm_tile_level)/6_final.v
+CHECK_TILE_VIEWS    ?= $(BUILD)/$(gemm_core_level)/tile_views
+CHECK_TILE_RUN_DIR  ?= $(BUILD)/$(gemm_tile_level)
+CHECK_TILE_REPORT   ?= $(BUILD)/signoff/$(gemm_tile_level)_full/report.json
+CHECK_CORE_SETTINGS ?= flow/$(gemm_core_level)/settings.tcl
+CHECK_CORE_DEF      ?= $(BUILD)/$(gemm_core_level)/6_final.def
+CHECK_TILE_FLOORPLAN ?= $(BUILD)/$(gemm_tile_level)/2_4_grid.def
+CHECK_CORE_FLOORPLAN ?= $(BUILD)/$(gemm_core_level)/2_4_grid.def
+CHECK_CORE_NETLIST  ?= $(BUILD)/$(gemm_core_level)/6_final.v
+CHECK_CORE_RUN_DIR  ?= $(BUILD)/$(gemm_core_level)
+CHECK_CORE_REPORT   ?= $(BUILD)/signoff/$(gemm_core_level)_full/report.json
 
 CHECK_TILE_SPEF     := $(CHECKS)/gemm_tile.spef
 CHECK_CORE_SPEF     := $(CHECKS)/gemm_core.spef
@@ -65,12 +69,12 @@ check = env $(2) $(3) > $(CHECKS)/$(1).log 2>&1 || status=1; \
         grep -E '^($(4)|FAIL|Error)' $(CHECKS)/$(1).log || status=1
 
 # Level settings of the layout checks
-tile_layout = SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(CHECK_TILE_RUN_DIR) CHECK_DEF=$(CHECK_TILE_DEF)
-core_layout = SETTINGS=flow/gemm_core/settings.tcl RUN_DIR=$(CHECK_CORE_RUN_DIR) CHECK_DEF=$(CHECK_CORE_DEF)
+tile_layout = SETTINGS=$(CHECK_TILE_SETTINGS) RUN_DIR=$(CHECK_TILE_RUN_DIR) CHECK_DEF=$(CHECK_TILE_DEF)
+core_layout = SETTINGS=$(CHECK_CORE_SETTINGS) RUN_DIR=$(CHECK_CORE_RUN_DIR) CHECK_DEF=$(CHECK_CORE_DEF)
 
 # Utilization is a floorplan target: the outlines are sized from it
-tile_floorplan = SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(CHECK_TILE_RUN_DIR) CHECK_DEF=$(CHECK_TILE_FLOORPLAN)
-core_floorplan = SETTINGS=flow/gemm_core/settings.tcl RUN_DIR=$(CHECK_CORE_RUN_DIR) CHECK_DEF=$(CHECK_CORE_FLOORPLAN)
+tile_floorplan = SETTINGS=$(CHECK_TILE_SETTINGS) RUN_DIR=$(CHECK_TILE_RUN_DIR) CHECK_DEF=$(CHECK_TILE_FLOORPLAN)
+core_floorplan = SETTINGS=$(CHECK_CORE_SETTINGS) RUN_DIR=$(CHECK_CORE_RUN_DIR) CHECK_DEF=$(CHECK_CORE_FLOORPLAN)
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -150,11 +154,12 @@ endef
 $(eval $(call spef_rule,tile,$(CHECK_TILE_DEF),$(CHECK_TILE_SPEF),$(tile_layout)))
 $(eval $(call spef_rule,core,$(CHECK_CORE_DEF),$(CHECK_CORE_SPEF),$(core_layout)))
 
-flat_inputs = CORE_NETLIST=$(CHECK_CORE_NETLIST) CORE_SPEF=$(CHECK_CORE_SPEF) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF)
+flat_inputs = TILE_SETTINGS=$(CHECK_TILE_SETTINGS) CORE_SETTINGS=$(CHECK_CORE_SETTINGS) CORE_NETLIST=$(CHECK_CORE_NETLIST) CORE_SPEF=$(CHECK_CORE_SPEF) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF)
 
 # Dates and sizes of what a flat run read, kept beside its port slacks
 flat_stamp  = ls -l --time-style=+%s.%N $(CHECK_CORE_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_CORE_SPEF) \
-              $(CHECK_TILE_SPEF) constraints/gemm_core.sdc scripts/flat_design.tcl scripts/flat_timing.tcl \
+              $(CHECK_TILE_SPEF) constraints/gemm_core.sdc $(CHECK_TILE_SETTINGS) $(CHECK_CORE_SETTINGS) \
+              scripts/flat_design.tcl scripts/flat_timing.tcl \
               scripts/tile_ports.tcl 2>&1
 
 # ----------------------------------------------------------------------------
@@ -164,7 +169,7 @@ check-latency: tile-spef
 	@echo "== tile clock latency"
 	@status=0; \
 	for corner in $(LATENCY_CORNERS); do \
-	    $(call check,latency.$$corner,SETTINGS=flow/gemm_tile/settings.tcl NETLIST=$(CHECK_TILE_NETLIST) SPEF=$(CHECK_TILE_SPEF) \
+	    $(call check,latency.$$corner,SETTINGS=$(CHECK_TILE_SETTINGS) NETLIST=$(CHECK_TILE_NETLIST) SPEF=$(CHECK_TILE_SPEF) \
 	        CORNER=$$corner LOW=$(LATENCY_MIN_PS) HIGH=$(LATENCY_MAX_PS) SCRATCH=$(CHECKS),$(STA_RUN) scripts/check_tile_latency.tcl,clock latency); \
 	done; \
 	exit $$status
@@ -211,7 +216,7 @@ model-compare: tile-spef core-spef
 	                > $(CHECKS)/flat.$$mode.$$corner.log 2>&1; \
 	            [ -s $$ports ] && $(flat_stamp) > $$ports.inputs; \
 	        fi; \
-	        $(call check,model.$$mode.$$corner,MODE=$$mode CORNER=$$corner CORE_NETLIST=$(CHECK_CORE_NETLIST) \
+	        $(call check,model.$$mode.$$corner,CORE_SETTINGS=$(CHECK_CORE_SETTINGS) MODE=$$mode CORNER=$$corner CORE_NETLIST=$(CHECK_CORE_NETLIST) \
 	            CORE_SPEF=$(CHECK_CORE_SPEF) TILE_LIB=$$view FLAT_PORTS=$$ports \
 	            LIMIT=$(MODEL_ERROR_PS),$(STA_RUN) scripts/model_compare.tcl,tile views in|setup|hold); \
 	    done; \

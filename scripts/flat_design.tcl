@@ -2,11 +2,12 @@
 # flat_design.tcl  Top and tile copies read flat with their parasitics
 # ----------------------------------------------------------------------------
 
-# Usage: sourced in sta with CORNER, CORE_NETLIST, CORE_SPEF, TILE_NETLIST
-# and TILE_SPEF set, after the variables mode and sdc name the constraints.
-source flow/gemm_tile/settings.tcl
+# Usage: sourced in sta with TILE_SETTINGS, CORE_SETTINGS, CORNER,
+# CORE_NETLIST, CORE_SPEF, TILE_NETLIST and TILE_SPEF set, after the
+# variables mode and sdc name the constraints.
+source $::env(TILE_SETTINGS)
 set tile_flavours $design(flavours)
-source flow/gemm_core/settings.tcl
+source $::env(CORE_SETTINGS)
 source flow/common/platform.tcl
 set corner $::env(CORNER)
 

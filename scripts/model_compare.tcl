@@ -7,7 +7,7 @@
 #        sta -no_splash -exit scripts/model_compare.tcl
 #
 # FLAT_PORTS is what flat_timing.tcl wrote in the same mode at the same corner.
-source flow/gemm_core/settings.tcl
+source $::env(CORE_SETTINGS)
 source flow/common/platform.tcl
 set corner $::env(CORNER)
 set mode   $::env(MODE)

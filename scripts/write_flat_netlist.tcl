@@ -4,9 +4,9 @@
 
 # Usage: TILE_NETLIST=FILE CORE_NETLIST=FILE NETLIST=FILE
 #        run by the layout tool (make views)
-source flow/gemm_tile/settings.tcl
+source $::env(TILE_SETTINGS)
 set tile_flavours $design(flavours)
-source flow/gemm_core/settings.tcl
+source $::env(CORE_SETTINGS)
 source flow/common/platform.tcl
 set flavours [lsort -unique [concat $tile_flavours $design(flavours)]]
 

@@ -29,10 +29,15 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
 
-set core_area   [expr {$cell_area * 100.0 / $floorplan(utilization)}]
-set rows        [expr {round(sqrt($core_area * $floorplan(aspect)) / $row_height)}]
+# A level that takes the place of a released one keeps its rows and sites.
+if {[info exists floorplan(outline)]} {
+    lassign $floorplan(outline) rows sites
+} else {
+    set core_area [expr {$cell_area * 100.0 / $floorplan(utilization)}]
+    set rows      [expr {round(sqrt($core_area * $floorplan(aspect)) / $row_height)}]
+    set sites     [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {round($core_area / $core_height / $site_width)}]
 set core_width  [expr {$sites * $site_width}]
 
 lassign $floorplan(margin) bottom top left right

@@ -34,12 +34,17 @@ CHECKED_gemm_core    = 3_1_global
 # its own run folder. Once the tile is routed they are copies of the routed
 # tile's views (TILE_VIEWS=routed), else they come from the tile's placed
 # database, one corner in each session (TILE_VIEWS=placed), as in CI.
-gemm_core_run    = $(BUILD)/gemm_core$(tag)
+# A grade of the core builds these targets with gemm_core_level and
+# gemm_tile_level set to its own levels, whose run folders and settings
+# they then take.
+gemm_core_level ?= gemm_core
+gemm_tile_level ?= gemm_tile
+gemm_core_run    = $(BUILD)/$(gemm_core_level)$(tag)
 gemm_core_views  = $(gemm_core_run)/tile_views
-gemm_core_routed = $(BUILD)/gemm_tile$(tag)/views
+gemm_core_routed = $(BUILD)/$(gemm_tile_level)$(tag)/views
 TILE_VIEWS      ?= $(if $(wildcard $(gemm_core_routed)/gemm_tile.lef),routed,placed)
 gemm_core_view_files = gemm_tile.lef gemm_tile_ss.lib gemm_tile_tt.lib gemm_tile_ff.lib
-gemm_core_tile_gds   = $(BUILD)/gemm_tile$(tag)/6_final.gds
+gemm_core_tile_gds   = $(BUILD)/$(gemm_tile_level)$(tag)/6_final.gds
 
 ifeq ($(TILE_VIEWS),routed)
 
@@ -58,14 +63,14 @@ $(gemm_core_views)/gemm_tile.gds: FORCE
 
 else
 
-gemm_core_tile   = $(BUILD)/gemm_tile$(tag)/3_4_detail.odb
+gemm_core_tile   = $(BUILD)/$(gemm_tile_level)$(tag)/3_4_detail.odb
 gemm_core_inputs = $(gemm_core_tile) flow/gemm_core/tile_views.tcl flow/common/platform.tcl \
-                   flow/gemm_tile/settings.tcl constraints/gemm_tile.sdc
+                   flow/$(gemm_tile_level)/settings.tcl constraints/gemm_tile.sdc
 
 define gemm_core_tile_view
 	@mkdir -p $(gemm_core_views)
 	@echo "== gemm_tile views at $(1)"
-	@env SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(gemm_core_views) CORNER=$(1) \
+	@env SETTINGS=flow/$(gemm_tile_level)/settings.tcl RUN_DIR=$(gemm_core_views) CORNER=$(1) \
 	    TILE_DB=$(gemm_core_tile) THREADS=$(THREADS) SIGNOFF_MODE=func \
 	    $(PNR_RUN) flow/gemm_core/tile_views.tcl > $(gemm_core_views)/$(1).log 2>&1 \
 	    || { tail -n 30 $(gemm_core_views)/$(1).log; exit 1; }
@@ -91,14 +96,14 @@ $(gemm_core_run)/1_synth.key: $(addprefix $(gemm_core_views)/,$(gemm_core_view_f
 # ----------------------------------------------------------------------------
 # Picture of the placed top
 # ----------------------------------------------------------------------------
-doc/images/gemm_core_placed.png: $(gemm_core_run)/3_3_detail.odb flow/gemm_core/image.tcl
+doc/images/$(gemm_core_level)_placed.png: $(gemm_core_run)/3_3_detail.odb flow/gemm_core/image.tcl
 	@mkdir -p $(@D)
-	@env SETTINGS=flow/gemm_core/settings.tcl RUN_DIR=$(gemm_core_run) IMAGE_DEF=$(gemm_core_run)/3_3_detail.def \
+	@env SETTINGS=flow/$(gemm_core_level)/settings.tcl RUN_DIR=$(gemm_core_run) IMAGE_DEF=$(gemm_core_run)/3_3_detail.def \
 	    IMAGE=$@ IMAGE_VIEW=placed QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/gemm_core/image.tcl > $(gemm_core_run)/image.log 2>&1 \
 	    || { tail -n 30 $(gemm_core_run)/image.log; exit 1; }
 
-gemm_core-image: doc/images/gemm_core_placed.png
+gemm_core-image: doc/images/$(gemm_core_level)_placed.png
 
 # ----------------------------------------------------------------------------
 # Final database
@@ -116,7 +121,7 @@ gemm_core-final: $(gemm_core_run)/6_final.odb
 # its layout from the kit's GDS of its flavour, the tiles theirs from the
 # routed tile's GDS, and the SRAMs stay abstracts, as the kit has no layout
 # of them.
-gemm_core_value = $(shell printf '%s\n' 'source flow/gemm_core/settings.tcl' \
+gemm_core_value = $(shell printf '%s\n' 'source flow/$(gemm_core_level)/settings.tcl' \
     'source flow/common/platform.tcl' 'puts [$(1)]' | tclsh)
 gemm_core_lefs  = $(call gemm_core_value,concat $$platform(tech_lef) [platform_lefs $$design(flavours)]) \
     $(foreach lef,$(call gemm_core_value,set design(macro_lefs)),$(if $(wildcard $(lef)),$(lef),$(gemm_core_run)/$(lef)))
@@ -149,14 +154,14 @@ gemm_core-netlist: $(gemm_core_run)/6_final.v
 # ----------------------------------------------------------------------------
 # Picture of the routed top
 # ----------------------------------------------------------------------------
-doc/images/gemm_core_layout.png: $(gemm_core_run)/6_final.def flow/gemm_core/image.tcl
+doc/images/$(gemm_core_level)_layout.png: $(gemm_core_run)/6_final.def flow/gemm_core/image.tcl
 	@mkdir -p $(@D)
-	@env SETTINGS=flow/gemm_core/settings.tcl RUN_DIR=$(gemm_core_run) IMAGE_DEF=$< IMAGE=$@ \
+	@env SETTINGS=flow/$(gemm_core_level)/settings.tcl RUN_DIR=$(gemm_core_run) IMAGE_DEF=$< IMAGE=$@ \
 	    IMAGE_VIEW=routed QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/gemm_core/image.tcl > $(gemm_core_run)/image.log 2>&1 \
 	    || { tail -n 30 $(gemm_core_run)/image.log; exit 1; }
 
-gemm_core-layout-image: doc/images/gemm_core_layout.png
+gemm_core-layout-image: doc/images/$(gemm_core_level)_layout.png
 
 # ----------------------------------------------------------------------------
 # Scan shift of the final netlist
@@ -166,4 +171,4 @@ gemm_core-layout-image: doc/images/gemm_core_layout.png
 include tools/scan.mk
 $(eval $(call scan_shift_rules,gemm_core,$(gemm_core_run)/6_final.v,$(gemm_core_run)/4_1_chains.chains,\
     $(call gemm_core_value,lmap vt $$design(flavours) {set platform(suffix,$$vt)}),core_scan_shift_tb,\
-    scripts/core_scan_cells.v $(BUILD)/gemm_tile$(tag)/6_final.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v))
+    scripts/core_scan_cells.v $(BUILD)/$(gemm_tile_level)$(tag)/6_final.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v))

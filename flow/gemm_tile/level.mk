@@ -27,9 +27,12 @@ ARRAYS_gemm_tile_fill   = design corners fill
 
 .PHONY: gemm_tile-final gemm_tile-gds gemm_tile-views gemm_tile-image gemm_tile-netlist
 
-gemm_tile_run    = $(BUILD)/gemm_tile$(tag)
+# A grade of the tile builds these targets with gemm_tile_level set to its
+# own level, whose run folder and settings they then take.
+gemm_tile_level ?= gemm_tile
+gemm_tile_run    = $(BUILD)/$(gemm_tile_level)$(tag)
 gemm_tile_views  = $(gemm_tile_run)/views
-gemm_tile_value  = $(shell printf '%s\n' 'source flow/gemm_tile/settings.tcl' \
+gemm_tile_value  = $(shell printf '%s\n' 'source flow/$(gemm_tile_level)/settings.tcl' \
     'source flow/common/platform.tcl' 'puts [$(1)]' | tclsh)
 
 # ----------------------------------------------------------------------------
@@ -77,7 +80,7 @@ gemm_tile-netlist: $(gemm_tile_run)/6_final.v
 # ----------------------------------------------------------------------------
 $(gemm_tile_run)/6_final.spef: $(gemm_tile_run)/6_final.def scripts/write_spef.tcl
 	@echo "== gemm_tile parasitics"
-	@env SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(gemm_tile_run) CHECK_DEF=$< SPEF=$@ \
+	@env SETTINGS=flow/$(gemm_tile_level)/settings.tcl RUN_DIR=$(gemm_tile_run) CHECK_DEF=$< SPEF=$@ \
 	    openroad -threads $(THREADS) -no_init -no_splash -exit scripts/write_spef.tcl \
 	    > $(gemm_tile_run)/6_final.spef.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(gemm_tile_run)/6_final.spef.log; exit 1; }
@@ -88,13 +91,13 @@ $(gemm_tile_run)/6_final.spef: $(gemm_tile_run)/6_final.def scripts/write_spef.t
 # Abstract and SS, TT and FF timing views of the routed tile, one corner in
 # each session.
 gemm_tile_view_inputs = $(gemm_tile_run)/6_final.odb $(gemm_tile_run)/6_final.spef flow/gemm_tile/views.tcl \
-                        flow/common/platform.tcl flow/gemm_tile/settings.tcl constraints/gemm_tile.sdc \
+                        flow/common/platform.tcl flow/$(gemm_tile_level)/settings.tcl constraints/gemm_tile.sdc \
                         $(PNR_VIEWS)
 
 define gemm_tile_view
 	@mkdir -p $(gemm_tile_views)
 	@echo "== gemm_tile views at $(1)"
-	@env SETTINGS=flow/gemm_tile/settings.tcl RUN_DIR=$(gemm_tile_views) CORNER=$(1) \
+	@env SETTINGS=flow/$(gemm_tile_level)/settings.tcl RUN_DIR=$(gemm_tile_views) CORNER=$(1) \
 	    TILE_DB=$(gemm_tile_run)/6_final.odb TILE_SPEF=$(gemm_tile_run)/6_final.spef \
 	    VIEWS_SETTINGS=$(PNR_VIEWS) THREADS=$(THREADS) SIGNOFF_MODE=func \
 	    $(PNR_RUN) flow/gemm_tile/views.tcl > $(gemm_tile_views)/$(1).log 2>&1 \
@@ -116,13 +119,13 @@ gemm_tile-views: $(gemm_tile_views)/gemm_tile.lef $(gemm_tile_views)/gemm_tile_s
 # ----------------------------------------------------------------------------
 # Picture of the routed tile
 # ----------------------------------------------------------------------------
-doc/images/gemm_tile_layout.png: $(gemm_tile_run)/6_final.def flow/gemm_tile/image.tcl
+doc/images/$(gemm_tile_level)_layout.png: $(gemm_tile_run)/6_final.def flow/gemm_tile/image.tcl
 	@mkdir -p $(@D)
-	@env SETTINGS=flow/gemm_tile/settings.tcl IMAGE_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	@env SETTINGS=flow/$(gemm_tile_level)/settings.tcl IMAGE_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/gemm_tile/image.tcl > $(gemm_tile_run)/image.log 2>&1 \
 	    || { tail -n 30 $(gemm_tile_run)/image.log; exit 1; }
 
-gemm_tile-image: doc/images/gemm_tile_layout.png
+gemm_tile-image: doc/images/$(gemm_tile_level)_layout.png
 
 # ----------------------------------------------------------------------------
 # Scan shift of the final netlist
