@@ -86,3 +86,7 @@ release_1_1c,gemm_core_progress,signoff,81.6,0.0,8.0,,0,3390.2
 release_1_1d,gemm_tile,signoff,42.5,0.0,7.25,,0,2235.0
 release_1_1d,gemm_core,signoff,81.8,0.0,14.0,,0,3324.0
 release_1_1d,gemm_core_progress,signoff,81.6,0.0,8.0,,0,3390.2
+grade_trial,gemm_tile_1200,3_4_detail,35.8,0.0,,,,2062.1
+grade_trial,gemm_tile_1200,5_3_eco,31.4,0.0,5.7,,0,2149.2
+grade_trial,gemm_core_1200,3_3_detail,62.0,0.0,,,,3062.0
+grade_trial,gemm_core_1200,5_3_eco,35.8,0.0,12.1,,0,3032.0
