@@ -156,7 +156,7 @@ endef
 $(foreach level,$(LEVELS),$(if $(CHECKED_$(level)),$(eval $(call check_rules,$(level)))))
 
 # LEVEL-paths reports the worst setup path of each class that the level's
-# settings name (paths(classes)) on the stage that PATHS_LEVEL names.
+# settings name (trial(path_classes)) on the stage that PATHS_LEVEL names.
 define paths_rules
 .PHONY: $(1)-paths
 $(1)-paths: $$($(1)_DIR)/$(PATHS_$(1)).odb
@@ -186,15 +186,18 @@ include flow/views.mk
 # Release 1.0 from RTL to GDS, the tile before the top, each level's whole
 # sign-off run, the project's own checks and the hand-off views. Release 1.1
 # then follows as the ECO on release 1.0's core, with its own sign-off run,
-# checks and views. Runs outside CI. A failed run or check stops none of the
-# later steps, and the target fails at the end.
+# checks and views, and release 1.2, the 1200 MHz grade, from RTL to GDS at
+# both levels, with its sign-off runs, checks and views. Runs outside CI. A
+# failed run or check stops none of the later steps, and the target fails at
+# the end.
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 signoff:
 	@status=0; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-1.2 || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -214,4 +217,18 @@ signoff-1.1:
 	$(MAKE) progress-own-checks || status=1; \
 	$(MAKE) progress-upper-layers || status=1; \
 	$(MAKE) progress-views || status=1; \
+	exit $$status
+
+# The grade's core is held to release 1.1's outline and pins, so it comes
+# after release 1.1's ECO.
+signoff-1.2:
+	@status=0; \
+	$(MAKE) grade-gemm_tile-gds grade-gemm_tile-netlist grade-gemm_tile-views grade-gemm_tile-image \
+	    grade-gemm_tile-scan-shift || exit 1; \
+	signoff run signoff/gemm_tile_1200.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_1200_full || status=1; \
+	$(MAKE) progress-final grade-gemm_core-gds grade-gemm_core-netlist grade-gemm_core-layout-image \
+	    grade-gemm_core-scan-shift || exit 1; \
+	signoff run signoff/gemm_core_1200.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_1200_full || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) grade-views || status=1; \
 	exit $$status

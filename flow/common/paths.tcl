@@ -8,7 +8,7 @@ estimate_parasitics -placement
 # Each class is {name options}, with the options -from, -through and -to of
 # report_checks, each naming pins, or ports as port:PATTERN.
 set report [open $run_dir/$stage.paths.rpt w]
-foreach class $paths(classes) {
+foreach class $trial(path_classes) {
     lassign $class name options
     set selection {}
     foreach {option pattern} $options {

@@ -40,7 +40,7 @@ set chains(tile_table) build/gemm_tile_1200/4_1_chains.chains
 # ----------------------------------------------------------------------------
 # Path classes of the grade's trial
 # ----------------------------------------------------------------------------
-set paths(classes) {
+set trial(path_classes) {
     {res_ready      {-from port:res_ready}}
     {data_inputs    {-from port:act_* -to */D}}
     {weight_inputs  {-from port:wgt_*}}

@@ -27,7 +27,7 @@ set floorplan(outline) {151 1507}
 # ----------------------------------------------------------------------------
 # Path classes of the grade's trial
 # ----------------------------------------------------------------------------
-set paths(classes) {
+set trial(path_classes) {
     {pe_product   {-to g_row*.u_pe.product*/D}}
     {pe_sum       {-from g_row*.u_pe.product*/CLK -to g_row*.u_pe.sum*/D}}
     {decoder      {-to g_pair*.u_decoder.*/D}}
