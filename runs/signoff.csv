@@ -43,3 +43,17 @@ gemm_tile,setup_slack_ns,0.042531
 gemm_tile,synth_cells,11546
 gemm_tile,timed_endpoints,17682
 gemm_tile,wire_length_um,48604.9
+gemm_tile_1200,bench_accept_pct,96.2
+gemm_tile_1200,bench_cycles,1376
+gemm_tile_1200,cell_area_um2,2149.22
+gemm_tile_1200,core_area_um2,3317.78
+gemm_tile_1200,die_area_um2,3586.29
+gemm_tile_1200,excepted_endpoints,0
+gemm_tile_1200,exceptions,2
+gemm_tile_1200,hold_slack_ns,0.004247
+gemm_tile_1200,period_ns,0.833
+gemm_tile_1200,power_mw,7.6821
+gemm_tile_1200,setup_slack_ns,0.030623
+gemm_tile_1200,synth_cells,11673
+gemm_tile_1200,timed_endpoints,17682
+gemm_tile_1200,wire_length_um,49645
