@@ -3,9 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # Port delays count from the clock arrival of the built tree. A level with
-# macros reads their views by corner in a corners script of its own.
+# macros reads their views by corner in a corners script of its own, or in
+# that of the level it is a grade of (design(base_level)).
 set ::clock_tree_built 1
 set level_corners [file join [file dirname $::env(SETTINGS)] corners.tcl]
+if {![file exists $level_corners] && [info exists design(base_level)]} {
+    set level_corners flow/$design(base_level)/corners.tcl
+}
 if {[file exists $level_corners]} {
     source $level_corners
 } else {
@@ -21,6 +25,24 @@ source flow/common/wires.tcl
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
+# Sign-off holds the slew and load limits on nets that the constraints hold
+# constant too, where the layout tool's counts and repair pass them over. A
+# level may name such inputs with their value in this mode
+# (eco(free_inputs)), which are freed while limits are counted and repaired.
+proc free_inputs {free} {
+    global eco
+    if {![info exists eco(free_inputs)]} {
+        return
+    }
+    foreach {port value} $eco(free_inputs) {
+        if {$free} {
+            unset_case_analysis [get_ports $port]
+        } else {
+            set_case_analysis $value [get_ports $port]
+        }
+    }
+}
+
 # Slack at each corner, the ends under the margins and the limit violations
 proc figures {} {
     global corners eco
@@ -43,9 +65,11 @@ proc figures {} {
     }
     dict set values "ends under setup margin" $setup
     dict set values "ends under hold margin"  $hold
+    free_inputs 1
     dict set values "slew violations"         [sta::max_slew_violation_count]
     dict set values "capacitance violations"  [sta::max_capacitance_violation_count]
     dict set values "fanout violations"       [sta::max_fanout_violation_count]
+    free_inputs 0
     return $values
 }
 
@@ -143,7 +167,9 @@ if {[llength $found] == 0} {
     set old_cells [cells]
     global_route -start_incremental
     if {[lsearch -regexp $found {slew|capacitance|fanout}] >= 0} {
+        free_inputs 1
         repair_design
+        free_inputs 0
     }
     if {[lsearch -glob $found {* setup}] >= 0} {
         repair_timing -setup -setup_margin $eco(setup_margin)

@@ -350,6 +350,17 @@ foreach name $chains(unbuffered_inputs) {
     }
 }
 
+# A level may also hold the nets of its other signal ports as built, since
+# a repair after the tree can hang a load on the port ahead of its buffer.
+if {[info exists chains(hold_port_nets)] && $chains(hold_port_nets)} {
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] eq "SIGNAL" && $name ni [list $chains(compute_clock) $chains(fabric_clock)]} {
+            set_dont_touch [get_nets [[$bterm getNet] getName]]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # scan_en tree
 # ----------------------------------------------------------------------------

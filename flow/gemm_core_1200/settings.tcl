@@ -9,6 +9,7 @@ source flow/gemm_core/settings.tcl
 # ----------------------------------------------------------------------------
 # The constraints take the grade's period and budgets.
 set design(grade)      1200
+set design(base_level) gemm_core
 set ::env(GRADE)       $design(grade)
 set design(flavours)   {RVT LVT SLVT}
 
@@ -36,6 +37,18 @@ set floorplan(outline) {1843 3073}
 # Scan chains
 # ----------------------------------------------------------------------------
 set chains(tile_table) build/gemm_tile_1200/4_1_chains.chains
+
+# The ports' nets are held once buffered: a setup repair on global routes
+# hung u_result's load enable on res_ready ahead of its buffer (run
+# grade_signoff, port_buffers).
+set chains(hold_port_nets) 1
+
+# ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+# test_mode is constant in func mode, yet sign-off holds its nets to the slew
+# limit: an inverter of it drove 155 um at 0.49 ns (run grade_signoff).
+set eco(free_inputs) {test_mode 0}
 
 # ----------------------------------------------------------------------------
 # Path classes of the grade's trial

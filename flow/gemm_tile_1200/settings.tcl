@@ -9,6 +9,7 @@ source flow/gemm_tile/settings.tcl
 # ----------------------------------------------------------------------------
 # The constraints take the grade's period and budgets.
 set design(grade)      1200
+set design(base_level) gemm_tile
 set ::env(GRADE)       $design(grade)
 set design(flavours)   {RVT LVT SLVT}
 
