@@ -24,7 +24,8 @@ the worst setup path of each class at SS in func mode.
 The stage summaries are listed in the following table. Setup and hold are
 the worst slacks of the stage's own timing; up to the global route it reads
 the Liberty tables with no margin beyond the constraints, and the ECO stage
-reads extracted wires as sign-off does.
+reads extracted wires as sign-off does. (a) marks figures taken without
+the tile and SRAM views, as the next paragraph says.
 
 ==============  ==========  ===========  ==========  ========  ========
 Level           Stage       Setup (ps)   Hold (ps)   Cells     SLVT
@@ -37,8 +38,14 @@ gemm_tile_1200  5_3_eco     31.4         5.7         14,161    9.2%
 gemm_core_1200  3_3_detail  62.0         (no tree)   21,177    4.6%
 gemm_core_1200  4_2_tree    49.6         4.9         17,192    5.6%
 gemm_core_1200  5_1_groute  36.9         9.5         18,524    9.8%
-gemm_core_1200  5_3_eco     35.8         12.1        18,524    9.8%
+gemm_core_1200  5_3_eco     35.8 (a)     12.1 (a)    18,524    9.8%
 ==============  ==========  ===========  ==========  ========  ========
+
+The core's ECO figure of this run is not a sign-off reading: the ECO stage
+looked for a corners script beside the grade's settings, found none, and
+timed the core without the tile and SRAM views. Commit cc4d99f has it read
+the base level's script; the same stage then read 31.8 ps setup at SS and
+11.5 ps hold at FF (run grade_signoff).
 
 The grade tile's synthesis holds 11,673 cells and 1,716.6 um2, against
 11,546 cells and 1,723.5 um2 at 941 ps, and with its scan flops fills

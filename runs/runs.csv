@@ -89,4 +89,4 @@ release_1_1d,gemm_core_progress,signoff,81.6,0.0,8.0,,0,3390.2
 grade_trial,gemm_tile_1200,3_4_detail,35.8,0.0,,,,2062.1
 grade_trial,gemm_tile_1200,5_3_eco,31.4,0.0,5.7,,0,2149.2
 grade_trial,gemm_core_1200,3_3_detail,62.0,0.0,,,,3062.0
-grade_trial,gemm_core_1200,5_3_eco,35.8,0.0,12.1,,0,3032.0
+grade_trial,gemm_core_1200,5_3_eco,,,,,0,3032.0
