@@ -14,6 +14,21 @@ gemm_core,setup_slack_ns,0.081775
 gemm_core,synth_cells,11295
 gemm_core,timed_endpoints,43169
 gemm_core,wire_length_um,364333
+gemm_core_1200,bench_accept_pct,96.2
+gemm_core_1200,bench_cycles,1376
+gemm_core_1200,cell_area_um2,3037.36
+gemm_core_1200,core_area_um2,82574.4
+gemm_core_1200,die_area_um2,84012.3
+gemm_core_1200,excepted_endpoints,2978
+gemm_core_1200,exceptions,10
+gemm_core_1200,hold_slack_ns,0.009042
+gemm_core_1200,max_delays_ns,5.833
+gemm_core_1200,period_ns,0.833
+gemm_core_1200,power_mw,168.257
+gemm_core_1200,setup_slack_ns,0.027518
+gemm_core_1200,synth_cells,11753
+gemm_core_1200,timed_endpoints,43816
+gemm_core_1200,wire_length_um,362304
 gemm_core_progress,bench_accept_pct,96.2
 gemm_core_progress,bench_cycles,1376
 gemm_core_progress,cell_area_um2,3390.2
