@@ -7,7 +7,8 @@ Garret-GEMM chip integration notes
 
 The core is delivered as one hard macro, ``gemm_core``, which contains eight
 instances of the hardened tile ``gemm_tile``. Release 1.1 is the current
-release. It adds the PROGRESS register (Garret-GEMM interface, section 3)
+release at 941 ps, and release 1.2 its grade at 833 ps (section 8).
+Release 1.1 adds the PROGRESS register (Garret-GEMM interface, section 3)
 as an ECO on release 1.0's routed core, with the same outline, ports, pins
 and tile, and its views are written by ``make progress-views`` into
 ``build/views-1.1``, with the tile's views unchanged. Release 1.0's views
@@ -325,3 +326,56 @@ The core's Liberty view cannot carry the reset ports' bound. No test
 pattern generation or fault coverage run was made for the scan chains. No
 monitor was placed in the keep-out in a chip layout, so the notch's use by
 a chip's placer and router is not proven.
+
+8 The 1200 MHz grade
+====================
+
+Release 1.2 is a second grade of the core for a compute clock of 833 ps at
+SS (specification, section 11), with release 1.1's function. It takes the
+place of release 1.1 on the chip: its outline, ports, pins, pin order,
+keep-out, supply pins and AHB-Lite and data port budgets are release
+1.1's, and sign-off's frozen check held the ports, pins, pin order and
+outline of both grade levels against the released tile and core (run
+grade_signoff). ``make grade-views`` writes the grade's views into
+``build/views-1.2``, with the same files as section 1, and reads them
+back. The grade's tile keeps the module name ``gemm_tile``, so a chip must
+not mix the two grades' tile views.
+
+What differs between the grades is listed in the following table (run
+grade_signoff for 1.2, run release_1_1b for 1.1).
+
+==============================  ==========================  ==========================
+Item                            Release 1.1                 Release 1.2
+==============================  ==========================  ==========================
+clk period in func mode         941 ps                      833 ps
+Liberty views                   timed at 941 ps             timed at 833 ps, faster arcs
+SDC views                       clk 941 ps                  clk 833 ps, crossing and
+                                                            reset bounds 833 ps
+Power at TT, test=workload      156.7 mW                    168.3 mW
+Tile power, own run             6.90 mW                     7.68 mW
+Tile leakage at TT              0.005 mW                    0.016 mW
+SLVT share (tile, top)          0%, 0%                      9.2%, 10.1%
+Scan chains 0 to 7              3,366 to 3,401 flops        3,370 or 3,371 flops
+Scan chain 8                    124 flops                   124 flops
+==============================  ==========================  ==========================
+
+The chains of the grade are stitched anew, so a tester needs the grade's
+chain table (``4_1_chains.chains`` of the grade core's run), whose lengths
+and inversions differ from release 1.1's. Chains 1, 2, 3, 5, 6 and 7
+return their input inverted. As in release 1.0, the flops with an
+asynchronous clear stay off the chains: both stages of each reset
+synchronizer, the AHB-Lite address-phase record, ``hreadyout_q``,
+``hresp_q``, ``act_ready``, ``wgt_ready`` and ``res_valid``, and in both
+releases 1.1 and 1.2 the stages of the pass count's reset synchronizer and
+the select flop of PROGRESS. Stuck-at faults on their pins are left to
+functional patterns, and no fault coverage was computed for either grade.
+
+Counted from the core's ``hclk`` pin, the lowest hold slack of a fabric
+port at FF is on ``hready``: -27.9 ps in the core's own timing and
+-37.2 ps in its Liberty view (release 1.1: -2.4 ps in its own timing). The
+view thus asks that ``hready`` change no sooner than 37.2 ps after the hclk
+edge at the core's pin. The budget's minimum input delay of 0 counts from
+the reference register, whose clock arrives 57.1 ps after that edge at FF,
+and from there sign-off finds no hold miss (9.0 ps the worst). The
+compute ports lie within the chip's balancing of the clk tree, as in
+release 1.1.

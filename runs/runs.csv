@@ -90,3 +90,6 @@ grade_trial,gemm_tile_1200,3_4_detail,35.8,0.0,,,,2062.1
 grade_trial,gemm_tile_1200,5_3_eco,31.4,0.0,5.7,,0,2149.2
 grade_trial,gemm_core_1200,3_3_detail,62.0,0.0,,,,3062.0
 grade_trial,gemm_core_1200,5_3_eco,,,,,0,3032.0
+grade_signoff,gemm_tile_1200,signoff,30.6,0.0,4.2,,0,2149.2
+grade_signoff,gemm_core_1200,signoff,27.5,0.0,9.0,,0,3037.4
+ci_grade,ci,ci,,,,,,

@@ -8,26 +8,30 @@ vector. The core `gemm_core` holds eight copies of one hardened tile,
 single-port SRAMs: two activation buffers, two weight buffers and two banks
 of three accumulator buffers. Data enters and leaves on valid/ready ports, and
 software drives jobs and reads their progress through AHB-Lite registers.
+Release 1.2 adds a second grade of the same core at 1200 MHz (833 ps at the
+slow corner), which takes release 1.1's place on the chip.
 
-<img src="doc/images/gemm_core_progress_layout.png" alt="Routed core" width="240">
+<img src="doc/images/gemm_core_1200_layout.png" alt="Routed core of the 1200 MHz grade" width="240">
 
-The picture (`make progress-image`) is the routed core of release 1.1
-(run progress_hold, the same DEF as run release_1_1b): the tile column on
-the east, the accumulator SRAMs in two facing columns on the west under the
-thermal keep-out, the activation SRAMs below them and the weight SRAMs at
-the foot. doc/images holds release 1.0's core, the routed tile and the
-placed core too.
+The picture (`make grade-gemm_core-layout-image`) is the routed core of the
+1200 MHz grade (run grade_signoff): the tile column on the east, the
+accumulator SRAMs in two facing columns on the west under the thermal
+keep-out, the activation SRAMs below them and the weight SRAMs at the foot,
+as in releases 1.0 and 1.1. doc/images holds the cores of releases 1.0 and
+1.1, both grades' routed tiles and the placed core too.
 
 ## Releases
 
 Each release is named by the commit its figures come from and the record
 of the run that made them, as listed in the following table. Release 1.1
-is the current one, and `make signoff` builds both.
+is the current 1.0625 GHz release and release 1.2 its 1200 MHz grade, and
+`make signoff` builds all three.
 
 | Release | Commit of the figures | Run record | Change |
 |---|---|---|---|
 | 1.0 | f01d797 | runs/release.rst (run release) | first release, both levels signed off |
 | 1.1 | 512193c | runs/release_1_1b.rst (run release_1_1b) | PROGRESS register at 0x18 and ID.VERSION 0x02, as an ECO on release 1.0's routed core with M6 and M7 held as released; the release review's findings F1 to F5 |
+| 1.2 | 24969af | runs/release_1_2.rst (run release_1_2) | the 1200 MHz grade of release 1.1, both levels built anew from RTL at 833 ps in the released outlines and pins; the 1.1 review's findings G1 to G4 |
 
 An earlier build of release 1.1, commit 7929b3f (runs/release_1_1.rst, run
 release_1_1), also ended SIGNOFF PASS but moved 736 of 3,397 released
@@ -41,6 +45,90 @@ and byte-identical DEFs of both releases. From a clean checkout of a9730ec
 on a replaced machine with no build cache (run release_1_1d, section 5),
 it ended with exit status 0 in 96 minutes, with the same verdicts and
 figures and release 1.0's core DEF.
+
+## Release 1.2
+
+Release 1.2 is the 1200 MHz grade of release 1.1: the same function
+(PROGRESS at 0x18, ID.VERSION 0x02) built anew from release 1.1's RTL at
+both levels, `gemm_tile_1200` and `gemm_core_1200`, with the compute clock
+at 833 ps at SS (specification, section 11, and its design review, rows Q1
+to Q10). The grade keeps the released tile's and core's outline, ports,
+pins and pin order, which sign-off's frozen check holds against them, so it
+drops into release 1.1's place on the chip. Placement, clock trees and
+routing are new, SLVT is allowed up to 32% of each level's cells, and no
+RTL change was needed (runs/grade_trial.rst). Releases 1.0 and 1.1 still
+rebuild byte for byte. `make signoff-1.2` builds the grade after release
+1.1, and `make grade-TARGET` runs a target of the tile and core rules
+(such as `grade-own-checks` or `grade-views`) on the grade's levels.
+
+The figures below come from the grade's sign-off runs and own checks (run
+grade_signoff, runs/grade_signoff.rst). Both grade levels ended SIGNOFF
+PASS, every own check passed, and signoff/pending is empty. The SRAM-based
+timing, power and IR figures are estimates, as for release 1.1.
+
+| Target | Required | Release 1.1 | Release 1.2 (grade) | Run |
+|---|---|---|---|---|
+| Compute clock, setup at SS | 941 ps (1.1), 833 ps (1.2) | tile +42.5 ps, core +81.6 ps, flat +44.3 ps | tile +30.6 ps, core +27.5 ps, flat +31.9 ps | grade_signoff: sign-off, make grade-flat-timing |
+| Hold at FF | 8 ps uncertainty | tile +7.25 ps, core +8.0 ps, flat +8.1 ps | tile +4.2 ps, core +9.0 ps, flat +5.6 ps | grade_signoff |
+| Fabric clock, scan shift | 2.0 ns asynchronous, 5.0 ns | met; every chain shifts 256 bits | met; every chain shifts 256 bits | grade_signoff: sign-off, make grade-gemm_core-scan-shift |
+| Data port and AHB-Lite budgets | 380 ps, 1.0 ns | met | met | grade_signoff: core sign-off |
+| Tile clock latency | 150 to 230 ps at SS | 162.1 to 171.2 ps | 157.0 to 161.4 ps | grade_signoff: make grade-check-latency |
+| Skew, adjacent tile pins, insertion | 100 ps, 15 ps, 595 ps | 38.8 ps, 1.2 ps, 400.1 ps at SS | 23.1 ps, 1.3 ps, 408.1 ps at SS | grade_signoff: make grade-check-clock |
+| Utilization at floorplan | tile 58%, top 53% | 58.05%, 53.00% | 57.84%, 53.07% | grade_signoff: make grade-check-utilization |
+| Outline, ports, pins, pin order | as released | as released | unchanged (frozen, 0 changes) | grade_signoff: sign-off frozen |
+| Channels, keep-out | 10 um; nothing on M1 to M5 | 2.19 um; none | 2.19 um; none, abstract open below M6 | grade_signoff: own checks, make grade-views |
+| SLVT share | at most 32% a level | 0%, 0% | tile 9.22%, top 10.12% | grade_signoff: make grade-check-slvt |
+| Static IR drop | 1% tile, 2% top, 3% | 0.30%, 0.79% | 0.31%, 0.88%, 1.19% together | grade_signoff: sign-off, make grade-check-ir |
+| Tile Liberty against flat timing | within 10 ps | 1.9, 1.2, 0.8 ps (SS, TT, FF) | 2.3, 1.4, 0.8 ps (SS, TT, FF) | grade_signoff: make grade-model-compare |
+| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | 96.2% | grade_signoff: bench test=workload |
+| Cells | about release 1.1's | 139,533 (8 x 14,709 + 21,861) | 131,869 (8 x 14,161 + 18,581) | grade_signoff: make grade-check-cells |
+| Power, workload at TT | none | 156.7 mW | 168.3 mW | grade_signoff: sign-off |
+| Bench coverage and mutants | 90%, 85% | 100%; 27 of 30, 20 of 20 | 100%; core 27 of 30, 20 of 20, tile 29 of 30 | grade_signoff: sign-off |
+
+At 833 ps the core draws 168.3 mW at TT on test=workload, 7.4% more than
+release 1.1's 156.7 mW at 941 ps, nearly all of it the faster clock. Each
+grade tile draws 7.68 mW in its own run (6.90 mW in release 1.1), of which
+0.016 mW is leakage against 0.005 mW, since 9.2% of its cells are SLVT.
+The core's own leakage at TT is 1.31 mW against 1.30 mW. Leakage at SS is
+several times that at TT.
+
+### Findings of the release 1.1 review
+
+- G1, flow aim: the grade's stages before routing time as sign-off does,
+  on the Liberty tables alone with no crosstalk, share or stacked-input
+  term and fixed port delays, each part with its reason in the settings
+  and the layout hook. From the tree on they lie within 22 ps of sign-off
+  at the top and 9 ps at the tile, where release 1.0's read 99 to 135 ps
+  low at the top (runs/grade_signoff.rst, section 4).
+- G2, scan: the grade is built from RTL, and its flops with an
+  asynchronous clear stay off the chains as in release 1.0, since ASAP7's
+  scan flop has none. The integration notes (section 8) list them and say
+  that no fault coverage was computed.
+- G3, crossing bounds: the crossing and reset bounds are re-derived at
+  833 ps (specification, section 11) and the grade's constraints bound
+  every path between clk and hclk, and from the resets, to 833 ps.
+- G4: test=progress's reset sweep with a late START synchronizer stays a
+  listed miss, unchanged while the bench is locked.
+
+### Open items of release 1.2
+
+Nothing stands in signoff/pending. The open items of release 1.1 hold for
+the grade as well (the three core mutants and one tile mutant that survive
+the draw, the three reset crossings of scheme "other", the reset ports'
+Liberty optimism, the shift-mode comparison of the tile views, the listed
+miss of test=progress, the pass count's wrap from a preset only, and what
+was not run), with these figures of the grade.
+
+- The core's Liberty views read `hresetn` up to 251.6 ps optimistic at
+  SS (260.5 ps in release 1.1; make grade-views).
+- Counted from the core's hclk pin, `hready` has -27.9 ps of hold at FF
+  in the core's own timing and -37.2 ps in its Liberty view; from the
+  constraints' reference register sign-off finds no hold miss
+  (integration notes, section 8).
+- The tile's hold at FF is 4.2 ps and the flat hold 5.6 ps, less than
+  release 1.1's 7.25 and 8.1 ps.
+- The four-state check of the locked bench runs at its built-in 941 ps
+  clock, not at 833 ps.
 
 ## Release 1.1
 
@@ -179,8 +267,8 @@ in its commit message. Release 1.1's change stands as a patch in
 | rtl/ | Verilog of the tile (rtl/tile), the top (rtl/core) and the wrappers (rtl/lib), as in release 1.0 |
 | eco/progress/ | RTL and testbench patches of release 1.1 |
 | tb/ | Testbench, reference model, checks inside the units, four-state check and the SRAM and clock gate models |
-| constraints/ | SDC of both levels in the modes func, capture and shift |
-| flow/ | Layout scripts and settings of each level, the release 1.1 ECO (flow/gemm_core_progress) and the hand-off views |
+| constraints/ | SDC of both levels in the modes func, capture and shift, for both grades |
+| flow/ | Layout scripts and settings of each level, the release 1.1 ECO (flow/gemm_core_progress), the 1200 MHz grade's levels (flow/gemm_tile_1200, flow/gemm_core_1200) and the hand-off views |
 | tools/ | The tool commands, the synthesis script, hooks and the tool versions |
 | scripts/ | The project's own checks, flat timing, the view read-back and the writer of the sign-off report excerpts |
 | designs/, signoff/ | Design descriptions, sign-off configurations, locked limits, pending items and report excerpts |
@@ -197,15 +285,17 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make place` | both levels from RTL through detailed placement into `build/` |
-| `make signoff` | release 1.0 (`make signoff-1.0`: both levels to GDS, each level's whole sign-off run, tile first, the own checks and the hand-off views) and then release 1.1 (`make signoff-1.1`: the ECO on release 1.0's core, its sign-off run, own checks, M6 and M7 comparison and views) |
+| `make place` | both levels of both grades from RTL through detailed placement into `build/` |
+| `make signoff` | release 1.0 (`make signoff-1.0`: both levels to GDS, each level's whole sign-off run, tile first, the own checks and the hand-off views) and then release 1.1 (`make signoff-1.1`: the ECO on release 1.0's core, its sign-off run, own checks, M6 and M7 comparison and views) and release 1.2 (`make signoff-1.2`: both grade levels to GDS, their sign-off runs, own checks and views) |
+| `make grade-TARGET` | a target of the tile and core rules, own checks or views on the grade's levels, such as `grade-gemm_core-final`, `grade-own-checks` and `grade-views` (into `build/views-1.2/`) |
+| `make gemm_tile_1200-paths`, `make gemm_core_1200-paths` | the worst setup path of each path class of the placed grade levels |
 | `make progress-final` | the release 1.1 ECO database from release 1.0's core |
 | `make progress-views` | release 1.1's hand-off views into `build/views-1.1/`, read back |
 | `make progress-bench-sim`, `make progress-four-state`, `make progress-random-start` | the release 1.1 testbench in the simulator |
 | `make progress-late-sync`, `make progress-wrap` | the release 1.1 testbench with synchronizers that resolve late, and with the pass count preset near the end of its range |
 | `make own-checks` | the project's own target checks on the routed layouts |
 | `make views` | the hand-off views of both levels into `build/views/`, read back |
-| `make gemm_tile-equiv` | equivalence of the tile's placed netlist and its RTL |
+| `make gemm_tile-equiv`, `make gemm_tile_1200-equiv` | equivalence of each grade's placed tile netlist and its RTL |
 | `make bench-sim`, `make four-state`, `make random-start` | the testbench in the simulator |
 
 The thread count is pinned at 8 (`THREADS`, `SIGNOFF_CORES`), so that runs
@@ -216,6 +306,9 @@ placement with its checks, the equivalence check, the simulator runs of
 both releases (release 1.1's also with synchronizers that resolve late and
 with the pass count preset near its end), the top through placement on the
 tile's views, the release 1.1 synthesis, the floorplan checks of both
-levels, `signoff run --only lock,design,bench,coverage,mutants` on both
-levels and on the release 1.1 configuration, and `signoff run --early` on
-both levels.
+levels, the grade's tile through global placement with its checks and
+equivalence and its core through placement, `signoff run --only
+lock,design,bench,coverage,mutants` on both levels of both grades and on the
+release 1.1 configuration, and `signoff run --early` on both levels of both
+grades. On commit bb3c2cd it passed 38 of 38 steps in 31 minutes, with
+sign-off runs of the grade beside it (run ci_grade).
