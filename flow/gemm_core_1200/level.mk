@@ -28,3 +28,10 @@ $(BUILD)/gemm_core_1200/1_synth.key: progress-sources
 ifneq ($(gemm_core_level),gemm_core_1200)
 $(BUILD)/gemm_core_1200/1_synth.key: grade-tile-views
 endif
+
+# Release 1.1's bench runs, with the checks inside the units, at the
+# grade's period
+.PHONY: gemm_core_1200-sim
+gemm_core_1200-sim:
+	@$(MAKE) --no-print-directory progress-bench-sim progress-random-start progress-late-sync progress-wrap \
+	    CLK_PERIOD_ARG=+period_ns=0.833 PROGRESS_SIM_DIR=$(BUILD)/sim-1.2

@@ -129,6 +129,13 @@ was not run), with these figures of the grade.
   release 1.1's 7.25 and 8.1 ps.
 - The four-state check of the locked bench runs at its built-in 941 ps
   clock, not at 833 ps.
+- Listed miss: `make gemm_core_1200-sim`, release 1.1's bench runs at
+  833 ps, passes 77 of 79 runs and fails test=reset_fabric with the pass
+  count preset to 131,064 and 131,071, where the first START after the
+  fabric reset takes its base one hclk edge before the preset reaches the
+  total register (runs/grade_sim.rst). No pass can be written in that
+  window in the design, but the bench is locked, so the target fails and
+  stays out of CI and `make signoff`.
 
 ## Release 1.1
 
