@@ -93,4 +93,7 @@ grade_trial,gemm_core_1200,5_3_eco,,,,,0,3032.0
 grade_signoff,gemm_tile_1200,signoff,30.6,0.0,4.2,,0,2149.2
 grade_signoff,gemm_core_1200,signoff,27.5,0.0,9.0,,0,3037.4
 ci_grade,ci,ci,,,,,,
+ci_grade2,ci,ci,,,,,,
 grade_sim,gemm_core_1200,simulation,,,,,,
+release_1_2,gemm_tile_1200,signoff,30.6,0.0,4.2,,0,2149.2
+release_1_2,gemm_core_1200,signoff,27.5,0.0,9.0,,0,3037.4

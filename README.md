@@ -62,8 +62,11 @@ rebuild byte for byte. `make signoff-1.2` builds the grade after release
 (such as `grade-own-checks` or `grade-views`) on the grade's levels.
 
 The figures below come from the grade's sign-off runs and own checks (run
-grade_signoff, runs/grade_signoff.rst). Both grade levels ended SIGNOFF
-PASS, every own check passed, and signoff/pending is empty. The SRAM-based
+grade_signoff, runs/grade_signoff.rst). `make signoff` from a clean checkout
+of commit 24969af (run release_1_2, runs/release_1_2.rst) built all three
+releases and ended with exit status 0 after 139 minutes, with the same
+DEFs, verdicts and figures. Both grade levels ended SIGNOFF PASS, every own
+check passed, and signoff/pending is empty. The SRAM-based
 timing, power and IR figures are estimates, as for release 1.1.
 
 | Target | Required | Release 1.1 | Release 1.2 (grade) | Run |
@@ -317,5 +320,6 @@ levels, the grade's tile through global placement with its checks and
 equivalence and its core through placement, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels of both grades and on the
 release 1.1 configuration, and `signoff run --early` on both levels of both
-grades. On commit bb3c2cd it passed 38 of 38 steps in 31 minutes, with
-sign-off runs of the grade beside it (run ci_grade).
+grades, the sign-off runs three at a time. On commit 651a908 it passed 38
+of 38 steps in 19.5 minutes beside a release run (runs/release_1_2.rst,
+section 4).
