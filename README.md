@@ -65,7 +65,9 @@ The figures below come from the grade's sign-off runs and own checks (run
 grade_signoff, runs/grade_signoff.rst). `make signoff` from a clean checkout
 of commit 24969af (run release_1_2, runs/release_1_2.rst) built all three
 releases and ended with exit status 0 after 139 minutes, with the same
-DEFs, verdicts and figures. Both grade levels ended SIGNOFF PASS, every own
+DEFs, verdicts and figures. Later commits add the target of release 1.1's
+bench at 833 ps (runs/grade_sim.rst), run CI's sign-off steps three at a
+time and add records, and change no RTL, constraint or layout script. Both grade levels ended SIGNOFF PASS, every own
 check passed, and signoff/pending is empty. The SRAM-based
 timing, power and IR figures are estimates, as for release 1.1.
 
