@@ -89,5 +89,7 @@ releases.
 The CI script (``bash .ci/run``, 4 threads, empty HOME, a clean clone)
 passed 38 of 38 steps on commit 1682573 in 1,848 s (run ci_grade), with the
 nine sign-off steps in series, and on commit 651a908, which runs them three
-at a time, in 1,169 s (run ci_grade2). Both ran beside this run, so they
-read longer than on an idle machine.
+at a time, in 1,169 s (run ci_grade2). Both ran beside this run. Run
+ci_grade3, on commit bd8abf3 after this run had ended, passed 38 of 38 steps
+in 1,453 s with nothing else running, so the steps' time varies by some
+minutes from run to run and was not traced further.

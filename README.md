@@ -322,6 +322,6 @@ levels, the grade's tile through global placement with its checks and
 equivalence and its core through placement, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels of both grades and on the
 release 1.1 configuration, and `signoff run --early` on both levels of both
-grades, the sign-off runs three at a time. On commit 651a908 it passed 38
-of 38 steps in 19.5 minutes beside a release run (runs/release_1_2.rst,
-section 4).
+grades, the sign-off runs three at a time. It passed 38 of 38 steps on
+commit 651a908 in 19.5 minutes beside a release run and on commit bd8abf3
+in 24.2 minutes alone (runs/release_1_2.rst, section 4).
