@@ -98,3 +98,4 @@ grade_sim,gemm_core_1200,simulation,,,,,,
 release_1_2,gemm_tile_1200,signoff,30.6,0.0,4.2,,0,2149.2
 release_1_2,gemm_core_1200,signoff,27.5,0.0,9.0,,0,3037.4
 ci_grade3,ci,ci,,,,,,
+grade_sim_trace,gemm_core_1200,simulation,,,,,,
