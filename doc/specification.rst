@@ -780,6 +780,12 @@ Release 1.2 is a speed grade of release 1.1 at 1200 MHz, built anew from
 release 1.1's RTL at both levels (section 11). Releases 1.0 and 1.1 stay as
 they are and still rebuild byte for byte.
 
+Release 1.3 is the tape-out build of the 1200 MHz grade (section 12). It
+keeps release 1.2's RTL, function, timing targets, outline, ports, pins and
+pin order, and is placed and routed anew with spare cells and leakage
+recovery. Releases 1.0, 1.1 and 1.2 stay as they are and still rebuild byte
+for byte.
+
 11 The 1200 MHz grade
 =====================
 
@@ -926,3 +932,168 @@ change is made only where a report shows that a cone's logic depth cannot
 meet 833 ps with SLVT; it keeps every latency of this specification and the
 port behaviour, and stands as a patch on a copy, so that releases 1.0 and
 1.1 rebuild unchanged.
+
+12 The tape-out build
+=====================
+
+Release 1.3 is the build of the 1200 MHz grade that goes to tape-out. A fix
+found after tape-out must then be made in metal alone, so the build carries
+spare cells, and its SLVT and LVT cells stand only where a path needs them.
+Its levels are ``gemm_tile_1200_spare`` and ``gemm_core_1200_spare``, with
+the modules ``gemm_tile`` and ``gemm_core`` and the core's eight tile
+instances ``u_tile0`` to ``u_tile7``. RTL, function, clocks, modes, budgets
+and every target of section 11 are release 1.2's, and each level keeps
+release 1.2's outline, ports, pins and pin order. Placement, spares, clock
+trees, routing and the threshold mix are new.
+
+Spare clusters
+--------------
+
+Spares stand in clusters. A full cluster holds one cell of each type that a
+small logic change needs, and a second inverter, since inverters are the
+most common cell of both levels (3,107 of the grade tile's 14,161 cells and
+4,479 of the top's 18,581, release 1.2's netlists). The gates are LVT, a
+choice that the recovery margin below rests on. The flop is the chain flop
+of the level (``SDFHx1``, RVT), clocked from the clock tree of the domain
+that the cluster serves, with its data input tied low, so that it joins a
+scan chain like any other register. The content of a full cluster is listed
+in the following table.
+
+=================  ==============================  =====  ===========
+Type               Cell                            Count  Area (um2)
+=================  ==============================  =====  ===========
+inverter           INVx2_ASAP7_75t_L               2      0.117
+buffer             BUFx2_ASAP7_75t_L               1      0.073
+NAND               NAND2x1_ASAP7_75t_L             1      0.087
+NOR                NOR2x1_ASAP7_75t_L              1      0.087
+AND-OR inverter    AOI21x1_ASAP7_75t_L             1      0.117
+OR-AND inverter    OAI21x1_ASAP7_75t_L             1      0.117
+XOR                XOR2x1_ASAP7_75t_L              1      0.175
+XNOR               XNOR2x1_ASAP7_75t_L             1      0.175
+scan flop          SDFHx1_ASAP7_75t_R              1      0.365
+tie high, low      TIEHIx1, TIELOx1 (RVT)          2      0.087
+total                                              12     1.400
+=================  ==============================  =====  ===========
+
+The kit has no multiplexer cell, so a multiplexer is built from an AOI21,
+an inverter and a NAND of the cluster. The cells of a cluster stand side by
+side in one row, 5.18 um wide, so each lies within 2.7 um of the cluster's
+center. A cluster of the top serves each clock domain whose registers lie
+within its reach with one scan flop of that domain, so a cluster near both
+clk and hclk registers holds two.
+
+A flop that must drop at once on reset cannot be built from a scan flop.
+Every cluster of the top within 40 um of a port handshake flop
+(``act_ready``, ``wgt_ready``, ``res_valid``) or of an AHB-Lite
+address-phase flop (``data_read_q``, ``data_write_q``, ``data_select_q``,
+``hreadyout_q``, ``hresp_q``) therefore also holds one
+``DFFASRHQNx1_ASAP7_75t_R`` of that flop's domain, with its data input
+tied low and its set and clear inputs tied high. Like the flops of its
+class (section 11), it stays off the chains. The tile holds none of these
+flops, so its clusters hold none.
+
+Every spare input that no chain drives is tied to the cluster's own tie
+cells, and every spare output is left open.
+
+Placement of the clusters
+-------------------------
+
+The clusters are inserted after global placement, on a grid over the
+standard-cell area of the level. A register's reach is the Manhattan
+distance from its center to the center of the nearest full cluster, and it
+must not exceed 15 um in the tile and 40 um in the top. A square grid of
+pitch p has its farthest point p from the nearest grid point, so the tile
+takes a grid of 6 x 3 points at a pitch of 13.6 um over its 81.4 x 40.8 um
+core (18 clusters), which leaves 1.4 um for the snap of each cluster to a
+free row span. The top takes a grid at a pitch of 36 um. Its points over
+a tile, an SRAM, the thermal keep-out or a tile channel are moved to the
+nearest free row span, a point with no register within reach is dropped,
+and a cluster is added at the nearest free span of every register that is
+still out of reach. No spare stands in the thermal keep-out, in the tile
+channels or over a macro.
+
+Spares take at least 1% of each level's standard-cell area. In the tile 18
+clusters are 25.2 um2, 1.3% of the 1,919 um2 of release 1.2's routed tile.
+In the top the count follows from the grid and the reach, and the share is
+reported with the build.
+
+Spare gates and tie cells are placed on legal sites, fixed, and marked
+against repair, resizing and threshold swaps as they are inserted, so every
+later stage leaves them as they are. Spare flops stay free through chain
+stitching and the clock tree, since the tree builder cannot connect a flop
+that is marked so. They are fixed and marked after the tree, and may move
+by up to the detailed placer's displacement limit before that. The spare
+map of each level records every spare's type, place, tie nets and, for a
+flop, its chain and position. It is written at insertion and completed after
+the tree, and the routed layout must match it.
+
+The utilization targets (58% tile, 53% top) are floorplan figures of the
+logic and stay as section 11 states them, since the spares are inserted
+after the floorplan. The rule on the routed layout applies to the logic,
+and the spares' share is reported beside it.
+
+Leakage recovery
+----------------
+
+After fill, a recovery stage swaps SLVT cells to RVT or LVT and LVT cells to
+RVT wherever the worst setup slack through the cell at SS stays at or above
+the recovery margin after the swap, and hold at FF stays at or above the
+flow's hold margin. Spares, tie cells and the cells of the clock network are
+left as they are. The swap keeps each cell's footprint and pins, so no wire
+changes.
+
+The margin keeps room for one spare gate that a metal-only change inserts
+into a recovered path. It is the largest flow-to-sign-off gap at the final
+stage on the project's builds, plus the delay of one spare gate at the
+level's reach. The final-stage gaps were 0.8 ps and 4.3 ps on release
+1.2's tile and top and 1.4 ps and 3.7 ps on release 1.0's (run
+grade_signoff), so 4.3 ps counts. A spare gate's delay was measured at SS
+on the layout tool's placement-based wire estimate, with an INVx2 SLVT
+driver next to the receiving register and the spare at the reach plus half
+a cluster from it (18 um tile, 43 um top), so that the net runs out to the
+spare and back, and with each spare's second input tied to pass the first
+(run spare_cost). The added arrival is given in the
+following table (ps).
+
+=====================  ============  ============
+Spare                  18 um (tile)  43 um (top)
+=====================  ============  ============
+INVx2, LVT             27.9          60.8
+BUFx2, LVT             43.5          76.3
+NAND2x1, LVT           41.9          86.0
+XOR2x1, LVT            55.7          97.2
+XNOR2x1, LVT           51.7          84.7
+NAND2x1, RVT           49.7          100.4
+=====================  ============  ============
+
+The XOR with its second input tied low is the slowest LVT gate and sets
+the reserve, so the recovery margin is 4.3 + 55.7 = 60 ps in the tile and
+4.3 + 97.2 = 102 ps in the top, rounded up. RVT spares would need 8 to
+14 ps more. Paths below the margin keep
+their cells, and the constraints keep every margin of section 11. Leakage
+at TT and SS, the SLVT and LVT shares and the setup-slack histogram at SS
+are reported against release 1.2.
+
+Metal-only changes
+------------------
+
+A later change is made on the routed database of this build by a scripted
+stage that reads a list of pin connections, moves each named pin from its
+net (a tie net for a spare input) to the named net, creates the nets that
+the list names new, and routes only the nets whose pins changed. Every cell
+and fill cell keeps its master and place, so the change alters metal and
+via layers alone. Its sign-off holds the base layers against this build's
+routed layout. A trial change, one spare buffer inserted into a net of a
+path that recovery left near its margin, is made at both levels with the
+same stage and signed off on equivalence, the base layers, setup and hold.
+
+Checks
+------
+
+The spare check of each level reads the routed layout and the spare map.
+It reports the spare count and area by type and their share of the level's
+standard-cell area, and the worst reach of any register. It fails where the
+share is below 1%, a register is out of reach, a spare input is not on a
+tie net or its chain, a spare stands in the keep-out, a channel or over a
+macro, a spare flop is missing from its chain, or a spare's type, place,
+ties or chain position differ from the map.
