@@ -274,3 +274,66 @@ Q10    low: the pre-routing timing settings held the layout   The settings name 
        tool's option values in the level settings.            (pre_route_timing tables); the tool's options
                                                               stay in its hook.
 =====  =====================================================  ==============================================  ===============================
+
+Review of the tape-out build
+============================
+
+The plan of the tape-out build (specification, section 12) was reviewed
+against the requirements before the first flow change was committed. Rows
+U1 to U3 came with the plan. The reviewer had no part in it and read the
+requirements, the specification, the measurement of the spare's cost, the
+flow-to-sign-off gaps, the level settings and the locked limits, and timed
+release 1.2's routed levels with the flow's and with sign-off's extracted
+wires. It worked through the cluster content and grid, the reach and share
+at both levels, the recovery margin against each endpoint's gap and
+against the drivers that recovery leaves, the clocks and scan inputs of the
+spare flops and the multiplexer built from spares. It showed eight faults,
+rows U4 to U11 in the following table. It found the cluster area, the
+tile's grid and reach, the top's grid reach, the share at both levels, the
+threshold swap's footprints and the locked limits consistent.
+
+=====  =====================================================  ==============================================  ===============================
+Row    Failing case                                           Fix, or reason for none                         Covering test or run
+=====  =====================================================  ==============================================  ===============================
+U1     high: recovery down to the bare flow-to-sign-off gap   The recovery margin is the largest final-stage  recovery stage record (no
+       leaves 1 to 4 ps, and one RVT spare NAND2 at the       gap plus one spare gate at the level's reach,   swapped cell below the margin),
+       tile's 15 um reach costs about 38 ps at SS (75 ps at   and paths below it keep their cells (rows U4    make spare-check-recovery, the
+       the top's 40 um), which a metal-only change cannot     and U5 set its figures).                        metal-only trial
+       buy back.
+U2     medium: spare flops fixed against repair stop the      Spare gates and ties are marked dont_touch at   make spare-check-spares,
+       tree builder, which must connect their clock pins,     insertion. Spare flops are marked after the     scan shift through every
+       and chain stitching must reach their scan pins.        tree, and the spare check holds every spare to  chain with the spare flops
+                                                              its map.
+U3     low: no spare flop could hold a port handshake, as a   Clusters within 40 um of the handshake and      make spare-check-spares
+       scan flop has no asynchronous clear.                   address-phase flops also hold one flop with an  (count and distance of the
+                                                              asynchronous clear, off the chains.             reset flops)
+U4     high: the reserve was measured behind an SLVT          The reserve is measured behind the weakest      run spare_cost (three drivers),
+       inverter, but recovery leaves RVT drivers. An LVT      driver that recovery leaves, an RVT x1 cell:    the metal-only trial
+       XOR at 18 um behind an INVx1 RVT costs 76.0 ps, so a   76.0 ps in the tile and 136.1 ps in the top.
+       path recovered to 60 ps fails a later change by
+       20.3 ps (top: 136.1 ps against 102, -38.4 ps).
+U5     high: the gap term took the worst path's gap (4.3      The gap term is the largest gap of one          make spare-check-recovery
+       ps), but single endpoints differ more: u_result's      endpoint, 8 ps in the tile and 13 ps in the     (sign-off slack through every
+       res_valid reads 153.4 ps in the flow and 140.8 ps at   top, so the margins are 84 ps and 150 ps.       swapped cell against the
+       sign-off (12.7 ps), a tile product flop 8.0 ps.                                                        reserve)
+U6     medium: every tile register and the top's feeder sit   A spare flop takes the clock net, gated or      make spare-check-spares (clock
+       behind clock gates. A spare flop on the ungated root   not, that most registers of its domain within   net of each spare flop), the
+       keeps capturing while array_en is low, so a stage      reach have, so it joins their branch of the     tile latency check
+       added with it drops or repeats values.                 tree.
+U7     low: a spare flop may move after insertion by the      Spare flops are fixed in place from insertion   make spare-check-spares (each
+       placer's displacement limit (10 um), so it can lie     on and marked dont_touch after the tree, and    spare within 2.7 um of its
+       27.6 um from a tile register while the check           the check holds every spare within 2.7 um of    cluster's center, place as
+       measures reach to the cluster's center.                its cluster's center.                           inserted)
+U8     low: the spare flop's scan enable was not named, and   The scan enable of a spare flop is put on the   make spare-check-spares, scan
+       a tie on it breaks shift (low) or passes unseen        level's scan_en at insertion, and the check     shift through every chain
+       (high).                                                fails where it is not.
+U9     low: a 2:1 multiplexer cannot be built from AOI21,     The specification gives OAI21(s, INV(a),        none (document)
+       INV and NAND as stated.                                NAND(b, s)) = s ? b : a.
+U10    low: 1,919 um2 is the tile's floorplan area, not the   Section 12 gives the routed figures and says    none (document)
+       routed 2,149.2 um2 (18 clusters are 1.17%), and the    that inverters are the most common gate.
+       top's most common cell is the scan flop (5,090).
+U11    low: grid points over the tile column moved to the     Grid points more than 4 um from a free row      make spare-check-spares
+       feeder strip stack up to three clusters at one place   span are dropped, clusters are added only for   (cluster count and share)
+       (62 clusters, 2.9% of the top's cell area).            registers out of reach, and clusters that
+                                                              others cover are dropped.
+=====  =====================================================  ==============================================  ===============================

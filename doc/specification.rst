@@ -951,13 +951,16 @@ Spare clusters
 
 Spares stand in clusters. A full cluster holds one cell of each type that a
 small logic change needs, and a second inverter, since inverters are the
-most common cell of both levels (3,107 of the grade tile's 14,161 cells and
-4,479 of the top's 18,581, release 1.2's netlists). The gates are LVT, a
-choice that the recovery margin below rests on. The flop is the chain flop
-of the level (``SDFHx1``, RVT), clocked from the clock tree of the domain
-that the cluster serves, with its data input tied low, so that it joins a
-scan chain like any other register. The content of a full cluster is listed
-in the following table.
+most common gate of both levels (3,107 of the grade tile's 14,161 cells and
+4,479 of the top's 18,581, release 1.2's netlists, where only the top's
+5,090 scan flops are more). The gates are LVT, a choice that the recovery
+margin below rests on. The flop is the chain flop of the level (``SDFHx1``,
+RVT), with its data input tied low and its scan enable on the level's
+``scan_en``, so that it joins a scan chain like any other register. It takes
+the clock net, gated or not, that most registers of its domain within the
+cluster's reach have, so that a stage added with it is gated as its
+neighbours are. The content of a full cluster is listed in the following
+table.
 
 =================  ==============================  =====  ===========
 Type               Cell                            Count  Area (um2)
@@ -975,12 +978,15 @@ tie high, low      TIEHIx1, TIELOx1 (RVT)          2      0.087
 total                                              12     1.400
 =================  ==============================  =====  ===========
 
-The kit has no multiplexer cell, so a multiplexer is built from an AOI21,
-an inverter and a NAND of the cluster. The cells of a cluster stand side by
-side in one row, 5.18 um wide, so each lies within 2.7 um of the cluster's
-center. A cluster of the top serves each clock domain whose registers lie
-within its reach with one scan flop of that domain, so a cluster near both
-clk and hclk registers holds two.
+The kit has no multiplexer cell, so a multiplexer is built from an OAI21,
+an inverter and a NAND of the cluster, as OAI21(s, INV(a), NAND(b, s)),
+which gives b where s is high and a where it is low. The gates and ties of
+a cluster stand side by side in one row, 3.83 um wide, and its flops in the
+row above, so the cluster's center lies on the edge between the two rows,
+halfway along the gates, and every cell lies within 2.7 um of it. A
+cluster of the top serves each clock domain whose registers lie within its
+reach with one scan flop of that domain, so a cluster near both clk and
+hclk registers holds two.
 
 A flop that must drop at once on reset cannot be built from a scan flop.
 Every cluster of the top within 40 um of a port handshake flop
@@ -992,8 +998,8 @@ tied low and its set and clear inputs tied high. Like the flops of its
 class (section 11), it stays off the chains. The tile holds none of these
 flops, so its clusters hold none.
 
-Every spare input that no chain drives is tied to the cluster's own tie
-cells, and every spare output is left open.
+Every other spare input is tied to the cluster's own tie cells, and every
+spare output is left open, but a spare flop's, which its chain loads.
 
 Placement of the clusters
 -------------------------
@@ -1005,27 +1011,29 @@ must not exceed 15 um in the tile and 40 um in the top. A square grid of
 pitch p has its farthest point p from the nearest grid point, so the tile
 takes a grid of 6 x 3 points at a pitch of 13.6 um over its 81.4 x 40.8 um
 core (18 clusters), which leaves 1.4 um for the snap of each cluster to a
-free row span. The top takes a grid at a pitch of 36 um. Its points over
-a tile, an SRAM, the thermal keep-out or a tile channel are moved to the
-nearest free row span, a point with no register within reach is dropped,
-and a cluster is added at the nearest free span of every register that is
-still out of reach. No spare stands in the thermal keep-out, in the tile
-channels or over a macro.
+free row span. The top takes a grid at a pitch of 36 um, which leaves 4 um.
+A grid point with no free row span within that snap (over a tile, an SRAM,
+the thermal keep-out or a tile channel) or with no register within reach is
+dropped, a cluster is added at the nearest free span of every register that
+is still out of reach, and at the top a cluster whose registers all lie in
+reach of others is dropped, those serving the fewest first. No spare stands
+in the thermal keep-out, in the tile channels or over a macro.
 
 Spares take at least 1% of each level's standard-cell area. In the tile 18
-clusters are 25.2 um2, 1.3% of the 1,919 um2 of release 1.2's routed tile.
-In the top the count follows from the grid and the reach, and the share is
-reported with the build.
+clusters are 25.2 um2, 1.17% of the 2,149 um2 of release 1.2's routed tile,
+so the share holds while the routed logic stays below 2,520 um2. In the top
+the count follows from the grid and the reach, and the share is reported
+with the build.
 
-Spare gates and tie cells are placed on legal sites, fixed, and marked
-against repair, resizing and threshold swaps as they are inserted, so every
-later stage leaves them as they are. Spare flops stay free through chain
-stitching and the clock tree, since the tree builder cannot connect a flop
-that is marked so. They are fixed and marked after the tree, and may move
-by up to the detailed placer's displacement limit before that. The spare
-map of each level records every spare's type, place, tie nets and, for a
-flop, its chain and position. It is written at insertion and completed after
-the tree, and the routed layout must match it.
+Every spare is placed on legal sites and fixed in place as it is inserted.
+Spare gates and tie cells are also marked against repair, resizing and
+threshold swaps at once, so every later stage leaves them as they are.
+Spare flops are marked only after the tree, since the tree builder cannot
+connect a flop that is marked so, and chain stitching must reach their scan
+pins. The spare map of each level records every spare's type, place and
+connections, and for a flop its scan neighbours. It is written at insertion
+and again after the tree, and the routed layout must match it: gates and
+ties as inserted, flops as after the tree.
 
 The utilization targets (58% tile, 53% top) are floorplan figures of the
 logic and stay as section 11 states them, since the spares are inserted
@@ -1043,36 +1051,43 @@ left as they are. The swap keeps each cell's footprint and pins, so no wire
 changes.
 
 The margin keeps room for one spare gate that a metal-only change inserts
-into a recovered path. It is the largest flow-to-sign-off gap at the final
-stage on the project's builds, plus the delay of one spare gate at the
-level's reach. The final-stage gaps were 0.8 ps and 4.3 ps on release
-1.2's tile and top and 1.4 ps and 3.7 ps on release 1.0's (run
-grade_signoff), so 4.3 ps counts. A spare gate's delay was measured at SS
-on the layout tool's placement-based wire estimate, with an INVx2 SLVT
+into a recovered path. It is the largest flow-to-sign-off gap of one
+endpoint at the final stage, plus the delay of one spare gate at the
+level's reach. The worst paths' final-stage gaps were 0.8 ps and 4.3 ps on
+release 1.2's tile and top (run grade_signoff), but single endpoints differ
+by up to 8.0 ps in the tile and 12.7 ps in the top when release 1.2's
+routed levels are timed on the flow's and on sign-off's extracted wires
+(design review, row U5), so 8 ps and 13 ps count. A spare gate's delay was
+measured at SS on the layout tool's placement-based wire estimate, with the
 driver next to the receiving register and the spare at the reach plus half
 a cluster from it (18 um tile, 43 um top), so that the net runs out to the
 spare and back, and with each spare's second input tied to pass the first
-(run spare_cost). The added arrival is given in the
-following table (ps).
+(run spare_cost). The weakest driver that recovery can leave on a path is
+an RVT x1 cell. The added arrival is given in the following table (ps).
 
-=====================  ============  ============
-Spare                  18 um (tile)  43 um (top)
-=====================  ============  ============
-INVx2, LVT             27.9          60.8
-BUFx2, LVT             43.5          76.3
-NAND2x1, LVT           41.9          86.0
-XOR2x1, LVT            55.7          97.2
-XNOR2x1, LVT           51.7          84.7
-NAND2x1, RVT           49.7          100.4
-=====================  ============  ============
+=====================  ==============  ============  ============
+Spare                  Driver          18 um (tile)  43 um (top)
+=====================  ==============  ============  ============
+INVx2, LVT             INVx2, SLVT     27.9          60.8
+XOR2x1, LVT            INVx2, SLVT     55.7          97.2
+INVx2, LVT             INVx1, RVT      43.3          95.2
+BUFx2, LVT             INVx1, RVT      60.7          113.5
+NAND2x1, LVT           INVx1, RVT      59.1          124.3
+XOR2x1, LVT            INVx1, RVT      76.0          136.1
+XNOR2x1, LVT           INVx1, RVT      73.5          127.5
+NAND2x1, RVT           INVx1, RVT      68.1          141.7
+XOR2x1, LVT            NAND2x1, RVT    75.9          136.1
+=====================  ==============  ============  ============
 
-The XOR with its second input tied low is the slowest LVT gate and sets
-the reserve, so the recovery margin is 4.3 + 55.7 = 60 ps in the tile and
-4.3 + 97.2 = 102 ps in the top, rounded up. RVT spares would need 8 to
-14 ps more. Paths below the margin keep
-their cells, and the constraints keep every margin of section 11. Leakage
-at TT and SS, the SLVT and LVT shares and the setup-slack histogram at SS
-are reported against release 1.2.
+The XOR with its second input tied low behind an RVT x1 driver sets the
+reserve, so the recovery margin is 8 + 76.0 = 84 ps in the tile and
+13 + 136.1 = 150 ps in the top, rounded up. An RVT spare NAND would need
+9 to 17 ps more than the LVT one. Paths below the margin keep their cells,
+and the constraints keep every margin of section 11. After sign-off, the
+slack through every swapped cell, timed on sign-off's extracted wires, must
+stay at or above the reserve (76.0 ps tile, 136.1 ps top). Leakage at TT
+and SS, the SLVT and LVT shares and the setup-slack histogram at SS are
+reported against release 1.2.
 
 Metal-only changes
 ------------------
@@ -1092,8 +1107,11 @@ Checks
 
 The spare check of each level reads the routed layout and the spare map.
 It reports the spare count and area by type and their share of the level's
-standard-cell area, and the worst reach of any register. It fails where the
-share is below 1%, a register is out of reach, a spare input is not on a
-tie net or its chain, a spare stands in the keep-out, a channel or over a
-macro, a spare flop is missing from its chain, or a spare's type, place,
-ties or chain position differ from the map.
+standard-cell area, the worst reach of any register, the clock net of each
+spare flop and the distance of each reset flop from the handshake and
+address-phase flops. It fails where the share is below 1%, a register is
+out of reach of a full cluster with a flop of its domain, a spare lies more
+than 2.7 um from its cluster's center, a spare input is not on a tie net
+of its cluster, its chain or ``scan_en``, a spare stands outside the rows,
+in a blockage or over a macro, a spare flop is missing from its chain, or
+a spare's type, place, connections or scan neighbours differ from the map.
