@@ -186,18 +186,20 @@ include flow/views.mk
 # Release 1.0 from RTL to GDS, the tile before the top, each level's whole
 # sign-off run, the project's own checks and the hand-off views. Release 1.1
 # then follows as the ECO on release 1.0's core, with its own sign-off run,
-# checks and views, and release 1.2, the 1200 MHz grade, from RTL to GDS at
-# both levels, with its sign-off runs, checks and views. Runs outside CI. A
-# failed run or check stops none of the later steps, and the target fails at
-# the end.
+# checks and views, release 1.2, the 1200 MHz grade, from RTL to GDS at both
+# levels, with its sign-off runs, checks and views, and release 1.3, the
+# grade's tape-out build with spare cells, likewise, with its metal-only
+# trials. Runs outside CI. A failed run or check stops none of the later
+# steps, and the target fails at the end.
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
 	@status=0; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) signoff-1.3 || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -231,4 +233,20 @@ signoff-1.2:
 	signoff run signoff/gemm_core_1200.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_1200_full || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) grade-views || status=1; \
+	exit $$status
+
+# The tape-out build is held to release 1.2's outline and pins, so it comes
+# after release 1.2. Its metal-only trials change its final databases.
+signoff-1.3:
+	@status=0; \
+	$(MAKE) spare-gemm_tile-gds spare-gemm_tile-netlist spare-gemm_tile-views spare-gemm_tile-image \
+	    spare-gemm_tile-scan-shift || exit 1; \
+	signoff run signoff/gemm_tile_1200_spare.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_1200_spare_full || status=1; \
+	$(MAKE) grade-gemm_core-final spare-gemm_core-gds spare-gemm_core-netlist spare-gemm_core-layout-image \
+	    spare-gemm_core-scan-shift || exit 1; \
+	signoff run signoff/gemm_core_1200_spare.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_1200_spare_full || status=1; \
+	$(MAKE) spare-own-checks || status=1; \
+	$(MAKE) spare-check-spares-bad || status=1; \
+	$(MAKE) spare-trials || status=1; \
+	$(MAKE) spare-views || status=1; \
 	exit $$status

@@ -12,10 +12,15 @@ set cell_area  0.0
 set cells      0
 set macro_area 0.0
 set macros     0
+set spare_area 0.0
+set spares     0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         incr macros
     } elseif {[standard_cell $master]} {
@@ -29,6 +34,12 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %d, %.1f um2; macros %d, %.1f um2; core %.1f um2" \
     $cells $cell_area $macros $macro_area $core_area]
 puts [format "utilization %.2f%% (%s%% within %s points) of %s" $utilization $::env(LIMIT) $::env(TOLERANCE) $::env(CHECK_DEF)]
+
+# Spare cells stand beside the logic and are not part of its utilization.
+if {$spares} {
+    puts [format "spares %d, %.1f um2, %.2f points of utilization beside the logic" \
+        $spares $spare_area [expr {100.0 * $spare_area / $core_area}]]
+}
 if {abs($utilization - $::env(LIMIT)) > $::env(TOLERANCE)} {
     error [format "check_utilization: %.2f%% is more than %s points from %s%%" $utilization $::env(TOLERANCE) $::env(LIMIT)]
 }

@@ -59,7 +59,7 @@ CHECK_CORNERS     = SS TT FF
 LATENCY_CORNERS   = SS
 CHECK_MODES       = func capture shift
 
-.PHONY: own-checks check-utilization check-channels check-keepout check-latency \
+.PHONY: own-checks check-spares check-spares-bad check-recovery check-utilization check-channels check-keepout check-latency \
         check-clock check-slvt check-ir check-cells flat-timing model-compare tile-spef core-spef
 
 # check LOG ENVIRONMENT COMMAND FIGURES: runs COMMAND with the environment,
@@ -117,6 +117,48 @@ check-cells:
 	$(call check,cells,TILE_DEF=$(CHECK_TILE_DEF) CORE_DEF=$(CHECK_CORE_DEF) RUN_DIR=$(CHECK_CORE_RUN_DIR) \
 	    PLANNED=$(CELLS_PLANNED) TOLERANCE=$(CELLS_TOLERANCE),$(OPENROAD_RUN) scripts/check_cells.tcl,cells); \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+# Levels with spares hold them to their map, ties, chains, places and reach.
+SPARE_SHARE_PCT   = 1.0
+SPARE_LEVELS      = $(filter %_spare,$(gemm_tile_level) $(gemm_core_level))
+
+check-spares:
+	@mkdir -p $(CHECKS)
+	@echo "== spare clusters"
+	@status=0; \
+	$(call check,spares.tile,$(tile_layout) INSERTED=$(CHECK_TILE_RUN_DIR)/3_1_spares.spares \
+	    LOCKED=$(CHECK_TILE_RUN_DIR)/4_3_lock.spares SHARE=$(SPARE_SHARE_PCT),$(OPENROAD_RUN) scripts/check_spares.tcl,spares); \
+	$(call check,spares.core,$(core_layout) INSERTED=$(CHECK_CORE_RUN_DIR)/3_1_spares.spares \
+	    LOCKED=$(CHECK_CORE_RUN_DIR)/4_3_lock.spares SHARE=$(SPARE_SHARE_PCT),$(OPENROAD_RUN) scripts/check_spares.tcl,spares); \
+	exit $$status
+
+# Every cell that recovery swapped keeps the spare reserve on sign-off's
+# extraction at SS.
+check-recovery:
+	@mkdir -p $(CHECKS)
+	@echo "== leakage recovery against the spare reserve"
+	@status=0; \
+	$(call check,recovery.tile,SETTINGS=$(CHECK_TILE_SETTINGS) RUN_DIR=$(CHECK_TILE_RUN_DIR) NETLIST=$(CHECK_TILE_NETLIST) \
+	    SPEF=$(dir $(CHECK_TILE_REPORT))parasitics/SS.spef SWAPS=$(CHECK_TILE_RUN_DIR)/6_2_recover.swaps,$(STA_RUN) scripts/check_recovery.tcl,recovery); \
+	$(call check,recovery.core,SETTINGS=$(CHECK_CORE_SETTINGS) RUN_DIR=$(CHECK_CORE_RUN_DIR) NETLIST=$(CHECK_CORE_NETLIST) \
+	    SPEF=$(dir $(CHECK_CORE_REPORT))parasitics/SS.spef SWAPS=$(CHECK_CORE_RUN_DIR)/6_2_recover.swaps,$(STA_RUN) scripts/check_recovery.tcl,recovery); \
+	exit $$status
+
+# The spare check on a copy of the routed tile with one spare moved by a
+# site and one spare input taken off its tie must fail.
+check-spares-bad:
+	@mkdir -p $(CHECKS)/bad
+	@echo "== spare check on a spoiled tile"
+	@python3 scripts/spoil_spares.py $(CHECK_TILE_DEF) $(CHECKS)/bad/spares_tile.def
+	@env $(tile_layout) CHECK_DEF=$(CHECKS)/bad/spares_tile.def INSERTED=$(CHECK_TILE_RUN_DIR)/3_1_spares.spares \
+	    LOCKED=$(CHECK_TILE_RUN_DIR)/4_3_lock.spares SHARE=$(SPARE_SHARE_PCT) \
+	    $(OPENROAD_RUN) scripts/check_spares.tcl > $(CHECKS)/bad/spares_tile.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|spares)' $(CHECKS)/bad/spares_tile.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL the spare check passed a spoiled layout"; exit 1; fi; \
+	echo "the spare check failed the spoiled layout, as it must"
 
 # ----------------------------------------------------------------------------
 # IR drop
@@ -230,7 +272,7 @@ model-compare: tile-spef core-spef
 own-checks:
 	@status=0; \
 	for target in check-utilization check-channels check-keepout check-slvt check-cells check-ir \
-	              check-latency check-clock flat-timing model-compare; do \
+	              check-latency check-clock flat-timing model-compare $(if $(SPARE_LEVELS),check-spares check-recovery); do \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "FAIL $$target"; }; \
 	done; \
 	exit $$status

@@ -108,9 +108,12 @@ gemm_core-image: doc/images/$(gemm_core_level)_placed.png
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
-$(gemm_core_run)/6_final.odb $(gemm_core_run)/6_final.def &: $(gemm_core_run)/6_1_fill.odb
-	@cp $(gemm_core_run)/6_1_fill.def $(gemm_core_run)/6_final.def
-	@cp $(gemm_core_run)/6_1_fill.odb $(gemm_core_run)/6_final.odb
+# The final stage is fill, unless the level names another (FINAL_LEVEL).
+gemm_core_final = $(or $(FINAL_$(gemm_core_level)),6_1_fill)
+
+$(gemm_core_run)/6_final.odb $(gemm_core_run)/6_final.def &: $(gemm_core_run)/$(gemm_core_final).odb
+	@cp $(gemm_core_run)/$(gemm_core_final).def $(gemm_core_run)/6_final.def
+	@cp $(gemm_core_run)/$(gemm_core_final).odb $(gemm_core_run)/6_final.odb
 
 gemm_core-final: $(gemm_core_run)/6_final.odb
 

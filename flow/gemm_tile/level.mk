@@ -38,9 +38,12 @@ gemm_tile_value  = $(shell printf '%s\n' 'source flow/$(gemm_tile_level)/setting
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
-$(gemm_tile_run)/6_final.odb $(gemm_tile_run)/6_final.def &: $(gemm_tile_run)/6_1_fill.odb
-	@cp $(gemm_tile_run)/6_1_fill.def $(gemm_tile_run)/6_final.def
-	@cp $(gemm_tile_run)/6_1_fill.odb $(gemm_tile_run)/6_final.odb
+# The final stage is fill, unless the level names another (FINAL_LEVEL).
+gemm_tile_final = $(or $(FINAL_$(gemm_tile_level)),6_1_fill)
+
+$(gemm_tile_run)/6_final.odb $(gemm_tile_run)/6_final.def &: $(gemm_tile_run)/$(gemm_tile_final).odb
+	@cp $(gemm_tile_run)/$(gemm_tile_final).def $(gemm_tile_run)/6_final.def
+	@cp $(gemm_tile_run)/$(gemm_tile_final).odb $(gemm_tile_run)/6_final.odb
 
 gemm_tile-final: $(gemm_tile_run)/6_final.odb
 
