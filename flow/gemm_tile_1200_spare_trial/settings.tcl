@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Metal-only change trial on the tape-out tile
+# ----------------------------------------------------------------------------
+
+source flow/gemm_tile_1200_spare/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Change
+# ----------------------------------------------------------------------------
+# The list's content is read here, so the stage key follows it.
+set metal(changes) tests/cases/spare_trial_tile.txt
+set change_file    [open $metal(changes)]
+set metal(list)    [read $change_file]
+close $change_file
