@@ -313,9 +313,10 @@ U4     high: the reserve was measured behind an SLVT          The reserve is mea
        path recovered to 60 ps fails a later change by
        20.3 ps (top: 136.1 ps against 102, -38.4 ps).
 U5     high: the gap term took the worst path's gap (4.3      The gap term is the largest gap of one          make spare-check-recovery
-       ps), but single endpoints differ more: u_result's      endpoint, 8 ps in the tile and 13 ps in the     (sign-off slack through every
-       res_valid reads 153.4 ps in the flow and 140.8 ps at   top, so the margins are 84 ps and 150 ps.       swapped cell against the
-       sign-off (12.7 ps), a tile product flop 8.0 ps.                                                        reserve)
+       ps), but single endpoints differ more: u_result's      endpoint (8 and 13 ps). The check then failed   (sign-off slack through every
+       res_valid reads 153.4 ps in the flow and 140.8 ps at   on the first tape-out build, whose swapped      swapped cell against the
+       sign-off (12.7 ps), a tile product flop 8.0 ps.        cells showed 15.6 and 44.3 ps, so the margins   reserve), run spare_signoff
+                                                              are 92 ps and 181 ps.
 U6     medium: every tile register and the top's feeder sit   A spare flop takes the clock net, gated or      make spare-check-spares (clock
        behind clock gates. A spare flop on the ungated root   not, that most registers of its domain within   net of each spare flop), the
        keeps capturing while array_en is low, so a stage      reach have, so it joins their branch of the     tile latency check

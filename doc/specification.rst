@@ -1057,7 +1057,10 @@ level's reach. The worst paths' final-stage gaps were 0.8 ps and 4.3 ps on
 release 1.2's tile and top (run grade_signoff), but single endpoints differ
 by up to 8.0 ps in the tile and 12.7 ps in the top when release 1.2's
 routed levels are timed on the flow's and on sign-off's extracted wires
-(design review, row U5), so 8 ps and 13 ps count. A spare gate's delay was
+(design review, row U5). The first tape-out build showed larger gaps on
+the swapped cells themselves, 15.6 ps in the tile and 44.3 ps in the top,
+the latter on a bound of the job crossing (run spare_signoff), so these
+count. A spare gate's delay was
 measured at SS on the layout tool's placement-based wire estimate, with the
 driver next to the receiving register and the spare at the reach plus half
 a cluster from it (18 um tile, 43 um top), so that the net runs out to the
@@ -1080,8 +1083,8 @@ XOR2x1, LVT            NAND2x1, RVT    75.9          136.1
 =====================  ==============  ============  ============
 
 The XOR with its second input tied low behind an RVT x1 driver sets the
-reserve, so the recovery margin is 8 + 76.0 = 84 ps in the tile and
-13 + 136.1 = 150 ps in the top, rounded up. An RVT spare NAND would need
+reserve, so the recovery margin is 15.6 + 76.0 = 92 ps in the tile and
+44.3 + 136.1 = 181 ps in the top, rounded up. An RVT spare NAND would need
 9 to 17 ps more than the LVT one. Paths below the margin keep their cells,
 and the constraints keep every margin of section 11. After sign-off, the
 slack through every swapped cell, timed on sign-off's extracted wires, must

@@ -45,7 +45,8 @@ NAND2x1_ASAP7_75t_R    NAND2x1_ASAP7_75t_R   60.1    131.0
 The LVT XOR behind an RVT x1 driver is the slowest case at both distances,
 so it sets the reserve: 76.0 ps in the tile and 136.1 ps in the top. With
 the largest gap of one endpoint to sign-off (8 ps tile, 13 ps top, design
-review row U5) the margins are 84 ps and 150 ps. An RVT NAND2 costs 9.0
+review row U5) the margins were 84 ps and 150 ps, and with the larger gaps
+of the first tape-out build (run spare_signoff) they are 92 ps and 181 ps. An RVT NAND2 costs 9.0
 to 17.4 ps more than the LVT one behind an RVT x1 driver, which is why the
 spare gates are LVT. The first run's margins (60 ps and 102 ps, from the
 SLVT driver and the worst path's 4.3 ps gap) were too small and were not

@@ -52,9 +52,10 @@ set spares(radius)      2.7
 # ----------------------------------------------------------------------------
 # Leakage recovery
 # ----------------------------------------------------------------------------
-# Largest gap of one end to sign-off at the final stage (13 ps) and one LVT
-# spare XOR at 43 um behind an RVT x1 driver (136.1 ps), rounded up
-set recover(setup_margin) 150
+# One LVT spare XOR at 43 um behind an RVT x1 driver (136.1 ps) and the
+# largest gap of a swapped cell's slack to sign-off's (44.3 ps in the first
+# tape-out build, on a job crossing's bound, run spare_signoff), rounded up
+set recover(setup_margin) 181
 set recover(reserve)      136.1
 set recover(hold_margin)  $tree(hold_margin)
 

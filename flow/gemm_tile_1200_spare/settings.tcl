@@ -41,8 +41,9 @@ set spares(radius)      2.7
 # ----------------------------------------------------------------------------
 # Leakage recovery
 # ----------------------------------------------------------------------------
-# Largest gap of one end to sign-off at the final stage (8 ps) and one LVT
-# spare XOR at 18 um behind an RVT x1 driver (76.0 ps)
-set recover(setup_margin) 84
+# One LVT spare XOR at 18 um behind an RVT x1 driver (76.0 ps) and the
+# largest gap of a swapped cell's slack to sign-off's (15.6 ps in the first
+# tape-out build, run spare_signoff), rounded up
+set recover(setup_margin) 92
 set recover(reserve)      76.0
 set recover(hold_margin)  $tree(hold_margin)
