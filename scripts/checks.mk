@@ -59,7 +59,7 @@ CHECK_CORNERS     = SS TT FF
 LATENCY_CORNERS   = SS
 CHECK_MODES       = func capture shift
 
-.PHONY: own-checks check-spares check-spares-bad check-recovery check-utilization check-channels check-keepout check-latency \
+.PHONY: own-checks check-spares check-spares-bad check-recovery check-recovery-bad check-utilization check-channels check-keepout check-latency \
         check-clock check-slvt check-ir check-cells flat-timing model-compare tile-spef core-spef
 
 # check LOG ENVIRONMENT COMMAND FIGURES: runs COMMAND with the environment,
@@ -146,6 +146,20 @@ check-recovery:
 	$(call check,recovery.core,SETTINGS=$(CHECK_CORE_SETTINGS) RUN_DIR=$(CHECK_CORE_RUN_DIR) NETLIST=$(CHECK_CORE_NETLIST) \
 	    SPEF=$(dir $(CHECK_CORE_REPORT))parasitics/SS.spef SWAPS=$(CHECK_CORE_RUN_DIR)/6_2_recover.swaps,$(STA_RUN) scripts/check_recovery.tcl,recovery); \
 	exit $$status
+
+# The recovery check on the tile's swap list with the start flop of the
+# worst path added must fail.
+check-recovery-bad:
+	@mkdir -p $(CHECKS)/bad
+	@echo "== recovery check on a spoiled swap list"
+	@python3 scripts/spoil_swaps.py $(CHECK_TILE_RUN_DIR)/6_2_recover.swaps \
+	    $(dir $(CHECK_TILE_REPORT))timing/func/SS/sta.tsv $(CHECK_TILE_DEF) $(CHECKS)/bad/recover.swaps
+	@env SETTINGS=$(CHECK_TILE_SETTINGS) RUN_DIR=$(CHECK_TILE_RUN_DIR) NETLIST=$(CHECK_TILE_NETLIST) \
+	    SPEF=$(dir $(CHECK_TILE_REPORT))parasitics/SS.spef SWAPS=$(CHECKS)/bad/recover.swaps \
+	    $(STA_RUN) scripts/check_recovery.tcl > $(CHECKS)/bad/recovery_tile.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|recovery)' $(CHECKS)/bad/recovery_tile.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL the recovery check passed a spoiled swap list"; exit 1; fi; \
+	echo "the recovery check failed the spoiled swap list, as it must"
 
 # The spare check on a copy of the routed tile with one spare moved by a
 # site and one spare input taken off its tie must fail.
