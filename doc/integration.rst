@@ -370,12 +370,176 @@ releases 1.1 and 1.2 the stages of the pass count's reset synchronizer and
 the select flop of PROGRESS. Stuck-at faults on their pins are left to
 functional patterns, and no fault coverage was computed for either grade.
 
-Counted from the core's ``hclk`` pin, the lowest hold slack of a fabric
-port at FF is on ``hready``: -27.9 ps in the core's own timing and
--37.2 ps in its Liberty view (release 1.1: -2.4 ps in its own timing). The
-view thus asks that ``hready`` change no sooner than 37.2 ps after the hclk
-edge at the core's pin. The budget's minimum input delay of 0 counts from
-the reference register, whose clock arrives 57.1 ps after that edge at FF,
-and from there sign-off finds no hold miss (9.0 ps the worst). The
-compute ports lie within the chip's balancing of the clk tree, as in
-release 1.1.
+Counted from the core's ``hclk`` pin, the lowest hold slack of an AHB-Lite
+input at FF is on ``hwrite`` in the core's own timing (-34.0 ps) and on
+``hready`` in its Liberty view (-37.2 ps). Release 1.1's lowest was
+``haddr[1]`` (-28.5 ps own, -29.2 ps in its view), and 27 of its 31 timed
+inputs were negative from the pin too (run input_hold). The view thus asks
+that ``hready`` change no sooner than 37.2 ps after the hclk edge at the
+core's pin. The budget's minimum input delay of 0 counts from the reference
+register, and from there sign-off finds no hold miss (9.0 ps the worst).
+The compute ports lie within the chip's balancing of the clk tree, as in
+release 1.1. The tape-out build pads these inputs (section 9).
+
+9 The tape-out build
+====================
+
+Release 1.3 is the build of the 1200 MHz grade that goes to tape-out
+(specification, section 12). It has release 1.2's RTL, function, clocks,
+budgets, outline, ports, pins and pin order, which sign-off's frozen check
+holds against release 1.2's tile and core, so it drops into release 1.2's
+place. Its levels are ``gemm_tile_1200_spare`` and
+``gemm_core_1200_spare``, and the tile keeps the module name
+``gemm_tile``, so a chip must not mix its tile views with those of another
+release. ``make spare-views`` writes its views into ``build/views-1.3``,
+with the same files as section 1, and reads them back.
+
+What differs from release 1.2 at the boundary is listed in the following
+table (run spare_build, and run spare_signoff for the sign-off figures).
+
+==============================  ==========================  ==========================
+Item                            Release 1.2                 Release 1.3
+==============================  ==========================  ==========================
+Spare clusters (tile, top)      none                        18 in each tile, 27
+SLVT share (tile, top)          9.22%, 10.12%               5.39%, 3.22%
+LVT share (tile, top)           18.76%, 6.09%               15.17%, 6.38%
+Leakage at TT, tile's cells     0.0143 mW                   0.0096 mW
+Leakage at TT, top's cells      0.0171 mW                   0.0070 mW
+AHB-Lite hold from the hclk     -34.0 ps (hwrite)           22.7 ps (haddr[4])
+pin at FF, own timing
+Scan chains 0 to 7              3,370 or 3,371 flops        3,392 or 3,393 flops
+Scan chain 8                    124 flops                   129 flops
+==============================  ==========================  ==========================
+
+9.1 Spare cells
+---------------
+
+Each cluster holds two inverters, a buffer, NAND2, NOR2, AOI21, OAI21, XOR2
+and XNOR2 gates (LVT, x1 or x2), a tie-high and a tie-low cell (RVT), in
+one row, and in the row above one scan flop (``SDFHx1``, RVT) for each clock
+domain that it serves, and, near the handshake and address-phase flops, one
+flop with an asynchronous clear (``DFFASRHQNx1``, RVT). Every gate input is
+on the cluster's ties and every gate output is open. A spare is named
+``spare_N_TYPE_K`` for cluster N, and its net ties ``spare_N_tie_low`` and
+``spare_N_tie_high``. Every spare is fixed in place and marked dont_touch.
+
+The clusters of the tile are listed in the following table, printed by
+``scripts/spare_table.py`` from the spare map of run spare_build
+(``build/gemm_tile_1200_spare/4_3_lock.spares``). Coordinates are in um from
+the tile's origin, at the center of the cluster, on the edge between its
+gate row and its flop row. Every tile has the same clusters.
+
+=======  ==========  ==========  ========================================
+Cluster  Center x    Center y    Flops (clock)
+=======  ==========  ==========  ========================================
+0             7.857       7.830  scan flop (clk)
+1            21.411       7.830  scan flop (clk)
+2            34.965       7.830  scan flop (clk)
+3            48.573       7.830  scan flop (clk)
+4            62.127       7.830  scan flop (clk)
+5            75.681       8.370  scan flop (clk)
+6             7.857      21.330  scan flop (clk)
+7            21.411      21.330  scan flop (clk)
+8            34.965      21.330  scan flop (clk)
+9            48.573      21.330  scan flop (clk)
+10           62.127      21.330  scan flop (clk)
+11           75.681      21.870  scan flop (clk)
+12            7.857      35.370  scan flop (clk)
+13           21.411      35.370  scan flop (clk)
+14           34.965      35.370  scan flop (clk)
+15           48.573      35.370  scan flop (clk)
+16           62.127      35.370  scan flop (clk)
+17           75.681      35.370  scan flop (clk)
+=======  ==========  ==========  ========================================
+
+The clusters of the top are listed in the following table, from
+``build/gemm_core_1200_spare/4_3_lock.spares`` of the same run, in um from
+the core's origin.
+
+=======  ==========  ==========  ========================================
+Cluster  Center x    Center y    Flops (clock)
+=======  ==========  ==========  ========================================
+0            50.841      19.170  scan flop (clk), scan flop (hclk), reset flop (hclk)
+1            50.841      54.270  scan flop (clk), scan flop (hclk)
+2            84.051      54.270  scan flop (clk)
+3            50.841      89.910  scan flop (clk), scan flop (hclk), reset flop (clk)
+4           115.911      89.910  scan flop (clk)
+5            50.841     125.550  scan flop (clk), reset flop (clk)
+6            84.051     125.550  scan flop (clk)
+7           117.261     125.550  scan flop (clk)
+8            50.841     161.190  scan flop (clk)
+9            17.685     196.830  scan flop (clk)
+10           49.059     196.830  scan flop (clk)
+11           31.185     364.230  scan flop (clk), reset flop (clk)
+12           22.005      72.630  scan flop (clk), scan flop (hclk)
+13           22.005     106.650  scan flop (clk), scan flop (hclk), reset flop (clk)
+14           22.005     143.910  scan flop (clk)
+15           32.049     436.050  scan flop (clk)
+16           33.615     399.870  scan flop (clk), reset flop (clk)
+17           85.725     497.070  scan flop (clk)
+18           77.949     204.930  scan flop (clk)
+19           77.517     240.570  scan flop (clk)
+20           79.191     274.050  scan flop (clk)
+21           73.791     310.770  scan flop (clk)
+22           79.191     169.830  scan flop (clk)
+23           27.459     468.450  scan flop (clk)
+24           22.221     315.630  scan flop (clk)
+25           58.725     418.230  scan flop (clk)
+26           33.615     224.370  scan flop (clk)
+=======  ==========  ==========  ========================================
+
+9.2 Metal-only changes
+----------------------
+
+A change after tape-out is written as a list of pin connections, one line
+``connect INSTANCE PIN NET`` each, which moves the pin from its net, a tie
+net for a spare input, to NET, made where it does not exist. The stage
+``7_1_metal`` (``flow/common/metal.tcl``) applies the list to the final
+database of its level, routes only the nets whose pins changed, fails if a
+cell or fill cell changed its master, place or orient or if the router
+leaves a violation, and times the result on extracted wires. A level of the
+change takes the form of ``flow/gemm_tile_1200_spare_trial`` and
+``signoff/gemm_tile_1200_spare_trial.toml``, whose frozen check holds the
+base layers, ports, pins, pin order and outline against this build's
+final DEF. The trials of run spare_trial inserted one spare buffer at each
+level this way (``tests/cases``).
+
+A multiplexer is built as OAI21(s, INV(a), NAND(b, s)), which gives b where
+s is high. A new register takes the cluster's scan flop of its domain,
+which stays on its chain, and its data input is moved off the tie. A spare
+flop hangs on the clock net that most registers of its domain around it
+use, gated or not, so a stage added beside them is gated as they are. A
+handshake or address-phase stage that must clear at once takes the reset
+flop, whose clear is then moved from the tie to the reset net of its
+neighbours.
+
+Recovery left a margin on every path whose cells it swapped: 92 ps in the
+tile and 181 ps in the top at SS in the flow, which holds one LVT spare
+gate at the level's reach behind an RVT x1 driver and the flow's largest
+gap to sign-off (specification, section 12). Paths below the margin were left as built, so a change on them may
+need a nearer cluster or a faster route.
+
+9.3 Scan chains
+---------------
+
+The spare scan flops are on the chains, placed by location like any other
+flop. The tile's four chains hold 692 flops each, 2,768 in all with the
+18 spares, and return their input as it was. The top's chains are listed in the following
+table (``build/gemm_core_1200_spare/4_1_chains.chains``, run spare_build).
+
+=====  ======  ==========  ========  ====================================
+Chain  Flops   Top flops   Inverted  Tile chains, in order
+=====  ======  ==========  ========  ====================================
+0      3,392   624         no        0.0, 1.0, 0.1, 1.1
+1      3,392   624         no        1.2, 0.2, 1.3, 0.3
+2      3,392   624         no        2.0, 3.0, 2.1, 3.1
+3      3,392   624         no        3.2, 2.2, 3.3, 2.3
+4      3,392   624         no        4.0, 5.0, 4.1, 5.1
+5      3,392   624         no        5.2, 4.2, 5.3, 4.3
+6      3,392   624         no        6.0, 7.0, 6.1, 7.1
+7      3,393   625         yes       7.2, 6.2, 7.3, 6.3
+8      129     129         yes       none (fabric)
+=====  ======  ==========  ========  ====================================
+
+The reset flops stay off the chains, as the other flops with an
+asynchronous clear do (section 8).
