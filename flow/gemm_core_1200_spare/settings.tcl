@@ -24,11 +24,11 @@ set spares(enable)      scan_en
 
 # A grid of 36 um leaves 4 um of the 40 um reach for a point's move to the
 # nearest free row span. Points farther from one, over macros, are dropped.
-# Clusters are placed so that every register lies within 36 um of one, as
-# registers moved by up to 3.1 um in legal placement after insertion in the
-# first build.
+# Clusters are placed so that every register lies within 30 um of one, as
+# registers moved by up to 7.5 um in legal placement after insertion in the
+# first builds.
 set spares(reach)       40
-set spares(insert_reach) 36
+set spares(insert_reach) 30
 set spares(pitch)       36
 set spares(snap)        4
 
