@@ -13,13 +13,13 @@ set cells      0
 set macro_area 0.0
 set macros     0
 set spare_area 0.0
-set spares     0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
     if {[string match spare_* [$inst getName]]} {
         set spare_area [expr {$spare_area + $area}]
-        incr spares
+        incr spare_count
     } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         incr macros
@@ -36,9 +36,9 @@ puts [format "cells %d, %.1f um2; macros %d, %.1f um2; core %.1f um2" \
 puts [format "utilization %.2f%% (%s%% within %s points) of %s" $utilization $::env(LIMIT) $::env(TOLERANCE) $::env(CHECK_DEF)]
 
 # Spare cells stand beside the logic and are not part of its utilization.
-if {$spares} {
+if {$spare_count} {
     puts [format "spares %d, %.1f um2, %.2f points of utilization beside the logic" \
-        $spares $spare_area [expr {100.0 * $spare_area / $core_area}]]
+        $spare_count $spare_area [expr {100.0 * $spare_area / $core_area}]]
 }
 if {abs($utilization - $::env(LIMIT)) > $::env(TOLERANCE)} {
     error [format "check_utilization: %.2f%% is more than %s points from %s%%" $utilization $::env(TOLERANCE) $::env(LIMIT)]

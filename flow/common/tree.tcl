@@ -22,6 +22,14 @@ clock_tree_synthesis \
     -sink_clustering_size $tree(cluster_size) \
     {*}$::tree_options
 
+# A level whose tree comes out short of the latency window takes a delay
+# buffer between its clock port and the tree's root (tree(root_delay)).
+if {[info exists tree(root_delay)]} {
+    lassign $tree(root_delay) port cell
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $cell \
+        -buffer_name ${port}_root_delay -net_name ${port}_root_delay_net
+}
+
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------

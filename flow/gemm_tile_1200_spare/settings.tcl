@@ -47,3 +47,11 @@ set spares(radius)      2.7
 set recover(setup_margin) 92
 set recover(reserve)      76.0
 set recover(hold_margin)  $tree(hold_margin)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree of the first tape-out builds read 143.6 to 151.6 ps at SS, below
+# the tile's window of 150 to 230 ps (run spare_signoff), so a buffer
+# between clk and the tree's root adds to every flop's latency.
+set tree(root_delay) {clk BUFx6f_ASAP7_75t_L}
