@@ -50,6 +50,16 @@ set spares(async_reach) 40
 set spares(radius)      2.7
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The tiles' pins lead the top's registers by the tile's own latency
+# (160.9 to 169.1 ps at SS), not the planned 190 ps, so that the top's
+# flops stand at the mean arrival of all compute flops. With 190 ps they
+# stood some 20 ps after it, which flat timing read as a hold miss of
+# 1.0 ps from res_ready to u_result.outstanding[1] (run spare_signoff).
+set tree(lead)           165
+
+# ----------------------------------------------------------------------------
 # Leakage recovery
 # ----------------------------------------------------------------------------
 # One LVT spare XOR at 43 um behind an RVT x1 driver (136.1 ps) and the
