@@ -401,11 +401,11 @@ table (run spare_build, and run spare_signoff for the sign-off figures).
 Item                            Release 1.2                 Release 1.3
 ==============================  ==========================  ==========================
 Spare clusters (tile, top)      none                        18 in each tile, 31
-SLVT share (tile, top)          9.22%, 10.12%               5.48%, 8.17%
-LVT share (tile, top)           18.76%, 6.09%               15.75%, 5.54%
-Leakage at TT, tile's cells     0.0143 mW                   0.0097 mW
-Leakage at TT, top's cells      0.0171 mW                   0.0141 mW
-AHB-Lite hold from the hclk     -34.0 ps (hwrite)           20.1 ps (haddr[5])
+SLVT share (tile, top)          9.22%, 10.12%               6.98%, 4.98%
+LVT share (tile, top)           18.76%, 6.09%               15.11%, 7.20%
+Leakage at TT, tile's cells     0.0143 mW                   0.0110 mW
+Leakage at TT, top's cells      0.0171 mW                   0.0099 mW
+AHB-Lite hold from the hclk     -34.0 ps (hwrite)           20.7 ps (hwdata[4])
 pin at FF, own timing
 Scan chains 0 to 7              3,370 or 3,371 flops        3,392 or 3,393 flops
 Scan chain 8                    124 flops                   129 flops
@@ -459,37 +459,37 @@ the core's origin.
 =======  ==========  ==========  ========================================
 Cluster  Center x    Center y    Flops (clock)
 =======  ==========  ==========  ========================================
-0            50.841      19.170  scan flop (clk), scan flop (hclk), reset flop (hclk)
+0            50.841      19.170  scan flop (hclk), reset flop (hclk)
 1            84.051      19.170  scan flop (clk)
 2            50.841      54.270  scan flop (clk), scan flop (hclk), reset flop (hclk)
 3            84.051      54.270  scan flop (clk)
-4            50.841      89.910  scan flop (clk), scan flop (hclk), reset flop (clk)
-5           115.911      89.910  scan flop (clk)
+4            50.841      89.910  scan flop (clk), scan flop (hclk)
+5            50.841     125.550  scan flop (clk), reset flop (clk)
 6            84.051     125.550  scan flop (clk)
 7           117.261     125.550  scan flop (clk)
 8            17.685     196.830  scan flop (clk)
-9            25.245     368.550  scan flop (clk), reset flop (clk)
-10           32.643     113.670  scan flop (clk), scan flop (hclk), reset flop (clk)
-11           22.005      73.710  scan flop (clk), scan flop (hclk)
-12           22.005     132.570  reset flop (clk), scan flop (clk)
-13           22.005     163.890  scan flop (clk)
-14           30.483     436.590  scan flop (clk)
-15           33.615     399.870  scan flop (clk), reset flop (clk)
-16           86.589     496.530  scan flop (clk)
-17          110.727     490.050  scan flop (clk)
-18           67.959     146.610  scan flop (clk)
-19           75.735     190.890  scan flop (clk)
-20           78.543     220.590  scan flop (clk)
-21           78.813     250.290  scan flop (clk)
-22           79.191     279.450  scan flop (clk)
-23           73.683     310.770  scan flop (clk)
-24           79.191     163.890  scan flop (clk)
-25           31.941     468.990  scan flop (clk)
-26           22.383     320.490  scan flop (clk)
-27           58.725     418.770  scan flop (clk)
-28           58.725     452.790  scan flop (clk)
-29           33.615     221.670  scan flop (clk)
-30           33.615     273.510  scan flop (clk)
+9            31.779     145.530  scan flop (clk), reset flop (clk)
+10           28.647     363.150  scan flop (clk), reset flop (clk)
+11           32.913     286.470  scan flop (clk)
+12           22.005      73.170  scan flop (clk), scan flop (hclk)
+13           22.005     103.950  scan flop (clk), scan flop (hclk), reset flop (clk)
+14           22.005     163.890  scan flop (clk), reset flop (clk)
+15           33.615     440.370  scan flop (clk)
+16           33.615     401.490  scan flop (clk)
+17           85.725     495.990  scan flop (clk)
+18          110.565     490.050  scan flop (clk)
+19           67.959     145.530  scan flop (clk), reset flop (clk)
+20           73.845     202.770  scan flop (clk)
+21           78.435     228.690  scan flop (clk)
+22           78.921     260.550  scan flop (clk)
+23           70.281     283.230  scan flop (clk)
+24           73.845     311.310  scan flop (clk)
+25           79.191     162.810  scan flop (clk)
+26           24.111     469.530  scan flop (clk)
+27           23.517     334.530  scan flop (clk), reset flop (clk)
+28           58.725     417.690  scan flop (clk)
+29           32.643     254.610  scan flop (clk)
+30           63.693     108.270  scan flop (clk)
 =======  ==========  ==========  ========================================
 
 9.2 Metal-only changes
@@ -538,9 +538,9 @@ Chain  Flops   Top flops   Inverted  Tile chains, in order
 1      3,393   625         yes       1.2, 0.2, 1.3, 0.3
 2      3,392   624         no        2.0, 3.0, 2.1, 3.1
 3      3,393   625         yes       3.2, 2.2, 3.3, 2.3
-4      3,393   625         yes       4.0, 5.0, 4.1, 5.1
-5      3,392   624         no        5.2, 4.2, 5.3, 4.3
-6      3,393   625         yes       6.0, 7.0, 6.1, 7.1
+4      3,392   624         no        4.0, 5.0, 4.1, 5.1
+5      3,393   625         yes       5.2, 4.2, 5.3, 4.3
+6      3,392   624         no        6.0, 7.0, 6.1, 7.1
 7      3,393   625         yes       7.2, 6.2, 7.3, 6.3
 8      129     129         yes       none (fabric)
 =====  ======  ==========  ========  ====================================

@@ -1092,6 +1092,17 @@ stay at or above the reserve (76.0 ps tile, 136.1 ps top). Leakage at TT
 and SS, the SLVT and LVT shares and the setup-slack histogram at SS are
 reported against release 1.2.
 
+Clock trees
+-----------
+
+The tape-out tile's tree came out short of the latency window (143.6 to
+151.6 ps at SS against 150 to 230 ps), so a buffer between ``clk`` and the
+tree's root lengthens it to 160.9 to 169.1 ps. The top then feeds the tile
+pins ahead of its own registers by that latency, 165 ps, in place of the
+planned 190 ps, so that the top's flops stand at the mean clock arrival of
+all compute flops, which flat timing takes as the port budgets' reference
+(run spare_signoff).
+
 Metal-only changes
 ------------------
 

@@ -9,7 +9,7 @@ database and the core about four and a half. The stages are those of
 release 1.2, with spare insertion after global placement, the spare flops
 fixed after the tree, the bus input hold stage after the core's ECO stage,
 and leakage recovery after fill (Garret-GEMM core specification, section
-12). The figures below are those of the build on commit c91be88, after
+12). The figures below are those of the build on commit bacd7b8, after
 the changes that this record and run spare_signoff describe.
 
 1 Spare clusters
@@ -24,24 +24,24 @@ Figure                               Tile               Top
 ===================================  =================  =================
 registers                            2,750              5,112
 grid                                 6 x 3              5 x 14 (36 um)
-grid points kept                     18                 15
+grid points kept                     18                 14
 clusters added for reach             0                  22
-clusters dropped as covered          0                  6
+clusters dropped as covered          0                  5
 clusters                             18                 31
-spare cells                          216                384
-spare area                           25.19 um2          47.87 um2
-share at insertion                   1.31%              1.92%
-share of the routed logic            1.18%              1.59%
-worst reach at insertion             12.84 um           28.13 um
-worst reach, routed                  13.31 um           28.21 um
-spare flops on the chains            18                 36
-reset flops (off the chains)         0                  7
+spare cells                          216                385
+spare area                           25.19 um2          48.26 um2
+share at insertion                   1.31%              1.94%
+share of the routed logic            1.17%              1.62%
+worst reach at insertion             12.84 um           28.67 um
+worst reach, routed                  13.31 um           28.81 um
+spare flops on the chains            18                 35
+reset flops (off the chains)         0                  9
 largest distance from a center       1.97 um            1.97 um
 ===================================  =================  =================
 
 The top's clusters serve clk registers with a clk flop and hclk registers
-with an hclk flop (29 and 7). Every handshake and address-phase flop has a
-reset flop of its clock within 26.7 um (data_select_q[0], the farthest).
+with an hclk flop (28 and 7). Every handshake and address-phase flop has a
+reset flop of its clock within 27.2 um (data_select_q[5], the farthest).
 
 The first builds missed in five ways, each mended before the figures above.
 
@@ -60,6 +60,17 @@ The first builds missed in five ways, each mended before the figures above.
   u_result.skid_data[0][111] moved 7.5 um after insertion and lay 42.63 um
   from a cluster. The top's clusters are now placed for 30 um, which took
   the count from 27 to 31.
+- The tile's own latency check read 143.6 to 151.6 ps at SS, below the
+  window of 150 to 230 ps (run spare_signoff). A BUFx6f between clk and
+  the tree's root (tree(root_delay)) now gives 160.9 to 169.1 ps, and the
+  tile and then the core were built again from the tree on. Buffers of
+  other sizes and flavours gave 157.8 to 180.4 ps at the low end.
+- Flat timing then read a hold miss of 1.0 ps at SS from res_ready to
+  u_result.outstanding[1]: the top fed the tile pins 186 ps ahead of its
+  registers, about 20 ps more than the tile's latency, so its flops stood
+  after the mean arrival of all compute flops, which flat timing takes as
+  the budgets' reference. The lead is now the tile's latency (165 ps), and
+  the flat hold at SS is 19.5 ps.
 - With that reach, the drain's registers inside their region had no free
   place within reach, since regions counted as obstacles. Spares are fixed
   and stay clear of the region's own placement, so regions no longer bar
@@ -76,18 +87,18 @@ pads each input at its port until 20 ps is reached. It logged the following
 ===========  ===========  ===========  ==================================
 Input        Before       After        Cells
 ===========  ===========  ===========  ==================================
-haddr[3]     -22.1        20.4         HB4
-haddr[5]     -15.5        20.1         HB4
-hready       -29.2        25.9         HB4, HB2
-hsel         -27.9        27.5         HB4, HB1
-htrans[1]    -32.9        31.3         HB4, HB2
-hwrite       -39.7        21.8         HB4, HB2
-hwdata[13]   -36.6        27.7         HB4, HB2
-worst        -39.7        20.1         52 cells on 31 inputs
+haddr[3]     -24.9        30.1         HB4, HB1
+hready       -38.5        24.4         HB4, HB2
+hsel         -26.3        29.1         HB4, HB1
+htrans[1]    -28.2        27.2         HB4, HB1
+hwrite       -40.0        26.6         HB4, HB3
+hwdata[4]    -21.6        20.7         HB4
+hwdata[13]   -29.1        26.3         HB4, HB1
+worst        -40.0        20.7         54 cells on 31 inputs
 ===========  ===========  ===========  ==================================
 
-Setup and hold of the rest of the core did not move (81.7 ps at SS and
-9.1 ps at FF before and after, in the flow). The stage's first run stopped because the
+Setup and hold of the rest of the core did not move (65.5 ps at SS and
+6.4 ps at FF before and after, in the flow). The stage's first run stopped because the
 port nets are held against repair once buffered (RSZ-3017). The hold is now
 lifted for each insertion alone.
 
@@ -108,14 +119,14 @@ timing on the flow's extraction at SS).
 Figure                       Tile               Top
 ===========================  =================  =================
 margin                       92 ps              181 ps
-candidates                   3,270              2,995
-SLVT to RVT                  104                130
-SLVT to LVT                  25                 76
-LVT to RVT                   429                562
-kept                         2,712              2,227
+candidates                   3,660              2,391
+SLVT to RVT                  170                42
+SLVT to LVT                  82                 19
+LVT to RVT                   608                397
+kept                         2,800              1,933
 swapped cells below margin   0                  0
-setup at SS, before, after   24.4, 24.3 ps      81.7, 81.7 ps
-hold at FF, before, after    5.1, 5.1 ps        9.1, 9.1 ps
+setup at SS, before, after   38.8, 38.8 ps      65.5, 65.5 ps
+hold at FF, before, after    5.1, 5.1 ps        6.4, 8.0 ps
 ===========================  =================  =================
 
 The first tile run also swapped the LVT fill cells, which have no timing,
@@ -134,17 +145,18 @@ for release 1.2 and for the tape-out build.
 ===================  ==============  ==============  ==============  ==============
 Figure               Tile 1.2        Tile 1.3        Top 1.2         Top 1.3
 ===================  ==============  ==============  ==============  ==============
-cells                14,161          14,362          18,581          18,834
-SLVT share           9.22%           5.48%           10.12%          8.17%
-LVT share            18.76%          15.75%          6.09%           5.54%
-leakage at TT        0.0143 mW       0.0097 mW       0.0171 mW       0.0141 mW
-leakage at SS        0.1090 mW       0.0800 mW       0.1230 mW       0.1060 mW
+cells                14,161          14,463          18,581          18,328
+SLVT share           9.22%           6.98%           10.12%          4.98%
+LVT share            18.76%          15.11%          6.09%           7.20%
+leakage at TT        0.0143 mW       0.0110 mW       0.0171 mW       0.0099 mW
+leakage at SS        0.1090 mW       0.0880 mW       0.1230 mW       0.0803 mW
 ===================  ==============  ==============  ==============  ==============
 
 The core's leakage with eight tiles is thus 0.131 mW at TT in release 1.2
-and 0.092 mW in the tape-out build, 30% less. The top recovers less than
-the tile, since its margin of 181 ps leaves most of its SLVT cells as they
-are. The stage's own leakage figures (6_2_recover.log) differ from the
+and 0.098 mW in the tape-out build, 26% less. Besides the swaps, the top
+ended with fewer SLVT cells before recovery (5.31%) than release 1.2, as
+its ECO stage now times the tile and SRAM views, while the tile's tree
+buffer left more SLVT cells in the tile (8.73% before recovery). The stage's own leakage figures (6_2_recover.log) differ from the
 measurement above, whose method, the same for both releases, the
 comparison uses. The difference was not traced.
 
@@ -155,17 +167,17 @@ the following table for the bins around the margins.
 ==========  ===========  ===========  ===========  ===========
 Bin (ps)    Tile before  Tile after   Top before   Top after
 ==========  ===========  ===========  ===========  ===========
-20 to 40    41           41           0            0
-40 to 60    157          158          0            0
-60 to 80    208          209          0            0
-80 to 100   218          288          3            3
-100 to 120  234          235          81           81
-120 to 140  133          106          235          237
-140 to 160  76           83           164          163
-160 to 180  32           92           136          136
-180 to 200  270          251          194          302
-200 to 220  311          397          143          182
-220 to 240  222          163          191          243
+20 to 40    2            2            0            0
+40 to 60    41           41           0            0
+60 to 80    198          199          9            9
+80 to 100   264          376          82           82
+100 to 120  225          264          125          125
+120 to 140  195          137          138          138
+140 to 160  110          90           205          205
+160 to 180  47           93           198          198
+180 to 200  412          398          188          251
+200 to 220  155          223          239          216
+220 to 240  233          142          168          168
 ==========  ===========  ===========  ===========  ===========
 
 No endpoint moved into a bin below its level's margin. The ends that
