@@ -99,3 +99,12 @@ release_1_2,gemm_tile_1200,signoff,30.6,0.0,4.2,,0,2149.2
 release_1_2,gemm_core_1200,signoff,27.5,0.0,9.0,,0,3037.4
 ci_grade3,ci,ci,,,,,,
 grade_sim_trace,gemm_core_1200,simulation,,,,,,
+input_hold,gemm_core_1200,analysis,,,,,,
+spare_cost,scratch,estimate,,,,,,
+spare_build,gemm_tile_1200_spare,final,38.8,0.0,5.1,,0,
+spare_build,gemm_core_1200_spare,final,65.5,0.0,8.0,,0,
+spare_signoff,gemm_tile_1200_spare,signoff,36.7,0.0,3.0,,0,2176.1
+spare_signoff,gemm_core_1200_spare,signoff,67.5,0.0,5.4,,0,3019.4
+spare_trial,gemm_tile_1200_spare_trial,signoff,36.7,0.0,3.0,,0,
+spare_trial,gemm_core_1200_spare_trial,signoff,67.5,0.0,5.4,,0,
+spare_checks_bad,gemm_tile_1200_spare,checks,,,,,,

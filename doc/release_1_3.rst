@@ -1,0 +1,127 @@
+=======================
+Garret-GEMM release 1.3
+=======================
+
+1 Release
+=========
+
+Release 1.3 is the tape-out build of the 1200 MHz grade. It has release
+1.2's RTL, function, clocks and budgets, and is placed and routed anew at
+both levels, ``gemm_tile_1200_spare`` and ``gemm_core_1200_spare``, with
+spare cells for metal-only changes after tape-out, leakage recovery, and
+hold delay on the AHB-Lite inputs (Garret-GEMM core specification, section
+12, and Garret-GEMM design review, section "Review of the tape-out build",
+rows U1 to U11). Sign-off's frozen check holds the outline, ports, pins and
+pin order of both levels against release 1.2's, so the build drops into
+release 1.2's place on the chip. Releases 1.0, 1.1 and 1.2 are unchanged
+and still build from their own scripts. What differs at the chip's
+boundary is given in the Garret-GEMM chip integration notes, section 9.
+
+The figures below come from the sign-off runs, own checks and trials of the
+working build on commit 40801b6 (runs spare_build, spare_signoff and
+spare_trial). ``make signoff`` from a clean checkout, which builds releases
+1.0 to 1.3 in turn, was not yet run for this release, so the release has no
+run record of that kind and its commit is not yet fixed.
+
+::
+
+  SIGNOFF PASS gemm_tile_1200_spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS gemm_core_1200_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The SRAM-based timing, power and IR figures are estimates, as for the
+earlier releases.
+
+.. image:: images/gemm_core_1200_spare_layout.png
+   :alt: Routed core of the tape-out build
+   :width: 240px
+
+2 Measured targets
+==================
+
+The targets of the specification and the figures of releases 1.2 and 1.3
+are listed in the following table, release 1.2's from run grade_signoff
+and release 1.3's from run spare_signoff.
+
+==================================  ====================  ====================  ====================
+Target                              Required              Release 1.2           Release 1.3
+==================================  ====================  ====================  ====================
+Setup at SS (tile, core, flat)      833 ps clock          +30.6, +27.5, +31.9   +36.7, +67.5, +38.8
+Hold at FF (tile, core, flat)       8 ps uncertainty      +4.2, +9.0, +5.6      +3.0, +5.4, +6.5
+Tile clock latency at SS            150 to 230 ps         157.0 to 161.4 ps     160.9 to 169.1 ps
+Skew, adjacent pins, insertion      100, 15, 595 ps       23.1, 1.3, 408.1 ps   49.7, 1.2, 418.3 ps
+Utilization at floorplan            58%, 53%              57.84%, 53.07%        57.84%, 53.07%
+Channels, keep-out                  10 um, empty          2.19 um, empty        2.19 um, empty
+SLVT share (tile, top)              at most 32%           9.22%, 10.12%         6.98%, 4.98%
+Static IR drop (tile, top, both)    1%, 2%, 3%            0.31, 0.88, 1.19%     0.38, 0.88, 1.26%
+Tile views against flat             within 10 ps          2.3, 1.4, 0.8 ps      2.1, 1.1, 0.8 ps
+Cells                               about 140,000         131,869               134,032
+Spares (tile, top)                  at least 1%           none                  1.17%, 1.62%
+Register reach (tile, top)          15 um, 40 um          none                  13.31, 28.81 um
+Recovered cells at sign-off         reserve 76.0, 136.1   none                  80.3, 167.4 ps
+AHB-Lite hold from the hclk pin     1.1's or better       -34.0 ps              +20.7 ps (flow)
+Power, workload at TT               none                  168.3 mW              167.7 mW
+Coverage, mutants                   90%, 85%              100%, 27 and 29 of    100%, core 27 of 30,
+                                                          30                    tile 29 of 30
+==================================  ====================  ====================  ====================
+
+3 Leakage
+=========
+
+Leakage of each level's own cells at TT and SS, measured on the final
+layouts with ``scripts/leakage.tcl`` (run spare_build), is listed in the
+following table.
+
+============  ==============  ==============  ==============  ==============
+Corner        Tile 1.2        Tile 1.3        Top 1.2         Top 1.3
+============  ==============  ==============  ==============  ==============
+TT            0.0143 mW       0.0110 mW       0.0171 mW       0.0099 mW
+SS            0.1090 mW       0.0880 mW       0.1230 mW       0.0803 mW
+============  ==============  ==============  ==============  ==============
+
+The core with its eight tiles leaks 0.098 mW at TT, 26% less than release
+1.2's 0.131 mW. Recovery kept every cell on a path below its margin
+(92 ps tile, 181 ps top), so a later metal-only change can add one spare
+gate to any recovered path.
+
+4 Findings of the release 1.2 review
+====================================
+
+- H1, README. The README keeps the design, the picture, the releases,
+  one targets table, the open items and the commands. Each release's
+  history and tables stand in its release document.
+- H2, CI. Bench, coverage and mutants run once for each distinct RTL and
+  bench (four runs in place of five), beside the flow, and each level's
+  early sign-off starts once its placed DEF is written. The tape-out
+  levels are in, with their early runs. The time of CI alone is given in
+  section 6.
+- H3, grade simulation miss. The passes at 941 ps came from where the
+  clk edges fell at the resets, not from margin, and the design writes no
+  pass between the fabric reset's release and the first START
+  (runs/grade_sim.rst, section 3). The target stays a listed miss.
+- H4, bus input hold. The AHB-Lite inputs lost release 1.0's hold cells,
+  not clock arrival (run input_hold). The tape-out core pads them at their
+  ports to at least 20 ps from the hclk pin at FF in its own timing
+  (20.7 ps, run spare_build). Release 1.1's best input had 18.4 ps.
+
+5 Open items
+============
+
+- ``make signoff`` from a clean checkout, which builds releases 1.0 to 1.3
+  and gives the release its commit and run record, was not run yet.
+- The AHB-Lite hold from the hclk pin was measured in the flow's timing,
+  not in the tape-out core's Liberty view.
+- The open items of release 1.2 hold as well (Garret-GEMM release 1.2,
+  section 5), among them the listed miss of ``make gemm_core_1200-sim``.
+- Not run: a trial with the slowest spare at the full reach, a trial that
+  takes a spare flop, dynamic IR drop, test pattern generation and antenna
+  checks.
+
+6 Commands and CI
+=================
+
+``make signoff-1.3`` builds the tape-out levels after release 1.2, signs
+them off, runs their own checks, the spoiled-input checks, the metal-only
+trials and the views. ``make spare-TARGET`` runs a target of the tile and
+core rules on the tape-out levels (spare-gemm_core-final,
+spare-own-checks, spare-views into build/views-1.3). ``make
+spare-trials`` runs both metal-only trials with their sign-off.

@@ -1,0 +1,122 @@
+Sign-off of the tape-out build
+==============================
+
+Run spare_signoff was the whole sign-off of both tape-out levels in the
+working build folder, ``signoff run signoff/gemm_tile_1200_spare.toml`` and
+``signoff run signoff/gemm_core_1200_spare.toml``, each with ``--record`` and
+its own ``--out``, followed by the project's own checks (``make
+spare-own-checks THREADS=8``), the metal-only trials (run spare_trial) and
+the views. It took four builds of the tile from its recovery or its tree
+on, and five of the core, to pass, as section 1 tells.
+
+1 Runs that failed
+------------------
+
+The first tile run passed every check but ``record``, since
+runs/signoff.csv had no row for the new level, and the repeat with
+``--record`` passed. The first core run failed ``levels`` and ``record``:
+the tile's repeat had emptied its report folder while the core's run read
+it, and the core had no row either. Neither needed a change of the design.
+
+The recovery check then failed on both levels of that build. Timed on
+sign-off's extraction, five tile cells that recovery had swapped at
+89.1 ps lay at 75.8 ps, below the reserve of 76.0 ps, and one core cell on
+the job crossing's bound lay at 131.1 ps against 136.1 ps.
+
+::
+
+  FAIL g_row\[2\].g_col\[6\].u_pe._231_: 75.8 ps at sign-off, 89.1 ps in the flow, reserve 76.0 ps
+  recovery: 661 swapped cells, worst 75.8 ps at sign-off, reserve 76.0 ps, largest flow-to-sign-off gap 15.6 ps
+  FAIL u_control.u_job_crossing._31_: 131.1 ps at sign-off, 152.8 ps in the flow, reserve 136.1 ps
+  recovery: 834 swapped cells, worst 131.1 ps at sign-off, reserve 136.1 ps, largest flow-to-sign-off gap 44.3 ps
+
+The gap between the flow's slack and sign-off's on the swapped cells was
+thus 15.6 ps in the tile and 44.3 ps in the top, more than the 8 and 13 ps
+that the design review had measured on release 1.2's endpoints (row U5).
+The margins were raised to 76.0 + 15.6 = 92 ps and 136.1 + 44.3 = 181 ps
+(commit ea461d0), and both levels were built again from their recovery
+stage on. The tile's new recovery swapped 558 cells instead of 660.
+
+The core, built anew on the new tile views, then failed the spare check:
+u_result.skid_data[0][111] had moved 7.5 um after insertion and lay
+42.63 um from a cluster. The top's clusters are now placed for 30 um
+(commit c91be88, run spare_build).
+
+The own checks then failed twice. The tile's clock latency read 143.6 to
+151.6 ps at SS against the window of 150 to 230 ps. A buffer between clk
+and the tree's root took it to 160.9 to 169.1 ps (commit 40801b6). Flat
+timing of that build then read a hold miss at SS and TT in func and
+capture mode.
+
+::
+
+  u_result.outstanding[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  514.8  513.8   -1.0 (VIOLATED)
+  flat func SS: setup WNS 38.8 ps, hold WNS -1.0 ps (at least 0)
+
+The core's own sign-off read 23.1 ps on that path. Flat timing takes the
+register nearest the mean clock arrival of all compute flops, nearly all
+of them in the tiles, as the reference of the port budgets, and the top
+fed the tile pins 186 ps ahead of its own registers, about 20 ps more
+than the tile's latency, so the top's flops stood after that reference.
+The lead is now the tile's latency, 165 ps (commit bacd7b8), which gave a
+flat hold of 19.5 ps at SS and 6.5 ps at FF, and a skew of 49.7 ps where
+the previous core had 67.7 ps.
+
+2 Results
+---------
+
+Both levels ended SIGNOFF PASS, the tile on commit 40801b6 and the core on
+commit bacd7b8.
+
+::
+
+  SIGNOFF PASS gemm_tile_1200_spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS gemm_core_1200_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen check held ports, pins, pin order and outline against release
+1.2's tile and core with no change. Every own check passed (``make
+spare-own-checks``, exit status 0 in 19 minutes), and ``make spare-views``
+wrote and read back the views in build/views-1.3. The main figures are
+listed in the following table against release 1.2's (run grade_signoff).
+
+============================  ==================  ==================
+Figure                        Release 1.2         Release 1.3
+============================  ==================  ==================
+Tile setup at SS, func        +30.6 ps            +36.7 ps
+Tile hold at FF, func         +4.2 ps             +3.0 ps
+Core setup at SS, func        +27.5 ps            +67.5 ps
+Core hold at FF, func         +9.0 ps             +5.4 ps
+Flat setup at SS, hold at FF  +31.9, +5.6 ps      +38.8, +6.5 ps
+Tile clock latency at SS      157.0 to 161.4 ps   160.9 to 169.1 ps
+Skew, insertion at SS         23.1, 408.1 ps      49.7, 418.3 ps
+Adjacent tile clock pins      1.3 ps              1.2 ps
+Tile views against flat       2.3, 1.4, 0.8 ps    2.1, 1.1, 0.8 ps
+SLVT share (tile, top)        9.22%, 10.12%       6.98%, 4.98%
+IR drop (tile, top, both)     0.31, 0.88, 1.19%   0.38, 0.88, 1.26%
+Cells                         131,869             134,032
+Tile power, own run           7.68 mW             7.66 mW
+Core power, test=workload     168.3 mW            167.7 mW
+Spares (tile, top)            none                1.17%, 1.62%
+Spare reach (tile, top)       none                13.31, 28.81 um
+Recovery, worst at sign-off   none                80.3, 167.4 ps
+============================  ==================  ==================
+
+The recovery check timed every swapped cell on sign-off's extraction: the
+tile's 860 swapped cells kept at least 80.3 ps against a reserve of
+76.0 ps (largest gap to the flow 13.5 ps), and the top's 458 at least
+167.4 ps against 136.1 ps (20.7 ps). The tile's worst setup path runs
+from a PE's product register to its sum register through SLVT cells that
+recovery left, as it lies below the margin. The tile's worst hold at FF
+(3.0 ps) is an abutment input from psum_in to north_sum, whose minimum
+input delay is -16 ps (specification, section 11).
+
+Scan shift through every chain of both levels' final netlists passed with
+the spare flops in (``make spare-gemm_tile-scan-shift``,
+``spare-gemm_core-scan-shift``, 256 bits a chain). The spare check failed
+on a copy of the routed tile with one spare moved and one input untied,
+and the recovery check on the tile's swap list with the worst path's start
+flop added (``make spare-check-spares-bad``, ``spare-check-recovery-bad``).
+
+Not run: ``make signoff`` from a clean checkout for this release, so these
+figures come from the working build folder, whose stages were rebuilt as
+their inputs changed.

@@ -20,54 +20,64 @@ Each release is named by the commit its figures come from and the record of
 the run that made them, as listed in the following table. Release 1.1 adds
 the PROGRESS register to release 1.0 as an ECO and is the current 941 ps
 release. Release 1.2 is release 1.1 built anew at 833 ps in the same
-outlines and pins. Each document holds its release's history and details.
+outlines and pins, and release 1.3 is its tape-out build, with spare cells
+for metal-only changes and leakage recovery. Each document holds its
+release's history and details.
 
 | Release | Commit of the figures | Run record | Verdict | Document |
 |---|---|---|---|---|
 | 1.0 | f01d797 | runs/release.rst (run release) | SIGNOFF PASS, gemm_tile and gemm_core | [Garret-GEMM release 1.0](doc/release_1_0.rst) |
 | 1.1 | 512193c | runs/release_1_1b.rst (run release_1_1b) | SIGNOFF PASS, gemm_core_progress | [Garret-GEMM release 1.1](doc/release_1_1.rst) |
 | 1.2 | 24969af | runs/release_1_2.rst (run release_1_2) | SIGNOFF PASS, gemm_tile_1200 and gemm_core_1200 | [Garret-GEMM release 1.2](doc/release_1_2.rst) |
+| 1.3 | not yet fixed (working build of bacd7b8) | runs/spare_signoff.rst (run spare_signoff); no clean-checkout run yet | SIGNOFF PASS, gemm_tile_1200_spare and gemm_core_1200_spare, in the working build | [Garret-GEMM release 1.3](doc/release_1_3.rst) |
 
 Run release_1_2 built all three releases from a clean checkout of 24969af
 with exit status 0.
-Later commits add release 1.1's bench at 833 ps (runs/grade_sim.rst), run
-CI's sign-off steps three at a time, and add records, documents and files
-of further levels. They change no RTL, constraint or layout script of these
-releases.
+Later commits add the tape-out build's levels. They change no RTL or
+constraint of the earlier releases. The layout scripts that those share
+gained steps that only the tape-out levels' settings switch on (a buffer
+at the tile's clock root, the final stage's name), and the utilization
+check reports spares where there are any. Whether releases 1.0 to 1.2
+still rebuild byte for byte is for the next clean-checkout run to show.
 
 ## Targets
 
 The targets are listed in the following table with the figures of runs
-release (1.0), release_1_1b (1.1) and grade_signoff (1.2). The core's
+release (1.0), release_1_1b (1.1), grade_signoff (1.2) and spare_signoff
+(1.3, working build). The core's
 timing, power and IR figures rest on typical-only SRAM views and are
 estimates.
 
-| Target | Required | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| Setup at SS (tile, core, flat) | 941 ps, 833 ps at 1200 MHz | +42.5, +81.8, +44.3 ps | +42.5, +81.6, +44.3 ps | +30.6, +27.5, +31.9 ps |
-| Hold at FF (tile, core, flat) | 8 ps uncertainty | +7.25, +14.0, +8.1 ps | +7.25, +8.0, +8.1 ps | +4.2, +9.0, +5.6 ps |
-| Fabric clock, scan shift, port budgets | 2.0 ns, 5.0 ns, 380 ps, 1.0 ns | met | met | met |
-| Tile clock latency at SS | 150 to 230 ps | 162.1 to 171.2 ps | 162.1 to 171.2 ps | 157.0 to 161.4 ps |
-| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 38.8, 1.2, 400.1 ps | 38.8, 1.2, 400.1 ps | 23.1, 1.3, 408.1 ps |
-| Utilization at floorplan (tile, top) | 58%, 53% | 58.05%, 53.00% | 58.05%, 53.00% | 57.84%, 53.07% |
-| Channels, keep-out | 10 um, nothing on M1 to M5 | 2.19 um, none | 2.19 um, none | 2.19 um, none |
-| SLVT share (tile, top) | at most 32% | 0%, 0% | 0%, 0% | 9.22%, 10.12% |
-| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.30%, 0.79%, 1.09% | 0.30%, 0.79%, 1.09% | 0.31%, 0.88%, 1.19% |
-| Tile Liberty against flat (SS, TT, FF) | within 10 ps | 1.9, 1.2, 0.8 ps | 1.9, 1.2, 0.8 ps | 2.3, 1.4, 0.8 ps |
-| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | 96.2% | 96.2% |
-| Cells routed | about 140,000 | 139,162 | 139,533 | 131,869 |
-| Core power, workload at TT | none | 156.7 mW | 156.7 mW | 168.3 mW |
-| Coverage, mutants caught | 90%, 85% | 100%, tile 96.7%, core 90.0% | 100%, core 27 of 30 and 20 of 20 | 100%, core 27 of 30 and 20 of 20, tile 29 of 30 |
+| Target | Required | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| Setup at SS (tile, core, flat) | 941 ps, 833 ps at 1200 MHz | +42.5, +81.8, +44.3 ps | +42.5, +81.6, +44.3 ps | +30.6, +27.5, +31.9 ps | +36.7, +67.5, +38.8 ps |
+| Hold at FF (tile, core, flat) | 8 ps uncertainty | +7.25, +14.0, +8.1 ps | +7.25, +8.0, +8.1 ps | +4.2, +9.0, +5.6 ps | +3.0, +5.4, +6.5 ps |
+| Fabric clock, scan shift, port budgets | 2.0 ns, 5.0 ns, 380 ps, 1.0 ns | met | met | met | met |
+| Tile clock latency at SS | 150 to 230 ps | 162.1 to 171.2 ps | 162.1 to 171.2 ps | 157.0 to 161.4 ps | 160.9 to 169.1 ps |
+| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 38.8, 1.2, 400.1 ps | 38.8, 1.2, 400.1 ps | 23.1, 1.3, 408.1 ps | 49.7, 1.2, 418.3 ps |
+| Utilization at floorplan (tile, top) | 58%, 53% | 58.05%, 53.00% | 58.05%, 53.00% | 57.84%, 53.07% | 57.84%, 53.07% |
+| Channels, keep-out | 10 um, nothing on M1 to M5 | 2.19 um, none | 2.19 um, none | 2.19 um, none | 2.19 um, none |
+| SLVT share (tile, top) | at most 32% | 0%, 0% | 0%, 0% | 9.22%, 10.12% | 6.98%, 4.98% |
+| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.30%, 0.79%, 1.09% | 0.30%, 0.79%, 1.09% | 0.31%, 0.88%, 1.19% | 0.38%, 0.88%, 1.26% |
+| Tile Liberty against flat (SS, TT, FF) | within 10 ps | 1.9, 1.2, 0.8 ps | 1.9, 1.2, 0.8 ps | 2.3, 1.4, 0.8 ps | 2.1, 1.1, 0.8 ps |
+| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | 96.2% | 96.2% | 96.2% |
+| Cells routed | about 140,000 | 139,162 | 139,533 | 131,869 | 134,032 |
+| Spares, reach (tile, top) | at least 1%, 15 and 40 um | none | none | none | 1.17%, 1.62%, 13.3 and 28.8 um |
+| Leakage at TT, core with tiles | none | | | 0.131 mW | 0.098 mW |
+| Core power, workload at TT | none | 156.7 mW | 156.7 mW | 168.3 mW | 167.7 mW |
+| Coverage, mutants caught | 90%, 85% | 100%, tile 96.7%, core 90.0% | 100%, core 27 of 30 and 20 of 20 | 100%, core 27 of 30 and 20 of 20, tile 29 of 30 | 100%, core 27 of 30 and 20 of 20, tile 29 of 30 |
 
 ## Open items
 
 Nothing stands in signoff/pending. The following are known and left as they
 are, with their figures in the release documents.
 
+- Release 1.3 has not yet been built by `make signoff` from a clean checkout, so it has no release commit or run record.
+
 - Three core mutants and one tile mutant survive the sign-off draw, caught by checks inside the units (runs/mutants.rst).
 - Three reset crossings of scheme "other" are taken on their reasons (Garret-GEMM core specification, section 7).
 - The core's Liberty views read the reset ports up to 260.5 ps (1.1) and 251.6 ps (1.2) optimistic at SS, so the chip must time the resets from the netlist and SPEF.
-- The grade core's Liberty view asks that `hready` change no sooner than 37.2 ps after the hclk edge at its pin (Garret-GEMM chip integration notes, section 8).
+- The grade core's Liberty view asks that `hready` change no sooner than 37.2 ps after the hclk edge at its pin (Garret-GEMM chip integration notes, section 8). The tape-out core pads the AHB-Lite inputs to 20.7 ps in its own timing, and its view was not measured for this.
 - The shift-mode comparison of the tile views covers only the ungated ports.
 - Release 1.1's stages up to detailed routing time about 65 ps more pessimistic than sign-off at the top.
 - The locked bench has two listed misses, test=progress with a late START synchronizer (runs/late_sync.rst) and test=reset_fabric at 833 ps (`make gemm_core_1200-sim`, runs/grade_sim.rst).
@@ -97,20 +107,22 @@ whole run ends SIGNOFF PASS.
 |---|---|
 | `make` (`make place`) | every level from RTL through detailed placement into `build/` |
 | `make ci` | every level through global placement, with the flow checks and floorplan targets |
-| `make signoff` | `signoff-1.0`, `signoff-1.1` and `signoff-1.2` in turn: each level to GDS, its whole sign-off run, own checks and views, failing at the end if any failed |
+| `make signoff` | `signoff-1.0` to `signoff-1.3` in turn: each level to GDS, its whole sign-off run, own checks and views, and release 1.3's metal-only trials, failing at the end if any failed |
+| `make spare-TARGET`, `make spare-trials` | a target on the tape-out levels, and the metal-only trials with their sign-off |
 
 The thread count is pinned at 8 (`THREADS`, `SIGNOFF_CORES`), so that runs
 repeat exactly. Stages are redone when the content of their inputs changes.
 Each release document lists its own targets.
 
-The test command is `bash .ci/run`. It runs the tile flow through global
-placement with its checks, the equivalence check, the simulator runs of
-both releases (release 1.1's also with synchronizers that resolve late and
-with the pass count preset near its end), the top through placement on the
-tile's views, the release 1.1 synthesis, the floorplan checks of both
-levels, the grade's tile through global placement with its checks and
-equivalence and its core through placement, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels of both grades and on the
-release 1.1 configuration, and `signoff run --early` on both levels of both
-grades, the sign-off runs three at a time. Its run times are given in the
-release documents.
+The test command is `bash .ci/run`. It runs `signoff run --only
+lock,design,bench,coverage,mutants` once for each distinct RTL and bench
+(release 1.0's tile and core, release 1.1's core, and the tile on release
+1.1's bench) beside the flow: the tile flow through global placement with
+its checks and equivalence, the simulator runs of both releases (release
+1.1's also with synchronizers that resolve late and with the pass count
+preset near its end), the top through placement on the tile's views, the
+release 1.1 synthesis, the floorplan checks, the grade's and the tape-out
+build's tiles through global placement with their checks and equivalence
+and their cores through placement, and `signoff run --early` on each of
+the six layout levels as soon as its placed DEF is written. Its run times
+are given in the release documents.
