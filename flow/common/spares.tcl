@@ -415,6 +415,10 @@ foreach place $places {
 }
 write_spare_map $run_dir/$stage.spares
 
+# Cells made here are joined to the supply by the grid's connection rules,
+# as those that the repairs add are.
+global_connect
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
