@@ -108,3 +108,4 @@ spare_signoff,gemm_core_1200_spare,signoff,67.5,0.0,5.4,,0,3019.4
 spare_trial,gemm_tile_1200_spare_trial,signoff,36.7,0.0,3.0,,0,
 spare_trial,gemm_core_1200_spare_trial,signoff,67.5,0.0,5.4,,0,
 spare_checks_bad,gemm_tile_1200_spare,checks,,,,,,
+ci_spare,ci,ci,,,,,,

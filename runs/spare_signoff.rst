@@ -120,3 +120,19 @@ flop added (``make spare-check-spares-bad``, ``spare-check-recovery-bad``).
 Not run: ``make signoff`` from a clean checkout for this release, so these
 figures come from the working build folder, whose stages were rebuilt as
 their inputs changed.
+
+3 After the supply fix
+----------------------
+
+CI on commit 64717bd (run ci_spare, a clean clone with an empty HOME,
+nothing else running) passed 45 of 46 steps in 616 s and failed the
+tape-out tile's supply check on its placed database: the spares made by
+the insertion stage had no VDD or VSS connection until fill. The insertion
+stage now applies the grid's connection rules (commit f75d69a). The
+rebuilt tile's final DEF is byte for byte the one signed off above
+(sha256 9e1c9648...). The rebuilt core's final DEF differs (7358d090...
+against 18fae59a...), and its recovery swapped 402 cells in place of 458.
+Its whole sign-off was started and stopped unfinished when the session
+ended, so the core figures above belong to the core before the fix, and
+the rebuilt core, its own checks and its trial's change list are not yet
+checked.
