@@ -31,19 +31,19 @@ gemm_core_1200,timed_endpoints,43816
 gemm_core_1200,wire_length_um,362304
 gemm_core_1200_spare,bench_accept_pct,96.2
 gemm_core_1200_spare,bench_cycles,1376
-gemm_core_1200_spare,cell_area_um2,3019.42
+gemm_core_1200_spare,cell_area_um2,3019.93
 gemm_core_1200_spare,core_area_um2,82574.4
 gemm_core_1200_spare,die_area_um2,84012.3
 gemm_core_1200_spare,excepted_endpoints,2980
 gemm_core_1200_spare,exceptions,10
-gemm_core_1200_spare,hold_slack_ns,0.005445
+gemm_core_1200_spare,hold_slack_ns,0.008086
 gemm_core_1200_spare,max_delays_ns,5.833
 gemm_core_1200_spare,period_ns,0.833
-gemm_core_1200_spare,power_mw,167.742
-gemm_core_1200_spare,setup_slack_ns,0.067516
+gemm_core_1200_spare,power_mw,167.665
+gemm_core_1200_spare,setup_slack_ns,0.071526
 gemm_core_1200_spare,synth_cells,11739
 gemm_core_1200_spare,timed_endpoints,43922
-gemm_core_1200_spare,wire_length_um,363308
+gemm_core_1200_spare,wire_length_um,362942
 gemm_core_progress,bench_accept_pct,96.2
 gemm_core_progress,bench_cycles,1376
 gemm_core_progress,cell_area_um2,3390.2
