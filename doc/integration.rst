@@ -395,21 +395,33 @@ release. ``make spare-views`` writes its views into ``build/views-1.3``,
 with the same files as section 1, and reads them back.
 
 What differs from release 1.2 at the boundary is listed in the following
-table (run spare_build, and run spare_signoff for the sign-off figures).
+table (runs spare_build and spare_signoff, section 3, on the core of
+commit 70cb576; the Liberty views' hold by ``scripts/view_input_hold.tcl``
+on the FF views of both releases).
 
 ==============================  ==========================  ==========================
 Item                            Release 1.2                 Release 1.3
 ==============================  ==========================  ==========================
 Spare clusters (tile, top)      none                        18 in each tile, 31
-SLVT share (tile, top)          9.22%, 10.12%               6.98%, 4.98%
-LVT share (tile, top)           18.76%, 6.09%               15.11%, 7.20%
+SLVT share (tile, top)          9.22%, 10.12%               6.98%, 3.28%
+LVT share (tile, top)           18.76%, 6.09%               15.11%, 6.78%
 Leakage at TT, tile's cells     0.0143 mW                   0.0110 mW
-Leakage at TT, top's cells      0.0171 mW                   0.0099 mW
-AHB-Lite hold from the hclk     -34.0 ps (hwrite)           20.7 ps (hwdata[4])
+Leakage at TT, top's cells      0.0171 mW                   0.0076 mW
+AHB-Lite hold from the hclk     -34.0 ps (hwrite)           21.4 ps (hwdata[3])
 pin at FF, own timing
+AHB-Lite hold from the hclk     -37.2 ps (hready)           19.9 ps (hwdata[6])
+pin at FF, Liberty view
 Scan chains 0 to 7              3,370 or 3,371 flops        3,392 or 3,393 flops
 Scan chain 8                    124 flops                   129 flops
 ==============================  ==========================  ==========================
+
+The own timing is the input stage's, on the flow's extraction before
+fill and recovery. The Liberty view of release 1.3 thus asks that no
+AHB-Lite input change sooner than 19.9 ps after the hclk edge at the
+core's pin (``hwdata[6]``; 20.2 ps for ``hwdata[3]``), 0.1 ps less than
+the stage's aim of 20 ps.
+The inputs ``htrans[0]`` and ``hwdata[31:16]`` have no hold check: the
+core does not read them.
 
 9.1 Spare cells
 ---------------
@@ -473,7 +485,7 @@ Cluster  Center x    Center y    Flops (clock)
 11           32.913     286.470  scan flop (clk)
 12           22.005      73.170  scan flop (clk), scan flop (hclk)
 13           22.005     103.950  scan flop (clk), scan flop (hclk), reset flop (clk)
-14           22.005     163.890  scan flop (clk), reset flop (clk)
+14           22.005     163.890  reset flop (clk), scan flop (clk)
 15           33.615     440.370  scan flop (clk)
 16           33.615     401.490  scan flop (clk)
 17           85.725     495.990  scan flop (clk)

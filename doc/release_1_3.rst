@@ -45,20 +45,21 @@ and release 1.3's from run spare_signoff.
 ==================================  ====================  ====================  ====================
 Target                              Required              Release 1.2           Release 1.3
 ==================================  ====================  ====================  ====================
-Setup at SS (tile, core, flat)      833 ps clock          +30.6, +27.5, +31.9   +36.7, +67.5, +38.8
-Hold at FF (tile, core, flat)       8 ps uncertainty      +4.2, +9.0, +5.6      +3.0, +5.4, +6.5
+Setup at SS (tile, core, flat)      833 ps clock          +30.6, +27.5, +31.9   +36.7, +71.5, +38.8
+Hold at FF (tile, core, flat)       8 ps uncertainty      +4.2, +9.0, +5.6      +3.0, +8.1, +6.5
 Tile clock latency at SS            150 to 230 ps         157.0 to 161.4 ps     160.9 to 169.1 ps
-Skew, adjacent pins, insertion      100, 15, 595 ps       23.1, 1.3, 408.1 ps   49.7, 1.2, 418.3 ps
+Skew, adjacent pins, insertion      100, 15, 595 ps       23.1, 1.3, 408.1 ps   46.7, 0.6, 416.6 ps
 Utilization at floorplan            58%, 53%              57.84%, 53.07%        57.84%, 53.07%
 Channels, keep-out                  10 um, empty          2.19 um, empty        2.19 um, empty
-SLVT share (tile, top)              at most 32%           9.22%, 10.12%         6.98%, 4.98%
+SLVT share (tile, top)              at most 32%           9.22%, 10.12%         6.98%, 3.28%
 Static IR drop (tile, top, both)    1%, 2%, 3%            0.31, 0.88, 1.19%     0.38, 0.88, 1.26%
-Tile views against flat             within 10 ps          2.3, 1.4, 0.8 ps      2.1, 1.1, 0.8 ps
-Cells                               about 140,000         131,869               134,032
+Tile views against flat             within 10 ps          2.3, 1.4, 0.8 ps      2.2, 1.2, 0.8 ps
+Cells                               about 140,000         131,869               134,073
 Spares (tile, top)                  at least 1%           none                  1.17%, 1.62%
 Register reach (tile, top)          15 um, 40 um          none                  13.31, 28.81 um
-Recovered cells at sign-off         reserve 76.0, 136.1   none                  80.3, 167.4 ps
-AHB-Lite hold from the hclk pin     1.1's or better       -34.0 ps              +20.7 ps (flow)
+Recovered cells at sign-off         reserve 76.0, 136.1   none                  80.3, 139.0 ps
+AHB-Lite hold from the hclk pin     20 ps (section 12)    -34.0, -37.2 ps       +21.4, +19.9 ps
+(own timing, FF view)
 Power, workload at TT               none                  168.3 mW              167.7 mW
 Coverage, mutants                   90%, 85%              100%, 27 and 29 of    100%, core 27 of 30,
                                                           30                    tile 29 of 30
@@ -68,17 +69,17 @@ Coverage, mutants                   90%, 85%              100%, 27 and 29 of    
 =========
 
 Leakage of each level's own cells at TT and SS, measured on the final
-layouts with ``scripts/leakage.tcl`` (run spare_build), is listed in the
-following table.
+layouts with ``scripts/leakage.tcl`` (run spare_build for the tile, run
+spare_signoff, section 3, for the top), is listed in the following table.
 
 ============  ==============  ==============  ==============  ==============
 Corner        Tile 1.2        Tile 1.3        Top 1.2         Top 1.3
 ============  ==============  ==============  ==============  ==============
-TT            0.0143 mW       0.0110 mW       0.0171 mW       0.0099 mW
-SS            0.1090 mW       0.0880 mW       0.1230 mW       0.0803 mW
+TT            0.0143 mW       0.0110 mW       0.0171 mW       0.0076 mW
+SS            0.1090 mW       0.0880 mW       0.1230 mW       0.0664 mW
 ============  ==============  ==============  ==============  ==============
 
-The core with its eight tiles leaks 0.098 mW at TT, 26% less than release
+The core with its eight tiles leaks 0.096 mW at TT, 27% less than release
 1.2's 0.131 mW. Recovery kept every cell on a path below its margin
 (92 ps tile, 181 ps top), so a later metal-only change can add one spare
 gate to any recovered path.
@@ -101,15 +102,18 @@ gate to any recovered path.
 - H4, bus input hold. The AHB-Lite inputs lost release 1.0's hold cells,
   not clock arrival (run input_hold). The tape-out core pads them at their
   ports to at least 20 ps from the hclk pin at FF in its own timing
-  (20.7 ps, run spare_build). Release 1.1's best input had 18.4 ps.
+  (specification, section 12): 21.4 ps in the flow, and 19.9 ps in its FF
+  Liberty view (``scripts/view_input_hold.tcl``, run spare_signoff,
+  section 3), where release 1.2's view read -37.2 ps.
 
 5 Open items
 ============
 
 - ``make signoff`` from a clean checkout, which builds releases 1.0 to 1.3
   and gives the release its commit and run record, was not run yet.
-- The AHB-Lite hold from the hclk pin was measured in the flow's timing,
-  not in the tape-out core's Liberty view.
+- The AHB-Lite hold from the hclk pin in the FF Liberty view is 19.9 ps,
+  0.1 ps under the input stage's aim of 20 ps, which the stage meets in
+  its own timing (21.4 ps) before fill and recovery.
 - The open items of release 1.2 hold as well (Garret-GEMM release 1.2,
   section 5), among them the listed miss of ``make gemm_core_1200-sim``.
 - Not run: a trial with the slowest spare at the full reach, a trial that

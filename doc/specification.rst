@@ -1103,6 +1103,20 @@ planned 190 ps, so that the top's flops stand at the mean clock arrival of
 all compute flops, which flat timing takes as the port budgets' reference
 (run spare_signoff).
 
+Bus input hold
+--------------
+
+Counted from the core's ``hclk`` pin, release 1.2's AHB-Lite inputs had
+down to -37.2 ps of hold at FF, since its stages padded none of them
+(Garret-GEMM chip integration notes, section 8). The tape-out core adds
+hold cells at each AHB-Lite input's port, in a stage after the ECO stage,
+until every input read by a register has at least 20 ps of hold at FF
+from the hclk edge at the pin, its minimum input delay of 0 counted from
+the pin. The budgets of section 11, counted from the reference register,
+stay as they are, and so does sign-off's hold check. The hold that the
+core's Liberty view asks of the bus is given in the integration notes,
+section 9.
+
 Metal-only changes
 ------------------
 

@@ -130,9 +130,103 @@ tape-out tile's supply check on its placed database: the spares made by
 the insertion stage had no VDD or VSS connection until fill. The insertion
 stage now applies the grid's connection rules (commit f75d69a). The
 rebuilt tile's final DEF is byte for byte the one signed off above
-(sha256 9e1c9648...). The rebuilt core's final DEF differs (7358d090...
-against 18fae59a...), and its recovery swapped 402 cells in place of 458.
-Its whole sign-off was started and stopped unfinished when the session
-ended, so the core figures above belong to the core before the fix, and
-the rebuilt core, its own checks and its trial's change list are not yet
-checked.
+(sha256 9e1c9648...), so the tile's figures stand. The rebuilt core's
+final DEF differs (7358d090... against 18fae59a...). A whole sign-off of
+it was started and stopped unfinished when a session ended; it was run
+again in the next, in the working build on commit 70cb576:
+
+::
+
+  signoff run signoff/gemm_core_1200_spare.toml --record -j 10 --out build/signoff/gemm_core_1200_spare_full
+  SIGNOFF PASS gemm_core_1200_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+It took 14 min 24 s beside the clean-checkout run of release 1.3 (run
+release_1_3). The own checks (``make spare-own-checks THREADS=6``, exit
+status 0 in 19 min 15 s) and the views (``make spare-views``) were run
+again on it. The figures that changed are listed in the following table;
+every other figure of section 2 was read again unchanged.
+
+============================  ==================  ==================
+Figure                        Core of bacd7b8     Core of 70cb576
+============================  ==================  ==================
+Core setup at SS, func        +67.5 ps            +71.5 ps
+Core hold at FF, func         +5.4 ps             +8.1 ps
+Flat setup at SS, hold at FF  +38.8, +6.5 ps      +38.8, +6.5 ps
+Skew, insertion at SS         49.7, 418.3 ps      46.7, 416.6 ps
+Adjacent tile clock pins      1.2 ps              0.6 ps
+Tile views against flat       2.1, 1.1, 0.8 ps    2.2, 1.2, 0.8 ps
+SLVT share of the top         4.98%               3.28%
+Cells                         134,032             134,073
+Core power, test=workload     167.7 mW            167.7 mW
+Recovery, top's swapped cells 458                 402
+Recovery, worst at sign-off   167.4 ps            139.0 ps
+Largest flow-to-sign-off gap  20.7 ps             42.3 ps
+============================  ==================  ==================
+
+The worst setup path at SS runs from ``res_ready`` to
+``u_result.res_data[77]``, and the worst hold at FF from ``wgt_data[10]``
+to its input register. The top's 402 swapped cells keep at least 139.0 ps
+at sign-off (``rebuffer22600``) against the reserve of 136.1 ps. The
+spares (1.62% of the top's logic area, 31 full clusters, reach 28.81 um),
+the tile's latency (160.9 to 169.1 ps), IR drop (0.38, 0.88, 1.26%) and
+scan shift through all nine chains of the core's final netlist with the
+spare flops passed as before.
+
+The rebuilt core's recovery and leakage (``scripts/leakage.tcl`` on its
+final DEF, Liberty leakage, no activity) are listed in the following
+table beside the core of run spare_build.
+
+===========================  =================  =================
+Figure                       Top of bacd7b8     Top of 70cb576
+===========================  =================  =================
+candidates                   2,391              1,968
+SLVT to RVT, to LVT          42, 19             19, 2
+LVT to RVT                   397                381
+SLVT share before, after     5.31%, 4.98%       3.40%, 3.28%
+LVT share after              7.20%              6.78%
+setup at SS, hold at FF      65.5, 8.0 ps       69.4, 10.9 ps
+cells                        18,328             18,369
+leakage at TT                0.0099 mW          0.0076 mW
+leakage at SS                0.0803 mW          0.0664 mW
+===========================  =================  =================
+
+With eight tiles at 0.0110 mW, the core leaks 0.096 mW at TT, against
+0.131 mW in release 1.2 (27% less). The rebuilt core's inputs differ
+from the first build's only in the spares' supply connections (commit
+f75d69a), and its ECO stage left fewer SLVT cells before recovery (3.40%
+against 5.31%). Where the layout tool's repair took a different course
+was not traced.
+
+The top's setup slack at SS in 20 ps bins, before and after recovery
+(6_2_recover.before.histogram and .after.histogram), near the margin:
+
+==========  ===========  ===========
+Bin (ps)    Top before   Top after
+==========  ===========  ===========
+160 to 180  193          193
+180 to 200  140          167
+200 to 220  254          238
+220 to 240  190          222
+240 to 260  257          284
+==========  ===========  ===========
+
+The AHB-Lite inputs' hold at FF from the hclk pin was read from the core's
+Liberty views with ``scripts/view_input_hold.tcl`` (``sta``, the view and
+the shell netlist alone, the core's constraints in func mode, which then
+count every input delay from the pin), on ``build/views-1.2`` and
+``build/views-1.3``:
+
+::
+
+  release 1.2  SS: lowest hready at -59.3 ps   TT: hready at -42.5 ps    FF: hready at -37.2 ps
+  release 1.3  SS: lowest hready at 66.3 ps    TT: hwdata[3] at 37.0 ps  FF: hwdata[6] at 19.9 ps
+  both: 31 inputs timed; no hold check on htrans[0] and hwdata[31:16], which the core does not read
+
+The FF figure of release 1.2 equals the one that run input_hold read with
+its scratch script. The input stage's own timing gave 21.4 ps
+(``hwdata[3]``) and 21.8 ps for ``hwdata[6]``, before fill, recovery and
+the final extraction, so the view reads 0.1 ps under the stage's aim of
+20 ps on ``hwdata[6]``.
+
+No endpoint moved below 180 ps. The core's metal-only trial was moved to
+this build's recovered path at the margin (run spare_trial, section 2).
