@@ -96,3 +96,60 @@ known only to be above the fifth-worst endpoint's 72.4 ps. The tile's
 trial ran on a final database that the supply fix left byte for byte, so
 section 1 stands for it. Its figures in the table of section 1 for the core
 belong to the core of commit bacd7b8.
+
+3 Trials with the slowest spare
+-------------------------------
+
+The margins are sized for the slowest spare, an LVT XOR passing its first
+input, behind an RVT x1 driver at the reach (specification, section 12;
+run spare_cost). Both levels were tried with it on the same registers as
+above, in the working build on commit 86c4c94 and the final databases
+signed off in run spare_signoff: ``make spare-trials-xor`` in effect, run
+as ``TRIAL_CASE=tests/cases/spare_trial_LEVEL_xor.txt make
+spare-gemm_LEVEL_1200_spare_trial THREADS=4`` and ``signoff run
+signoff/gemm_LEVEL_1200_spare_trial.toml --only frozen,equiv,slack,routing
+-j 4`` into build/signoff/gemm_LEVEL_1200_spare_trial_xor. Each change
+list moves the XOR's second input from its cluster's tie-high net to its
+tie-low net, so that it passes its first, and takes the cluster farthest
+from the register within the level's reach.
+
+=================================  ==========================  ==========================
+Figure                             Tile                        Core
+=================================  ==========================  ==========================
+register                           PE (1, 6) sum[23]           u_result.res_data[118]
+spare, distance from the register  spare_15_xor2x1_9, 14.3 um  spare_15_xor2x1_9, 34.0 um
+reach of the level                 15 um                       40 um
+endpoint slack at sign-off         87.8 before, 43.4 after     9.9 after
+endpoint slack in the flow         47.2 after                  106.9 before, 20.0 after
+cost at the endpoint               44.4 (sign-off)             86.9 (flow)
+reserve of the margin              76.0                        136.1
+worst setup, hold of the level     36.7, 3.0 (unchanged)       9.9, 8.1
+frozen (5 items), equivalence      PASS, PASS (5 of 5)         PASS, PASS (6 of 6)
+nets rerouted, cells changed       4, 0                        4, 0
+=================================  ==========================  ==========================
+
+::
+
+  metal: 4 nets routed again: g_row\[1\].g_col\[6\].u_pe._104_, spare_15_tie_high, spare_15_tie_low, spare_trial_net_0
+  metal: every one of 55398 cells kept its master, place and orient
+  SIGNOFF PARTIAL gemm_tile_1200_spare_trial (not signed off): 4 passed; ...
+  metal: 4 nets routed again: spare_15_tie_high, spare_15_tie_low, spare_trial_net_0, u_result._1116_
+  metal: every one of 1126611 cells kept its master, place and orient
+  SIGNOFF PARTIAL gemm_core_1200_spare_trial (not signed off): 4 passed; ...
+
+Both trials passed the four checks asked for, and both costs stayed
+within the reserves. In the core the register's worst path is not the one
+through the recovered cell but a budget path from the ``res_ready`` port
+(106.9 ps in the flow), whose cells recovery kept since it lies below the
+margin. The XOR on the register's D net taxes that path too, and left it
+9.9 ps at sign-off, behind ``u_result._2630_`` (AO21x1, RVT) driving
+34 um of wire: the driver took 63.8 ps and the XOR 52.2 ps. The margin thus
+protects the paths through recovered cells, as it was meant to; a change
+on a net that also carries a path below the margin has only that path's
+own slack, and at the full reach of 40 um this one would have had less.
+This is a property of the plan, not of the trial, and is listed among the
+release's open items.
+
+The trials leave the XOR's databases in the trial folders; the next
+``make spare-trials`` builds the buffer trials again, since the stage's
+key follows the change list. Not run: a trial that takes a spare flop.

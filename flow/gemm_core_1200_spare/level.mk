@@ -96,3 +96,18 @@ spare-trials:
 	        --out $(BUILD)/signoff/$${level}_trial || status=1; \
 	done; \
 	exit $$status
+
+# The same stage with the slowest spare, an XOR passing its first input,
+# farther from the register (tests/cases/spare_trial_LEVEL_xor.txt). It
+# leaves its databases in the trial folders, whose stage the next
+# spare-trials builds again, since its key follows the change list.
+.PHONY: spare-trials-xor
+spare-trials-xor:
+	@status=0; \
+	for level in gemm_tile_1200_spare gemm_core_1200_spare; do \
+	    short=$${level#gemm_}; short=$${short%%_*}; \
+	    TRIAL_CASE=tests/cases/spare_trial_$${short}_xor.txt $(spare_make) $${level}_trial || { status=1; continue; }; \
+	    signoff run signoff/$${level}_trial.toml --only $(TRIAL_CHECKS) -j $(SIGNOFF_CORES) \
+	        --out $(BUILD)/signoff/$${level}_trial_xor || status=1; \
+	done; \
+	exit $$status
