@@ -116,9 +116,13 @@ gate to any recovered path.
   its own timing (21.4 ps) before fill and recovery.
 - The open items of release 1.2 hold as well (Garret-GEMM release 1.2,
   section 5), among them the listed miss of ``make gemm_core_1200-sim``.
-- Not run: a trial with the slowest spare at the full reach, a trial that
-  takes a spare flop, dynamic IR drop, test pattern generation and antenna
-  checks.
+- A metal-only change on a net that also carries a path below the
+  recovery margin has only that path's own slack. The core's trial with
+  the slowest spare, an XOR 34 um from its register, left 9.9 ps at
+  sign-off on a path from the ``res_ready`` port that recovery had not
+  touched (runs/spare_trial.rst, section 3).
+- Not run: a trial that takes a spare flop, dynamic IR drop, test pattern
+  generation and antenna checks.
 
 6 Commands and CI
 =================
@@ -128,4 +132,6 @@ them off, runs their own checks, the spoiled-input checks, the metal-only
 trials and the views. ``make spare-TARGET`` runs a target of the tile and
 core rules on the tape-out levels (spare-gemm_core-final,
 spare-own-checks, spare-views into build/views-1.3). ``make
-spare-trials`` runs both metal-only trials with their sign-off.
+spare-trials`` runs both metal-only trials with their sign-off, and ``make
+spare-trials-xor`` the trials with the slowest spare (tests/cases/
+spare_trial_tile_xor.txt and spare_trial_core_xor.txt).

@@ -103,15 +103,18 @@ belong to the core of commit bacd7b8.
 The margins are sized for the slowest spare, an LVT XOR passing its first
 input, behind an RVT x1 driver at the reach (specification, section 12;
 run spare_cost). Both levels were tried with it on the same registers as
-above, in the working build on commit 86c4c94 and the final databases
-signed off in run spare_signoff: ``make spare-trials-xor`` in effect, run
-as ``TRIAL_CASE=tests/cases/spare_trial_LEVEL_xor.txt make
-spare-gemm_LEVEL_1200_spare_trial THREADS=4`` and ``signoff run
+above, on the final databases signed off in run spare_signoff, in the
+working build. The trial settings of commit 8923e06 read the change list
+named by TRIAL_CASE: ``TRIAL_CASE=tests/cases/spare_trial_LEVEL_xor.txt
+make spare-gemm_LEVEL_1200_spare_trial THREADS=4`` with ``signoff run
 signoff/gemm_LEVEL_1200_spare_trial.toml --only frozen,equiv,slack,routing
--j 4`` into build/signoff/gemm_LEVEL_1200_spare_trial_xor. Each change
-list moves the XOR's second input from its cluster's tie-high net to its
-tie-low net, so that it passes its first, and takes the cluster farthest
-from the register within the level's reach.
+-j 4`` into build/signoff/gemm_LEVEL_1200_spare_trial_xor, and then ``make
+spare-trials-xor THREADS=4 SIGNOFF_CORES=4`` (exit status 0 in 7 min
+26 s), which found both stages up to date and repeated both sign-off runs
+with the same verdicts and figures. Each change list moves the XOR's
+second input from its cluster's tie-high net to its tie-low net, so that
+it passes its first, and takes the cluster farthest from the register
+within the level's reach.
 
 =================================  ==========================  ==========================
 Figure                             Tile                        Core

@@ -50,20 +50,20 @@ estimates.
 
 | Target | Required | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|---|
-| Setup at SS (tile, core, flat) | 941 ps, 833 ps at 1200 MHz | +42.5, +81.8, +44.3 ps | +42.5, +81.6, +44.3 ps | +30.6, +27.5, +31.9 ps | +36.7, +67.5, +38.8 ps |
-| Hold at FF (tile, core, flat) | 8 ps uncertainty | +7.25, +14.0, +8.1 ps | +7.25, +8.0, +8.1 ps | +4.2, +9.0, +5.6 ps | +3.0, +5.4, +6.5 ps |
+| Setup at SS (tile, core, flat) | 941 ps, 833 ps at 1200 MHz | +42.5, +81.8, +44.3 ps | +42.5, +81.6, +44.3 ps | +30.6, +27.5, +31.9 ps | +36.7, +71.5, +38.8 ps |
+| Hold at FF (tile, core, flat) | 8 ps uncertainty | +7.25, +14.0, +8.1 ps | +7.25, +8.0, +8.1 ps | +4.2, +9.0, +5.6 ps | +3.0, +8.1, +6.5 ps |
 | Fabric clock, scan shift, port budgets | 2.0 ns, 5.0 ns, 380 ps, 1.0 ns | met | met | met | met |
 | Tile clock latency at SS | 150 to 230 ps | 162.1 to 171.2 ps | 162.1 to 171.2 ps | 157.0 to 161.4 ps | 160.9 to 169.1 ps |
-| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 38.8, 1.2, 400.1 ps | 38.8, 1.2, 400.1 ps | 23.1, 1.3, 408.1 ps | 49.7, 1.2, 418.3 ps |
+| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 38.8, 1.2, 400.1 ps | 38.8, 1.2, 400.1 ps | 23.1, 1.3, 408.1 ps | 46.7, 0.6, 416.6 ps |
 | Utilization at floorplan (tile, top) | 58%, 53% | 58.05%, 53.00% | 58.05%, 53.00% | 57.84%, 53.07% | 57.84%, 53.07% |
 | Channels, keep-out | 10 um, nothing on M1 to M5 | 2.19 um, none | 2.19 um, none | 2.19 um, none | 2.19 um, none |
-| SLVT share (tile, top) | at most 32% | 0%, 0% | 0%, 0% | 9.22%, 10.12% | 6.98%, 4.98% |
+| SLVT share (tile, top) | at most 32% | 0%, 0% | 0%, 0% | 9.22%, 10.12% | 6.98%, 3.28% |
 | Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.30%, 0.79%, 1.09% | 0.30%, 0.79%, 1.09% | 0.31%, 0.88%, 1.19% | 0.38%, 0.88%, 1.26% |
-| Tile Liberty against flat (SS, TT, FF) | within 10 ps | 1.9, 1.2, 0.8 ps | 1.9, 1.2, 0.8 ps | 2.3, 1.4, 0.8 ps | 2.1, 1.1, 0.8 ps |
+| Tile Liberty against flat (SS, TT, FF) | within 10 ps | 1.9, 1.2, 0.8 ps | 1.9, 1.2, 0.8 ps | 2.3, 1.4, 0.8 ps | 2.2, 1.2, 0.8 ps |
 | Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | 96.2% | 96.2% | 96.2% |
-| Cells routed | about 140,000 | 139,162 | 139,533 | 131,869 | 134,032 |
+| Cells routed | about 140,000 | 139,162 | 139,533 | 131,869 | 134,073 |
 | Spares, reach (tile, top) | at least 1%, 15 and 40 um | none | none | none | 1.17%, 1.62%, 13.3 and 28.8 um |
-| Leakage at TT, core with tiles | none | | | 0.131 mW | 0.098 mW |
+| Leakage at TT, core with tiles | none | | | 0.131 mW | 0.096 mW |
 | Core power, workload at TT | none | 156.7 mW | 156.7 mW | 168.3 mW | 167.7 mW |
 | Coverage, mutants caught | 90%, 85% | 100%, tile 96.7%, core 90.0% | 100%, core 27 of 30 and 20 of 20 | 100%, core 27 of 30 and 20 of 20, tile 29 of 30 | 100%, core 27 of 30 and 20 of 20, tile 29 of 30 |
 
@@ -77,7 +77,8 @@ are, with their figures in the release documents.
 - Three core mutants and one tile mutant survive the sign-off draw, caught by checks inside the units (runs/mutants.rst).
 - Three reset crossings of scheme "other" are taken on their reasons (Garret-GEMM core specification, section 7).
 - The core's Liberty views read the reset ports up to 260.5 ps (1.1) and 251.6 ps (1.2) optimistic at SS, so the chip must time the resets from the netlist and SPEF.
-- The grade core's Liberty view asks that `hready` change no sooner than 37.2 ps after the hclk edge at its pin (Garret-GEMM chip integration notes, section 8). The tape-out core pads the AHB-Lite inputs to 20.7 ps in its own timing, and its view was not measured for this.
+- The grade core's Liberty view asks that `hready` change no sooner than 37.2 ps after the hclk edge at its pin (Garret-GEMM chip integration notes, section 8). The tape-out core pads the AHB-Lite inputs to 21.4 ps in its own timing, and its FF view reads 19.9 ps (`hwdata[6]`), 0.1 ps under the input stage's aim of 20 ps (section 9 of the notes).
+- A metal-only change on a net that also carries a path below the recovery margin has only that path's slack: the core's slowest-spare trial left 9.9 ps on a port path that recovery had not touched (runs/spare_trial.rst, section 3).
 - The shift-mode comparison of the tile views covers only the ungated ports.
 - Release 1.1's stages up to detailed routing time about 65 ps more pessimistic than sign-off at the top.
 - The locked bench has two listed misses, test=progress with a late START synchronizer (runs/late_sync.rst) and test=reset_fabric at 833 ps (`make gemm_core_1200-sim`, runs/grade_sim.rst).
