@@ -210,6 +210,42 @@ Bin (ps)    Top before   Top after
 240 to 260  257          284
 ==========  ===========  ===========
 
+The final layouts of both releases were timed the same way, with
+``scripts/slack_histogram.tcl`` in the layout tool (the recovery stage's
+timing: the level's corners and views, the flow's extraction, SS, func
+mode), so that release 1.2, which has no recovery, can stand beside 1.3.
+On the tape-out levels it reproduced the recovery stage's after
+histograms bin for bin. Setup slack of every endpoint in 20 ps bins:
+
+============  ==========  ==========  ==========  ==========
+Bin (ps)      Tile 1.2    Tile 1.3    Top 1.2     Top 1.3
+============  ==========  ==========  ==========  ==========
+20 to 40      3           2           6           0
+40 to 60      24          41          103         0
+60 to 80      136         199         29          13
+80 to 100     260         376         3           49
+100 to 120    263         264         26          173
+120 to 140    219         137         90          121
+140 to 160    107         90          162         177
+160 to 180    65          93          227         193
+180 to 200    454         398         278         167
+200 to 220    128         223         278         238
+220 to 240    288         142         285         222
+240 to 260    124         128         195         284
+260 to 280    70          67          210         172
+280 to 300    50          44          196         161
+300 to 320    41          31          236         183
+320 and more  3,662       3,677       12,300      12,512
+all           5,894       5,912       14,624      14,665
+============  ==========  ==========  ==========  ==========
+
+The worst setup in this timing is 31.4 and 38.8 ps for the tiles, 31.8 and
+69.4 ps for the tops (1.2, 1.3). Recovery filled the tile's bins between
+its margin (92 ps) and about 200 ps; the top's endpoints below 100 ps fell
+from 141 to 62, as its ECO stage now times the tile and SRAM views
+(run spare_build, section 2), while recovery moved endpoints into the bins
+just above 181 ps.
+
 The AHB-Lite inputs' hold at FF from the hclk pin was read from the core's
 Liberty views with ``scripts/view_input_hold.tcl`` (``sta``, the view and
 the shell netlist alone, the core's constraints in func mode, which then
