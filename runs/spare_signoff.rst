@@ -241,10 +241,11 @@ all           5,894       5,912       14,624      14,665
 
 The worst setup in this timing is 31.4 and 38.8 ps for the tiles, 31.8 and
 69.4 ps for the tops (1.2, 1.3). Recovery filled the tile's bins between
-its margin (92 ps) and about 200 ps; the top's endpoints below 100 ps fell
-from 141 to 62, as its ECO stage now times the tile and SRAM views
-(run spare_build, section 2), while recovery moved endpoints into the bins
-just above 181 ps.
+its margin (92 ps) and about 200 ps, and moved endpoints of the top into
+the bins just above 181 ps. The top's endpoints below 100 ps fell from 141
+to 62. Its ECO stage now times the tile and SRAM views (run spare_build,
+section 2) and its tile pins lead by 165 ps in place of 190 ps (section
+1); which of the two made that difference was not traced.
 
 The AHB-Lite inputs' hold at FF from the hclk pin was read from the core's
 Liberty views with ``scripts/view_input_hold.tcl`` (``sta``, the view and
