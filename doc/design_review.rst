@@ -298,8 +298,9 @@ Row    Failing case                                           Fix, or reason for
 U1     high: recovery down to the bare flow-to-sign-off gap   The recovery margin is the largest final-stage  recovery stage record (no
        leaves 1 to 4 ps, and one RVT spare NAND2 at the       gap plus one spare gate at the level's reach,   swapped cell below the margin),
        tile's 15 um reach costs about 38 ps at SS (75 ps at   and paths below it keep their cells (rows U4    make spare-check-recovery, the
-       the top's 40 um), which a metal-only change cannot     and U5 set its figures).                        metal-only trial
-       buy back.
+       the top's 40 um), which a metal-only change cannot     and U5 set its figures).                        metal-only trials (make
+       buy back.                                                                                              spare-trials,
+                                                                                                              spare-trials-xor)
 U2     medium: spare flops fixed against repair stop the      Spare gates and ties are marked dont_touch at   make spare-check-spares,
        tree builder, which must connect their clock pins,     insertion. Spare flops are marked after the     scan shift through every
        and chain stitching must reach their scan pins.        tree, and the spare check holds every spare to  chain with the spare flops

@@ -158,7 +158,7 @@ Tile views against flat       2.1, 1.1, 0.8 ps    2.2, 1.2, 0.8 ps
 SLVT share of the top         4.98%               3.28%
 Cells                         134,032             134,073
 Core power, test=workload     167.7 mW            167.7 mW
-Recovery, top's swapped cells 458                 402
+Top's swapped cells           458                 402
 Recovery, worst at sign-off   167.4 ps            139.0 ps
 Largest flow-to-sign-off gap  20.7 ps             42.3 ps
 ============================  ==================  ==================
