@@ -17,16 +17,17 @@ release 1.2's place on the chip. Releases 1.0, 1.1 and 1.2 are unchanged
 and still build from their own scripts. What differs at the chip's
 boundary is given in the Garret-GEMM chip integration notes, section 9.
 
-The figures below come from the sign-off runs, own checks and trials of the
-working build on commit 40801b6 (runs spare_build, spare_signoff and
-spare_trial). ``make signoff`` from a clean checkout, which builds releases
-1.0 to 1.3 in turn, was not yet run for this release, so the release has no
-run record of that kind and its commit is not yet fixed.
+The release is commit f258918. ``make signoff`` from a clean checkout of it
+built releases 1.0 to 1.3 in turn and ended with exit status 0 in 10,132 s
+(run release_1_3): every level SIGNOFF PASS, releases 1.0 to 1.2 byte for
+byte, and release 1.3's final DEFs equal to the working build's of runs
+spare_build, spare_signoff and spare_trial, whose records hold the
+build's history and the figures below.
 
 ::
 
-  SIGNOFF PASS gemm_tile_1200_spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS gemm_core_1200_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS gemm_tile_1200_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gemm_core_1200_spare: 31 passed; not applicable: antenna, rebuilt, faults
 
 The SRAM-based timing, power and IR figures are estimates, as for the
 earlier releases.
@@ -40,7 +41,7 @@ earlier releases.
 
 The targets of the specification and the figures of releases 1.2 and 1.3
 are listed in the following table, release 1.2's from run grade_signoff
-and release 1.3's from run spare_signoff.
+and release 1.3's from runs spare_signoff and release_1_3.
 
 ==================================  ====================  ====================  ====================
 Target                              Required              Release 1.2           Release 1.3
@@ -109,8 +110,6 @@ gate to any recovered path.
 5 Open items
 ============
 
-- ``make signoff`` from a clean checkout, which builds releases 1.0 to 1.3
-  and gives the release its commit and run record, was not run yet.
 - The AHB-Lite hold from the hclk pin in the FF Liberty view is 19.9 ps,
   0.1 ps under the input stage's aim of 20 ps, which the stage meets in
   its own timing (21.4 ps) before fill and recovery.
@@ -135,3 +134,9 @@ spare-own-checks, spare-views into build/views-1.3). ``make
 spare-trials`` runs both metal-only trials with their sign-off, and ``make
 spare-trials-xor`` the trials with the slowest spare (tests/cases/
 spare_trial_tile_xor.txt and spare_trial_core_xor.txt).
+
+CI (``bash .ci/run``, a clean clone, an empty HOME) ran 45 of 46 steps in
+616 s on commit 64717bd with nothing else running (run ci_spare); the
+failing step, the tape-out tile's supply check, was mended in commit
+f75d69a, and CI on commit 70cb576 then passed in 617 s. Release 1.2's CI
+had taken 1,453 s alone (run ci_grade3).

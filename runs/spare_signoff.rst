@@ -117,9 +117,10 @@ on a copy of the routed tile with one spare moved and one input untied,
 and the recovery check on the tile's swap list with the worst path's start
 flop added (``make spare-check-spares-bad``, ``spare-check-recovery-bad``).
 
-Not run: ``make signoff`` from a clean checkout for this release, so these
-figures come from the working build folder, whose stages were rebuilt as
-their inputs changed.
+These figures come from the working build folder, whose stages were
+rebuilt as their inputs changed. ``make signoff`` from a clean checkout
+later built the same final DEFs of the tile and of the core of section 3
+(run release_1_3).
 
 3 After the supply fix
 ----------------------
@@ -132,8 +133,8 @@ stage now applies the grid's connection rules (commit f75d69a). The
 rebuilt tile's final DEF is byte for byte the one signed off above
 (sha256 9e1c9648...), so the tile's figures stand. The rebuilt core's
 final DEF differs (7358d090... against 18fae59a...). A whole sign-off of
-it was started and stopped unfinished when a session ended; it was run
-again in the next, in the working build on commit 70cb576:
+it was started and stopped unfinished, and then run again in the working
+build on commit 70cb576:
 
 ::
 

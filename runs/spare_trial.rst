@@ -155,4 +155,7 @@ release's open items.
 
 The trials leave the XOR's databases in the trial folders; the next
 ``make spare-trials`` builds the buffer trials again, since the stage's
-key follows the change list. Not run: a trial that takes a spare flop.
+key follows the change list. Built again that way after the XOR trials,
+with the trial settings that read TRIAL_CASE, the buffer trials' final
+DEFs (sha256 930fa363 for the tile, e14bb7c4 for the core) equal those of
+run release_1_3, which ran on the settings before that change. Not run: a trial that takes a spare flop.

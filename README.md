@@ -29,22 +29,20 @@ release's history and details.
 | 1.0 | f01d797 | runs/release.rst (run release) | SIGNOFF PASS, gemm_tile and gemm_core | [Garret-GEMM release 1.0](doc/release_1_0.rst) |
 | 1.1 | 512193c | runs/release_1_1b.rst (run release_1_1b) | SIGNOFF PASS, gemm_core_progress | [Garret-GEMM release 1.1](doc/release_1_1.rst) |
 | 1.2 | 24969af | runs/release_1_2.rst (run release_1_2) | SIGNOFF PASS, gemm_tile_1200 and gemm_core_1200 | [Garret-GEMM release 1.2](doc/release_1_2.rst) |
-| 1.3 | not yet fixed (working build of bacd7b8) | runs/spare_signoff.rst (run spare_signoff); no clean-checkout run yet | SIGNOFF PASS, gemm_tile_1200_spare and gemm_core_1200_spare, in the working build | [Garret-GEMM release 1.3](doc/release_1_3.rst) |
+| 1.3 | f258918 | runs/release_1_3.rst (run release_1_3) | SIGNOFF PASS, gemm_tile_1200_spare and gemm_core_1200_spare | [Garret-GEMM release 1.3](doc/release_1_3.rst) |
 
-Run release_1_2 built all three releases from a clean checkout of 24969af
-with exit status 0.
-Later commits add the tape-out build's levels. They change no RTL or
-constraint of the earlier releases. The layout scripts that those share
-gained steps that only the tape-out levels' settings switch on (a buffer
-at the tile's clock root, the final stage's name), and the utilization
-check reports spares where there are any. Whether releases 1.0 to 1.2
-still rebuild byte for byte is for the next clean-checkout run to show.
+Run release_1_3 built all four releases from a clean checkout of f258918
+with exit status 0 in 10,132 s: releases 1.0 to 1.2 byte for byte, every
+level SIGNOFF PASS. Later commits add records, documents, the measurement
+scripts of the bus input hold and the slack histograms, and the
+slowest-spare trials (`make spare-trials-xor`), which change no build
+result of the releases.
 
 ## Targets
 
 The targets are listed in the following table with the figures of runs
-release (1.0), release_1_1b (1.1), grade_signoff (1.2) and spare_signoff
-(1.3, working build). The core's
+release (1.0), release_1_1b (1.1), grade_signoff (1.2) and release_1_3
+(1.3). The core's
 timing, power and IR figures rest on typical-only SRAM views and are
 estimates.
 
@@ -71,8 +69,6 @@ estimates.
 
 Nothing stands in signoff/pending. The following are known and left as they
 are, with their figures in the release documents.
-
-- Release 1.3 has not yet been built by `make signoff` from a clean checkout, so it has no release commit or run record.
 
 - Three core mutants and one tile mutant survive the sign-off draw, caught by checks inside the units (runs/mutants.rst).
 - Three reset crossings of scheme "other" are taken on their reasons (Garret-GEMM core specification, section 7).
