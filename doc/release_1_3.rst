@@ -138,5 +138,8 @@ spare_trial_tile_xor.txt and spare_trial_core_xor.txt).
 CI (``bash .ci/run``, a clean clone, an empty HOME) ran 45 of 46 steps in
 616 s on commit 64717bd with nothing else running (run ci_spare); the
 failing step, the tape-out tile's supply check, was mended in commit
-f75d69a, and CI on commit 70cb576 then passed in 617 s. Release 1.2's CI
-had taken 1,453 s alone (run ci_grade3).
+f75d69a, and CI on commit 70cb576 then passed in 617 s. On commit b093be8,
+after the release record, a clean clone with an empty HOME passed all 46
+steps in 806 s with nothing else running (run ci_release_1_3); the
+difference to 617 s was not traced. Release 1.2's CI had taken 1,453 s
+alone (run ci_grade3).

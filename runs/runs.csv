@@ -115,3 +115,4 @@ spare_trial,gemm_tile_1200_spare_trial,signoff-xor,36.7,0.0,3.0,,0,
 spare_trial,gemm_core_1200_spare_trial,signoff-xor,9.9,0.0,8.1,,0,
 release_1_3,gemm_tile_1200_spare,signoff,36.7,0.0,3.0,,0,2176.1
 release_1_3,gemm_core_1200_spare,signoff,71.5,0.0,8.1,,0,3019.9
+ci_release_1_3,ci,ci,,,,,,
