@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Usage: CHECK_DEF=FILE SETTINGS=FILE RUN_DIR=FOLDER INSERTED=MAP LOCKED=MAP
-#        SHARE=PERCENT openroad -no_init -no_splash -exit scripts/check_spares.tcl
+#        SHARE=PERCENT [CHANGES=LIST] openroad -no_init -no_splash -exit scripts/check_spares.tcl
 source scripts/read_layout.tcl
 source flow/common/spare_map.tcl
 
@@ -35,6 +35,66 @@ proc read_map {file} {
 set inserted [read_map $::env(INSERTED)]
 set locked   [read_map $::env(LOCKED)]
 
+# ----------------------------------------------------------------------------
+# Change list of a metal-only change
+# ----------------------------------------------------------------------------
+# A spare that the list connects is taken: its listed pins must stand on
+# the listed nets and its other pins as mapped. Share and reach then
+# describe what is left, and are reported, not held.
+set changes {}
+set changed [expr {[info exists ::env(CHANGES)] && $::env(CHANGES) ne ""}]
+if {$changed} {
+    if {![file exists $::env(CHANGES)]} {
+        error "no change list $::env(CHANGES)"
+    }
+    set in [open $::env(CHANGES)]
+    set number 0
+    while {[gets $in line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] != 4 || [lindex $words 0] ne "connect"} {
+            close $in
+            error "line $number of $::env(CHANGES) is not 'connect INSTANCE PIN NET': $line"
+        }
+        lassign $words - name pin net
+        if {[dict exists $changes $name $pin]} {
+            fail "the change list connects $name/$pin twice (line $number)"
+        }
+        dict set changes $name $pin $net
+    }
+    close $in
+    if {![dict size $changes]} {
+        error "$::env(CHANGES) holds no change"
+    }
+}
+
+proc taken {name} {
+    dict exists $::changes $name
+}
+
+# Map record with the change list's pins on their nets
+proc changed_record {record name} {
+    if {![taken $name]} {
+        return $record
+    }
+    set pins {}
+    set listed [dict get $::changes $name]
+    foreach pin [split [lindex $record 6] ,] {
+        regexp {^([A-Za-z0-9]+)} $pin -> pin_name
+        if {![dict exists $listed $pin_name]} {
+            lappend pins $pin
+        }
+    }
+    dict for {pin_name net} $listed {
+        lappend pins "$pin_name=$net"
+    }
+    format "%-7d %-28s %-26s %10.3f %10.3f %-6s %s" {*}[lrange $record 0 5] [join [lsort $pins] ,]
+}
+
 set spare_cells [spare_instances]
 set flop_masters [list $spares(flop) $spares(async_flop)]
 if {![llength $spare_cells]} {
@@ -43,6 +103,12 @@ if {![llength $spare_cells]} {
 foreach name [dict keys $locked] {
     if {[$block findInst $name] eq "NULL"} {
         fail "$name of the map is missing from the layout"
+    }
+}
+
+foreach name [dict keys $changes] {
+    if {[string match spare_* $name] && ![dict exists $locked $name]} {
+        fail "$name of the change list is not in the map"
     }
 }
 
@@ -56,6 +122,7 @@ foreach inst $spare_cells {
         continue
     }
     set reference [expr {$master in $flop_masters ? [dict get $locked $name] : [dict get $inserted $name]}]
+    set reference [changed_record $reference $name]
     if {[string trim $record] ne [string trim $reference]} {
         fail "$name differs from its map: '$record' against '$reference'"
     }
@@ -84,7 +151,7 @@ foreach inst $spare_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || ([taken $name] && [dict exists $changes $name $pin])} {
             continue
         }
         if {$net eq "NULL"} {
@@ -186,8 +253,11 @@ foreach cluster [dict keys $clusters] {
     set top -1e18
     foreach inst [dict get $clusters $cluster] {
         set master [[$inst getMaster] getName]
-        lappend masters $master
         set box [$inst getBBox]
+        if {[taken [$inst getName]]} {
+            continue
+        }
+        lappend masters $master
         if {$master eq $spares(flop)} {
             lappend domains [clock_port [[$inst findITerm CLK] getNet]]
         } elseif {$master eq $spares(async_flop)} {
@@ -209,6 +279,17 @@ foreach cluster [dict keys $clusters] {
     }
     if {$complete && [llength $domains]} {
         lappend full [list $domains [expr {($x0 + $x1) / 2}] $top]
+    }
+    if {$changed} {
+        set used {}
+        foreach inst [dict get $clusters $cluster] {
+            if {[taken [$inst getName]]} {
+                lappend used [[$inst getMaster] getName]
+            }
+        }
+        puts [format "spares: cluster %s took %d%s, %d left, %s" $cluster [llength $used] \
+            [expr {[llength $used] ? " ([join [lsort $used] { }])" : ""}] \
+            [expr {[llength [dict get $clusters $cluster]] - [llength $used]}] [expr {$complete ? "full" : "no longer full"}]]
     }
 }
 
@@ -279,7 +360,12 @@ foreach inst [$block getInsts] {
 }
 set worst [expr {$worst / $unit}]
 if {$worst > $spares(reach)} {
-    fail [format "%s lies %.2f um from a full cluster of its clock, more than %s um" $worst_name $worst $spares(reach)]
+    set text [format "%s lies %.2f um from a full cluster of its clock, more than %s um" $worst_name $worst $spares(reach)]
+    if {$changed} {
+        puts "spares: $text (after the change, reported)"
+    } else {
+        fail $text
+    }
 }
 
 # Handshake and address-phase flops with a reset flop of their clock in reach
@@ -301,7 +387,12 @@ foreach pattern $spares(async_near) {
         set best [expr {$best / $unit}]
         puts [format "spares: reset flop %.2f um from %s" $best [$inst getName]]
         if {$best > $spares(async_reach)} {
-            fail [format "no reset flop of %s within %s um of %s" $clock $spares(async_reach) [$inst getName]]
+            set text [format "no reset flop of %s within %s um of %s" $clock $spares(async_reach) [$inst getName]]
+            if {$changed} {
+                puts "spares: $text (after the change, reported)"
+            } else {
+                fail $text
+            }
         }
     }
 }
@@ -335,6 +426,19 @@ foreach master [lsort [dict keys $counts]] {
         [expr {100.0 * [dict get $areas $master] / $logic_area}]]
 }
 set share [expr {100.0 * $spare_area / $logic_area}]
+if {$changed} {
+    set left_area 0.0
+    set left 0
+    foreach inst $spare_cells {
+        if {![taken [$inst getName]]} {
+            set master [$inst getMaster]
+            set left_area [expr {$left_area + [$master getWidth] * [$master getHeight] / $unit / $unit}]
+            incr left
+        }
+    }
+    puts [format "spares: %d cells left after the change, %.2f um2, %.2f%% of the logic cells" \
+        $left $left_area [expr {100.0 * $left_area / $logic_area}]]
+}
 puts [format "spares: %d cells in %d clusters (%d full), %.2f um2, %.2f%% of %.1f um2 of logic cells" \
     [llength $spare_cells] [dict size $clusters] [llength $full] $spare_area $share $logic_area]
 puts [format "spares: worst reach %.2f um (%s) over %d registers, limit %s um" $worst $worst_name $registers $spares(reach)]
@@ -346,4 +450,9 @@ if {$share < $::env(SHARE)} {
 if {[llength $failures]} {
     error "check_spares: [llength $failures] failures"
 }
-puts "spares: every spare as mapped, tied, chained and within reach"
+if {$changed} {
+    set taken_count [llength [lsearch -all -glob [dict keys $changes] spare_*]]
+    puts "spares: $taken_count spares taken by $::env(CHANGES), each on its listed nets, every other spare as mapped, tied and chained"
+} else {
+    puts "spares: every spare as mapped, tied, chained and within reach"
+}

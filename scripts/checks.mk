@@ -125,6 +125,10 @@ check-cells:
 SPARE_SHARE_PCT   = 1.0
 SPARE_LEVELS      = $(filter %_spare,$(gemm_tile_level) $(gemm_core_level))
 
+# A metal-only change's list of connections, which the core's spares must
+# show (none for a layout as built)
+CHECK_CORE_CHANGES ?=
+
 check-spares:
 	@mkdir -p $(CHECKS)
 	@echo "== spare clusters"
@@ -132,7 +136,7 @@ check-spares:
 	$(call check,spares.tile,$(tile_layout) INSERTED=$(CHECK_TILE_RUN_DIR)/3_1_spares.spares \
 	    LOCKED=$(CHECK_TILE_RUN_DIR)/4_3_lock.spares SHARE=$(SPARE_SHARE_PCT),$(OPENROAD_RUN) scripts/check_spares.tcl,spares); \
 	$(call check,spares.core,$(core_layout) INSERTED=$(CHECK_CORE_RUN_DIR)/3_1_spares.spares \
-	    LOCKED=$(CHECK_CORE_RUN_DIR)/4_3_lock.spares SHARE=$(SPARE_SHARE_PCT),$(OPENROAD_RUN) scripts/check_spares.tcl,spares); \
+	    LOCKED=$(CHECK_CORE_RUN_DIR)/4_3_lock.spares SHARE=$(SPARE_SHARE_PCT) CHANGES=$(CHECK_CORE_CHANGES),$(OPENROAD_RUN) scripts/check_spares.tcl,spares); \
 	exit $$status
 
 # Every cell that recovery swapped keeps the spare reserve on sign-off's
