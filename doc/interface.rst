@@ -138,11 +138,12 @@ register is reset to the value shown by ``hresetn`` only.
 Offset  Register    Access                  Bits    Field    Reset  Description
 ======  ==========  ======================  ======  =======  =====  ===============================
 0x00    ID          read, writes ignored    [7:0]   COLS     0x0C   columns per tile
-0x00    ID          read, writes ignored    [15:8]  VERSION  0x02   design version
+0x00    ID          read, writes ignored    [15:8]  VERSION  0x03   design version
 0x04    CTRL        write, reads 0          [0]     START    0      1 starts a job, 0 has no effect
 0x08    STATUS      read                    [0]     BUSY     0      job running
 0x08    STATUS      read, write 1 to clear  [1]     DONE     0      job ended
 0x08    STATUS      read, write 1 to clear  [2]     ABORTED  0      job aborted by a compute reset
+0x08    STATUS      read, write 1 to clear  [3]     ERROR    0      an access got ERROR (release 1.4)
 0x0C    IRQ_ENABLE  read, write             [1]     DONE     0      interrupt on STATUS.DONE
 0x0C    IRQ_ENABLE  read, write             [2]     ABORTED  0      interrupt on STATUS.ABORTED
 0x10    PASS_LEN    read, write             [7:0]   LENGTH   0      vectors per pass less 1 (M-1)
@@ -151,11 +152,12 @@ Offset  Register    Access                  Bits    Field    Reset  Description
                                                                     job written to their bank
 ======  ==========  ======================  ======  =======  =====  ===============================
 
-ID therefore reads 0x0000020C. Release 1.0 has no PROGRESS register and
-reads ID as 0x0000010C. ``irq`` is a registered level equal to
-(STATUS.DONE and IRQ_ENABLE.DONE) or (STATUS.ABORTED and IRQ_ENABLE.ABORTED),
-and changes at the same hclk edge as the bits it depends on. START leaves
-DONE and ABORTED as they are.
+ID therefore reads 0x0000030C in release 1.4. Releases 1.1 to 1.3 read ID
+as 0x0000020C and STATUS.ERROR as 0. Release 1.0 has no PROGRESS register,
+reads ID as 0x0000010C and STATUS.ERROR as 0. ``irq`` is a registered level
+equal to (STATUS.DONE and IRQ_ENABLE.DONE) or (STATUS.ABORTED and
+IRQ_ENABLE.ABORTED), and changes at the same hclk edge as the bits it
+depends on. START leaves DONE and ABORTED as they are.
 
 AHB-Lite responses
 ------------------
@@ -170,8 +172,8 @@ other than that of an OKAY read.
 
 Every error is decided in the address phase. The response is the standard
 two-cycle ERROR (``hreadyout`` = 0 and ``hresp`` = 1, then ``hreadyout`` = 1
-and ``hresp`` = 1), and the transfer changes no state. The error cases are
-listed in the following table.
+and ``hresp`` = 1), and the transfer changes no state but STATUS.ERROR in
+release 1.4. The error cases are listed in the following table.
 
 ==================================================  ==========================================
 Transfer                                            Condition
@@ -198,6 +200,25 @@ A read returns the register values as they stand after the edge that ends its
 address phase. A read placed directly behind a write therefore returns what
 that write left, and a STATUS read directly behind an accepted START returns
 BUSY = 1.
+
+STATUS.ERROR
+------------
+
+Release 1.4 records every ERROR response in STATUS.ERROR. The bit is set
+at the hclk edge that ends the first cycle of an ERROR response, whatever
+the error case, and cleared by a write of 1 to bit 3 at the end of that
+write's data phase. A write may clear ERROR together with DONE and ABORTED.
+The set edge ends a cycle with ``hreadyout`` low, where no data phase ends,
+so a set and a clear never meet at one edge. ERROR raises no interrupt and
+leaves BUSY, DONE, ABORTED, IRQ_ENABLE and ``irq`` as they are. A compute
+reset leaves it.
+
+``hresetn`` clears ERROR directly, as it clears the response flops, and not
+through the fabric reset synchronizer. An access in error whose address
+phase ends at the first hclk edge after ``hresetn`` rises therefore sets
+ERROR, although the synchronizer still holds the other registers. A STATUS
+read whose address phase is the second cycle of an ERROR response returns
+ERROR = 1.
 
 Job progress
 ------------
@@ -297,6 +318,12 @@ table.
 | DONE or ABORTED event in the same cycle as a   | The bit is set (the event wins).             |
 | write of 1 that clears the bit                 |                                              |
 +------------------------------------------------+----------------------------------------------+
+| Write of 1 to STATUS.ERROR and an ERROR        | Cannot meet at one edge (release 1.4), since |
+| response                                       | the set edge ends no data phase.             |
++------------------------------------------------+----------------------------------------------+
+| STATUS read in the second cycle of an ERROR    | ERROR reads 1 (release 1.4).                 |
+| response                                       |                                              |
++------------------------------------------------+----------------------------------------------+
 | DONE event and the data phase of an accepted   | Cannot occur, since START is refused while   |
 | START in one cycle                             | BUSY.                                        |
 +------------------------------------------------+----------------------------------------------+
@@ -356,7 +383,8 @@ ends, then performed normally. The synchronized reset ends at the second
 hclk edge after ``hresetn`` rises, so an access whose address phase ends at
 the first edge gets two wait states. Runs test=reset_fabric and
 test=reset_both place reads and writes there, and every one took two wait
-states. An access that is in error gets its ERROR response without waiting.
+states. An access that is in error gets its ERROR response without waiting,
+and in release 1.4 sets STATUS.ERROR.
 
 Both resets
 -----------

@@ -425,7 +425,9 @@ detectors) is cleared by either reset, so a reset alone raises no event.
 ASAP7 scan flops have no asynchronous reset, so the logic takes synchronous
 resets from the synchronizers. Only the synchronizers, the AHB-Lite
 address-phase record and HREADYOUT flops, and the port ready and valid output
-flops use an asynchronous reset, and these stay out of the scan chains.
+flops use an asynchronous reset, and these stay out of the scan chains. In
+release 1.4 the STATUS.ERROR flop is also cleared by ``hresetn`` directly,
+so that an ERROR response in the first cycle after the release is recorded.
 
 AHB-Lite releases HRESETn after a rising edge of HCLK. ``hresetn`` is
 therefore required to be released synchronously to ``hclk``, within the
@@ -785,6 +787,15 @@ keeps release 1.2's RTL, function, timing targets, outline, ports, pins and
 pin order, and is placed and routed anew with spare cells and leakage
 recovery. Releases 1.0, 1.1 and 1.2 stay as they are and still rebuild byte
 for byte.
+
+Release 1.4 is a metal-only change of the tape-out build (section 12). It
+adds STATUS.ERROR in bit 3, which records every ERROR response until software
+writes 1 to it, and sets ID.VERSION to 0x03, so ID reads 0x0000030C. An
+access in error changes no state but ERROR, and the set and the clear of
+ERROR never meet at one edge (Garret-GEMM interface, section 3). The flop is
+a spare flop of the tape-out build. Its RTL and testbench changes are
+patches applied after those of release 1.1, and earlier releases read ERROR
+as 0 and VERSION as 0x01 or 0x02.
 
 11 The 1200 MHz grade
 =====================
