@@ -5,6 +5,7 @@
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/progress.mk
+-include tools/metal.mk
 
 SHELL   := /bin/bash
 BUILD   := build
@@ -189,17 +190,19 @@ include flow/views.mk
 # checks and views, release 1.2, the 1200 MHz grade, from RTL to GDS at both
 # levels, with its sign-off runs, checks and views, and release 1.3, the
 # grade's tape-out build with spare cells, likewise, with its metal-only
-# trials. Runs outside CI. A failed run or check stops none of the later
-# steps, and the target fails at the end.
+# trials, and release 1.4, the metal-only change on release 1.3's core,
+# with its sign-off run, checks and views. Runs outside CI. A failed run or
+# check stops none of the later steps, and the target fails at the end.
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 signoff:
 	@status=0; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-1.3 || status=1; \
+	$(MAKE) signoff-1.4 || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -249,4 +252,18 @@ signoff-1.3:
 	$(MAKE) spare-check-spares-bad || status=1; \
 	$(MAKE) spare-trials || status=1; \
 	$(MAKE) spare-views || status=1; \
+	exit $$status
+
+# The metal-only change starts from release 1.3's final core database, so it
+# comes after release 1.3, whose trials leave that database as it is.
+signoff-1.4:
+	@status=0; \
+	$(MAKE) metal-final metal-gds metal-netlist metal-image metal-scan-shift || exit 1; \
+	$(MAKE) spare-gemm_core_1200_metal-synth || exit 1; \
+	signoff run signoff/gemm_core_1200_metal.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_1200_metal_full || status=1; \
+	$(MAKE) metal-own-checks || status=1; \
+	$(MAKE) metal-check-spares-bad || status=1; \
+	$(MAKE) metal-paths metal-reach || status=1; \
+	$(MAKE) metal-sim || status=1; \
+	$(MAKE) metal-views || status=1; \
 	exit $$status

@@ -255,3 +255,18 @@ metal-reset-ports:
 .PHONY: metal-scan-shift
 metal-scan-shift: $(metal_dir)/6_final.v metal-records
 	@$(metal_make) gemm_core_1200_metal-scan-shift
+
+# ----------------------------------------------------------------------------
+# Simulator runs of release 1.4
+# ----------------------------------------------------------------------------
+# Every bench run with the unit checks, from random start states, with late
+# synchronizers and with the pass count preset, and the four-state check on
+# the patched RTL and on the changed netlist, each with its bad input.
+.PHONY: metal-sim
+metal-sim:
+	@status=0; \
+	for target in metal-bench-sim metal-random-start metal-four-state metal-four-state-x metal-late-sync \
+	              metal-wrap metal-four-state-netlist metal-four-state-netlist-bad; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "FAIL $$target"; }; \
+	done; \
+	exit $$status
