@@ -339,3 +339,48 @@ U11    low: grid points over the tile column moved to the     Grid points more t
        (62 clusters, 2.9% of the top's cell area).            registers out of reach, and clusters that
                                                               others cover are dropped.
 =====  =====================================================  ==============================================  ===============================
+
+Review of the metal-only change
+===============================
+
+The plan of release 1.4 (specification, section 13) came with rows W1 to
+W5 in the following table, from one review of the plan against the
+requirements before it was filed. Rows V1 and V2 are findings on release
+1.3 that release 1.4 takes up.
+
+=====  =====================================================  ==============================================  ===============================
+Row    Failing case                                           Fix, or reason for none                         Covering test or run
+=====  =====================================================  ==============================================  ===============================
+W1     medium: ERROR on a spare scan flop, reset from the     ERROR takes the hclk reset flop of cluster 0,   test=reset_fabric (error_reset:
+       synchronized fabric reset, depends on the              cleared by hresetn like the response flops,     three errored accesses in the
+       synchronizer. An access in error accepted at the       and stays off the chains.                       first cycle after the release,
+       first edge after hresetn rises sets ERROR at the                                                       at five release phases, with
+       next, and the fabric reset clears it again if the                                                      the late synchronizer model
+       synchronizer missed the first edge, so a STATUS read                                                   too), crossing entry of the
+       returns 1 or 0 for the same bus sequence.                                                              flop in sign-off
+W2     low: the patch base was named as release 1.1's RTL.    The base is the RTL that release 1.3 was built  sign-off equivalence of the
+       Had release 1.2 changed RTL, the resynthesized 1.4     from, release 1.1's patched RTL, as releases    changed core against the
+       netlist would miss that change.                        1.2 and 1.3 changed none.                       patched copy's synthesis, run
+                                                                                                              metal_signoff
+W3     medium: taking spares breaks the reach and share       Share and reach describe release 1.3's          make metal-own-checks (spares
+       targets. Taking cluster 0's hclk reset flop leaves     insertion. Release 1.4 reports the spares       taken and left per cluster,
+       the nearest hclk reset flop more than 40 um from       taken, those left in each cluster and the       reach left), make
+       the AHB-Lite address-phase flops.                      reach that remains.                             metal-check-spares-bad
+W4     low: "an errored transfer changes no state" now        The specification says that an access in        test=regs (error_kinds: every
+       contradicts ERROR, and a bench written from the        error changes no state but ERROR.               error kind with STATUS read
+       specification expects STATUS 0x0 after an errored                                                      before and after)
+       PASS_LEN write and reads 0x8.
+W5     low: the rule that a set beats a clear at one edge     The specification says that the set and the     bench assertion in
+       cannot be exercised, since the set edge ends a cycle   clear never meet at one edge.                   gemm_core_tb.sv, unit check
+       with hreadyout low, where no data phase ends, so the                                                   in gemm_core_checks.sv,
+       mutant with the clear winning survives.                                                                equivalent mutant named in
+                                                                                                              run metal_bench
+V1     medium: the core's Liberty views read hresetn about    Release 1.4's views keep the reset arcs, and    make metal-reset-ports, run
+       250 ps optimistic at SS, because the resets' bound     the integration notes give, per corner, the     metal_signoff, integration
+       ignores clock latency.                                 arrival and required time of both reset ports   notes section 10
+                                                              from the netlist and SPEF.
+V2     medium: a metal-only change on a net that also         The registers whose D pin has less setup slack  make metal-reach
+       carries a path below the recovery margin has only      at SS than the level's spare reserve are        (doc/metal_reach_tile.txt,
+       that path's slack.                                     counted per unit and listed, from the routed    doc/metal_reach_core.txt)
+                                                              1.4 core and the 1.3 tile.
+=====  =====================================================  ==============================================  ===============================

@@ -1154,3 +1154,77 @@ than 2.7 um from its cluster's center, a spare input is not on a tie net
 of its cluster, its chain or ``scan_en``, a spare stands outside the rows,
 in a blockage or over a macro, a spare flop is missing from its chain, or
 a spare's type, place, connections or scan neighbours differ from the map.
+
+13 The metal-only change
+========================
+
+Release 1.4 is a functional change made on release 1.3's routed core in
+metal alone, as a change after tape-out is made. It adds STATUS.ERROR and
+sets ID.VERSION to 0x03 (Garret-GEMM interface, section 3). Its level is
+``gemm_core_1200_metal``, with the module ``gemm_core`` and the eight tiles
+of release 1.3 read as their views. Clocks, modes, budgets, outline, ports,
+pins, pin order and every target of section 12 are release 1.3's. The
+tiles do not change.
+
+The change is two patches and a list. The RTL patch applies after release
+1.1's patches to a copy of the frozen RTL, which is the RTL that releases
+1.2 and 1.3 were built from, and the bench patch likewise to the bench.
+Sign-off proves the changed layout equal to the copy's synthesis. The list
+(``tests/cases/metal_1_4.txt``) names the pin connections that the
+metal-only stage of section 12 makes on release 1.3's final core database.
+No cell is added, removed, moved or resized.
+
+ERROR register
+--------------
+
+ERROR is the hclk flop with an asynchronous set and clear of spare cluster
+0, ``spare_0_reset_flop_hclk``. The cell has only an inverted output, so
+the flop holds the inverse of ERROR and its set pin moves from the tie to
+the net of ``hresetn`` that clears the response flops. The flop stays off
+the chains, as every flop of its class does. Its next state is built from
+spare gates of cluster 0 on nets of the tape-out core:
+
+::
+
+  set        = NOR2(QN of hresp_q, hreadyout_q)          = hresp_q & ~hreadyout_q
+  clear_n    = NAND2(write_status, hwdata[3])
+  next_n     = AOI21(ERROR, clear_n, set)                = ~(set | ERROR & ~clear)
+  ERROR      = QN of spare_0_reset_flop_hclk (D = next_n, SETN = hresetn)
+
+``hwdata[3]`` reaches the NAND through the cluster's XOR and XNOR, each
+passing it on with its other input on a tie, since the direct net left
+the new path 9.8 ps of hold from the hclk pin at FF, under the input
+stage's aim of 20 ps (section 12).
+
+Read data
+---------
+
+Bits 3 and 8 of the read data register take the new terms beside release
+1.3's, from spare gates of cluster 2. ``fabric_reset`` is the active-high
+form of the synchronized fabric reset, and the selects are those of the
+read's address phase.
+
+::
+
+  read[3] = INV(AOI21(NOR2(next_n, fabric_reset), status_select, read_1_3[3]))
+          = read_1_3[3] | ~fabric_reset & status_select & error_next
+  read[8] = OAI21(fabric_reset, INV(id_select), XOR2(read_1_3[8], 1))
+          = read_1_3[8] | ~fabric_reset & id_select
+
+The change takes twelve spares, six of each cluster, and leaves both
+clusters without a full set of gates. The spare check reads release 1.3's
+spare map with the list applied. It holds every taken spare to the nets of
+the list and every other spare to the map, and fails where the list
+connects a pin twice. Share and reach describe release 1.3's insertion and
+are reported for what is left, not held.
+
+Sign-off
+--------
+
+The level's configuration includes the locked limits of the tape-out
+core. Its frozen check holds the base layers, ports, pins, pin order and
+outline against release 1.3's final core DEF, with goals of zero on cells
+added, removed, moved and resized. ERROR's clear from ``hresetn`` is
+listed as a crossing with its reason. Every own check of section 12 runs
+on the changed core with release 1.3's tile, with the scan shift through
+every chain and the four-state check on the changed netlist.

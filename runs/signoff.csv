@@ -29,6 +29,21 @@ gemm_core_1200,setup_slack_ns,0.027518
 gemm_core_1200,synth_cells,11753
 gemm_core_1200,timed_endpoints,43816
 gemm_core_1200,wire_length_um,362304
+gemm_core_1200_metal,bench_accept_pct,96.2
+gemm_core_1200_metal,bench_cycles,1376
+gemm_core_1200_metal,cell_area_um2,3019.93
+gemm_core_1200_metal,core_area_um2,82574.4
+gemm_core_1200_metal,die_area_um2,84012.3
+gemm_core_1200_metal,excepted_endpoints,2986
+gemm_core_1200_metal,exceptions,10
+gemm_core_1200_metal,hold_slack_ns,0.008089
+gemm_core_1200_metal,max_delays_ns,5.833
+gemm_core_1200_metal,period_ns,0.833
+gemm_core_1200_metal,power_mw,167.666
+gemm_core_1200_metal,setup_slack_ns,0.071526
+gemm_core_1200_metal,synth_cells,11757
+gemm_core_1200_metal,timed_endpoints,43928
+gemm_core_1200_metal,wire_length_um,363222
 gemm_core_1200_spare,bench_accept_pct,96.2
 gemm_core_1200_spare,bench_cycles,1376
 gemm_core_1200_spare,cell_area_um2,3019.93
