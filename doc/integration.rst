@@ -8,6 +8,8 @@ Garret-GEMM chip integration notes
 The core is delivered as one hard macro, ``gemm_core``, which contains eight
 instances of the hardened tile ``gemm_tile``. Release 1.1 is the current
 release at 941 ps, and release 1.2 its grade at 833 ps (section 8).
+Release 1.3 is the grade's tape-out build (section 9), and release 1.4 a
+metal-only change on it, which adds STATUS.ERROR (section 10).
 Release 1.1 adds the PROGRESS register (Garret-GEMM interface, section 3)
 as an ECO on release 1.0's routed core, with the same outline, ports, pins
 and tile, and its views are written by ``make progress-views`` into
@@ -559,3 +561,134 @@ Chain  Flops   Top flops   Inverted  Tile chains, in order
 
 The reset flops stay off the chains, as the other flops with an
 asynchronous clear do (section 8).
+
+10 The metal-only change
+========================
+
+Release 1.4 is release 1.3's core changed in metal alone (specification,
+section 13), so a chip that holds release 1.3 takes it with new metal and
+via masks only. Its level is ``gemm_core_1200_metal``, and its tiles are
+release 1.3's, whose views and GDS it uses unchanged. ``make metal-views``
+writes its views into ``build/views-1.4``, with the same files as section
+1, reads them back, and compares the core's abstract with release 1.3's.
+
+10.1 What software sees
+-----------------------
+
+ID reads 0x0000030C, so a driver tells the releases apart by ID.VERSION:
+0x01 for release 1.0, 0x02 for releases 1.1 to 1.3, 0x03 for release 1.4.
+STATUS bit 3, ERROR, records every ERROR response on the AHB-Lite port
+until software writes 1 to it or ``hresetn`` is asserted (Garret-GEMM
+interface, section 3). It drives no interrupt, and a compute reset leaves
+it. An access in error still changes no other state. Earlier releases read
+the bit as 0, and a write of 1 to it has no effect there.
+
+10.2 The boundary
+-----------------
+
+Nothing changes at the core's pins. Sign-off's frozen check held the
+ports, pins, pin order, outline and base layers against release 1.3's
+final core DEF, with no cell added, removed, moved or resized, and the
+core's abstract of ``make metal-views`` equals release 1.3's byte for byte.
+What differs is listed in the following table (run metal_signoff, on the
+core of commit 5647672; the views' figures from ``make metal-views``).
+
+==============================  ==========================  ==========================
+Item                            Release 1.3                 Release 1.4
+==============================  ==========================  ==========================
+ID                              0x0000020C                  0x0000030C
+STATUS bit 3                    reads 0                     ERROR
+Loads of ``hresetn``'s net      five AHB-Lite flops and a   the same and ERROR's set
+behind its input buffer         buffer                      pin
+``hresetn``, worst arrival at   365.5 ps                    382.2 ps
+a reset pin at SS
+``hwdata[3]`` hold from the     21.5 ps                     20.9 ps
+hclk pin at FF, own timing
+``hwdata[3]`` hold from the     20.2 ps                     19.6 ps
+hclk pin at FF, Liberty view
+Flops off the chains            as section 9                the same and ERROR
+Scan chains                     section 9.3                 unchanged
+==============================  ==========================  ==========================
+
+The lowest hold of an AHB-Lite input in the FF view is now ``hwdata[3]``'s
+at 19.6 ps, 0.4 ps under the input stage's aim of 20 ps, on its path into
+``pass_count_q[3]``. That path lost 0.6 ps against release 1.3, and its net
+behind the hold delay cell is one that the change routed again. The new
+path from ``hwdata[3]`` into ERROR has 37.1 ps from the pin in the core's
+own timing.
+ERROR's flop stays off the chains, so its stuck-at faults are left to
+functional patterns, as for the other flops of its class.
+
+10.3 Reset ports
+----------------
+
+The core's Liberty views keep their reset arcs, which read ``hresetn`` up
+to 299.1 ps and ``rst_n`` up to 93.0 ps optimistic at SS against the
+core's own timing, since the resets' bound ignores clock latency. The chip
+must therefore time both reset ports from the core's netlist and SPEF, or
+check them by hand against the figures in the following table. Each gives
+the worst path from the port to a register's reset pin in func mode, with
+the constraints' bound of one clk period (833 ps) less the pin's recovery
+time as the required time, on the hand-off netlist and SPEF (``make
+metal-reset-ports``, ``scripts/reset_ports.tcl``, run metal_signoff). The
+worst path of both ports ends at ``u_result.res_valid``. The arrival counts
+from the core's pin, so the chip's own delay from its reset source to the
+pin must stay within the slack.
+
+=======  =========  ===========  ============  ==========  ====================
+Corner   Port       Arrival      Required      Slack       Slack in the view
+=======  =========  ===========  ============  ==========  ====================
+SS       rst_n      271.8 ps     855.2 ps      583.3 ps    676.3 ps
+SS       hresetn    382.2 ps     855.2 ps      472.9 ps    772.1 ps
+TT       rst_n      193.3 ps     851.5 ps      658.2 ps    726.9 ps
+TT       hresetn    268.4 ps     851.5 ps      583.1 ps    797.6 ps
+FF       rst_n      150.2 ps     845.7 ps      695.5 ps    750.9 ps
+FF       hresetn    205.1 ps     845.7 ps      640.6 ps    812.4 ps
+=======  =========  ===========  ============  ==========  ====================
+
+10.4 Spares left
+----------------
+
+The change took twelve spares, six of cluster 0 (NOR2, NAND2, AOI21, XOR2,
+XNOR2 and the hclk reset flop) and six of cluster 2 (NOR2, AOI21, OAI21,
+XOR2 and both inverters), and left 373 spares, 1.57% of the top's logic
+cells. Clusters 0 and 2 no longer hold a full set of gates, and the other
+29 clusters of the top and every tile cluster are as in release 1.3 (make
+metal-own-checks, spare check on release 1.3's map with the change list).
+The register farthest from a full hclk cluster is now ``hresp_q``, at
+60.6 um, and the AHB-Lite address-phase flops lie 38.0 to 44.0 um from
+the only hclk reset flop left, cluster 2's, so six of them are beyond the
+40 um of section 9. A later change near the AHB-Lite port finds a full
+set of gates no nearer than cluster 1, about 56 um from ``hresp_q``, and a
+full cluster with an hclk flop no nearer than 60.6 um.
+
+10.5 Reach of a later change
+----------------------------
+
+A metal-only change on the net into a register's D pin has that pin's
+setup slack to spend, and a register below its level's spare reserve
+(76.0 ps in the tile, 136.1 ps in the top) cannot take one spare gate at
+the level's reach there. ``make metal-reach`` counts them from sign-off's
+extraction at SS, on release 1.3's tile and the changed core, and lists
+them with their slack in the generated files ``doc/metal_reach_tile.txt``
+and ``doc/metal_reach_core.txt``. The counts per unit are given in the
+following table (run metal_signoff).
+
+===================  =========  ===========================
+Unit                 Registers  Below the spare reserve
+===================  =========  ===========================
+tile, u_pe           2,400      205
+tile, others         368        0
+top, u_result        416        132
+top, u_drain         1,108      122
+top, u_act_write     169        2
+top, u_sequencer     82         2
+top, u_control       182        1
+top, others          3,199      0
+===================  =========  ===========================
+
+The tile's 205 are product and sum flops of the PE array, whose worst
+reads 36.7 ps, and the top's are mostly result and drain registers on the
+port and SRAM paths, whose worst reads 74.3 ps (``u_sequencer.final_next``).
+A change there needs a nearer spare or a faster route than the reserve
+allows for.
