@@ -116,3 +116,8 @@ spare_trial,gemm_core_1200_spare_trial,signoff-xor,9.9,0.0,8.1,,0,
 release_1_3,gemm_tile_1200_spare,signoff,36.7,0.0,3.0,,0,2176.1
 release_1_3,gemm_core_1200_spare,signoff,71.5,0.0,8.1,,0,3019.9
 ci_release_1_3,ci,ci,,,,,,
+metal_signoff,gemm_core_1200_metal,metal-layout1,69.4,0.0,10.9,,0,
+metal_signoff,gemm_core_1200_metal,signoff-layout1,71.5,0.0,8.1,,0,3019.9
+metal_signoff,gemm_core_1200_metal,metal,69.4,0.0,10.9,,0,
+metal_signoff,gemm_core_1200_metal,signoff,71.5,0.0,8.1,,0,3019.9
+metal_bench,gemm_core_1200_metal,bench,,,,,,
