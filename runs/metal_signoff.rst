@@ -161,7 +161,9 @@ spoiled lists, and it failed both:
 The scan shift passed all nine chains with their release 1.3 lengths and
 inversions, and the four-state check passed on the changed netlist and
 failed, as it must, on release 1.3's (``ID read 0000020c after both
-resets, expected 0000030c``).
+resets, expected 0000030c``). ``make metal-sim``, which runs these two
+with the simulator runs of runs/metal_bench.rst on the committed patches,
+passed all 83 runs in 425 s.
 
 6 Views
 -------
