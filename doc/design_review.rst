@@ -358,10 +358,16 @@ W1     medium: ERROR on a spare scan flop, reset from the     ERROR takes the hc
        next, and the fabric reset clears it again if the                                                      the late synchronizer model
        synchronizer missed the first edge, so a STATUS read                                                   too), crossing entry of the
        returns 1 or 0 for the same bus sequence.                                                              flop in sign-off
-W2     low: the patch base was named as release 1.1's RTL.    The base is the RTL that release 1.3 was built  sign-off equivalence of the
-       Had release 1.2 changed RTL, the resynthesized 1.4     from, release 1.1's patched RTL, as releases    changed core against the
-       netlist would miss that change.                        1.2 and 1.3 changed none.                       patched copy's synthesis, run
-                                                                                                              metal_signoff
+W2     low: the patch base was named as release 1.1's RTL.    The base is the RTL that release 1.3 was built  sign-off equivalence of
+       Had release 1.2 changed RTL, the resynthesized 1.4     from, release 1.1's patched RTL, as releases    release 1.3's routed core
+       netlist would miss that change.                        1.2 and 1.3 changed none.                       against the synthesis of
+                                                                                                              release 1.1's patched RTL,
+                                                                                                              before the change (runs
+                                                                                                              release_1_3 and
+                                                                                                              release_1_4), and of the
+                                                                                                              changed core against the
+                                                                                                              patched copy's (run
+                                                                                                              metal_signoff)
 W3     medium: taking spares breaks the reach and share       Share and reach describe release 1.3's          make metal-own-checks (spares
        targets. Taking cluster 0's hclk reset flop leaves     insertion. Release 1.4 reports the spares       taken and left per cluster,
        the nearest hclk reset flop more than 40 um from       taken, those left in each cluster and the       reach left), make
