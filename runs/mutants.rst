@@ -157,3 +157,15 @@ arguments of section 2. Mutants 3 and 12 are not equivalent in general, and
 the core's ports do not show them only because of how the top drives the
 tiles, as argued there. All four are caught only by the simulator targets,
 and CI runs ``make random-start`` with the checks, not ``make bench-sim``.
+
+6 Release 1.4
+-------------
+
+Sign-off's draw on release 1.4's patched copy (run metal_bench) caught 27
+of 30 mutants, with the three survivors of releases 1.1 to 1.3, and put
+none into the new ERROR logic. A second draw at seed 2 caught 29 of 30.
+Hand-made copies of the ERROR logic were run instead, and each failed the
+bench but one (runs/metal_bench.rst, section 3). That one, the clear of
+ERROR winning over its set, is equivalent: the set needs ``hreadyout``
+low at the edge and the clear the end of an OKAY data phase, which needs
+``hreadyout`` high, so the two never meet (design review, row W5).
