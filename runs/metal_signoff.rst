@@ -155,7 +155,7 @@ spoiled lists, and it failed both:
 
 ::
 
-  FAIL the change list connects spare_0_nor2x1_6/Y twice (line 62)
+  FAIL the change list connects spare_0_nor2x1_6/Y twice (line 72)
   FAIL spare_3_nand2x1_5 differs from its map: '... A=spare_3_tie_low,B=spare_3_tie_high' against '... A=u_control.u_ahb_regs._095_,B=spare_3_tie_high'
 
 The scan shift passed all nine chains with their release 1.3 lengths and

@@ -122,3 +122,4 @@ metal_signoff,gemm_core_1200_metal,metal,69.4,0.0,10.9,,0,
 metal_signoff,gemm_core_1200_metal,signoff,71.5,0.0,8.1,,0,3019.9
 metal_bench,gemm_core_1200_metal,bench,,,,,,
 ci_metal,ci,ci,,,,,,
+release_1_4,gemm_core_1200_metal,signoff,71.5,0.0,8.1,,0,3019.9

@@ -31,19 +31,19 @@ ID.VERSION 0x03. Each document holds its release's history and details.
 | 1.1 | 512193c | runs/release_1_1b.rst (run release_1_1b) | SIGNOFF PASS, gemm_core_progress | [Garret-GEMM release 1.1](doc/release_1_1.rst) |
 | 1.2 | 24969af | runs/release_1_2.rst (run release_1_2) | SIGNOFF PASS, gemm_tile_1200 and gemm_core_1200 | [Garret-GEMM release 1.2](doc/release_1_2.rst) |
 | 1.3 | f258918 | runs/release_1_3.rst (run release_1_3) | SIGNOFF PASS, gemm_tile_1200_spare and gemm_core_1200_spare | [Garret-GEMM release 1.3](doc/release_1_3.rst) |
+| 1.4 | 5647672 | runs/release_1_4.rst (run release_1_4) | SIGNOFF PASS, gemm_core_1200_metal | [Garret-GEMM release 1.4](doc/release_1_4.rst) |
 
-Run release_1_3 built all four releases from a clean checkout of f258918
-with exit status 0 in 10,132 s: releases 1.0 to 1.2 byte for byte, every
-level SIGNOFF PASS. Later commits add records, documents, the measurement
-scripts of the bus input hold and the slack histograms, and the
-slowest-spare trials (`make spare-trials-xor`), which change no build
-result of the releases.
+Run release_1_4 built all five releases from a clean checkout of 5647672
+with exit status 0 in 15,117 s: releases 1.0 to 1.3 byte for byte, every
+level SIGNOFF PASS. Later commits add records, documents, the generated
+lists of registers below the spare reserve, and the README's release
+figures, which change no build result of the releases.
 
 ## Targets
 
 The targets are listed in the following table with the figures of runs
 release (1.0), release_1_1b (1.1), grade_signoff (1.2), release_1_3
-(1.3) and metal_signoff (1.4). The core's
+(1.3) and metal_signoff and release_1_4 (1.4). The core's
 timing, power and IR figures rest on typical-only SRAM views and are
 estimates.
 
