@@ -6,6 +6,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/progress.mk
 -include tools/metal.mk
+-include tools/power.mk
 
 SHELL   := /bin/bash
 BUILD   := build
@@ -179,6 +180,10 @@ clean-%:
 	rm -rf $(BUILD)/$*$(tag)
 
 -include scripts/checks.mk
+-include scripts/power.mk
+-include scripts/power_activity.mk
+-include scripts/power_trials.mk
+-include scripts/reset_views.mk
 include flow/views.mk
 
 # ----------------------------------------------------------------------------
