@@ -9,6 +9,9 @@ include tools/tools.mk
 -include tools/power.mk
 
 SHELL   := /bin/bash
+
+# Cores of a sign-off run, fixed like THREADS
+SIGNOFF_CORES ?= 4
 BUILD   := build
 .DEFAULT_GOAL := place
 KEY      = tclsh flow/common/stage_key.tcl
@@ -189,86 +192,110 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Release 1.0 from RTL to GDS, the tile before the top, each level's whole
-# sign-off run, the project's own checks and the hand-off views. Release 1.1
-# then follows as the ECO on release 1.0's core, with its own sign-off run,
-# checks and views, release 1.2, the 1200 MHz grade, from RTL to GDS at both
-# levels, with its sign-off runs, checks and views, and release 1.3, the
-# grade's tape-out build with spare cells, likewise, with its metal-only
-# trials, and release 1.4, the metal-only change on release 1.3's core,
-# with its sign-off run, checks and views. Runs outside CI. A failed run or
-# check stops none of the later steps, and the target fails at the end.
-SIGNOFF_CORES ?= 8
+# Every release from RTL to GDS with its sign-off runs, own checks and
+# hand-off views, as steps that start as soon as the steps they read have
+# ended. Runs outside CI. Each step runs at its pinned thread count when the
+# cores and memory it is given are free (scripts/run_step.py), and logs to
+# SIGNOFF_STATE/STEP.log. A failed layout build stops the steps that read
+# it; a failed sign-off run, check or view stops none, and the target fails
+# at the end with the release and step named. make signoff-1.N runs one
+# release's steps on what the build already holds.
+CHECK_THREADS   ?= 2
+SIGNOFF_STATE    = $(BUILD)/make-signoff
+SIGNOFF_SCOPE   ?= all
+step_run         = python3 scripts/run_step.py --state $(SIGNOFF_STATE)
+
+# Cores, gigabytes and priority of each kind of step. The builds are on the
+# path that every later release waits for, so they go first.
+STEP_build       = $(THREADS) 6 0
+STEP_tile_signoff = $(SIGNOFF_CORES) 6 1
+STEP_core_signoff = $(SIGNOFF_CORES) 10 1
+STEP_trials      = $(THREADS) 10 1
+STEP_check       = $(CHECK_THREADS) 8 2
+STEP_views       = $(THREADS) 4 2
+STEP_sim         = $(SIM_THREADS) 2 2
+
+# signoff_step NAME KIND PREREQUISITES COMMAND: a prerequisite of another
+# release counts only in the whole run.
+signoff_steps :=
+define signoff_step
+signoff_steps += $(1)
+.PHONY: step-$(1)
+step-$(1): $(addprefix step-,$(if $(filter all,$(SIGNOFF_SCOPE)),$(3),$(filter $(SIGNOFF_SCOPE)-%,$(3))))
+	@$(step_run) --name $(1) --release $(firstword $(subst -, ,$(1))) \
+	    --cores $(word 1,$(STEP_$(2))) --memory $(word 2,$(STEP_$(2))) --priority $(word 3,$(STEP_$(2))) \
+	    --log $(SIGNOFF_STATE)/$(1).log $(if $(filter build,$(2)),,--keep-going) -- '$(4)'
+endef
+
+step_make  = $(MAKE) -j1 --no-print-directory
+build_make = $(step_make) -S
+check_make = $(step_make) -k THREADS=$(CHECK_THREADS)
+run_signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1)_full
+
+# Release 1.0
+$(eval $(call signoff_step,1.0-tile-build,build,,\
+    $(build_make) gemm_tile-gds gemm_tile-netlist gemm_tile-views gemm_tile-image gemm_tile-scan-shift))
+$(eval $(call signoff_step,1.0-tile-signoff,tile_signoff,1.0-tile-build,$(call run_signoff,gemm_tile)))
+$(eval $(call signoff_step,1.0-core-build,build,1.0-tile-build,\
+    $(build_make) gemm_core-gds gemm_core-netlist gemm_core-layout-image gemm_core-scan-shift))
+$(eval $(call signoff_step,1.0-core-signoff,core_signoff,1.0-core-build 1.0-tile-signoff,$(call run_signoff,gemm_core)))
+$(eval $(call signoff_step,1.0-checks,check,1.0-core-signoff,$(check_make) own-checks))
+$(eval $(call signoff_step,1.0-views,views,1.0-core-build,$(step_make) -k views))
+
+# Release 1.1, the ECO on release 1.0's core
+$(eval $(call signoff_step,1.1-build,build,1.0-core-build,\
+    $(build_make) progress-gds progress-netlist progress-image gemm_core_progress-scan-shift progress-tile-views))
+$(eval $(call signoff_step,1.1-signoff,core_signoff,1.1-build 1.0-tile-signoff,$(call run_signoff,gemm_core_progress)))
+$(eval $(call signoff_step,1.1-checks,check,1.1-signoff,$(check_make) progress-own-checks progress-upper-layers))
+$(eval $(call signoff_step,1.1-views,views,1.1-build,$(step_make) -k progress-views))
+
+# Release 1.2, the 1200 MHz grade. Its tile is frozen against release 1.0's
+# and its core against release 1.1's.
+$(eval $(call signoff_step,1.2-tile-build,build,,\
+    $(build_make) grade-gemm_tile-gds grade-gemm_tile-netlist grade-gemm_tile-views grade-gemm_tile-image \
+    grade-gemm_tile-scan-shift))
+$(eval $(call signoff_step,1.2-tile-signoff,tile_signoff,1.2-tile-build 1.0-tile-build,$(call run_signoff,gemm_tile_1200)))
+$(eval $(call signoff_step,1.2-core-build,build,1.2-tile-build 1.1-build,\
+    $(build_make) progress-final grade-gemm_core-gds grade-gemm_core-netlist grade-gemm_core-layout-image \
+    grade-gemm_core-scan-shift))
+$(eval $(call signoff_step,1.2-core-signoff,core_signoff,1.2-core-build 1.2-tile-signoff,$(call run_signoff,gemm_core_1200)))
+$(eval $(call signoff_step,1.2-checks,check,1.2-core-signoff,$(check_make) grade-own-checks))
+$(eval $(call signoff_step,1.2-views,views,1.2-core-build,$(step_make) -k grade-views))
+
+# Release 1.3, the tape-out build, frozen against release 1.2. Its
+# metal-only trials copy its final databases.
+$(eval $(call signoff_step,1.3-tile-build,build,,\
+    $(build_make) spare-gemm_tile-gds spare-gemm_tile-netlist spare-gemm_tile-views spare-gemm_tile-image \
+    spare-gemm_tile-scan-shift))
+$(eval $(call signoff_step,1.3-tile-signoff,tile_signoff,1.3-tile-build 1.2-tile-build,\
+    $(call run_signoff,gemm_tile_1200_spare)))
+$(eval $(call signoff_step,1.3-core-build,build,1.3-tile-build 1.2-core-build,\
+    $(build_make) grade-gemm_core-final spare-gemm_core-gds spare-gemm_core-netlist spare-gemm_core-layout-image \
+    spare-gemm_core-scan-shift))
+$(eval $(call signoff_step,1.3-core-signoff,core_signoff,1.3-core-build 1.3-tile-signoff,\
+    $(call run_signoff,gemm_core_1200_spare)))
+$(eval $(call signoff_step,1.3-checks,check,1.3-core-signoff,$(check_make) spare-own-checks spare-check-spares-bad))
+$(eval $(call signoff_step,1.3-trials,trials,1.3-core-build,$(step_make) -k spare-trials))
+$(eval $(call signoff_step,1.3-views,views,1.3-core-build,$(step_make) -k spare-views))
+
+# Release 1.4, the metal-only change on release 1.3's final core
+$(eval $(call signoff_step,1.4-build,build,1.3-core-build,\
+    $(build_make) metal-final metal-gds metal-netlist metal-image metal-scan-shift spare-gemm_core_1200_metal-synth))
+$(eval $(call signoff_step,1.4-signoff,core_signoff,1.4-build 1.3-tile-signoff,$(call run_signoff,gemm_core_1200_metal)))
+$(eval $(call signoff_step,1.4-checks,check,1.4-signoff 1.3-tile-signoff,\
+    $(check_make) metal-own-checks metal-check-spares-bad metal-paths metal-reach))
+$(eval $(call signoff_step,1.4-sim,sim,1.4-build,$(step_make) -k metal-sim))
+$(eval $(call signoff_step,1.4-views,views,1.4-build,$(step_make) -k metal-views))
+
+step_scope = $(if $(filter all,$(SIGNOFF_SCOPE)),$(signoff_steps),$(filter $(SIGNOFF_SCOPE)-%,$(signoff_steps)))
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 signoff:
-	@status=0; \
-	$(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
-	$(MAKE) signoff-1.2 || status=1; \
-	$(MAKE) signoff-1.3 || status=1; \
-	$(MAKE) signoff-1.4 || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STATE)
+	@mkdir -p $(SIGNOFF_STATE)
+	@$(step_run) --sample & sampler=$$!; trap "kill $$sampler" EXIT; \
+	$(MAKE) --no-print-directory -k -j $(words $(step_scope)) $(addprefix step-,$(step_scope)); \
+	$(step_run) --summary $(step_scope)
 
-signoff-1.0:
-	@status=0; \
-	$(MAKE) gemm_tile-gds gemm_tile-netlist gemm_tile-views gemm_tile-image gemm_tile-scan-shift || exit 1; \
-	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_full || status=1; \
-	$(MAKE) gemm_core-gds gemm_core-netlist gemm_core-layout-image gemm_core-scan-shift || exit 1; \
-	signoff run signoff/gemm_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_full || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) views || status=1; \
-	exit $$status
-
-signoff-1.1:
-	@status=0; \
-	$(MAKE) progress-gds progress-netlist progress-image gemm_core_progress-scan-shift || exit 1; \
-	signoff run signoff/gemm_core_progress.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_progress_full || status=1; \
-	$(MAKE) progress-own-checks || status=1; \
-	$(MAKE) progress-upper-layers || status=1; \
-	$(MAKE) progress-views || status=1; \
-	exit $$status
-
-# The grade's core is held to release 1.1's outline and pins, so it comes
-# after release 1.1's ECO.
-signoff-1.2:
-	@status=0; \
-	$(MAKE) grade-gemm_tile-gds grade-gemm_tile-netlist grade-gemm_tile-views grade-gemm_tile-image \
-	    grade-gemm_tile-scan-shift || exit 1; \
-	signoff run signoff/gemm_tile_1200.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_1200_full || status=1; \
-	$(MAKE) progress-final grade-gemm_core-gds grade-gemm_core-netlist grade-gemm_core-layout-image \
-	    grade-gemm_core-scan-shift || exit 1; \
-	signoff run signoff/gemm_core_1200.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_1200_full || status=1; \
-	$(MAKE) grade-own-checks || status=1; \
-	$(MAKE) grade-views || status=1; \
-	exit $$status
-
-# The tape-out build is held to release 1.2's outline and pins, so it comes
-# after release 1.2. Its metal-only trials change its final databases.
-signoff-1.3:
-	@status=0; \
-	$(MAKE) spare-gemm_tile-gds spare-gemm_tile-netlist spare-gemm_tile-views spare-gemm_tile-image \
-	    spare-gemm_tile-scan-shift || exit 1; \
-	signoff run signoff/gemm_tile_1200_spare.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_tile_1200_spare_full || status=1; \
-	$(MAKE) grade-gemm_core-final spare-gemm_core-gds spare-gemm_core-netlist spare-gemm_core-layout-image \
-	    spare-gemm_core-scan-shift || exit 1; \
-	signoff run signoff/gemm_core_1200_spare.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_1200_spare_full || status=1; \
-	$(MAKE) spare-own-checks || status=1; \
-	$(MAKE) spare-check-spares-bad || status=1; \
-	$(MAKE) spare-trials || status=1; \
-	$(MAKE) spare-views || status=1; \
-	exit $$status
-
-# The metal-only change starts from release 1.3's final core database, so it
-# comes after release 1.3, whose trials leave that database as it is.
-signoff-1.4:
-	@status=0; \
-	$(MAKE) metal-final metal-gds metal-netlist metal-image metal-scan-shift || exit 1; \
-	$(MAKE) spare-gemm_core_1200_metal-synth || exit 1; \
-	signoff run signoff/gemm_core_1200_metal.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gemm_core_1200_metal_full || status=1; \
-	$(MAKE) metal-own-checks || status=1; \
-	$(MAKE) metal-check-spares-bad || status=1; \
-	$(MAKE) metal-paths metal-reach || status=1; \
-	$(MAKE) metal-sim || status=1; \
-	$(MAKE) metal-views || status=1; \
-	exit $$status
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4: signoff-%:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_SCOPE=$*

@@ -19,20 +19,20 @@ metal_changes      = tests/cases/metal_1_4.txt
 # Patched copy
 # ----------------------------------------------------------------------------
 # Release 1.1's patches first, then release 1.4's, on a copy made anew in a
-# scratch folder, which replaces the old copy only where a file's content
-# differs, so that the stage keys see content only.
+# scratch folder of its own, which replaces the old copy only where a file's
+# content differs, so that the stage keys see content only, and steps of
+# make signoff that run side by side can each make it.
 metal-sources:
-	@rm -rf $(metal_dir)/src.new
-	@mkdir -p $(metal_dir)/src.new
-	@cp -r rtl tb $(metal_dir)/src.new/
-	@for patch in $(metal_patches); do \
-	    patch -s -p1 -d $(metal_dir)/src.new < $$patch \
-	        || { echo "FAIL $$patch does not apply"; exit 1; }; \
-	done
-	@find $(metal_dir)/src.new -name '*.orig' -delete
-	@mkdir -p $(metal_src)
-	@rsync -a --checksum --delete $(metal_dir)/src.new/ $(metal_src)/
-	@rm -rf $(metal_dir)/src.new
+	@mkdir -p $(metal_dir) $(metal_src)
+	@scratch=$$(mktemp -d $(metal_dir)/src.new.XXXXXX); \
+	cp -r rtl tb $$scratch/; \
+	for patch in $(metal_patches); do \
+	    patch -s -p1 -d $$scratch < $$patch \
+	        || { rm -rf $$scratch; echo "FAIL $$patch does not apply"; exit 1; }; \
+	done; \
+	find $$scratch -name '*.orig' -delete; \
+	rsync -a --checksum --delete $$scratch/ $(metal_src)/; \
+	status=$$?; rm -rf $$scratch; exit $$status
 	@echo "== $(METAL) sources: $(words $(metal_patches)) patches applied"
 
 # ----------------------------------------------------------------------------

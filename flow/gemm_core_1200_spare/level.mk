@@ -84,7 +84,6 @@ gemm_core_1200_spare_trial: $(spare_core_trial)/7_1_metal.gds
 # ----------------------------------------------------------------------------
 # Each trial is signed off on equivalence, the base layers, setup and hold
 # and routing, in a run of its own.
-SIGNOFF_CORES ?= 8
 TRIAL_CHECKS   = frozen,equiv,slack,routing
 
 .PHONY: spare-trials

@@ -17,20 +17,21 @@ progress_frozen   = $(sort $(wildcard rtl/*.vh rtl/*/*.v tb/*.sv tb/models/*.v))
 # ----------------------------------------------------------------------------
 # Patched copy
 # ----------------------------------------------------------------------------
-# The copy is made anew in a scratch folder and replaces the old one only
-# where a file's content differs, so that the stage keys see content only.
+# The copy is made anew in a scratch folder of its own and replaces the old
+# one only where a file's content differs, so that the stage keys see
+# content only, and steps of make signoff that run side by side can each
+# make it.
 progress-sources:
-	@rm -rf $(progress_dir)/src.new
-	@mkdir -p $(progress_dir)/src.new
-	@cp -r rtl tb $(progress_dir)/src.new/
-	@for patch in $(progress_patches); do \
-	    patch -s -p1 -d $(progress_dir)/src.new < $$patch \
-	        || { echo "FAIL $$patch does not apply to the frozen sources"; exit 1; }; \
-	done
-	@find $(progress_dir)/src.new -name '*.orig' -delete
-	@mkdir -p $(progress_src)
-	@rsync -a --checksum --delete $(progress_dir)/src.new/ $(progress_src)/
-	@rm -rf $(progress_dir)/src.new
+	@mkdir -p $(progress_dir) $(progress_src)
+	@scratch=$$(mktemp -d $(progress_dir)/src.new.XXXXXX); \
+	cp -r rtl tb $$scratch/; \
+	for patch in $(progress_patches); do \
+	    patch -s -p1 -d $$scratch < $$patch \
+	        || { rm -rf $$scratch; echo "FAIL $$patch does not apply to the frozen sources"; exit 1; }; \
+	done; \
+	find $$scratch -name '*.orig' -delete; \
+	rsync -a --checksum --delete $$scratch/ $(progress_src)/; \
+	status=$$?; rm -rf $$scratch; exit $$status
 	@echo "== $(PROGRESS) sources: $(words $(progress_patches)) patches applied"
 
 # ----------------------------------------------------------------------------
