@@ -21,11 +21,13 @@ The release is commit 5647672. ``make signoff`` from a clean checkout of
 it built releases 1.0 to 1.4 in turn and ended with exit status 0 in
 15,117 s (run release_1_4): every level SIGNOFF PASS, releases 1.0 to 1.3
 byte for byte, and release 1.4's final DEF equal to the working build's
-of run metal_signoff, whose record holds the change's history.
+of run metal_signoff, whose record holds the change's history. The
+release run's sign-off of the level, with the record check that compares
+its figures with ``runs/signoff.csv``, ended as follows.
 
 ::
 
-  SIGNOFF PASS gemm_core_1200_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS gemm_core_1200_metal: 31 passed; not applicable: antenna, rebuilt, faults
 
 The SRAM-based timing, power and IR figures are estimates, as for the
 earlier releases.
