@@ -19,6 +19,7 @@ the layout builds on the critical path are not starved by sign-off runs.
 import argparse
 import fcntl
 import os
+import resource
 import signal
 import subprocess
 import sys
@@ -138,11 +139,15 @@ def run(args):
     release(args.state)
 
     seconds = time.time() - start
+    usage = resource.getrusage(resource.RUSAGE_CHILDREN)
+    busy = (usage.ru_utime + usage.ru_stime) / max(seconds, 1)
+    peak = usage.ru_maxrss / 1048576
     verdict = "pass" if code == 0 else "fail"
     with open(status_path, "w") as status:
-        status.write(f"{verdict} {args.release} {seconds:.0f} {start:.0f} {time.time():.0f} {cores} {memory:g}\n")
+        status.write(f"{verdict} {args.release} {seconds:.0f} {start:.0f} {time.time():.0f} {cores} {memory:g} "
+                     f"{busy:.1f} {peak:.1f}\n")
     if code == 0:
-        print(f"[{now()}] pass  {label} in {seconds:.0f} s", flush=True)
+        print(f"[{now()}] pass  {label} in {seconds:.0f} s, {busy:.1f} cores busy on average", flush=True)
         return 0
     with open(args.log, errors="replace") as log:
         tail = log.readlines()[-20:]
@@ -181,7 +186,7 @@ def sample(args):
 def summary(args):
     failed = 0
     first = last = None
-    print(f"{'release':8} {'step':24} {'verdict':8} {'seconds':>8}")
+    print(f"{'release':8} {'step':24} {'verdict':8} {'seconds':>8} {'cores':>6} {'busy':>6} {'largest GB':>10}")
     for name in args.names:
         path = os.path.join(args.state, name + ".status")
         if not os.path.exists(path):
@@ -191,10 +196,11 @@ def summary(args):
             continue
         with open(path) as status:
             fields = status.read().split()
-        verdict, release, seconds, start, end = fields[:5]
+        verdict, release, seconds, start, end, cores = fields[:6]
+        busy, peak = (fields[7], fields[8]) if len(fields) > 8 else ("", "")
         first = min(first or float(start), float(start))
         last = max(last or float(end), float(end))
-        print(f"{release:8} {name:24} {verdict:8} {seconds:>8}")
+        print(f"{release:8} {name:24} {verdict:8} {seconds:>8} {cores:>6} {busy:>6} {peak:>10}")
         if verdict != "pass":
             failed = 1
 
