@@ -69,3 +69,8 @@ power-report: $(power_activity_rule) power-reference
 	    --tile-instances $(POWER_TILE_RUN)/power/instances.tsv \
 	    --inputs "scripts/power_report.tcl on gemm_core_1200_metal and gemm_tile_1200_spare (6_final.v, sign-off's TT.spef, func mode), activity $(POWER_ACTIVITY) (run power_report)" \
 	    --out $(POWER_TABLES)
+
+# Hold cells of the flat run, the psum_in padding of each tile apart
+.PHONY: power-hold
+power-hold:
+	@python3 scripts/power_hold.py --report $(POWER_DIR) --out $(POWER_TABLES)/power_hold.txt
