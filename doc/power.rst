@@ -233,13 +233,146 @@ sign-off's figure).
 ==========
 
 The SAIF was written by the simulator on the routed core and tiles for the
-whole run of test=workload (1547 clk cycles, one job). Its window and
-duration (1289.151 ns) equal sign-off's power check.
+whole run of test=workload (1,547 clk cycles, one job of 64 rows and 16
+passes). Its duration of 1289.151 ns equals sign-off's workload_ns. The
+tables below come from run power_activity (runs/power_activity.rst), and
+the generated tables in doc/power list every tile and clock gate.
 
-.. Place for the workload activity tables: registers, clock gates and
-   workload codes, cited by title.
+The toggle rates of the main register groups are listed in the following
+table, as toggles per clk cycle and bit, with the tile groups as the mean
+of the eight tiles.
+
+=====================  =====  =================  =============
+Group                  Bits   Toggles/cycle/bit  Bits toggling
+=====================  =====  =================  =============
+PE product (tile)      720    0.277              100.0%
+PE sum (tile)          1,152  0.327              100.0%
+Active weight (tile)   336    0.003              69.9%
+Shadow weight (tile)   192    0.080              100.0%
+Rest of the tile       368    0.263              85.3%
+Drain accumulator      1,108  0.312              99.3%
+Skew feeder            2,803  0.297              100.0%
+Activation write path  169    0.267              90.5%
+Weight loader          352    0.094              93.8%
+Result read path       416    0.090              67.3%
+Sequencer              82     0.051              64.6%
+Control                183    0.008              41.0%
+=====================  =====  =================  =============
+
+The rest of ``u_tile0`` toggles at 0.037, against 0.29 in the other tiles,
+because its 288 ``north_sum`` flops never change.
+
+Every clock gate of the core is listed in the following table with the
+share of workload cycles for which its enable was high at the clk edge.
+The eight tiles gave the same counts. The SRAM clocks and the top's other
+registers are not gated.
+
+===================================  ======  ==========
+Clock gate                           Count   Enabled
+===================================  ======  ==========
+Skew feeder (``u_feeder``)           1       77.3%
+Tile pipeline (``u_pipe_gate``)      8       76.4%
+Tile shadow weights                  8       16.5%
+Tile swap, one for each PE row set   32      1.0%
+===================================  ======  ==========
+
+The SRAMs' chip enables were high for 66.2% of the cycles on the
+accumulator and activation SRAMs and 24.8% on the two weight SRAMs (run
+power_trials, from sign-off's activity of the top).
+
+The power depends on the data that the bench drives. Its workload job
+draws an outlier pair for 10% of the bytes and a normal code for every
+other nibble. The codes that the ports took during the run are listed in
+the following table against the code set of the Garret-GEMM core
+specification, section 2: a victim is the nibble 1000, an outlier the
+other nibble of its byte, and a zero code the nibble 0000 beside a partner
+other than 1000. Zero values count zero codes and victims.
+
+===========  =========  ========  =========  ======  =======  ==========
+Port         Transfers  Elements  Zero code  Victim  Outlier  Zero value
+===========  =========  ========  =========  ======  =======  ==========
+act_data     1,024      32,768    6.2%       5.2%    4.6%     11.5%
+wgt_data     384        6,144     6.2%       4.9%    4.3%     11.1%
+===========  =========  ========  =========  ======  =======  ==========
+
+A PE's product is zero whenever either operand is, about one cycle in five
+on these shares. A workload with more zeros or outliers would move the
+tile figures, and the SRAM figures would not change.
 
 6 Recovery candidates
 =====================
 
-Candidates for power recovery will be listed here from the tables above.
+The candidates for a power recovery at the same clock, outline, pins and
+function are listed in the following table, ranked by their saving at TT
+on the core's total. The figures come from run power_trials
+(runs/power_trials.rst), which analysed the signed-off tile and core on
+sign-off's activity and ran a tree-stage trial of the tape-out tile, and
+from this report's flat run for the hold cells (generated table of hold
+cells, ``make power-hold``). No trial was routed or signed off, and
+nothing released changed.
+
+=====  ==============================  ===========  ======  ===========================================
+Rank   Measure                         Saving, mW   RTL     Cause in this report
+=====  ==============================  ===========  ======  ===========================================
+1      Clock gate on each SRAM clock,  13.6         yes     SRAM internal power 32.3 mW, 3.23 mW each
+       enabled by the chip enable                           whatever the accesses (section 2), enables
+                                                            high 66.2% and 24.8% (section 5)
+2      Smaller leaf buffers or         2.2 to 2.6   no      tile clock tree 11.57 mW (section 3), with
+       clusters of 48 in the tile's                         25.8 ps slew at the registers against an
+       tree                                                 aim of 37.5 ps
+3      Tighter hold budget on the      up to 1.8    no      733 hold cells a tile between psum_in and
+       tile's psum_in                                       north_sum draw 0.26 mW in each of tiles 1
+                                                            to 7
+4      Zero-operand gating in the PEs  1.5 to 2     yes     product registers 10.09 mW, multipliers
+                                       net                  7.74 mW (section 3), a product zero in
+                                                            about 0.2 of the cycles (section 5)
+5      Load-enable clock gates in the  up to 1.2    yes     result read path and weight loader clocked
+       top's slower units                                   every cycle, toggling at 0.09 (section 5)
+6      Smaller leaf buffers in the     about 0.7    no      top clock tree 4.10 mW, 260 BUFx12f
+       top's tree                                           (section 3)
+7      Fewer hold cells at the SRAM    up to 0.35   no      HB cells before the SRAM inputs (generated
+       inputs                                               table of hold cells)
+8      Slower cells on paths with      under 0.15   no      leakage 1.39 mW, almost all in the SRAMs,
+       more than 100 ps of slack                            and the swapped cells switch little
+=====  ==============================  ===========  ======  ===========================================
+
+The cost of each measure is listed in the following table. Slack is that
+of the trial or what-if at SS for setup and FF for hold, against the
+released 36.7 ps (tile) and 71.5 ps (core) of setup.
+
+=====  ======================================  ================================  ======================================
+Rank   Slack                                   Cells and area                    Verification
+=====  ======================================  ================================  ======================================
+1      chip enable path onto the gate's        10 clock gates; SRAM input hold   RTL change in the SRAM wrappers,
+       enable; SRAM clock later, input hold    cells placed again                bench, equivalence, core rebuild
+       repaired again
+2      10 to 13 ps less setup at the tree      +12 buffers and -9.9 um2, or -50  tile rebuild, tile views, the core's
+       stage, 3.5 to 3.8 ps more hold          buffers and +62 hold cells        tile latency and flat checks
+3      psum_in hold held by the new minimum    up to 733 cells and 66 um2 fewer  tile rebuild, the core's flat hold
+       delay instead of the tile's own cells   a tile                            check on the real neighbour
+4      gate enables and the zero flag in the   48 clock gates and flags, about   RTL change in the PE and pair
+       PE's cycle                              0.15 to 0.2 mW of their own a     decoder, bench, equivalence, tile
+                                               tile (estimated)                  and core rebuild
+5      gate enables in the units' cycle        up to 4 clock gates               RTL change in four top units, bench,
+                                                                                 equivalence, core rebuild
+6      not measured                            not measured                      top rebuild and its checks
+7      SRAM paths with a later clock           up to 588 HB cells, 36 um2        top rebuild, SRAM timing
+8      12 to 141 ps less setup                 none, cells swapped               all timing again
+=====  ======================================  ================================  ======================================
+
+The savings do not add exactly, since rank 1 moves the SRAM clocks, which
+rank 7 assumes, and ranks 2 and 6 cut the buffers that ranks 1 and 4
+would gate. The SRAM allowance of 54.0 mW is set per instance by the limits and
+no measure moves it. A gate on ``north_sum`` of ``u_tile0``, whose
+``psum_in`` is tied to zero, would cut sign-off's figure by 2.58 mW but the
+real power by 0.32 mW, and would need a port that the same pins rule out.
+
+Three measures need an RTL change. The SRAM clock gates (rank 1) rest on
+section 2's finding that the SRAMs' internal power does not follow their
+accesses, and on their enables of section 5. Zero-operand gating (rank 4)
+rests on the product registers' and multipliers' share of the tile power
+(section 3) and on the zero shares of section 5, which the workload sets.
+The load enables of rank 5 rest on the low toggle rates of those units
+(section 5), and their real enable share is not known, since the activity
+gives each bit alone. The other measures are settings and constraints of
+the layout.
