@@ -390,3 +390,30 @@ V2     medium: a metal-only change on a net that also         The registers whos
        that path's slack.                                     counted per unit and listed, from the routed    doc/metal_reach_core.txt)
                                                               1.4 core and the 1.3 tile.
 =====  =====================================================  ==============================================  ===============================
+
+Review of release 1.4
+=====================
+
+The findings of one review of release 1.4 after its release are given in
+the following table, with what was done for each.
+
+=====  =====================================================  ==============================================  ===============================
+Row    Failing case                                           Fix, or reason for none                         Covering test or run
+=====  =====================================================  ==============================================  ===============================
+R1     low: the release 1.4 document quotes the working       The document quotes run release_1_4's line,     run release_1_4
+       build's verdict line (30 passed, record not            31 passed with the record check.
+       applicable) as the release's.
+R2     low: the README had grown to 10.8 kB, with a column    The README keeps the design, the picture, the   none, a document change
+       of targets for each of five releases.                  targets of releases 1.1 and 1.4, the release
+                                                              table, the open items a user needs and the
+                                                              commands. The rest stands in the release
+                                                              documents.
+R3     medium: row V1 stays open. The core's Liberty views    The cause is in the view writer's input: the    run reset_views (make
+       read hresetn up to 299.1 ps and rst_n up to 93.0 ps    reset arcs take off the capturing clock's       reset-views-trial); released
+       optimistic at SS.                                      insertion, which the resets' bound with         views unchanged, item listed
+                                                              -ignore_clock_latency never adds back. Trial    until a build mends it
+                                                              views whose reset arcs are written from ideal
+                                                              clocks read both ports 0.6 to 6.3 ps
+                                                              pessimistic at SS, TT and FF, the method for
+                                                              the next build's views.
+=====  =====================================================  ==============================================  ===============================
