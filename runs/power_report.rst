@@ -90,7 +90,25 @@ With a SAIF that does not exist it stopped before reading the design::
 
   Error: power_report.tcl, 47 power_report: missing input build/power/activity/none.saif
 
-4 Not done
+4 Hold cells
+------------
+
+``make power-hold`` read the flat run's instance and pin tables and wrote
+the generated table of hold cells in doc/power (scripts/power_hold.py).
+The repairs' cells named hold* draw 3.03 mW in all. The 733 cells of each
+tile between ``psum_in`` and the D pins of ``north_sum``, found on
+``u_tile0``'s nets and summed by name, draw 0.0001 mW in ``u_tile0`` and
+0.255 to 0.261 mW in each of the other tiles, 1.81 mW together.
+
+::
+
+  power_hold: 12243 hold cells, 3.034 mW, psum_in padding 1.810 mW, written to doc/power/power_hold.txt
+
+The script failed, as it must, on an instance table cut to its first
+999 rows ("no hold cell in u_tile0") and on one with two columns ("lacks
+the columns instance, cell, internal_w, switching_w, leakage_w").
+
+5 Not done
 ----------
 
 The cause of the SAIF's lower activity on the SRAMs' read data (0.145 mW)
