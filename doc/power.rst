@@ -77,10 +77,21 @@ Total                  106.103     65.404      171.507     100%
 =====================  ==========  ==========  ==========  ==========
 
 The core's Liberty power of 117.507 mW splits into 87.606 mW internal,
-28.516 mW switching and 1.385 mW leakage. The SRAMs' internal power
-(32.301 mW) is 3.23 mW for each of the ten SRAMs whatever their accesses,
-which points to the clock pin's energy in the kit's views. The SRAM clocks
-are not gated. The allowance is the limits'
+28.516 mW switching and 1.385 mW leakage, by group as listed in the
+following table (top and tiles together).
+
+=====================  ==========  ==========  ==========  ==========
+Group                  Internal    Switching   Leakage     Total
+=====================  ==========  ==========  ==========  ==========
+Clock network          6.937       8.726       0.008       15.667
+Registers              36.719      5.660       0.018       42.394
+Combinational          11.651      13.252      0.072       24.974
+SRAMs, Liberty         32.301      0.882       1.289       34.472
+=====================  ==========  ==========  ==========  ==========
+
+The SRAMs' internal power (32.301 mW) is 3.23 mW for each of the ten SRAMs
+whatever their accesses, which points to the clock pin's energy in the
+kit's views. The SRAM clocks are not gated. The allowance is the limits'
 6.0 mW for each of the eight 256x128 SRAMs and 3.0 mW for each of the two
 256x64 SRAMs (Garret-GEMM core specification, section 9), which sign-off
 adds on top of the Liberty power.
