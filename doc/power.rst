@@ -78,14 +78,15 @@ Total                  106.103     65.404      171.507     100%
 
 The core's Liberty power of 117.507 mW splits into 87.606 mW internal,
 28.516 mW switching and 1.385 mW leakage, by group as listed in the
-following table (top and tiles together).
+following table (top and tiles together, each part rounded from the sum of
+the generated table's blocks).
 
 =====================  ==========  ==========  ==========  ==========
 Group                  Internal    Switching   Leakage     Total
 =====================  ==========  ==========  ==========  ==========
-Clock network          6.937       8.726       0.008       15.667
-Registers              36.719      5.660       0.018       42.394
-Combinational          11.651      13.252      0.072       24.974
+Clock network          6.936       8.724       0.007       15.667
+Registers              36.719      5.659       0.016       42.394
+Combinational          11.650      13.251      0.073       24.974
 SRAMs, Liberty         32.301      0.882       1.289       34.472
 =====================  ==========  ==========  ==========  ==========
 
