@@ -206,14 +206,16 @@ SIGNOFF_SCOPE   ?= all
 step_run         = python3 scripts/run_step.py --state $(SIGNOFF_STATE)
 
 # Cores, gigabytes and priority of each kind of step. The builds are on the
-# path that every later release waits for, so they go first.
+# path that every later release waits for, so they go first, and a tile's
+# sign-off run comes before the core runs, which wait for it. Three core
+# runs side by side used up to 35 GB.
 STEP_build       = $(THREADS) 6 0
 STEP_tile_signoff = $(SIGNOFF_CORES) 6 1
-STEP_core_signoff = $(SIGNOFF_CORES) 10 1
-STEP_trials      = $(THREADS) 10 1
-STEP_check       = $(CHECK_THREADS) 8 2
-STEP_views       = $(THREADS) 4 2
-STEP_sim         = $(SIM_THREADS) 2 2
+STEP_core_signoff = $(SIGNOFF_CORES) 12 2
+STEP_trials      = $(THREADS) 10 2
+STEP_check       = $(CHECK_THREADS) 4 3
+STEP_views       = $(THREADS) 4 3
+STEP_sim         = $(SIM_THREADS) 2 3
 
 # signoff_step NAME KIND PREREQUISITES COMMAND: a prerequisite of another
 # release counts only in the whole run.
@@ -285,7 +287,8 @@ $(eval $(call signoff_step,1.4-signoff,core_signoff,1.4-build 1.3-tile-signoff,$
 $(eval $(call signoff_step,1.4-checks,check,1.4-signoff 1.3-tile-signoff,\
     $(check_make) metal-own-checks metal-check-spares-bad metal-paths metal-reach))
 $(eval $(call signoff_step,1.4-sim,sim,1.4-build,$(step_make) -k metal-sim))
-$(eval $(call signoff_step,1.4-views,views,1.4-build,$(step_make) -k metal-views))
+# Release 1.4's views are compared with release 1.3's.
+$(eval $(call signoff_step,1.4-views,views,1.4-build 1.3-views,$(step_make) -k metal-views))
 
 step_scope = $(if $(filter all,$(SIGNOFF_SCOPE)),$(signoff_steps),$(filter $(SIGNOFF_SCOPE)-%,$(signoff_steps)))
 

@@ -14,6 +14,8 @@ by default every core and all memory but 4 GB). A step takes all it needs
 at once or waits, so no two steps can wait on each other. While a step of
 a higher priority (a lower number) waits, none of a lower one starts, so
 the layout builds on the critical path are not starved by sign-off runs.
+A step starts only when it has fitted at two polls in a row, which gives
+the steps that make starts after another ends the time to ask first.
 """
 
 import argparse
@@ -88,6 +90,7 @@ def acquire(state, priority, cores, memory):
     table_path = os.path.join(state, "slots")
     pid = os.getpid()
     ticket = time.monotonic_ns()
+    fitted = False
     while True:
         with open(lock_path, "a") as lock:
             fcntl.flock(lock, fcntl.LOCK_EX)
@@ -95,13 +98,14 @@ def acquire(state, priority, cores, memory):
             used_cores = sum(row[4] for row in rows if row[1] == "held")
             used_memory = sum(row[5] for row in rows if row[1] == "held")
             ahead = [row for row in rows if row[1] == "wait" and row[2] < priority]
-            fits = used_cores + cores <= total_cores and used_memory + memory <= total_memory
-            if fits and not ahead:
+            fits = used_cores + cores <= total_cores and used_memory + memory <= total_memory and not ahead
+            if fits and fitted:
                 rows.append([pid, "held", priority, ticket, cores, memory])
                 write_table(table_path, rows)
                 return cores, memory
             rows.append([pid, "wait", priority, ticket, cores, memory])
             write_table(table_path, rows)
+        fitted = fits
         time.sleep(POLL_S)
 
 
