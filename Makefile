@@ -252,11 +252,13 @@ $(eval $(call signoff_step,1.1-checks,check,1.1-signoff,$(check_make) progress-o
 $(eval $(call signoff_step,1.1-views,views,1.1-build,$(step_make) -k progress-views))
 
 # Release 1.2, the 1200 MHz grade. Its tile is frozen against release 1.0's
-# and its core against release 1.1's.
+# and its core against release 1.1's. The grade's and the tape-out tile's
+# sign-off runs read release 1.1's patched copy as their design and bench.
 $(eval $(call signoff_step,1.2-tile-build,build,,\
     $(build_make) grade-gemm_tile-gds grade-gemm_tile-netlist grade-gemm_tile-views grade-gemm_tile-image \
     grade-gemm_tile-scan-shift))
-$(eval $(call signoff_step,1.2-tile-signoff,tile_signoff,1.2-tile-build 1.0-tile-build,$(call run_signoff,gemm_tile_1200)))
+$(eval $(call signoff_step,1.2-tile-signoff,tile_signoff,1.2-tile-build 1.0-tile-build 1.1-build,\
+    $(step_make) progress-sources && $(call run_signoff,gemm_tile_1200)))
 $(eval $(call signoff_step,1.2-core-build,build,1.2-tile-build 1.1-build,\
     $(build_make) progress-final grade-gemm_core-gds grade-gemm_core-netlist grade-gemm_core-layout-image \
     grade-gemm_core-scan-shift))
@@ -269,8 +271,8 @@ $(eval $(call signoff_step,1.2-views,views,1.2-core-build,$(step_make) -k grade-
 $(eval $(call signoff_step,1.3-tile-build,build,,\
     $(build_make) spare-gemm_tile-gds spare-gemm_tile-netlist spare-gemm_tile-views spare-gemm_tile-image \
     spare-gemm_tile-scan-shift))
-$(eval $(call signoff_step,1.3-tile-signoff,tile_signoff,1.3-tile-build 1.2-tile-build,\
-    $(call run_signoff,gemm_tile_1200_spare)))
+$(eval $(call signoff_step,1.3-tile-signoff,tile_signoff,1.3-tile-build 1.2-tile-build 1.1-build,\
+    $(step_make) progress-sources && $(call run_signoff,gemm_tile_1200_spare)))
 $(eval $(call signoff_step,1.3-core-build,build,1.3-tile-build 1.2-core-build,\
     $(build_make) grade-gemm_core-final spare-gemm_core-gds spare-gemm_core-netlist spare-gemm_core-layout-image \
     spare-gemm_core-scan-shift))

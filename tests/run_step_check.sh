@@ -17,6 +17,8 @@ grep -qE '^step-1\.4-signoff: step-1\.4-build step-1\.3-tile-signoff$' <<< "$gra
     || fail "release 1.4's sign-off does not wait for the build and the tape-out tile's run"
 grep -qE '^step-1\.3-core-build: step-1\.3-tile-build step-1\.2-core-build$' <<< "$graph" \
     || fail "the tape-out core does not wait for its tile and the grade's core"
+grep -qE '^step-1\.3-tile-signoff: step-1\.3-tile-build step-1\.2-tile-build step-1\.1-build$' <<< "$graph" \
+    || fail "the tape-out tile's sign-off run does not wait for release 1.1's patched copy"
 grep -qE '^step-1\.4-views: step-1\.4-build step-1\.3-views$' <<< "$graph" \
     || fail "release 1.4's views, compared with release 1.3's, do not wait for them"
 one=$(make -p -n FORCE SIGNOFF_SCOPE=1.4 2>/dev/null | grep -E '^step-1\.4-signoff:')
