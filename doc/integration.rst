@@ -225,6 +225,13 @@ gemm_core   0.79%        2%           156.7 mW
 In the core's analysis each 256x128 SRAM draws 6 mW and each 256x64 SRAM
 3 mW, and each tile draws the power of its own run.
 
+The tile's own run takes the activity of ``u_tile0``, whose ``psum_in`` is
+tied to zero, so it understates the seven tiles below it. Analysed flat,
+with all eight routed tiles on the workload's activity, release 1.4's core
+draws 171.5 mW at TT against sign-off's 167.7 mW, and tiles 1 to 7 draw
+8.24 to 8.35 mW each (Garret-GEMM release 1.4 power, section 4). The
+chip's supply and thermal budgets should take the flat figure.
+
 The core gives the thermal monitor no supply. Over the keep-out its grid
 has three VDD and three VSS straps on M7, which are part of the supply
 pins, and five VDD and six VSS straps on M6, joined to them by V6 arrays.
