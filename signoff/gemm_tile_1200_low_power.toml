@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# gemm_tile_1200_low_power.toml  Sign-off of the power-recovery build's tile
+# ----------------------------------------------------------------------------
+include = "signoff/gemm_tile_1200_low_power.limits.toml"
+design  = "designs/gemm_tile_1200_low_power.json"
+
+[files]
+synth = "build/gemm_tile_1200_low_power/1_synth.v"
+def   = "build/gemm_tile_1200_low_power/6_final.def"
+gds   = "build/gemm_tile_1200_low_power/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Memories of the top, which the top's bench runs around the tile
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/gemm_tile.sdc"]
+vars = { SIGNOFF_MODE = "func", GRADE = "1200" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gemm_tile.sdc"]
+vars = { SIGNOFF_MODE = "capture", GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gemm_tile.sdc"]
+vars = { SIGNOFF_MODE = "shift", GRADE = "1200" }
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile
+# ----------------------------------------------------------------------------
+# Derived from the core's budgets in Port Budgets, section 3.
+[[timing.port]]
+name      = ["act_code*", "act_first*", "array_en", "wgt_shift"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+
+[[timing.port]]
+name      = ["psum_in*", "wgt_in*"]
+modes     = ["func"]
+input_ns  = [-0.016, 0.422]
+
+[[timing.port]]
+name      = ["psum_out*", "wgt_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.422]
+
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "*"
+modes      = ["capture", "shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Drop-in for release 1.2's tile
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/gemm_tile_1200/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the power-recovery build's tile takes the place of release 1.2's tile in the core, so its outline, ports and pins are release 1.2's, and its cells, placement, spares, tree and routing are new"
