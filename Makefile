@@ -7,6 +7,7 @@ include tools/tools.mk
 -include tools/progress.mk
 -include tools/metal.mk
 -include tools/power.mk
+-include tools/low_power.mk
 
 SHELL   := /bin/bash
 
