@@ -797,6 +797,10 @@ a spare flop of the tape-out build. Its RTL and testbench changes are
 patches applied after those of release 1.1, and earlier releases read ERROR
 as 0 and VERSION as 0x01 or 0x02.
 
+Release 1.5 is a power-recovery build of the tape-out line (section 14). It
+keeps release 1.4's function, registers, clocks, outline, ports, pins and
+pin order, and is built anew from release 1.4's RTL with a further patch.
+
 11 The 1200 MHz grade
 =====================
 
@@ -1228,3 +1232,159 @@ added, removed, moved and resized. ERROR's clear from ``hresetn`` is
 listed as a crossing with its reason. Every own check of section 12 runs
 on the changed core with release 1.3's tile, with the scan shift through
 every chain and the four-state check on the changed netlist.
+
+14 The power-recovery build
+===========================
+
+Release 1.5 is a build of the 1200 MHz tape-out line that draws less power
+at the same clock, outline, pins and function. Its levels are
+``gemm_tile_1200_low_power`` and ``gemm_core_1200_low_power``, with the
+modules ``gemm_tile`` and ``gemm_core`` and eight copies of the new tile,
+``u_tile0`` to ``u_tile7``. Function, registers (ID reads 0x0000030C),
+clocks (clk 833 ps, hclk 2.0 ns), modes, the core's budgets, outline,
+ports, pins and pin order are release 1.4's, so the core drops into the
+place of releases 1.2 to 1.4 on the chip. Both levels are built anew from
+RTL with the tape-out build's stages, spares and leakage recovery
+(section 12).
+
+The RTL is release 1.4's patched RTL with one further patch, which
+``make low-power-sources`` applies after release 1.1's and release 1.4's
+patches to a copy of the frozen RTL. The patch holds the measures of
+this section and changes no latency of this specification and no port
+behaviour but the one named below.
+
+Power goal
+----------
+
+The goal is sign-off's ``power_mw`` of the core on test=workload at TT, at
+most 156.0 mW. Sign-off counts every tile with the power of the tile's own
+run, and that run takes its activity from ``u_tile2``, not ``u_tile0``.
+``u_tile0``'s ``psum_in`` is tied to zero, so its sums barely switch.
+``u_tile2`` is the most active tile with a live ``psum_in`` in release
+1.4's flat report, 0.733 mW above its figure on ``u_tile0``'s activity
+(Garret-GEMM release 1.4 power, section 4). Counted on that tile, release
+1.4 draws about 167.7 + 8 x 0.733 = 173.5 mW (runs release_1_4 and
+power_report), so the goal asks for about 17.5 mW less.
+
+Measures
+--------
+
+The measures are listed in the following table with their rank, estimated
+saving at TT and cause in Garret-GEMM release 1.4 power, section 6 (runs
+power_trials and power_report).
+
+=====================================  ====  ============  ================================================
+Measure                                Rank  Saving, mW    Cause
+=====================================  ====  ============  ================================================
+SRAM clock gates on the chip enable    1     13.6          each SRAM is charged at every clock edge,
+                                                           3.23 mW whatever its accesses, and the chip
+                                                           enables are high in 66.2% and 24.8% of the
+                                                           cycles
+Smaller leaf buffers in the tile tree  2     2.2 to 2.6    25.8 ps of slew at the registers against an
+                                                           aim of 37.5 ps
+Zero-operand gating in the tile        4     1.5 to 2      product registers 10.09 mW and multipliers
+                                             net           7.74 mW, with a zero operand in about one
+                                                           cycle in five
+Load-enable clock gates in the top     5     about 0.75    result read path and weight loader clocked in
+                                                           every cycle while their bits toggle at 0.09
+=====================================  ====  ============  ================================================
+
+Section 6 rates rank 5 at up to 1.2 mW for every register of four top
+units. Only registers that already have a load enable are gated here, for
+which about 0.75 mW is estimated. No figure of this table has yet been
+measured on a routed release 1.5.
+
+A measure is kept only while its level keeps at least 0 ps of setup at SS
+and of hold at FF in sign-off, and every path below the recovery margin of
+section 12 keeps its cells. The tile's worst path runs from a PE product
+register to its sum register, where the zero mask enters and which the
+smaller tree leaves also slow, so ranks 2 and 4 are laid out and judged
+together. The hold budget of ``psum_in`` (rank 3) may credit only delay
+that the launching tile already has at FF: its clock to output, its output
+path as held by a minimum output delay, and the variation on the clock
+latency that its own check holds.
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper drives its macro's clock through a clock gate
+(``u_clock_gate``) enabled by the wrapper's chip enable, with the core's
+``scan_en`` as test enable. ce_in is unchanged (section 6), and the macro
+takes a clock edge only in a cycle in which it reads or writes.
+
+Between accesses the macro takes no edge, so rd_out keeps what the last
+access left, the word read where that access was a read. The SRAM model of
+section 4 makes it X at every edge without ce_in. Read data is used only in the cycle after a read, so the
+gates change no port but ``res_data`` while ``res_valid`` is low. The
+result output register loads in every such cycle and can now take the last
+word read where it took X before. ``res_data`` carries no
+meaning while ``res_valid`` is low (Garret-GEMM interface, section 1). The
+gate delays the macro's clock, so the hold of the SRAM inputs is repaired
+anew.
+
+Zero-operand gating
+-------------------
+
+A zero code and a victim both decode to a zero mantissa. On such an
+element the pair decoder keeps the row's mantissa and shift registers at
+their last value, so the multipliers of the row's 12 PEs see no change, and
+raises a registered zero flag for the row (``even_zero``, ``odd_zero``).
+The flag closes the row's product clock gate (``g_product[row].u_product_gate``
+on the pipeline clock), so the row's product registers hold, and is
+registered once more beside them (``product_zero``). Each PE adds the
+product masked by that flag, that is zero, into its sum. Four gates a tile,
+one a row, serve its 48 PEs.
+
+The stages keep the cycle contract of section 5. North to south still takes
+five cycles, and a code still reaches the product registers of its rows at
+edges n+3 and n+4. For a code presented on ``act_code[8j+7:8j]`` in cycle
+n, the following table gives the edge at which each register loads.
+
+=====  =====================================  =====================================
+Edge   Row 2j                                 Row 2j+1
+=====  =====================================  =====================================
+n+1    decoder input register                 decoder input register
+n+2    mantissa and shift (held on a zero),   early mantissa and shift (held on a
+       zero flag                              zero), early zero flag
+n+3    product registers (gate closed on a    mantissa and shift (held on a zero),
+       zero), ``product_zero``                zero flag
+n+4    sum registers, adding zero where       product registers (gate closed on a
+       ``product_zero`` is set                zero), ``product_zero``
+n+5                                           sum registers, adding zero where
+                                              ``product_zero`` is set
+=====  =====================================  =====================================
+
+Load-enable clock gates
+-----------------------
+
+The result read path and the weight loader replace the load enables of
+their data registers by clock gates, each with ``scan_en`` as test enable,
+which both units now take as a port. The gates are listed in the following
+table.
+
+=====================  ===================  ========================  =========================
+Unit                   Gate                 Registers                 Enable
+=====================  ===================  ========================  =========================
+``u_result``           ``u_skid0_gate``     skid_data0, skid_last0    fetch_valid & ~write_slot
+``u_result``           ``u_skid1_gate``     skid_data1, skid_last1    fetch_valid & write_slot
+``u_result``           ``u_output_gate``    res_data, res_last        res_ready | ~res_valid
+``u_weight_loader``    ``u_word_gate``      word_q                    fetch_valid
+``u_weight_loader``    ``u_held_gate``      held                      word_valid
+``u_weight_loader``    ``u_shift_gate``     shift_data                word_valid & emit
+=====================  ===================  ========================  =========================
+
+``res_ready`` now drives the output gate's enable in place of the output
+register's load enable, within the same 425 ps inside (section 11).
+``res_valid``, the loader's input register ``in_data`` and the control
+registers of both units (counters, slot pointers and valid flags) stay on
+the plain clock.
+
+ERROR register
+--------------
+
+STATUS.ERROR is an hclk flop with an asynchronous clear on ``hresetn``
+(``u_control.u_ahb_regs.error_q``), synthesized from the RTL of release
+1.4's patch, in place of the spare flop that release 1.4 took. It behaves
+as in release 1.4 (Garret-GEMM interface, section 3), stays off the scan
+chains like every flop of its class (section 11), and is listed as a
+crossing with its reason in sign-off.
