@@ -123,3 +123,18 @@ metal_signoff,gemm_core_1200_metal,signoff,71.5,0.0,8.1,,0,3019.9
 metal_bench,gemm_core_1200_metal,bench,,,,,,
 ci_metal,ci,ci,,,,,,
 release_1_4,gemm_core_1200_metal,signoff,71.5,0.0,8.1,,0,3019.9
+power_activity,gemm_core_1200_metal,simulation,,,,,,
+power_trials,gemm_tile_1200_power_trial,4_2_tree,28.0,,2.4,,,2176.0
+power_trials,gemm_tile_1200_power_trial,4_2_tree-small_leaves,17.5,,5.9,,,2166.1
+power_trials,gemm_tile_1200_power_trial,4_2_tree-wide_clusters,15.0,,6.2,,,2169.6
+power_trials,gemm_tile_1200_spare,whatif-threshold,3.8,,3.1,,,
+power_trials,gemm_tile_1200_spare,whatif-drive,24.2,,1.4,,,
+power_trials,gemm_core_1200_metal,whatif-threshold,-67.1,,8.0,,,
+power_trials,gemm_core_1200_metal,whatif-drive,-3.6,,8.0,,,
+power_report,gemm_core_1200_metal,analysis,,,,,,
+reset_views,gemm_core_1200_metal,views,,,,,,
+signoff_steps,all,signoff,,,,,,
+signoff_steps_b,all,signoff,,,,,,
+ci_steps,ci,ci,,,,,,
+signoff_steps_c,all,signoff,,,,,,
+ci_steps_b,ci,ci,,,,,,
