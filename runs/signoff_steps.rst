@@ -99,6 +99,8 @@ release 1.3's, a tile's sign-off run has priority over core runs, a core
 run is given 12 GB and an own check 4 GB, and a step starts only when it
 has fitted at two polls in a row, so that the steps which make starts as
 another ends ask first. CI checks the new wait (``tests/run_step_check.sh``).
+That check was later taken out of the repository and of CI, because tests
+of the build scripts are outside the deliverable.
 
 2 Run signoff_steps_b
 ---------------------
