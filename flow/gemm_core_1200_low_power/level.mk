@@ -28,3 +28,36 @@ low-power-sources:
 	rsync -a --checksum --delete $$scratch/ $(low_power_src)/; \
 	status=$$?; rm -rf $$scratch; exit $$status
 	@echo "== $(LOW_POWER) sources: $(words $(low_power_patches)) patches applied"
+
+# ----------------------------------------------------------------------------
+# Core stages
+# ----------------------------------------------------------------------------
+# The power-recovery core runs the tape-out core's stages, spares, lock,
+# bus input hold and leakage recovery included, on the patched copy and
+# the views of the power-recovery tile. The spares stay for a later
+# metal-only change.
+LEVELS                                  += gemm_core_1200_low_power
+BASE_gemm_core_1200_low_power            = gemm_core
+STAGES_gemm_core_1200_low_power          = 2_1_scan 2_2_floorplan 2_3_pins 2_4_grid \
+                                           3_1_global 3_1_spares 3_2_repair 3_3_detail \
+                                           4_1_chains 4_2_tree 4_3_lock 5_1_groute 5_2_droute \
+                                           5_3_eco 5_4_inputs 6_1_fill 6_2_recover
+FINAL_gemm_core_1200_low_power           = 6_2_recover
+PATHS_gemm_core_1200_low_power           = 3_3_detail
+
+ARRAYS_gemm_core_1200_low_power_spares   = design spares
+ARRAYS_gemm_core_1200_low_power_lock     = design spares
+ARRAYS_gemm_core_1200_low_power_recover  = design corners tree recover
+ARRAYS_gemm_core_1200_low_power_inputs   = design corners tree detail bus_hold
+
+# The core rules are read before this file, so the final database's rule
+# learns of the recovery stage here.
+$(low_power_dir)/6_final.odb $(low_power_dir)/6_final.def: $(low_power_dir)/6_2_recover.odb
+
+# Synthesis reads the patched copy and the power-recovery tile's views.
+# Where the core rules serve another core, the views come from a run of
+# them on the power-recovery levels.
+$(low_power_dir)/1_synth.key: low-power-sources
+ifneq ($(gemm_core_level),gemm_core_1200_low_power)
+$(low_power_dir)/1_synth.key: low-power-tile-views
+endif

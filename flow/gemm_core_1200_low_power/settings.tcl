@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Core settings of the power-recovery build
+# ----------------------------------------------------------------------------
+
+source flow/gemm_core_1200_spare/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The patched copy of release 1.5, written by make low-power-sources
+set synth(sources)     {build/gemm_core_1200_low_power/src/rtl/core/*.v
+                        build/gemm_core_1200_low_power/src/rtl/lib/*.v}
+set synth(include)     {build/gemm_core_1200_low_power/src/rtl}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set chains(tile_table) build/gemm_tile_1200_spare/4_1_chains.chains
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Each SRAM's clock gate takes the place of the tape-out core's SRAM clock
+# buffer beside the nearest leaf, sized up to drive the way to the macro
+# pin. Hung on the leaf's input net, the gated pins came 9 to 59 ps after
+# the registers around them at FF and took 618 hold cells at the tree
+# stage. Two nets above the leaf they stand within 41 ps of the registers
+# at SS and FF, and took 204.
+set tree(sram_gate)      ICGx4_ASAP7_75t_R
+set tree(sram_levels)    2
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# The SRAM clock gates' enables
+lappend trial(path_classes) \
+    {sram_gates {-to u_*.u_clock_gate.*/ENA}}
