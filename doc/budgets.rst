@@ -108,3 +108,73 @@ derived as in section 2.2 with P = 833:
 so each abutment port takes 422 ps and leaves 383 ps inside. The scan ports
 take 40% of the period, 333.2 ps. The minimum delays are unchanged.
 
+
+4 Abutment hold of the power-recovery build
+-------------------------------------------
+
+In the power-recovery build every tile holds its own path from the row-3
+sum registers and weight stage 1 to psum_out and wgt_out by a negative
+minimum output delay. The tile below then takes that path's delay in
+place of the 22 ps clock to output of section 2.2 and pads psum_in and
+wgt_in less. Each tile both launches and receives, so only delay that the
+launching path already has can shorten the pad.
+
+The launching path's delay N, from the register's clock pin to the port
+at FF with sign-off's FF extraction and the 5% early derate, was measured
+on release 1.3's routed tile (run abutment_budget). The following table
+gives it per bus.
+
+=========  ====  ===================  =======  ======  =======
+Port       Bits  Launching registers  Least N  Mean N  Most N
+=========  ====  ===================  =======  ======  =======
+psum_out   288   Row-3 sums           53.5     59.3    66.9
+wgt_out    96    Weight stage 1       63.5     77.4    88.2
+=========  ====  ===================  =======  ======  =======
+
+Sign-off times a minimum output delay from the mean clock arrival at the
+registers and adds the 8 ps hold uncertainty. At the worst bit
+(psum_out[170]) the register's clock leads the reference by 2.5 ps, so the
+check sees 43.0 ps of the 53.5 ps. The flow repairs hold to a margin of
+5 ps, and the first layout of release 1.5's tile shows 41.0 ps at its worst
+bit (psum_out[246]) in the same session. The credit N' is therefore set to
+
+  N' = 41.0 - 5 = 36,
+
+which both layouts meet with no cell added on the output side.
+
+The receiving side is derived as in section 2.2. The spine lets adjacent
+tiles part by up to 15 ps. The variation term is 5% of two tile latencies
+at the top of the window that the own clock latency check holds (150 to
+230 ps from the clk pin to any flop, at SS), 0.05 x (230 + 230) = 23 ps.
+Hold is timed at FF, where the tree is faster (98.5 to 109.8 ps on release
+1.3's tile), so the term covers it. Thus
+
+  min input delay = N' - 15 - 23 = 36 - 38 = -2,
+
+so every receiving tile pads 14 ps less than under section 2.2. The
+budgets of the power-recovery tile are given in the following table.
+
+=======================  =====  ==========  =====================
+Ports                    Edge   Min         Releases 1.0 to 1.4
+=======================  =====  ==========  =====================
+psum_in, wgt_in (in)     north  -2          -16
+psum_out, wgt_out (out)  south  -36         0
+=======================  =====  ==========  =====================
+
+The minimum delays are the same in capture and shift. The maximum budgets
+of section 3 stand, and scan_in and scan_out keep -16 and 0, since the
+scan paths take no credit. The tile's constraints apply the credit only
+where ABUTMENT_HOLD is set to credit, as the power-recovery tile's flow
+settings and sign-off modes do. Without it they are read exactly as in
+releases 1.0 to 1.4.
+
+The core's own flat timing check holds each abutment path on the real
+neighbour. Its scripts were read for this section. They read the core's
+routed netlist and SPEF with every tile copy from the tile's routed netlist
+and its own extraction, under the core's constraints with propagated
+clocks, at SS, TT and FF in all three modes. The worst hold slack is taken
+over all paths, which include those from one copy's psum_out through the
+top's net into the next copy's psum_in, and any negative slack fails the
+check. The tile budgets do not enter it, so a pair of tiles whose real
+paths fall short fails there whatever the budgets say. It has not been run
+on release 1.5's core.
