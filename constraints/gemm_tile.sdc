@@ -27,6 +27,19 @@ if {$grade ni {1062 1200}} {
 }
 set func_period [dict get {1062 941 1200 833} $grade]
 
+# Abutment hold: pad for releases 1.0 to 1.4, credit for the power-recovery
+# build, whose tile below holds its own output path
+if {[info exists ::ABUTMENT_HOLD]} {
+    set abutment_hold $::ABUTMENT_HOLD
+} elseif {[info exists ::env(ABUTMENT_HOLD)]} {
+    set abutment_hold $::env(ABUTMENT_HOLD)
+} else {
+    set abutment_hold pad
+}
+if {$abutment_hold ni {pad credit}} {
+    error "gemm_tile.sdc: unknown abutment hold $abutment_hold"
+}
+
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
@@ -90,6 +103,16 @@ if {$mode eq "func"} {
 # The tile above can launch 15 ps early, with 5% on both clock trees, so
 # 38 ps come off the 22 ps fastest clock to output of its scan flops.
 set north_min -16
+set south_min 0
+set scan_min  -16
+
+# With the credit, every tile holds psum_out and wgt_out at least 36 ps
+# after the mean clock arrival, and the tile below takes those 36 ps in
+# place of the scan flops' 22 ps (Port Budgets, section 4).
+if {$abutment_hold eq "credit"} {
+    set north_min -2
+    set south_min -36
+}
 
 # West, from the top's feeder and control flops
 set_input_delay  {*}$outside -max $west_max  $west_inputs
@@ -101,12 +124,12 @@ set_input_delay  {*}$outside -min $north_min $north_inputs
 
 # South, into the north register and weight stage 0 of the tile below
 set_output_delay {*}$outside -max $abut_max  $south_output
-set_output_delay {*}$outside -min 0          $south_output
+set_output_delay {*}$outside -min $south_min $south_output
 
 # Scan, chained tile to tile as at the abutment
 set_input_delay  {*}$outside -max $scan_max  $scan_enable
 set_input_delay  {*}$outside -min 0          $scan_enable
 set_input_delay  {*}$outside -max $scan_max  $scan_inputs
-set_input_delay  {*}$outside -min $north_min $scan_inputs
+set_input_delay  {*}$outside -min $scan_min  $scan_inputs
 set_output_delay {*}$outside -max $scan_max  $scan_outputs
 set_output_delay {*}$outside -min 0          $scan_outputs

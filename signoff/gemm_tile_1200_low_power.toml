@@ -26,22 +26,23 @@ model = ["tb/models/fakeram_256x64.v"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/gemm_tile.sdc"]
-vars = { SIGNOFF_MODE = "func", GRADE = "1200" }
+vars = { SIGNOFF_MODE = "func", GRADE = "1200", ABUTMENT_HOLD = "credit" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/gemm_tile.sdc"]
-vars = { SIGNOFF_MODE = "capture", GRADE = "1200" }
+vars = { SIGNOFF_MODE = "capture", GRADE = "1200", ABUTMENT_HOLD = "credit" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/gemm_tile.sdc"]
-vars = { SIGNOFF_MODE = "shift", GRADE = "1200" }
+vars = { SIGNOFF_MODE = "shift", GRADE = "1200", ABUTMENT_HOLD = "credit" }
 
 # ----------------------------------------------------------------------------
 # Port budgets of the tile
 # ----------------------------------------------------------------------------
-# Derived from the core's budgets in Port Budgets, section 3.
+# Derived from the core's budgets in Port Budgets, section 3, with the
+# abutment hold budget of section 4.
 [[timing.port]]
 name      = ["act_code*", "act_first*", "array_en", "wgt_shift"]
 modes     = ["func"]
@@ -50,12 +51,12 @@ input_ns  = [0.0, 0.380]
 [[timing.port]]
 name      = ["psum_in*", "wgt_in*"]
 modes     = ["func"]
-input_ns  = [-0.016, 0.422]
+input_ns  = [-0.002, 0.422]
 
 [[timing.port]]
 name      = ["psum_out*", "wgt_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.422]
+output_ns = [-0.036, 0.422]
 
 [[timing.port]]
 name       = ["scan_*"]
