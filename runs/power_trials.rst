@@ -29,11 +29,10 @@ sign-off's figures exactly (7.6609 mW: clock 1.4464, sequential 3.9343,
 combinational 2.2803). On the core it reads the top's clock 4.0953 mW and
 sequential 9.2826 mW, as sign-off does, but combinational 4.0803 mW
 against 4.36 mW and the SRAMs 33.59 mW against 34.61 mW. That gap of about
-1.3 mW, all switching power, was not traced. The script does not set the
-SPEF's hierarchy divider before reading it, as sign-off's power script
-does, which would leave some of the top's nets without parasitics. The
-core's savings below are differences within the one run and are not
-affected much.
+1.3 mW lies in the kit's SRAM views, which the what-if reads where sign-off
+reads copies with a combinational read arc, and not in the SPEF's
+hierarchy divider (section 8). The core's savings below are differences
+within the one run and are not affected much.
 
 1 Clock tree of the tile
 ------------------------
@@ -289,6 +288,54 @@ and the hold moves of section 3 were estimated, not built. The enable
 shares of section 2 are bounds or come from bit duties taken as
 independent, since the sign-off activity gives each bit alone. The gap of
 about 1.3 mW between this run and sign-off at the core (see the
-introduction) was not traced. The north_sum registers and their hold buffers in the
+introduction) was traced later (section 8). The north_sum registers and their hold buffers in the
 seven tiles after u_tile0 draw power that sign-off's figure leaves out,
 which was not estimated.
+
+8 Hierarchy divider of the core's SPEF
+--------------------------------------
+
+Sign-off's power script sets the path divider to the SPEF's own
+``*DIVIDER`` before ``read_spef`` and sets it back to ``/`` afterwards
+(``power/power.tcl`` of the core's sign-off run, run by openroad with one
+thread). ``scripts/power_whatif.tcl`` now reads each corner's SPEF the same
+way and reports the nets left without parasitics. The what-ifs were then
+run again on release 1.4 into the build, with the tables written outside
+doc/power::
+
+  make power-whatif THREADS=2 POWER_WHATIF_TABLES=build/gemm_tile_1200_power_trial/divider
+
+The run ended with exit status 0 after 8 min 12 s. The baselines before and
+after the change are listed in the following table (mW at TT).
+
+=========================  ==========  ==========  ==========
+Figure                     Sign-off    Before      After
+=========================  ==========  ==========  ==========
+tile total                 7.661       7.6609      7.6609
+core clock                             4.0953      4.0953
+core sequential                        9.2826      9.2826
+core combinational                     4.0803      4.0803
+core cells                 17.764      17.458      17.458
+core SRAMs, Liberty        34.615      33.5875     33.5875
+=========================  ==========  ==========  ==========
+
+Both tables came out the same byte for byte as doc/power/candidates_tile.txt
+and candidates_core.txt, so the 1.3 mW is not gone. The SPEFs give
+``*DIVIDER /``, which is the timer's own divider, and the log reads::
+
+  power_whatif: 162 of 15719 nets without parasitics
+  power_whatif: 410 of 22863 nets without parasitics
+
+The gap was then traced in a separate load of the core at TT with the
+what-if's inputs (netlist, TT SPEF, sign-off's port file and activity
+script), comparing every instance with sign-off's instance table. With the
+kit's SRAM views, the SRAMs lack 1.027 mW of switching on their read data
+and the top's cells lack 0.306 mW (0.188 mW internal, 0.117 mW switching),
+together 1.333 mW. With sign-off's copies of the two SRAM views instead
+(``power/macro0.lib`` and ``macro1.lib``, whose ``rd_out`` arc is
+combinational from ``clk``), both groups equal sign-off's figures to
+0.001 mW. The gap therefore lies in the SRAM views, as at the start of run
+power_report, and not in the parasitics. The what-if still reads the kit's
+views, since reading the copies would change the committed candidate
+tables. Which of the top's cells make up the 0.306 mW was not traced cell
+by cell, and the SRAM clock gating what-if was not repeated on the copies.

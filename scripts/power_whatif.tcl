@@ -4,6 +4,7 @@
 
 source $::env(SETTINGS)
 source flow/common/platform.tcl
+source scripts/parasitics.tcl
 set run    $::env(SIGNOFF_RUN)
 set level  $::env(LEVEL)
 set floor  $::env(SLACK_FLOOR)
@@ -50,9 +51,16 @@ if {[info exists design(macro_libs)]} {
 }
 read_verilog $run/layout/final.v
 link_design $design(top)
+
+# The SPEF is read with its own hierarchy divider, as sign-off's power run
+# reads it, and the network's divider is put back afterwards.
 foreach corner {SS TT FF} {
-    read_spef -corner $corner $run/parasitics/$corner.spef
+    set spef $run/parasitics/$corner.spef
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
 }
+require_parasitics power_whatif
 
 # Sign-off's power run defines no clock and takes loads and drivers from
 # its own port file, so the power what-ifs do the same. With a clock
