@@ -1,13 +1,51 @@
 # ----------------------------------------------------------------------------
-# power.mk  Flat power report of the release 1.4 core
+# power.mk  Flat power report of a release's core
 # ----------------------------------------------------------------------------
 
-POWER_DIR        := $(BUILD)/power/report
-POWER_THREADS    := 4
-POWER_CORE_RUN   := $(BUILD)/signoff/gemm_core_1200_metal_full
-POWER_TILE_RUN   := $(BUILD)/signoff/gemm_tile_1200_spare_full
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+# POWER_RELEASE=1.5 reads the power-recovery build and writes its own build
+# folder and tables, with release 1.4's tables as the comparison. Release
+# 1.4 has no limits of its own and keeps those of the tape-out core. The
+# power-recovery build's netlists are never made here: its report runs once
+# its sign-off runs exist.
+POWER_RELEASE    ?= 1.4
+
+ifeq ($(POWER_RELEASE),1.4)
+power_core_level := gemm_core_1200_metal
+power_tile_level := gemm_tile_1200_spare
+power_build      := $(BUILD)/power
+power_run_name   := power_report
+power_sources     = metal-sources
+power_src         = $(metal_src)
+power_core_target = metal-netlist
+power_tile_target = spare-gemm_tile-netlist
 POWER_LIMITS     := signoff/gemm_core_1200_spare.limits.toml
 POWER_TABLES     := doc/power
+power_baseline   :=
+else ifeq ($(POWER_RELEASE),1.5)
+power_core_level := gemm_core_1200_low_power
+power_tile_level := gemm_tile_1200_low_power
+power_build      := $(BUILD)/power-1.5
+power_run_name   := power_report_1_5
+power_sources     = low-power-sources
+power_src         = $(low_power_src)
+power_core_target =
+power_tile_target =
+POWER_LIMITS     := signoff/gemm_core_1200_low_power.limits.toml
+POWER_TABLES     := doc/power_1_5
+power_baseline   := doc/power
+else
+$(error POWER_RELEASE is 1.4 or 1.5, not $(POWER_RELEASE))
+endif
+
+power_core_dir   := $(BUILD)/$(power_core_level)
+power_tile_dir   := $(BUILD)/$(power_tile_level)
+POWER_DIR        := $(power_build)/report
+POWER_THREADS    := 4
+POWER_CORE_RUN   := $(BUILD)/signoff/$(power_core_level)_full
+POWER_TILE_RUN   := $(BUILD)/signoff/$(power_tile_level)_full
 
 # ----------------------------------------------------------------------------
 # Activity
@@ -15,7 +53,7 @@ POWER_TABLES     := doc/power
 # The workload's dump of the whole core by default, from power-activity.
 # POWER_ACTIVITY=signoff takes sign-off's activity scripts instead, the
 # top's and the tile's (u_tile0 on the core's workload) on every tile.
-POWER_DUMP       := $(BUILD)/power/activity/workload.saif
+POWER_DUMP       := $(power_build)/activity/workload.saif
 POWER_SCOPE      ?= gemm_core_tb/dut
 POWER_ACTIVITY   ?= $(POWER_DUMP)
 
@@ -36,10 +74,10 @@ endif
 # $(call power_run,FOLDER,ACTIVITY)
 define power_run
 	@mkdir -p $(1)
-	@echo "== flat power of gemm_core_1200_metal into $(1)"
-	@env SETTINGS=flow/gemm_core_1200_metal/settings.tcl OUT=$(1) \
-	    CORE_NETLIST=$(BUILD)/gemm_core_1200_metal/6_final.v \
-	    TILE_NETLIST=$(BUILD)/gemm_tile_1200_spare/6_final.v \
+	@echo "== flat power of $(power_core_level) into $(1)"
+	@env SETTINGS=flow/$(power_core_level)/settings.tcl OUT=$(1) \
+	    CORE_NETLIST=$(power_core_dir)/6_final.v \
+	    TILE_NETLIST=$(power_tile_dir)/6_final.v \
 	    CORE_SPEF=$(POWER_CORE_RUN)/parasitics/TT.spef TILE_SPEF=$(POWER_TILE_RUN)/parasitics/TT.spef \
 	    ACTIVITY="$(2)" SCOPE=$(POWER_SCOPE) \
 	    sta -threads $(POWER_THREADS) -no_splash -exit scripts/power_report.tcl \
@@ -53,7 +91,7 @@ endef
 
 # The reference run takes sign-off's activity scripts, so that the
 # comparison can part the activity from the rest of the analysis.
-POWER_REFERENCE  := $(BUILD)/power/reference
+POWER_REFERENCE  := $(power_build)/reference
 
 .PHONY: power-report power-reference
 power-reference:
@@ -67,10 +105,15 @@ power-report: $(power_activity_rule) power-reference
 	    --core-report $(POWER_CORE_RUN)/report.json --tile-report $(POWER_TILE_RUN)/report.json \
 	    --core-instances $(POWER_CORE_RUN)/power/instances.tsv \
 	    --tile-instances $(POWER_TILE_RUN)/power/instances.tsv \
-	    --inputs "scripts/power_report.tcl on gemm_core_1200_metal and gemm_tile_1200_spare (6_final.v, sign-off's TT.spef, func mode), activity $(POWER_ACTIVITY) (run power_report)" \
-	    --out $(POWER_TABLES)
+	    --inputs "scripts/power_report.tcl on $(power_core_level) and $(power_tile_level) (6_final.v, sign-off's TT.spef, func mode), activity $(POWER_ACTIVITY) (run $(power_run_name))" \
+	    $(if $(power_baseline),--baseline $(power_baseline)) --out $(POWER_TABLES)
 
-# Hold cells of the flat run, the psum_in padding of each tile apart
+# Hold cells of the flat run, the psum_in padding of each tile apart. The
+# power-recovery tile takes the abutment hold credit on psum_in, so it may
+# need no padding there.
+power_hold_options = $(if $(filter 1.5,$(POWER_RELEASE)),--padding-optional)
+
 .PHONY: power-hold
 power-hold:
-	@python3 scripts/power_hold.py --report $(POWER_DIR) --out $(POWER_TABLES)/power_hold.txt
+	@python3 scripts/power_hold.py --report $(POWER_DIR) --run $(power_run_name) $(power_hold_options) \
+	    --out $(POWER_TABLES)/power_hold.txt

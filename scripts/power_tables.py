@@ -23,9 +23,14 @@ TOP_UNITS = ["drain accumulator", "result read path", "activation write path", "
 
 # Registers and hierarchies named in the RTL. The north input register
 # counts with the sum registers, but the logic in front of it is no adder.
+# The power-recovery build's product_zero flags mark a row's products as
+# zero, so they count with the product registers that they stand in for.
+# Its clock gates (SRAM wrappers, product rows, result path, weight loader)
+# lie on the traced clock network and count with the clock trees.
 NORTH = "north input"
 TILE_REGISTERS = [
     (r"u_pe\.product\[", "PE product registers"),
+    (r"^product_zero\[", "PE product registers"),
     (r"u_pe\.sum\[", "sum registers"),
     (r"^north_sum\[", NORTH),
     (r"u_pe\.weight_(mantissa|shift)\[", "active-weight registers"),
@@ -436,6 +441,99 @@ def compare_table(instances, reference, allowance, args, header):
     return "\n".join(lines) + "\n"
 
 
+# ----------------------------------------------------------------------------
+# Against an earlier release
+# ----------------------------------------------------------------------------
+ROW = re.compile(r"^(\S.*?)\s+(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)$")
+CORE_ROW = re.compile(r"^core\s+(.+?)\s+(-?\d+\.\d+)$")
+
+
+def read_baseline(folder):
+    """Unit rows (cells, total mW) and the core's group totals of an earlier
+    release's generated tables."""
+    units = {"tile": {}, "top": {}}
+    section = None
+    path = folder / "power_units.txt"
+    if not path.is_file():
+        raise SystemExit(f"power_tables: no {path}")
+    for line in path.read_text().splitlines():
+        if line.startswith("Tile units"):
+            section = "tile"
+        elif line.startswith("Top units"):
+            section = "top"
+        elif line.startswith("core, all units"):
+            section = None
+        match = ROW.match(line)
+        if section and match and match.group(1) != "all":
+            units[section][match.group(1)] = (int(match.group(2)), float(match.group(6)))
+    groups = {}
+    path = folder / "power_groups.txt"
+    if not path.is_file():
+        raise SystemExit(f"power_tables: no {path}")
+    for line in path.read_text().splitlines():
+        match = CORE_ROW.match(line)
+        if match:
+            groups[match.group(1).split("  ")[0].strip()] = float(match.group(2))
+    for level, order in (("tile", TILE_UNITS), ("top", TOP_UNITS)):
+        missing = [unit for unit in order if unit not in units[level]]
+        if missing:
+            raise SystemExit(f"power_tables: {path.parent}/power_units.txt lacks the {level} units {missing}")
+    missing = [GROUP_NAMES[group] for group in GROUPS if GROUP_NAMES[group] not in groups]
+    missing += [name for name in ("all", "SRAM allowance", "with allowance") if name not in groups]
+    if missing:
+        raise SystemExit(f"power_tables: {path} lacks the core rows {missing}")
+    return units, groups
+
+
+def change(value, before_mw):
+    """Change in mW against a rounded earlier figure, without a negative zero."""
+    return f"{round(round(1e3 * value, 3) - before_mw, 3) + 0.0:9.3f}"
+
+
+def release_table(folder, baseline, rows, tile_units, top_units, instances, allowance, header):
+    units, groups = baseline
+    lines = [header, ""]
+    lines.append(f"Power against the earlier release's tables in {folder}, in mW at TT.")
+    lines.append("")
+    head = f"{'core group':<26} {'earlier':>9} {'this':>9} {'change':>9}"
+    lines.append(head)
+    lines.append("-" * len(head))
+    total = 0.0
+    for group in GROUPS:
+        value = sum(rows[("core", group)])
+        total += value
+        before = groups[GROUP_NAMES[group]]
+        lines.append(f"{GROUP_NAMES[group]:<26} {before:9.3f} {mw(value)} {change(value, before)}")
+    for name, value in (("all", total), ("SRAM allowance", allowance), ("with allowance", total + allowance)):
+        before = groups[name]
+        lines.append(f"{name:<26} {before:9.3f} {mw(value)} {change(value, before)}")
+    lines.append("")
+
+    counts = {"tile": defaultdict(int), "top": defaultdict(int)}
+    power = {"tile": defaultdict(float), "top": defaultdict(float)}
+    for name, (cell, group, internal, switching, leakage) in instances.items():
+        block, relative = block_of(name)
+        level = "top" if block == "top" else "tile"
+        unit = (top_units if level == "top" else tile_units)[relative]
+        power[level][unit] += internal + switching + leakage
+        if block in ("top", "u_tile0"):
+            counts[level][unit] += 1
+    for level, title, order in (("tile", "Tile units, the eight tiles together (cells of one tile).", TILE_UNITS),
+                                ("top", "Top units.", TOP_UNITS)):
+        lines.append(title)
+        lines.append("")
+        head = f"{'unit':<26} {'cells':>7} {'earlier':>9} {'cells':>7} {'this':>9} {'change':>9}"
+        lines.append(head)
+        lines.append("-" * len(head))
+        for unit in order:
+            cells, before = units[level][unit]
+            value = power[level][unit]
+            lines.append(f"{unit:<26} {cells:>7} {before:9.3f} {counts[level][unit]:>7} {mw(value)} "
+                         f"{change(value, before)}")
+        lines.append("")
+    return "\n".join(lines).rstrip("\n") + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="folder of power_report.tcl's tables")
@@ -446,9 +544,11 @@ def main():
     parser.add_argument("--core-instances", required=True)
     parser.add_argument("--tile-instances", required=True)
     parser.add_argument("--inputs", required=True, help="inputs named on each table's first line")
+    parser.add_argument("--baseline", help="folder of an earlier release's generated tables")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    baseline = read_baseline(Path(args.baseline)) if args.baseline else None
     report = Path(args.report)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -483,6 +583,10 @@ def main():
     units, unit_total = unit_table(instances, tile_units, tile_how, top_units, top_how, allowance, header)
     (out / "power_units.txt").write_text(units)
     (out / "power_compare.txt").write_text(compare_table(instances, reference, allowance, args, header))
+
+    if args.baseline:
+        (out / "power_release.txt").write_text(release_table(Path(args.baseline), baseline, rows, tile_units,
+                                                            top_units, instances, allowance, header))
 
     group_total = sum(sum(rows[("core", group)]) for group in GROUPS)
     if abs(group_total - unit_total) > 1e-9:
