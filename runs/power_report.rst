@@ -118,3 +118,79 @@ SRAM power rests on the kit's views and the allowance, which are
 estimates. The unit matching was read on the cell counts of each rule and
 on spot checks of the largest rows, not cell by cell. The VCD was not read
 by the script, so its VCD path is untested.
+
+6 Release 1.5
+-------------
+
+The power targets take ``POWER_RELEASE=1.5`` for the power-recovery build.
+Release 1.4 stays the default and keeps its folders and tables. The two
+releases differ in the following settings of scripts/power.mk.
+
+======================  ===================================  ====================================
+Setting                 Release 1.4                          Release 1.5
+======================  ===================================  ====================================
+Core and tile levels    gemm_core_1200_metal,                gemm_core_1200_low_power,
+                        gemm_tile_1200_spare                 gemm_tile_1200_low_power
+Build folder            build/power                          build/power-1.5
+Generated tables        doc/power                            doc/power_1_5, and power_release.txt
+                                                             against doc/power
+Limits (SRAM            tape-out core's                      gemm_core_1200_low_power's
+allowance)
+Missing netlists        made by their own targets            fail the target
+Hold table              padding of psum_in required          padding of psum_in may be absent
+======================  ===================================  ====================================
+
+The tables of release 1.5 go to their own folder, so that release 1.4's
+tables, which the release documents cite, are never overwritten. The
+release 1.5 report needs the routed netlists ``6_final.v`` of both levels,
+their sign-off runs in build/signoff (``parasitics/TT.spef``,
+``activity/activity.tcl``, ``report.json`` and ``power/instances.tsv``), the
+core's settings, the limits and release 1.4's group and unit tables. Once
+both sign-off runs exist, this command makes every table::
+
+  make power-report power-hold power-activity-tables POWER_RELEASE=1.5 \
+      POWER_THREADS=2 POWER_SIM_THREADS=2 ACTIVITY_THREADS=2
+
+The new clock gates of release 1.5 lie on the traced clock network and so
+count with the clock trees, like release 1.4's gates. The tile's
+``product_zero`` flags count with the PE product registers, and the pair
+decoders' zero flags and the result path's and weight loader's new
+registers count with their units by name. This was checked on a synthesis
+of the patched copy in a scratch folder (the tile with the 1200 MHz tile's
+settings, the top with release 1.4's), read in sta without parasitics or
+activity, since no netlist of release 1.5 existed in the build. The result
+is listed in the following table.
+
+==========================================  =====  ===========================
+Cells                                       Count  Unit
+==========================================  =====  ===========================
+``g_product[*].u_product_gate.u_icg``       4      tile clock tree
+``product_zero[*]``                         4      PE product registers
+``g_pair[*].u_decoder`` zero flags          6      pair decoders
+``u_*.u_clock_gate.u_icg`` (SRAM wrappers)  10     top clock tree
+``u_skid0_gate``, ``u_skid1_gate``,         3      top clock tree
+``u_output_gate``
+``u_word_gate``, ``u_held_gate``,           3      top clock tree
+``u_shift_gate``
+``u_result`` skid and output registers      390    result read path
+==========================================  =====  ===========================
+
+No register of that synthesis fell to the rest. The tile's rest held five
+cells (a tie cell and scan output buffers) and the top's 91 unreached or
+shared cells.
+
+Release 1.4's tables were made again from this run's outputs with the
+changed scripts (power_tables.py, power_hold.py and activity_tables.py,
+the latter from run power_activity's SAIF and VCD), each into a scratch
+folder, and all seven came out the same byte for byte as doc/power. ``make
+power-activity`` now copies the kit's cell models for the three flavours
+itself rather than taking those of the core's scan shift run. Run for
+release 1.4 into a scratch folder at 2 threads, it gave the same cell
+models, SAIF and VCD byte for byte in 35 s. ``make
+power-report`` itself was not run again, since its two analyses would take
+well over ten minutes at 2 threads. For release 1.5, ``make power-activity
+POWER_RELEASE=1.5`` failed with ``FAIL power-activity: no
+build/gemm_core_1200_low_power/6_final.v`` and ``make power-report
+POWER_RELEASE=1.5`` with ``missing input
+build/gemm_core_1200_low_power/6_final.v``, as they must before the layouts
+exist. No figure of release 1.5 exists yet.
