@@ -162,7 +162,8 @@ puts "tree: tile spine of [llength $spine_cells] buffers, root at ([format %.1f 
 # An SRAM clock pin loads its net like 50 flops, so each SRAM's clock gate
 # is sized up to tree(sram_gate) and stands beside the leaf buffer nearest
 # to the pin, where the SRAM's clock buffer stood in the tape-out core. It
-# hangs tree(sram_levels) nets above that leaf, so with one level the
+# hangs tree(sram_levels) nets above that leaf, or as many as
+# tree(sram_levels,WRAPPER) gives for one SRAM, so with one level the
 # gated pin is clocked with the registers around the SRAM, a gate's delay
 # after the leaves' input. Its enable comes from those registers through
 # the chip enable logic and must set up at the gate's latch before that
@@ -227,11 +228,16 @@ foreach entry $sram_gates {
             set best_distance $distance
         }
     }
+    set sram [$iterm getInst]
+    set wrapper [lindex [split [$sram getName] .] 0]
+    set levels $tree(sram_levels)
+    if {[info exists tree(sram_levels,$wrapper)]} {
+        set levels $tree(sram_levels,$wrapper)
+    }
     set net [$block findNet $best]
-    for {set level 0} {$level < $tree(sram_levels)} {incr level} {
+    for {set level 0} {$level < $levels} {incr level} {
         set net [parent_net $net]
     }
-    set sram [$iterm getInst]
     $gate swapMaster $gate_master
     lassign [dict get $leaves $best] x y
     $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
@@ -239,7 +245,7 @@ foreach entry $sram_gates {
     [$gate findITerm CLK] connect $net
     [$iterm getNet] setSigType CLOCK
     puts [format "tree: %s behind %s, %d levels above %s at %.1f um" [$sram getName] [$gate getName] \
-        $tree(sram_levels) $best [microns $best_distance]]
+        $levels $best [microns $best_distance]]
 }
 
 # ----------------------------------------------------------------------------
