@@ -75,9 +75,16 @@ $(handoff_core)/gemm_core.spef: $(handoff_work)/gemm_core.def.sha256 scripts/wri
 # ----------------------------------------------------------------------------
 # Top abstract and timing views
 # ----------------------------------------------------------------------------
-# One corner in each session, on the tiles' hand-off views of that corner
+# One corner in each session, on the tiles' hand-off views of that corner.
+# The bound on the resets ignores clock latency, so the tree's insertion in
+# a reset arc is optimism. A core whose settings set views(reset_arcs) to
+# ideal writes those arcs from ideal clocks (run reset_views), and its
+# read-back checks both reset ports against its own timing.
+handoff_ideal_resets := $(call handoff_value,expr {[info exists views(reset_arcs)] && $$views(reset_arcs) eq "ideal"})
+handoff_core_script   = $(if $(filter 1,$(handoff_ideal_resets)),scripts/reset_view_trial.tcl,flow/gemm_core/views.tcl)
+
 handoff_core_inputs = $(handoff_work)/gemm_core.odb.sha256 $(handoff_core)/gemm_core.spef \
-                      flow/gemm_core/views.tcl $(VIEWS_CORE_SETTINGS) flow/common/platform.tcl \
+                      $(handoff_core_script) $(VIEWS_CORE_SETTINGS) flow/common/platform.tcl \
                       constraints/gemm_core.sdc $(PNR_VIEWS)
 
 define handoff_core_view
@@ -85,7 +92,7 @@ define handoff_core_view
 	@env SETTINGS=$(VIEWS_CORE_SETTINGS) VIEWS_DIR=$(handoff_core) WORK_DIR=$(handoff_work) CORNER=$(1) \
 	    CORE_DB=$(VIEWS_CORE_RUN)/6_final.odb CORE_SPEF=$(handoff_core)/gemm_core.spef TILE_VIEWS=$(handoff_tile) \
 	    VIEWS_SETTINGS=$(PNR_VIEWS) THREADS=$(THREADS) SIGNOFF_MODE=func \
-	    $(PNR_RUN) flow/gemm_core/views.tcl > $(handoff_work)/gemm_core.views.$(1).log 2>&1 \
+	    $(PNR_RUN) $(handoff_core_script) > $(handoff_work)/gemm_core.views.$(1).log 2>&1 \
 	    || { tail -n 30 $(handoff_work)/gemm_core.views.$(1).log; exit 1; }
 endef
 
@@ -194,6 +201,10 @@ views-readback:
 	        SCRATCH=$(handoff_work),$(handoff_sta) scripts/check_core_liberty.tcl,core own); \
 	    $(call readback,liberty.view.$$corner,SIDE=view CORNER=$$corner VIEWS=$(HANDOFF) PORTS=$$ports \
 	        SCRATCH=$(handoff_work),$(handoff_sta) scripts/check_core_liberty.tcl,core view|worst|port ); \
+	    $(if $(filter 1,$(handoff_ideal_resets)),$(call readback,reset.$$corner,CORE_SETTINGS=$(VIEWS_CORE_SETTINGS) \
+	        CORNER=$$corner VIEWS=$(HANDOFF),$(handoff_sta) scripts/reset_ports.tcl,reset ); \
+	    $(call readback,reset_view.$$corner,CORE_SETTINGS=$(VIEWS_CORE_SETTINGS) CORNER=$$corner VIEWS=$(HANDOFF) \
+	        PORTS=$$ports SCRATCH=$(handoff_work),$(handoff_sta) scripts/reset_view_check.tcl,reset (view|port));) \
 	done; \
 	[ $$status = 0 ] && echo "views-readback: every view of $(HANDOFF) read back" || echo "FAIL views-readback"; \
 	exit $$status

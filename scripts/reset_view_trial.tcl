@@ -5,7 +5,8 @@
 # Usage: SETTINGS=FILE CORNER=SS|TT|FF CORE_DB=FILE CORE_SPEF=FILE
 #        TILE_VIEWS=FOLDER VIEWS_SETTINGS=FILE VIEWS_DIR=FOLDER
 #        WORK_DIR=FOLDER THREADS=N, run in the layout tool as
-#        flow/gemm_core/views.tcl is
+#        flow/gemm_core/views.tcl is, in whose place the views rule runs it
+#        where the core's settings set views(reset_arcs) to ideal
 source $::env(SETTINGS)
 source flow/common/platform.tcl
 set out_dir  $::env(VIEWS_DIR)
@@ -184,3 +185,12 @@ set file [open $out_dir/$name.lib w]
 puts -nonewline $file $text
 close $file
 puts "reset_view_trial: $out_dir/$name.lib, reset arcs of rst_n and hresetn from ideal clocks"
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# As in flow/gemm_core/views.tcl, the tool's abstract closes M1 to M7, and
+# the views rule cuts the keep-out out of M1 to M5 afterwards.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $work_dir/gemm_core.tool.lef
+}
