@@ -192,3 +192,84 @@ sign-off does not judge a block's Liberty against its layout. No removal
 arc was written: the constraints cut hold on both resets, so neither the
 own timing nor the views check the release of ``hresetn`` against hclk at
 the port. The 0.6 to 6.3 ps of pessimism in the trial views was not traced.
+
+5 Views rule of the power-recovery build
+----------------------------------------
+
+The views rule now takes the method of section 3 for a core whose settings
+set ``views(reset_arcs)`` to ``ideal``. It then runs
+``scripts/reset_view_trial.tcl`` in place of ``flow/gemm_core/views.tcl``
+at each corner (the script now also writes the abstract at SS, as the
+other does), and the read-back adds ``scripts/reset_ports.tcl`` and
+``scripts/reset_view_check.tcl`` after the view check of each corner, so
+that ``make views`` fails on a view that reads either reset port
+optimistic. Releases 1.0 to 1.4 set nothing. ``make -n views`` printed the
+same commands before and after the change for the hand-offs of releases
+1.0, 1.2, 1.3 and 1.4 (87 lines each).
+
+Three runs tested the path, all with THREADS=2, into scratch folders
+outside the repository and the build, which are not kept. The setting came
+from a scratch settings file that sources the level's settings and adds
+the one line.
+
+==========================================  =========================  ==========  ===========
+Run                                         Views                      Wall time   Exit status
+==========================================  =========================  ==========  ===========
+``make views`` on release 1.4's core        written by the new path    6 min 26 s  0
+``make views-readback`` on a copy of        release 1.4's, as          4 min 30 s  2
+``build/views-1.4``                         released
+``make views`` on release 1.5's core        written by the new path    5 min 1 s   0
+==========================================  =========================  ==========  ===========
+
+On release 1.4's core the new path wrote views whose abstract, constraints
+of both levels in all modes and flat netlist equal those in
+``build/views-1.4`` byte for byte, and whose SPEF differs in its date line
+alone. The model with the tree equalled the released view at SS, TT and FF,
+and the views differ from the released ones in the reset arcs and their
+templates. Every read-back check passed. The reset figures equal those of
+section 2 to the tenth of a picosecond.
+
+The read-back of the released views is the check's seen-to-fail case. It
+failed both ports at every corner, with the figures of section 3:
+
+::
+
+  FAIL rst_n is read 93.0 ps optimistic at SS
+  FAIL hresetn is read 299.1 ps optimistic at SS
+  FAIL rst_n is read 68.8 ps optimistic at TT
+  FAIL hresetn is read 214.5 ps optimistic at TT
+  FAIL rst_n is read 55.4 ps optimistic at FF
+  FAIL hresetn is read 171.8 ps optimistic at FF
+  FAIL views-readback
+
+Release 1.5's core was read as its run folder held it at 04:03 (final DEF
+sha256 333afe44), with release 1.5's tile and its views of 03:51. The
+tile's hand-off constraints took the abutment hold credit (minimum delays
+-2 ps at psum_in, -36 ps at psum_out, -16 ps at scan_in). Every read-back
+check passed, and the reset view check read both ports pessimistic, as the
+following table shows. The models with the tree, which the work folder
+keeps, were read by the same check for comparison and failed both ports at
+every corner.
+
+=======  =========  ==========  ===========  ==========  ================
+Corner   Port       Own slack   View slack   View-own    View with tree
+=======  =========  ==========  ===========  ==========  ================
+SS       rst_n      612.0 ps    605.0 ps     -7.1 ps     +101.3 ps
+SS       hresetn    526.2 ps    517.9 ps     -8.3 ps     +269.3 ps
+TT       rst_n      675.3 ps    666.6 ps     -8.7 ps     +72.7 ps
+TT       hresetn    614.1 ps    613.0 ps     -1.0 ps     +198.9 ps
+FF       rst_n      705.1 ps    698.8 ps     -6.3 ps     +60.8 ps
+FF       hresetn    660.6 ps    654.5 ps     -6.1 ps     +162.8 ps
+=======  =========  ==========  ===========  ==========  ================
+
+At SS the worst path of ``rst_n`` in release 1.5's own timing ends at the
+job crossing's D pin (``u_control.u_job_crossing.request_toggle_q``), and
+in the view it is the arc against hclk, which section 2 keeps as a setup
+arc for that reason. The project's view check found 6 of 798 slacks more
+than 10 ps off at SS and TT and 2 at FF, all pessimistic, the worst the
+hold of ``hsize[1]`` (25.4, 17.7 and 13.5 ps).
+
+The layout of release 1.5 was still being built, so these figures stand
+for that database only. The level's settings do not yet set
+``views(reset_arcs)``, so ``make low-power-views`` still writes the views
+with the tree, and ``build/views-1.5`` does not exist yet.
