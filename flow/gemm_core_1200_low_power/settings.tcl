@@ -15,11 +15,16 @@ set synth(include)     {build/gemm_core_1200_low_power/src/rtl}
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-set chains(tile_table) build/gemm_tile_1200_spare/4_1_chains.chains
+set chains(tile_table) build/gemm_tile_1200_low_power/4_1_chains.chains
 
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
+# The power-recovery tile's own tree is 33 to 36 ps longer at SS than the
+# tape-out tile's (clock tree paths of the views), so its pins lead the
+# top's registers by that much more.
+set tree(lead)           200
+
 # Each SRAM's clock gate takes the place of the tape-out core's SRAM clock
 # buffer beside the nearest leaf, sized up to drive the way to the macro
 # pin. Hung on the leaf's input net, the gated pins came 9 to 59 ps after
