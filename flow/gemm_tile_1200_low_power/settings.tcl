@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Tile settings of the power-recovery build
+# ----------------------------------------------------------------------------
+
+source flow/gemm_tile_1200_spare/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The patched copy of release 1.5, written by make low-power-sources
+set synth(sources)     {build/gemm_core_1200_low_power/src/rtl/tile/*.v
+                        build/gemm_core_1200_low_power/src/rtl/lib/clock_gate.v}
+set synth(include)     {build/gemm_core_1200_low_power/src/rtl}
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# The product gates' enables and the zero mask into the sums
+lappend trial(path_classes) \
+    {product_gate {-to g_product*.u_product_gate*/ENA}} \
+    {zero_mask    {-from product_zero*/CLK -to g_row*.u_pe.sum*/D}}
