@@ -5,6 +5,14 @@
 source flow/gemm_tile_1200_spare/settings.tcl
 
 # ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# The abutment hold budget that the build's sign-off reads: the tile holds
+# its south outputs and takes the credit at its north inputs.
+set design(abutment_hold) credit
+set ::env(ABUTMENT_HOLD)  $design(abutment_hold)
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # The patched copy of release 1.5, written by make low-power-sources
