@@ -21,6 +21,16 @@ set synth(sources)     {build/gemm_core_1200_low_power/src/rtl/tile/*.v
 set synth(include)     {build/gemm_core_1200_low_power/src/rtl}
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Smaller leaf buffers and clusters of 48, which together take 0.21 mW
+# off the tree at TT against 0.10 mW for the smaller buffers and 0.14 mW
+# for the clusters alone (run low_power_tile). The product gates split the
+# leaves, so either measure alone saves less than in release 1.4's trial.
+set tree(buffers)      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set tree(cluster_size) 48
+
+# ----------------------------------------------------------------------------
 # Path classes
 # ----------------------------------------------------------------------------
 # The product gates' enables and the zero mask into the sums
