@@ -25,6 +25,12 @@ set chains(tile_table) build/gemm_tile_1200_low_power/4_1_chains.chains
 # top's registers by that much more.
 set tree(lead)           200
 
+# Register tree leaves sized to the slew aim, as the power-recovery tile's.
+# In place of 264 BUFx12f and 39 BUFx16f the tree took 58 BUFx12f, 187 BUFx8
+# and 56 BUFx6f, for 44.2 ps of sign-off's setup at SS (79.7 to 35.5 ps) and
+# 1.8 ps of its hold at FF (9.7 to 7.9 ps).
+set tree(buffers)        {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+
 # Each SRAM's clock gate takes the place of the tape-out core's SRAM clock
 # buffer beside the nearest leaf, sized up to drive the way to the macro
 # pin. Hung on the leaf's input net, the gated pins came 9 to 59 ps after
