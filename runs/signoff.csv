@@ -102,6 +102,20 @@ gemm_tile_1200,setup_slack_ns,0.030623
 gemm_tile_1200,synth_cells,11673
 gemm_tile_1200,timed_endpoints,17682
 gemm_tile_1200,wire_length_um,49645
+gemm_tile_1200_low_power,bench_accept_pct,96.2
+gemm_tile_1200_low_power,bench_cycles,1376
+gemm_tile_1200_low_power,cell_area_um2,2302.82
+gemm_tile_1200_low_power,core_area_um2,3317.78
+gemm_tile_1200_low_power,die_area_um2,3586.29
+gemm_tile_1200_low_power,excepted_endpoints,0
+gemm_tile_1200_low_power,exceptions,2
+gemm_tile_1200_low_power,hold_slack_ns,0.004969
+gemm_tile_1200_low_power,period_ns,0.833
+gemm_tile_1200_low_power,power_mw,8.27555
+gemm_tile_1200_low_power,setup_slack_ns,0.026276
+gemm_tile_1200_low_power,synth_cells,12868
+gemm_tile_1200_low_power,timed_endpoints,17808
+gemm_tile_1200_low_power,wire_length_um,53027.4
 gemm_tile_1200_spare,bench_accept_pct,96.2
 gemm_tile_1200_spare,bench_cycles,1376
 gemm_tile_1200_spare,cell_area_um2,2176.05
