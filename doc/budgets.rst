@@ -140,7 +140,13 @@ bit (psum_out[246]) in the same session. The credit N' is therefore set to
 
   N' = 41.0 - 5 = 36,
 
-which both layouts meet with no cell added on the output side.
+which both layouts meet in sign-off's timing with no cell added on the
+output side. The layout tool takes a later reference pin for the port
+budgets than sign-off does (18 ps later at psum_out[80] of release 1.5's
+tile, on the same database and SPEF), so the flow reads this hold that
+much worse and pads psum_out and wgt_out itself (run abutment_budget). The
+saving at the north pins is only realized once the flow reads the
+reference as sign-off does.
 
 The receiving side is derived as in section 2.2. The spine lets adjacent
 tiles part by up to 15 ps. The variation term is 5% of two tile latencies

@@ -3,10 +3,10 @@ Abutment hold budget of the power-recovery build
 
 Run abutment_budget measured the delay of the tile's launching paths to
 psum_out and wgt_out at FF, set the abutment hold budget of the
-power-recovery build from it (Port Budgets, section 4) and compared the
-tile's constraints with and without the new setting. Nothing in the build
-was written. Every session was sta with 2 threads, in a scratch folder
-outside the repository.
+power-recovery build from it (Port Budgets, section 4), compared the
+tile's constraints with and without the new setting and rebuilt the tile
+with it. Nothing in the build was written. Every session ran with 2
+threads, in scratch folders outside the repository.
 
 1 Measurement
 -------------
@@ -107,12 +107,83 @@ The hashes are the first digits of each written file's sha256. With
 psum_in, wgt_in, psum_out and wgt_out alone, and scan_in kept -16 ps. An
 unknown value stops the constraints with an error.
 
-4 Not done
+The constraints' text is hashed into every stage key of the tiles of
+releases 1.0 to 1.3, so make now takes those stages as out of date. Their
+flows were therefore run again on the committed constraints with THREADS=2,
+each into a scratch build folder (``make BUILD=FOLDER
+gemm_tile_level=LEVEL FOLDER/LEVEL/6_final.def``, 75 to 80 s each). Every
+final DEF and database equalled the working build's byte for byte:
+
+==========================  ============  ============
+Level                       6_final.def   6_final.odb
+==========================  ============  ============
+gemm_tile (1.0, 1.1)        ``d2cf9375``  ``a10455db``
+gemm_tile_1200 (1.2)        ``ad0f50ad``  ``ec40b6df``
+gemm_tile_1200_spare        ``9e1c9648``  ``e10ca558``
+(1.3, 1.4)
+==========================  ============  ============
+
+The tape-out tile's views (``make gemm_tile-views`` into the same scratch
+folder) equalled the working build's abstract and SS, TT and FF Liberty
+byte for byte. The hand-off constraints of release 1.4's tile, which the
+views rule wrote with the new constraints in run reset_views (section 5),
+equalled those in ``build/views-1.4``.
+
+4 Flow with the credit
+----------------------
+
+Once the power-recovery tile's settings took the credit, its flow gave a
+tile (``6_final.def`` of 04:07) with a hold buffer after the output buffer
+on 259 of the 288 psum_out bits and 80 of the 96 wgt_out bits. The tile
+was rebuilt four times from a copy of the committed tree with that level's
+settings, in a scratch folder, with THREADS=2: with the credit as
+committed, with N' of 30 and 24 ps, and without the credit. The build with
+the committed credit equalled the working build's DEF byte for byte. The
+following table gives the hold cells of each build, those on the outputs
+counted as the cells beyond three on each output's worst hold path, and
+its hold at FF in the sign-off session of section 1, under its own
+constraints.
+
+=============  ===========  ==========  ===========  ============  ============
+Build          Min delays,  Hold cells  On outputs   Worst hold,   Worst hold,
+               out / in                              psum_out      psum_in
+=============  ===========  ==========  ===========  ============  ============
+No credit      0 / -16      1,373       0            43.6 ps       6.5 ps
+N' = 24        -24 / -14    1,402       40           21.1 ps       9.3 ps
+N' = 30        -30 / -8     1,404       200          15.4 ps       7.2 ps
+N' = 36        -36 / -2     1,287       341          14.3 ps       9.3 ps
+=============  ===========  ==========  ===========  ============  ============
+
+With the committed credit the tile holds 427 fewer hold cells off the
+outputs but 341 on them, so 86 fewer in all. Every hold cell of that build
+came in at the tree stage. The cause is the reference pin of the port
+budgets. The routed tile without the credit was timed with the credit, on
+the same SPEF and at FF alone, in the layout tool and in sta. Both give
+psum_out[80] the same arrival, but the layout tool takes a register
+18.4 ps later as the mean clock arrival:
+
+::
+
+  layout tool  g_row[2].g_col[5].u_pe.weight_mantissa[0]$_DFF_P_/CLK  118.7 ps  slack  -3.5 ps
+  sta          g_row[2].g_col[7].u_pe.sum[22]$_DFF_P_/CLK             100.3 ps  slack   8.0 ps
+
+The tree-stage database of the same build, timed with the credit as that
+stage times it (placement estimate, both corners), read the worst psum_out
+hold at FF as -9.0 ps, and -2.6 ps with the parasitics estimated before
+the constraints are read.
+
+Sign-off reads these outputs with sta, so the output cells are not needed
+for sign-off, but the flow inserts them while its reference differs. On
+this tile that difference also makes the flow read every input's hold
+better, and every output's hold worse, than sign-off does. It was not
+traced further.
+
+5 Not done
 ----------
 
-No flow stage, sign-off run or own check was run with the new budgets.
-The power saving was not measured, and the pad that release 1.5's tile
-will keep is known only after its rebuild. The flat hold check of the core
-was read, not run. The budgets hold only while the tile's worst output
-keeps 36 ps after the mean arrival at FF, which the tile's sign-off run
-will check.
+No sign-off run or own check was run with the new budgets, and the power
+saving was not measured. The flat hold check of the core was read, not
+run. The budgets hold only while the tile's worst output keeps 36 ps after
+the mean arrival at FF, which the tile's sign-off run will check. Why the
+layout tool takes another reference pin than sta was not traced, and the
+flow was not changed.
