@@ -37,3 +37,37 @@ low_power_make = $(MAKE) --no-print-directory gemm_tile_level=gemm_tile_1200_low
 low-power-%: FORCE
 	@$(low_power_make) $*
 
+# ----------------------------------------------------------------------------
+# Metal-only change trial
+# ----------------------------------------------------------------------------
+# A change list of tests/cases is made on the power-recovery tile's final
+# database by the metal-only stage, in a run folder of its own. Its start is
+# a copy of that database, keyed by the content of its DEF.
+ECO_LEVELS                                   += gemm_tile_1200_low_power_trial
+gemm_tile_1200_low_power_trial_DIR           := $(BUILD)/gemm_tile_1200_low_power_trial
+STAGES_gemm_tile_1200_low_power_trial         = 7_1_metal
+ECO_START_gemm_tile_1200_low_power_trial      = 6_start.odb
+ARRAYS_gemm_tile_1200_low_power_trial_metal   = design corners metal
+
+low_power_tile_trial = $(gemm_tile_1200_low_power_trial_DIR)
+low_power_tile_final = $(BUILD)/gemm_tile_1200_low_power/6_final
+
+$(low_power_tile_trial)/6_start.key: FORCE $(low_power_tile_final).def
+	@mkdir -p $(@D)
+	@RUN_DIR=$(low_power_tile_trial) $(KEY) $@ flow/gemm_tile_1200_low_power_trial/settings.tcl "" "$(PNR_VERSION)" \
+	    $(low_power_tile_final).def
+
+$(low_power_tile_trial)/6_start.odb: $(low_power_tile_trial)/6_start.key $(low_power_tile_final).odb
+	@cp $(low_power_tile_final).odb $@
+	@cp $(low_power_tile_final).def $(low_power_tile_trial)/6_start.def
+
+$(low_power_tile_trial)/7_1_metal.gds: $(low_power_tile_trial)/7_1_metal.odb flow/common/gds.py
+	@echo "== gemm_tile_1200_low_power_trial GDS"
+	@klayout -zz -r flow/common/gds.py -rd design=gemm_tile -rd def_file=$(low_power_tile_trial)/7_1_metal.def \
+	    -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd lefs="$(gemm_tile_lefs)" -rd cell_gds="$(gemm_tile_gds)" -rd out=$@ \
+	    > $(low_power_tile_trial)/7_1_metal.gds.log 2>&1 \
+	    || { tail -n 20 $(low_power_tile_trial)/7_1_metal.gds.log; exit 1; }
+
+.PHONY: gemm_tile_1200_low_power_trial
+gemm_tile_1200_low_power_trial: $(low_power_tile_trial)/7_1_metal.gds
