@@ -121,9 +121,10 @@ check-cells:
 # ----------------------------------------------------------------------------
 # Spare clusters
 # ----------------------------------------------------------------------------
-# Levels with spares hold them to their map, ties, chains, places and reach.
+# Levels with spares hold them to their map, ties, chains, places and reach:
+# the tape-out build's and the power-recovery build's.
 SPARE_SHARE_PCT   = 1.0
-SPARE_LEVELS      = $(filter %_spare,$(gemm_tile_level) $(gemm_core_level))
+SPARE_LEVELS      = $(filter %_spare %_low_power,$(gemm_tile_level) $(gemm_core_level))
 
 # A metal-only change's list of connections, which the core's spares must
 # show (none for a layout as built)
