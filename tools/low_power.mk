@@ -251,3 +251,51 @@ low-power-checks-bad: low-power-sim-tool
 	@failed=0; \
 	$(foreach bad,$(LOW_POWER_BAD),$(call low_power_bad_run,$(bad))) \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset, on the routed core's netlist
+# ----------------------------------------------------------------------------
+# The four-state bench on the routed netlists of the power-recovery core and
+# tile, with the cell models of the core's scan shift run and the SRAM
+# models. On release 1.3's netlist, whose ID reads 0x0000020C, it must fail.
+LOW_POWER_NETLIST_SOURCES = scripts/scan_cells.v scripts/core_scan_cells.v $(low_power_dir)/scan/cells.v \
+                            $(BUILD)/gemm_tile_1200_low_power/6_final.v \
+                            $(sort $(wildcard $(LOW_POWER_SRC)/tb/models/*.v))
+
+.PHONY: low-power-four-state-netlist low-power-four-state-netlist-bad
+
+define low_power_netlist_four_state
+	@test -s $(low_power_dir)/scan/cells.v || { echo "FAIL no cell models $(low_power_dir)/scan/cells.v (make low-power-gemm_core-scan-shift)"; exit 1; }
+	@test -s $(1) || { echo "FAIL no netlist $(1)"; exit 1; }
+	@$(SIM) sim --threads $(SIM_THREADS) --cache $(LOW_POWER_SIM_DIR)/cache-netlist -nospecify \
+	    --top four_state_tb $(LOW_POWER_SRC)/tb/four_state_tb.sv $(LOW_POWER_NETLIST_SOURCES) $(2) $(1) \
+	    $(LOW_POWER_CLK_ARG) > $(3) 2>&1; \
+	echo "exit $$?" >> $(3)
+endef
+
+low-power-four-state-netlist: low-power-sim-tool
+	$(call low_power_netlist_four_state,$(low_power_dir)/6_final.v,,$(LOW_POWER_SIM_DIR)/four-state-netlist.log)
+	@log=$(LOW_POWER_SIM_DIR)/four-state-netlist.log; \
+	last=$$(grep -v '^[[:space:]]*$$' $$log | grep -v '^exit ' | tail -n 1); \
+	if grep -q '^exit 0$$' $$log && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "pass four-state on $(low_power_dir)/6_final.v"; \
+	else \
+	    tail -n 12 $$log; echo "FAIL four-state on $(low_power_dir)/6_final.v (log $$log)"; exit 1; \
+	fi
+
+# Release 1.3's core with its own tile in place of the power-recovery tile
+low-power-four-state-netlist-bad: low-power-sim-tool
+	@mkdir -p $(LOW_POWER_SIM_DIR)/bad-netlist
+	@test -s $(BUILD)/gemm_tile_1200_spare/6_final.v || { echo "FAIL no $(BUILD)/gemm_tile_1200_spare/6_final.v"; exit 1; }
+	@test -s $(BUILD)/gemm_core_1200_spare/6_final.v || { echo "FAIL no $(BUILD)/gemm_core_1200_spare/6_final.v"; exit 1; }
+	@$(SIM) sim --threads $(SIM_THREADS) --cache $(LOW_POWER_SIM_DIR)/cache-netlist-bad -nospecify \
+	    --top four_state_tb $(LOW_POWER_SRC)/tb/four_state_tb.sv scripts/scan_cells.v scripts/core_scan_cells.v \
+	    $(low_power_dir)/scan/cells.v $(BUILD)/gemm_tile_1200_spare/6_final.v \
+	    $(sort $(wildcard $(LOW_POWER_SRC)/tb/models/*.v)) $(BUILD)/gemm_core_1200_spare/6_final.v \
+	    $(LOW_POWER_CLK_ARG) > $(LOW_POWER_SIM_DIR)/four-state-netlist-1.3.log 2>&1; \
+	log=$(LOW_POWER_SIM_DIR)/four-state-netlist-1.3.log; \
+	if grep -q '^BENCH FAIL' $$log; then \
+	    grep '^ERROR' $$log | head -n 3; echo "pass four-state on release 1.3's netlist failed, as it must"; \
+	else \
+	    tail -n 12 $$log; echo "FAIL four-state passed release 1.3's netlist"; exit 1; \
+	fi
