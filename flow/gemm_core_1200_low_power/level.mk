@@ -49,6 +49,7 @@ ARRAYS_gemm_core_1200_low_power_spares   = design spares
 ARRAYS_gemm_core_1200_low_power_lock     = design spares
 ARRAYS_gemm_core_1200_low_power_recover  = design corners tree recover
 ARRAYS_gemm_core_1200_low_power_inputs   = design corners tree detail bus_hold
+ARRAYS_gemm_core_1200_low_power_tree     = design corners tree detail spares
 
 # The core rules are read before this file, so the final database's rule
 # learns of the recovery stage here.
@@ -61,3 +62,14 @@ $(low_power_dir)/1_synth.key: low-power-sources
 ifneq ($(gemm_core_level),gemm_core_1200_low_power)
 $(low_power_dir)/1_synth.key: low-power-tile-views
 endif
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# The common own checks, and the spare and recovery checks, which the
+# common list runs on the tape-out levels alone
+.PHONY: low-power-all-checks
+low-power-all-checks:
+	@status=0; \
+	$(low_power_make) -k own-checks check-spares check-recovery || status=1; \
+	exit $$status

@@ -44,6 +44,38 @@ if {[lsort [dict keys $tile_pins]] ne [lsort $tree(tiles)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops off the load-enable gates
+# ----------------------------------------------------------------------------
+# Spare insertion hangs a spare flop on the clock net that most registers
+# around it have, and here that can be a net behind a load-enable gate of
+# the result path or the weight loader. Such a flop keeps its unknown
+# start state until the gate first opens, which left sign-off's
+# equivalence undecided on three of them. They are moved to the gate's own
+# clock input, where they load the next edge's tied-low D at once.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match $spares(flop) [[$inst getMaster] getName]]
+        || ![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    set gate NULL
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+        set net [[$gate findITerm CLK] getNet]
+        $clock disconnect
+        $clock connect $net
+        puts "tree: [$inst getName] moved from behind [$gate getName] to [$net getName]"
+        incr moved
+    }
+}
+puts "tree: $moved spare flops moved off gated clocks"
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 # The trees are estimated on their own routing layer, whose resistance is a
