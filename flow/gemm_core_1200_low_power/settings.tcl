@@ -41,10 +41,10 @@ set tree(sram_gate)      ICGx4_ASAP7_75t_R
 set tree(sram_levels)    2
 
 # The SRAMs with most hold cells a level higher still. Their pins then lead
-# the registers by 30 to 35 ps at FF, and the routed core kept 77 hold
-# cells at the SRAM inputs against 279, and 450 in the tape-out core. Their
-# read data gained the same on setup, and their gate enables keep over
-# 140 ps at SS.
+# the registers by 21 to 35 ps at FF at the tree stage, and the routed core
+# on the tape-out tile's views kept 77 hold cells at the SRAM inputs against
+# 279, and 450 in the tape-out core. Their read data gained the same on
+# setup, and their gate enables keep over 140 ps at SS.
 set tree(sram_levels,u_acc_a0)   3
 set tree(sram_levels,u_acc_b0)   3
 set tree(sram_levels,u_act_buf1) 3
