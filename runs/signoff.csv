@@ -29,6 +29,21 @@ gemm_core_1200,setup_slack_ns,0.027518
 gemm_core_1200,synth_cells,11753
 gemm_core_1200,timed_endpoints,43816
 gemm_core_1200,wire_length_um,362304
+gemm_core_1200_low_power,bench_accept_pct,96.2
+gemm_core_1200_low_power,bench_cycles,1376
+gemm_core_1200_low_power,cell_area_um2,2958.79
+gemm_core_1200_low_power,core_area_um2,82574.4
+gemm_core_1200_low_power,die_area_um2,84012.3
+gemm_core_1200_low_power,excepted_endpoints,3066
+gemm_core_1200_low_power,exceptions,10
+gemm_core_1200_low_power,hold_slack_ns,0.004257
+gemm_core_1200_low_power,max_delays_ns,5.833
+gemm_core_1200_low_power,period_ns,0.833
+gemm_core_1200_low_power,power_mw,157.617
+gemm_core_1200_low_power,setup_slack_ns,0.052771
+gemm_core_1200_low_power,synth_cells,10834
+gemm_core_1200_low_power,timed_endpoints,43991
+gemm_core_1200_low_power,wire_length_um,358297
 gemm_core_1200_metal,bench_accept_pct,96.2
 gemm_core_1200_metal,bench_cycles,1376
 gemm_core_1200_metal,cell_area_um2,3019.93
