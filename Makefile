@@ -293,9 +293,31 @@ $(eval $(call signoff_step,1.4-sim,sim,1.4-build,$(step_make) -k metal-sim))
 # Release 1.4's views are compared with release 1.3's.
 $(eval $(call signoff_step,1.4-views,views,1.4-build 1.3-views,$(step_make) -k metal-views))
 
+# Release 1.5, the power-recovery build, frozen against release 1.2. Its
+# sign-off runs read its patched copy as design and bench, and its power
+# report reads both runs.
+$(eval $(call signoff_step,1.5-tile-build,build,,\
+    $(build_make) low-power-gemm_tile-gds low-power-gemm_tile-netlist low-power-gemm_tile-views \
+    low-power-gemm_tile-image low-power-gemm_tile-scan-shift))
+$(eval $(call signoff_step,1.5-tile-signoff,tile_signoff,1.5-tile-build 1.2-tile-build,\
+    $(step_make) low-power-sources && $(call run_signoff,gemm_tile_1200_low_power)))
+$(eval $(call signoff_step,1.5-core-build,build,1.5-tile-build,\
+    $(build_make) low-power-gemm_core-gds low-power-gemm_core-netlist low-power-gemm_core-layout-image \
+    low-power-gemm_core-scan-shift))
+$(eval $(call signoff_step,1.5-core-signoff,core_signoff,1.5-core-build 1.5-tile-signoff 1.2-core-build,\
+    $(step_make) low-power-sources && $(call run_signoff,gemm_core_1200_low_power)))
+$(eval $(call signoff_step,1.5-checks,check,1.5-core-signoff,\
+    $(check_make) low-power-own-checks low-power-check-spares-bad))
+$(eval $(call signoff_step,1.5-trials,trials,1.5-core-build,$(step_make) -k low-power-trials))
+$(eval $(call signoff_step,1.5-sim,sim,1.5-core-build,$(step_make) -k low-power-sim))
+$(eval $(call signoff_step,1.5-views,views,1.5-core-build,$(step_make) -k low-power-views))
+$(eval $(call signoff_step,1.5-power,check,1.5-core-signoff,\
+    $(step_make) power-report power-hold power-activity-tables POWER_RELEASE=1.5 POWER_THREADS=$(CHECK_THREADS) \
+    POWER_SIM_THREADS=$(CHECK_THREADS) ACTIVITY_THREADS=$(CHECK_THREADS)))
+
 step_scope = $(if $(filter all,$(SIGNOFF_SCOPE)),$(signoff_steps),$(filter $(SIGNOFF_SCOPE)-%,$(signoff_steps)))
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
 signoff:
 	@rm -rf $(SIGNOFF_STATE)
 	@mkdir -p $(SIGNOFF_STATE)
@@ -303,5 +325,5 @@ signoff:
 	$(MAKE) --no-print-directory -k -j $(words $(step_scope)) $(addprefix step-,$(step_scope)); \
 	$(step_run) --summary $(step_scope)
 
-signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4: signoff-%:
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5: signoff-%:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_SCOPE=$*

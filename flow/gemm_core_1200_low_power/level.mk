@@ -64,12 +64,30 @@ $(low_power_dir)/1_synth.key: low-power-tile-views
 endif
 
 # ----------------------------------------------------------------------------
-# Own checks
+# Metal-only trial
 # ----------------------------------------------------------------------------
-# The common own checks, and the spare and recovery checks, which the
-# common list runs on the tape-out levels alone
-.PHONY: low-power-all-checks
-low-power-all-checks:
+# The tile's trial is signed off on equivalence, the base layers, setup and
+# hold and routing in a run of its own. The core keeps its spares and lock
+# stage for a later change, with no trial of its own yet.
+.PHONY: low-power-trials
+low-power-trials:
+	@$(low_power_make) gemm_tile_1200_low_power_trial
+	@signoff run signoff/gemm_tile_1200_low_power_trial.toml --only $(TRIAL_CHECKS) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/gemm_tile_1200_low_power_trial
+
+# ----------------------------------------------------------------------------
+# Simulator runs of release 1.5
+# ----------------------------------------------------------------------------
+# Every bench run with the unit checks and the checks of the new gates, from
+# random start states, with late synchronizers and with the pass count
+# preset, the new checks on their broken copies, and the four-state check on
+# the patched RTL and on the routed netlists, each with its bad input.
+.PHONY: low-power-sim
+low-power-sim:
 	@status=0; \
-	$(low_power_make) -k own-checks check-spares check-recovery || status=1; \
+	for target in low-power-bench-sim low-power-random-start low-power-four-state low-power-four-state-x \
+	              low-power-late-sync low-power-wrap low-power-checks-bad low-power-four-state-netlist \
+	              low-power-four-state-netlist-bad; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "FAIL $$target"; }; \
+	done; \
 	exit $$status

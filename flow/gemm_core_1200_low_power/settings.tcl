@@ -55,3 +55,10 @@ set tree(sram_levels,u_act_buf1) 3
 # The SRAM clock gates' enables
 lappend trial(path_classes) \
     {sram_gates {-to u_*.u_clock_gate.*/ENA}}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The reset bound ignores clock latency, so the reset arcs are written from
+# ideal clocks and the read-back times both reset ports (run reset_views).
+set views(reset_arcs) ideal
