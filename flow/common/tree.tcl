@@ -48,6 +48,13 @@ clock_report clk $run_dir/$stage.tree
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $tree(setup_margin)
+
+# A level that names hold cells (tree(hold_cells)) frees them for hold
+# repair alone.
+set hold_cells [expr {[info exists tree(hold_cells)] ? $tree(hold_cells) : {}}]
+if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $tree(hold_margin)
 
 # The shift mode's hold, from each QN to the next SI, is repaired with the
@@ -59,6 +66,9 @@ foreach mode [list $tree(shift_mode) $::env(SIGNOFF_MODE)] {
     if {$mode eq $tree(shift_mode)} {
         repair_timing -hold -hold_margin $tree(hold_margin)
     }
+}
+if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
 }
 
 detailed_placement -max_displacement $detail(max_displacement)

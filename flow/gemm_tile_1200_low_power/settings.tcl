@@ -28,6 +28,13 @@ set synth(include)     {build/gemm_core_1200_low_power/src/rtl}
 # for the clusters alone (run low_power_tile). The product gates split the
 # leaves, so either measure alone saves less than in release 1.4's trial.
 set tree(buffers)      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# The kit's hold cells are free for hold repair alone, as at the top. With
+# buffers only, the 1,287 hold cells of the first build (676 BUFx4 and 611
+# BUFx2) drew 0.456 mW of the tile's 8.276 mW in sign-off (run
+# low_power_tile).
+set tree(hold_cells)   {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+set eco(hold_cells)    $tree(hold_cells)
 set tree(cluster_size) 48
 
 # ----------------------------------------------------------------------------
