@@ -423,35 +423,37 @@ Review of the power-recovery plan
 
 The findings on the plan of release 1.5 (specification, section 14) are
 listed in the following table. Ranks and section 6 are those of
-Garret-GEMM release 1.4 power. None of the covering runs has been made
-yet, so every row stays open until its run is recorded.
+Garret-GEMM release 1.4 power. A row stays open until its covering run is
+recorded.
 
 =====  =====================================================  ==============================================  ===============================
 Row    Failing case                                           Fix, or reason for none                         Covering test or run
 =====  =====================================================  ==============================================  ===============================
-X1     high: kept on the rule of 36.7 ps less at most the     A measure is kept only while its level keeps    open, run low_power_tile to
-       recovery margin, zero-operand gating would leave a     at least 0 ps of setup at SS and of hold at FF  come: tile placement and
-       tile at -3 ps of setup. The tile's worst path (36.7    in sign-off, and every path below the recovery  sign-off with ranks 2 and 4
-       ps at SS) runs from a PE product register to its sum   margin keeps its cells. Ranks 2 and 4 are laid  together, worst paths at SS
-       register, where the zero mask enters, and the tree     out and judged together (specification,         before and after
-       trial of rank 2 already takes 10 to 13 ps there.       section 14).
-X2     medium: a split of the abutment hold budget only       Rank 3 credits only delay that the launching    open, runs to come: the
-       moves hold cells within the tile, since every tile     side already has: its clock to output at FF,    budget's derivation with N
-       both launches and receives. With N the launching       its output path as held by a minimum output     measured on release 1.3's tile
-       side's delay credited at FF (22 ps in Port Budgets,    delay, and variation on the latency that its    at FF (Port Budgets), the
-       section 2.2), each copy keeps pad - (N - 22) ps of     own check holds. It is rated at (N - 22)/38 of  core's flat hold check at FF on
-       hold cells whatever the split, and removing all 733    2.1 mW, with N measured (specification,         the real neighbour (run
-       cells needs N of 57 to 62 ps at FF.                    section 14).                                    low_power_core)
-X3     medium: gating that holds only the product register    On a zero element the pair decoder keeps the    open, runs to come: tile power
-       leaves the multipliers switching, since the decoder's  row's mantissa and shift registers, the row's   by unit before and after
-       mantissa still drops to 0 on a zero element. The net   product registers hold, and a registered zero   (release 1.5 power report),
-       saving would be 0.4 to 0.8 mW.                         flag makes each PE add zero (specification,     bench assertions on the zero
-                                                              section 14).                                    flag and the held inputs, each
-                                                                                                              seen to fail on a mutated copy
-                                                                                                              (run low_power_bench)
-X4     medium: the goal rested on the ranks' savings as       The ranks are restated with the gates' own      open, to come: release 1.5's
-       section 6 words them. With rank 5 limited to           power. With rank 4 isolating the multipliers,   power report, with the measured
+X1     high: kept on the rule of 36.7 ps less at most the     A measure is kept only while its level keeps    run low_power_tile: ranks 2 and
+       recovery margin, zero-operand gating would leave a     at least 0 ps of setup at SS and of hold at FF  4 together, worst path at SS
+       tile at -3 ps of setup. The tile's worst path (36.7    in sign-off, and every path below the recovery  43.2 to 0.7 ps at placement and
+       ps at SS) runs from a PE product register to its sum   margin keeps its cells. Ranks 2 and 4 are laid  36.7 to 26.3 ps at sign-off,
+       register, where the zero mask enters, and the tree     out and judged together (specification,         both kept on slack; on the
+       trial of rank 2 already takes 10 to 13 ps there.       section 14).                                    saving the zero mask fails (run
+                                                                                                              power_goal). Open.
+X2     medium: a split of the abutment hold budget only       Rank 3 credits only delay that the launching    run abutment_budget: N of 53.5
+       moves hold cells within the tile, since every tile     side already has: its clock to output at FF,    and 63.5 ps at FF on release
+       both launches and receives. With N the launching       its output path as held by a minimum output     1.3's tile, credit of 36 ps
+       side's delay credited at FF (22 ps in Port Budgets,    delay, and variation on the latency that its    (Port Budgets, section 4). The
+       section 2.2), each copy keeps pad - (N - 22) ps of     own check holds. It is rated at (N - 22)/38 of  core's flat hold check on
+       hold cells whatever the split, and removing all 733    2.1 mW, with N measured (specification,         release 1.5 is still to run.
+       cells needs N of 57 to 62 ps at FF.                    section 14).                                    Open.
+X3     medium: gating that holds only the product register    On a zero element the pair decoder keeps the    run low_power_bench: assertions
+       leaves the multipliers switching, since the decoder's  row's mantissa and shift registers, the row's   on the zero flags and held
+       mantissa still drops to 0 on a zero element. The net   product registers hold, and a registered zero   inputs, each failed on a broken
+       saving would be 0.4 to 0.8 mW.                         flag makes each PE add zero (specification,     copy; first layout's flat
+                                                              section 14).                                    report, multipliers -1.06 mW
+                                                                                                              and product registers -1.91 mW
+                                                                                                              (run power_goal). Closed.
+X4     medium: the goal rested on the ranks' savings as       The ranks are restated with the gates' own      run power_goal: power_mw 157.62
+       section 6 words them. With rank 5 limited to           power. With rank 4 isolating the multipliers,   then 154.68 mW. The measured
        registers that have a load enable (about 0.75 mW, not  their low ends give 18.2 mW, and the goal       saving of each rank against its
-       1.2) and rank 7 at 0, ranks 1 to 5 at their low ends   stays 156.0 mW (specification, section 14).     estimate
-       fell short of the 17.5 mW needed.
+       1.2) and rank 7 at 0, ranks 1 to 5 at their low ends   stays 156.0 mW (specification, section 14).     estimate, in release 1.5's
+       fell short of the 17.5 mW needed.                                                                      power report, is still to come.
+                                                                                                              Open.
 =====  =====================================================  ==============================================  ===============================
