@@ -10,7 +10,7 @@ comma         := ,
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-EQUIV_LEVELS               = gemm_tile gemm_tile_1200 gemm_tile_1200_spare
+EQUIV_LEVELS               = gemm_tile gemm_tile_1200 gemm_tile_1200_spare gemm_tile_1200_low_power
 EQUIV_CLOCKS_gemm_tile     = clk
 EQUIV_CONSTANTS_gemm_tile  = scan_en: 0
 
@@ -27,6 +27,11 @@ EQUIV_REMOVED_gemm_tile_1200   = $(EQUIV_REMOVED_gemm_tile)
 EQUIV_CLOCKS_gemm_tile_1200_spare    = $(EQUIV_CLOCKS_gemm_tile)
 EQUIV_CONSTANTS_gemm_tile_1200_spare = $(EQUIV_CONSTANTS_gemm_tile)
 EQUIV_REMOVED_gemm_tile_1200_spare   = $(EQUIV_REMOVED_gemm_tile)
+
+# The power-recovery build's tile
+EQUIV_CLOCKS_gemm_tile_1200_low_power    = $(EQUIV_CLOCKS_gemm_tile)
+EQUIV_CONSTANTS_gemm_tile_1200_low_power = $(EQUIV_CONSTANTS_gemm_tile)
+EQUIV_REMOVED_gemm_tile_1200_low_power   = $(EQUIV_REMOVED_gemm_tile)
 
 # settings_value LEVEL EXPRESSION: a Tcl expression on the level's settings
 settings_value = $(shell printf '%s\n' 'source flow/$(1)/settings.tcl' \
