@@ -138,3 +138,12 @@ signoff_steps_b,all,signoff,,,,,,
 ci_steps,ci,ci,,,,,,
 signoff_steps_c,all,signoff,,,,,,
 ci_steps_b,ci,ci,,,,,,
+low_power_bench,gemm_core_1200_low_power,simulation,,,,,,
+low_power_bench,gemm_tile_1200_low_power,simulation,,,,,,
+low_power_tile,gemm_tile_1200_low_power,3_4_detail,0.7,,,,,
+low_power_tile,gemm_tile_1200_low_power,signoff,26.3,,5.0,,,2302.8
+low_power_core,gemm_core_1200_low_power,signoff,52.8,,4.3,,,
+abutment_budget,gemm_tile_1200_spare,analysis,,,,,,
+power_goal,gemm_tile_1200_low_power,signoff,26.1,,5.4,,,2228.3
+power_goal,gemm_core_1200_low_power,signoff,64.1,,5.8,,,2944.6
+power_goal,gemm_core_1200_low_power,signoff-sram_levels,,,,,,
