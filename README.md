@@ -33,6 +33,9 @@ release 1.3 is its tape-out build, with spare cells for metal-only changes.
 Release 1.4 changes release 1.3's core in metal alone to add STATUS.ERROR
 and read ID.VERSION 0x03.
 
+Release 1.5, the power-recovery build of the 1200 MHz tape-out line, is
+being built and is not signed off (section below).
+
 `make signoff` from a clean checkout of commit 68019be built and signed
 off all five releases side by side with exit status 0 in 9,038 s, every
 level SIGNOFF PASS and every final DEF byte for byte as in run
@@ -62,12 +65,40 @@ estimates.
 Where release 1.4's power goes, and what a power recovery could take from
 it, is given in [Garret-GEMM release 1.4 power](doc/power.rst).
 
+## Release 1.5, in progress
+
+Release 1.5 rebuilds the tape-out line with release 1.4's function,
+registers, clocks, outline and pins, with SRAM clock gates, zero-operand
+gating in the tile, load-enable clock gates in the result path and weight
+loader, a smaller tree, the abutment hold credit and the kit's hold cells
+in the tile (specification, section 14). Its levels are
+`gemm_tile_1200_low_power` and `gemm_core_1200_low_power`, and `make
+low-power-TARGET` runs a target on them. The figures in the following
+table come from the sign-off runs of the layouts of commit c04299f (runs
+power_goal, low_power_tile and low_power_core), not from a release run.
+
+| Figure | Required | 1.5 layouts of c04299f |
+|---|---|---|
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +26.1 ps at SS, hold +5.4 ps at FF |
+| Core sign-off | SIGNOFF PASS | SIGNOFF OPEN, one item in tb/pending; setup +64.1 ps, hold +5.8 ps |
+| Core power, workload at TT, tiles at `u_tile2`'s activity | at most 156.0 mW | 154.68 mW (173.5 mW for release 1.4 counted that way) |
+| Tile power, own run | none | 7.930 mW |
+
+The items open in release 1.5 are these.
+
+- The core's port skew at SS is 48.3 ps against 41.65 ps, on eight registers of the result path (tb/pending, runs/power_goal.rst).
+- The tile's floorplan reads 61.0% utilization against the 58% target, since the outline is release 1.2's and the zero-operand gating adds 105 um2 of cells. CI runs that step as a listed miss.
+- The zero-operand gating saved 2.98 mW in the product registers and multipliers and cost 2.87 mW in the column adders and 0.42 mW in the decoders on the first layout's flat report, so it fails the plan's rule of keeping a measure only for a measured saving. It is still in the build.
+- The abutment hold credit saved few hold cells, as the layout tool's clock reference for the tile's outputs is 18.4 ps later than sign-off's (runs/abutment_budget.rst).
+- `make signoff` has not yet run with release 1.5's steps from a clean checkout, and there is no release document or release run.
+
 ## Open items
 
-Nothing stands in signoff/pending. The items a user of the current
-releases needs are listed here, and each release document lists its own.
+Nothing stands open for releases 1.0 to 1.4, whose sign-off runs passed
+with an empty list. The items a user of the current releases needs are
+listed here, and each release document lists its own.
 
-- The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Trial views that write those arcs from ideal clocks read both ports 0.6 to 6.3 ps pessimistic (runs/reset_views.rst), the method for the next build's views.
+- The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Release 1.5's views write those arcs from ideal clocks, and on its layout both ports read 1.0 to 8.7 ps pessimistic at SS, TT and FF (runs/reset_views.rst, section 5).
 - In release 1.4 the AHB-Lite input with the least hold is `hwdata[3]`, 20.9 ps in the core's own timing and 19.6 ps in its FF view, 0.4 ps under the input stage's aim of 20 ps (integration notes, section 10.2).
 - Release 1.4 took twelve spares of clusters 0 and 2 at the top. A full hclk cluster now lies 60.6 um from `hresp_q`, and six AHB-Lite address-phase flops lie 40.2 to 44.0 um from the only hclk reset flop left (reported, not held). doc/metal_reach_tile.txt and doc/metal_reach_core.txt list the registers below the spare reserve.
 - The bench of releases 1.1 to 1.3 has two listed misses, test=progress with a late START synchronizer (runs/late_sync.rst) and test=reset_fabric at 833 ps (runs/grade_sim.rst). Release 1.4's bench mends both (runs/metal_bench.rst).
@@ -88,8 +119,8 @@ whole run ends SIGNOFF PASS.
 |---|---|
 | `make` (`make place`) | every level from RTL through detailed placement into `build/` |
 | `make ci` | every level through global placement, with the flow checks and floorplan targets |
-| `make signoff` | releases 1.0 to 1.4 from RTL to GDS with their sign-off runs, own checks, trials, simulator runs and views, as steps side by side; `make signoff-1.N` runs one release's steps |
-| `make power-report`, `power-hold` | after `make signoff`, the power tables of release 1.4 from its routed netlists, sign-off's parasitics and the workload's activity |
+| `make signoff` | releases 1.0 to 1.5 from RTL to GDS with their sign-off runs, own checks, trials, simulator runs and views, and release 1.5's power report, as steps side by side; `make signoff-1.N` runs one release's steps |
+| `make power-report`, `power-hold` | after `make signoff`, the power tables of release 1.4 (or of release 1.5 with `POWER_RELEASE=1.5`) from its routed netlists, sign-off's parasitics and the workload's activity |
 
 Layout builds run at 8 threads (`THREADS`) and sign-off runs at 4
 (`SIGNOFF_CORES`), so that runs repeat exactly, and `make signoff` starts
