@@ -100,12 +100,18 @@ Their arrival in the core's own timing on sign-off's SS parasitics is 50 ps
 after the registers' mean, and upsizing that net's driver, the buffer
 below it and the six leaves moved it by 3 ps at most (probe, not kept).
 Hanging the four gates a level higher read 52.3 ps in sign-off's clock
-check (``--only clocks``), so that change was not kept. The item stands in
-tb/pending with its figure, and the layout of section 2 was built again
-for the release.
+check (``--only clocks``), so that change was not kept. A trial step in
+the tree stage that would move a port register more than 30 ps from the
+mean to a leaf near the mean found none to move: at that stage, on
+placement estimates, the farthest port register stood 18.1 ps after the
+mean at SS (``u_act_write.in_data[59]``). The result path's registers
+thus fall behind after the tree stage, which was not traced further, and
+the trial step was not kept. The item stands in tb/pending with its
+figure, and the layout of section 2 was built again for the release, with
+the same sign-off figures.
 
 4 Not run
 ---------
 
-The flat power report of the second layout, the own checks on it, and a
-layout with rank 4 taken out were not run in this record.
+The flat power report of the second layout is run power_report_1_5. A
+layout with rank 4 taken out was not run.
