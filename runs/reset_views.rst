@@ -273,3 +273,20 @@ The layout of release 1.5 was still being built, so these figures stand
 for that database only. The level's settings do not yet set
 ``views(reset_arcs)``, so ``make low-power-views`` still writes the views
 with the tree, and ``build/views-1.5`` does not exist yet.
+
+The core's settings now set ``views(reset_arcs)`` to ideal. On the second
+layout of release 1.5 (run power_goal), ``make low-power-views THREADS=4``
+wrote ``build/views-1.5`` in 4 min 12 s and every view read back. Both
+reset ports read pessimistic at every corner, as listed in the following
+table (view minus own timing).
+
+=======  =========  ==========  ===========  ==========
+Corner   Port       View        Own timing   Difference
+=======  =========  ==========  ===========  ==========
+SS       rst_n      590.4 ps    598.6 ps     -8.2 ps
+SS       hresetn    507.8 ps    515.6 ps     -7.8 ps
+TT       rst_n      658.6 ps    661.6 ps     -3.1 ps
+TT       hresetn    603.3 ps    606.1 ps     -2.8 ps
+FF       rst_n      686.3 ps    693.4 ps     -7.2 ps
+FF       hresetn    645.9 ps    652.9 ps     -6.9 ps
+=======  =========  ==========  ===========  ==========
