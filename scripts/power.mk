@@ -24,6 +24,7 @@ power_tile_target = spare-gemm_tile-netlist
 POWER_LIMITS     := signoff/gemm_core_1200_spare.limits.toml
 POWER_TABLES     := doc/power
 power_baseline   :=
+power_tile_activity := u_tile0
 else ifeq ($(POWER_RELEASE),1.5)
 power_core_level := gemm_core_1200_low_power
 power_tile_level := gemm_tile_1200_low_power
@@ -36,6 +37,7 @@ power_tile_target =
 POWER_LIMITS     := signoff/gemm_core_1200_low_power.limits.toml
 POWER_TABLES     := doc/power_1_5
 power_baseline   := doc/power
+power_tile_activity := u_tile2
 else
 $(error POWER_RELEASE is 1.4 or 1.5, not $(POWER_RELEASE))
 endif
@@ -106,6 +108,7 @@ power-report: $(power_activity_rule) power-reference
 	    --core-instances $(POWER_CORE_RUN)/power/instances.tsv \
 	    --tile-instances $(POWER_TILE_RUN)/power/instances.tsv \
 	    --inputs "scripts/power_report.tcl on $(power_core_level) and $(power_tile_level) (6_final.v, sign-off's TT.spef, func mode), activity $(POWER_ACTIVITY) (run $(power_run_name))" \
+	    --tile-activity $(power_tile_activity) \
 	    $(if $(power_baseline),--baseline $(power_baseline)) --out $(POWER_TABLES)
 
 # Hold cells of the flat run, the psum_in padding of each tile apart. The

@@ -382,7 +382,7 @@ def compare_table(instances, reference, allowance, args, header):
     lines = [header, ""]
     lines.append("Flat power against sign-off's figure, term by term, in mW at TT. The")
     lines.append("reference run is the same flat analysis with sign-off's activity scripts,")
-    lines.append("the top's on the top and the tile's (u_tile0) on every tile.")
+    lines.append(f"the top's on the top and the tile's ({args.tile_activity}) on every tile.")
     lines.append("")
     head = f"{'term':<26} {'flat':>9} {'reference':>9} {'sign-off':>9} {'activity':>9} {'analysis':>9}"
     lines.append(head)
@@ -545,6 +545,7 @@ def main():
     parser.add_argument("--tile-instances", required=True)
     parser.add_argument("--inputs", required=True, help="inputs named on each table's first line")
     parser.add_argument("--baseline", help="folder of an earlier release's generated tables")
+    parser.add_argument("--tile-activity", default="u_tile0", help="tile whose activity the tile's sign-off takes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
