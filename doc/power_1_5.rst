@@ -155,9 +155,7 @@ and 0.964 mW from the tile's own run, which reads each tile 0.121 mW above
 the same tile in the core (u_tile7 0.111 mW).
 
 The tile's sign-off takes its activity from ``u_tile2``, and the reference
-runs that script on every tile. The note of the generated comparison table
-still names ``u_tile0``, a wording carried over from release 1.4. Each
-tile is compared with the tile's own run in the following table.
+runs that script on every tile. Each tile is compared with the tile's own run in the following table.
 
 ==========  ========  =========  ========  ========  ========  ========  ========
 Tile        Flat      Reference  Own run   Activity  Inputs    Outputs   Inside
@@ -381,6 +379,3 @@ The following items stand open for the power of release 1.5.
 - The flat run's activity gives the top's cells 0.070 mW and the SRAMs
   0.030 mW less than sign-off's activity, as in release 1.4, and the cause
   was not traced. Nor was the drain's rise of 0.131 mW.
-- The note of the generated comparison table names ``u_tile0`` as the
-  tile's activity, which release 1.5's tile sign-off takes from
-  ``u_tile2`` (section 3).

@@ -96,6 +96,8 @@ IR drop and the SS and FF corners are not analysed, and the SRAM figures
 rest on the kit's typical views and the allowance. The cause of the SAIF's
 lower activity on the top's cells (0.070 mW) and the SRAMs (0.030 mW)
 against sign-off's activity was not traced. The note of the comparison
-table still names ``u_tile0`` as the source of the tile's activity script,
-and the table script was not changed here. The first layout's report
+table named ``u_tile0`` as the source of the tile's activity script until
+the table script took the tile's name from the release (commit ae509fb),
+after which the table was generated again from this run's outputs with
+only that line changed. The first layout's report
 (run power_goal, section 1) kept no tables in the repository.
