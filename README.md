@@ -83,13 +83,17 @@ power_goal, low_power_tile and low_power_core), not from a release run.
 | Core sign-off | SIGNOFF PASS | SIGNOFF OPEN, one item in tb/pending; setup +64.1 ps, hold +5.8 ps |
 | Core power, workload at TT, tiles at `u_tile2`'s activity | at most 156.0 mW | 154.68 mW (173.5 mW for release 1.4 counted that way) |
 | Tile power, own run | none | 7.930 mW |
+| Core power, flat with every tile on its own activity | none | 152.9 mW (171.5 mW in release 1.4) |
+
+Where release 1.5's power goes, and what each measure saved against its
+estimate, is given in [Garret-GEMM release 1.5 power](doc/power_1_5.rst)
+(run power_report_1_5).
 
 The items open in release 1.5 are these.
 
 - The core's port skew at SS is 48.3 ps against 41.65 ps, on eight registers of the result path (tb/pending, runs/power_goal.rst).
 - The tile's floorplan reads 61.0% utilization against the 58% target, since the outline is release 1.2's and the zero-operand gating adds 105 um2 of cells. CI runs that step as a listed miss.
-- The zero-operand gating saved 2.98 mW in the product registers and multipliers and cost 2.87 mW in the column adders and 0.42 mW in the decoders on the first layout's flat report, so it fails the plan's rule of keeping a measure only for a measured saving. It is still in the build.
-- The abutment hold credit saved few hold cells, as the layout tool's clock reference for the tile's outputs is 18.4 ps later than sign-off's (runs/abutment_budget.rst).
+- The zero-operand gating saved 2.98 mW in the product registers and multipliers and cost 2.86 mW in the column adders and 0.34 mW in the decoders (run power_report_1_5), a net cost of 0.22 mW, so it fails the plan's rule of keeping a measure only for a measured saving. It is still in the build.
 - `make signoff` has not yet run with release 1.5's steps from a clean checkout, and there is no release document or release run.
 
 ## Open items
@@ -98,7 +102,7 @@ Nothing stands open for releases 1.0 to 1.4, whose sign-off runs passed
 with an empty list. The items a user of the current releases needs are
 listed here, and each release document lists its own.
 
-- The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Release 1.5's views write those arcs from ideal clocks, and on its layout both ports read 1.0 to 8.7 ps pessimistic at SS, TT and FF (runs/reset_views.rst, section 5).
+- The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Release 1.5's views write those arcs from ideal clocks, and on its second layout both ports read 2.8 to 8.2 ps pessimistic at SS, TT and FF (runs/reset_views.rst, section 5).
 - In release 1.4 the AHB-Lite input with the least hold is `hwdata[3]`, 20.9 ps in the core's own timing and 19.6 ps in its FF view, 0.4 ps under the input stage's aim of 20 ps (integration notes, section 10.2).
 - Release 1.4 took twelve spares of clusters 0 and 2 at the top. A full hclk cluster now lies 60.6 um from `hresp_q`, and six AHB-Lite address-phase flops lie 40.2 to 44.0 um from the only hclk reset flop left (reported, not held). doc/metal_reach_tile.txt and doc/metal_reach_core.txt list the registers below the spare reserve.
 - The bench of releases 1.1 to 1.3 has two listed misses, test=progress with a late START synchronizer (runs/late_sync.rst) and test=reset_fabric at 833 ps (runs/grade_sim.rst). Release 1.4's bench mends both (runs/metal_bench.rst).
