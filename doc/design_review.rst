@@ -383,8 +383,11 @@ W5     low: the rule that a set beats a clear at one edge     The specification 
                                                                                                               run metal_bench
 V1     medium: the core's Liberty views read hresetn about    Release 1.4's views keep the reset arcs, and    make metal-reset-ports, run
        250 ps optimistic at SS, because the resets' bound     the integration notes give, per corner, the     metal_signoff, integration
-       ignores clock latency.                                 arrival and required time of both reset ports   notes section 10
-                                                              from the netlist and SPEF.
+       ignores clock latency.                                 arrival and required time of both reset ports   notes section 10. Release
+                                                              from the netlist and SPEF. Release 1.5's views  1.5's view check: both ports
+                                                              write the reset arcs from ideal clocks.         2.8 to 8.2 ps pessimistic at
+                                                                                                              SS, TT and FF (run
+                                                                                                              reset_views, section 5)
 V2     medium: a metal-only change on a net that also         The registers whose D pin has less setup slack  make metal-reach
        carries a path below the recovery margin has only      at SS than the level's spare reserve are        (doc/metal_reach_tile.txt,
        that path's slack.                                     counted per unit and listed, from the routed    doc/metal_reach_core.txt)
