@@ -1,0 +1,75 @@
+Own checks of the power-recovery build
+======================================
+
+Run low_power_checks ran the project's own checks, hand-off views and
+simulator runs of release 1.5 on the layouts of run power_goal (the
+second build of both levels, flow of commit 7c5389f), in the working
+build. The commands and their times are listed in the following table.
+
+=============================================================================  ===========  ====
+Command                                                                        Time         Exit
+=============================================================================  ===========  ====
+``make -k low-power-own-checks low-power-check-spares-bad THREADS=2``          26 min 35 s  2
+``make low-power-views THREADS=4``                                             4 min 12 s   0
+``make -k low-power-sim SIM_THREADS=2``                                        10 min 1 s   0
+=============================================================================  ===========  ====
+
+1 Own checks
+------------
+
+Every own check passed but the utilization of the tile's floorplan:
+
+::
+
+  utilization 61.03% (58% within 1 points) of build/gemm_tile_1200_low_power/2_4_grid.def
+  Error: check_utilization.tcl, 45 check_utilization: 61.03% is more than 1 points from 58%
+  utilization 52.98% (53% within 1 points) of build/gemm_core_1200_low_power/2_4_grid.def
+
+The tile keeps release 1.2's outline, and the zero-operand gating adds
+105 um2 to the synthesized cells (1,821.7 against 1,716.6 um2), so the
+floorplan target cannot hold with both. The figures of the checks that
+passed are listed in the following table.
+
+=====================================  ==========================================
+Check                                  Figure
+=====================================  ==========================================
+SLVT share, tile and core              7.51%, 5.56% (at most 32%)
+Cells, all levels                      138,958 = 8 x 15,181 + 17,510
+Static IR drop, tile, top, both        0.38%, 0.91%, 1.29% (1%, 2%, 3%)
+Tile clock latency at SS               174.7 to 179.7 ps (150 to 230 ps)
+Core insertion and skew at SS          437.1 ps, 70.7 ps (595 ps, 100 ps)
+Adjacent tile clock pins at SS         2.1 ps (15 ps)
+Flat timing, func, SS and FF           setup 28.4 ps, hold 6.0 ps at FF
+Tile views against flat timing         4.6, 2.7, 1.6 ps at SS, TT, FF (10 ps)
+Widest channel between tiles           2.190 um (10 um)
+Spares, tile                           1.14% of logic area, reach 13.47 um (15)
+Spares, core                           1.69% of logic area, reach 29.19 um (40)
+Leakage recovery, tile and core        worst 85.9 and 172.0 ps against reserves
+                                       of 76.0 and 136.1 ps
+=====================================  ==========================================
+
+The spare check failed the spoiled tile, as it must. The core's latest
+register at SS is ``u_result.fetch_select[3]``, one of the result path's
+registers that stand in tb/pending for the port skew.
+
+2 Views
+-------
+
+Every view of ``build/views-1.5`` read back, and both reset ports read
+pessimistic at SS, TT and FF (run reset_views, section 5).
+
+3 Simulator runs
+----------------
+
+All 103 runs passed: the bench with the unit checks and the checks of the
+new gates, random start states, late synchronizers, the pass count preset,
+the 20 broken copies (each failed its check), and the four-state check on
+the patched RTL and on the routed core and tile netlists. Release 1.3's
+netlist failed the four-state check on its ID, as it must:
+
+::
+
+  ERROR 91.100 ns ID read 0000020c after both resets, expected 0000030c
+  pass four-state on release 1.3's netlist failed, as it must
+
+The tile's metal-only trial was not run again on this layout.
