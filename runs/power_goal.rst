@@ -105,8 +105,11 @@ the tree stage that would move a port register more than 30 ps from the
 mean to a leaf near the mean found none to move: at that stage, on
 placement estimates, the farthest port register stood 18.1 ps after the
 mean at SS (``u_act_write.in_data[59]``). The result path's registers
-thus fall behind after the tree stage, which was not traced further, and
-the trial step was not kept. The item stands in tb/pending with its
+thus fall behind after the tree stage, and the trial step was not kept.
+On the routed core at SS their clock passes eight buffers from the port,
+two of them repeaters with one load, where the skew feeder's passes seven,
+so the tree reaches the result path a level deeper than most of the
+registers. This was read from one path report and not traced further. The item stands in tb/pending with its
 figure, and the layout of section 2 was built again for the release, with
 the same sign-off figures.
 
