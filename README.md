@@ -92,7 +92,7 @@ estimate, is given in [Garret-GEMM release 1.5 power](doc/power_1_5.rst)
 The items open in release 1.5 are these.
 
 - The core's port skew at SS is 48.3 ps against 41.65 ps, on eight registers of the result path (tb/pending, runs/power_goal.rst).
-- The tile's floorplan reads 61.0% utilization against the 58% target, since the outline is release 1.2's and the zero-operand gating adds 105 um2 of cells. CI runs that step as a listed miss.
+- The tile's floorplan reads 61.0% utilization against the 58% target, since the outline is release 1.2's and the zero-operand gating adds 105 um2 of cells. Every other own check passes (run low_power_checks). CI runs that step as a listed miss.
 - The zero-operand gating saved 2.98 mW in the product registers and multipliers and cost 2.86 mW in the column adders and 0.34 mW in the decoders (run power_report_1_5), a net cost of 0.22 mW, so it fails the plan's rule of keeping a measure only for a measured saving. It is still in the build.
 - `make signoff` has not yet run with release 1.5's steps from a clean checkout, and there is no release document or release run.
 
