@@ -148,3 +148,6 @@ power_goal,gemm_tile_1200_low_power,signoff,26.1,,5.4,,,2228.3
 power_goal,gemm_core_1200_low_power,signoff,64.1,,5.8,,,2944.6
 power_goal,gemm_core_1200_low_power,signoff-sram_levels,,,,,,
 low_power_checks,gemm_core_1200_low_power,own_checks,28.4,,6.0,,,
+power_report_1_5,gemm_core_1200_low_power,analysis,,,,,,
+ci_low_power,ci,ci,,,,,,
+ci_low_power_b,ci,ci,,,,,,
