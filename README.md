@@ -74,8 +74,9 @@ loader, a smaller tree, the abutment hold credit and the kit's hold cells
 in the tile (specification, section 14). Its levels are
 `gemm_tile_1200_low_power` and `gemm_core_1200_low_power`, and `make
 low-power-TARGET` runs a target on them. The figures in the following
-table come from the sign-off runs of the layouts of commit c04299f (runs
-power_goal, low_power_tile and low_power_core), not from a release run.
+table come from the sign-off runs of the layouts of commit c04299f (run
+power_goal, section 2), not from a release run. The first layouts are
+described in runs low_power_tile and low_power_core.
 
 | Figure | Required | 1.5 layouts of c04299f |
 |---|---|---|
