@@ -62,3 +62,12 @@ lappend trial(path_classes) \
 # The reset bound ignores clock latency, so the reset arcs are written from
 # ideal clocks and the read-back times both reset ports (run reset_views).
 set views(reset_arcs) ideal
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Port registers later than the mean by more than this at the tree stage
+# hang one tree level higher on a buffer of their own (tree stage, port
+# registers lifted).
+set tree(port_late)      12
+set tree(port_buffer)    BUFx6f_ASAP7_75t_R

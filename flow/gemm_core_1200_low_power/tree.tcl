@@ -348,6 +348,122 @@ foreach name $spine_nets {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers lifted
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers on
+# port paths, and each of them is to be clocked near that mean. A register
+# that the tree builder put on a branch a level deeper than the rest comes
+# late. Port registers later than the mean by more than tree(port_late) ps
+# at tree(lead_corner) are taken off their leaf and hang, in groups of one
+# leaf's grandparent net, on a buffer of their own on that net, one tree
+# level higher, at the middle of the group.
+
+# Registers of the clock (not macros or gates) at the start of a path to
+# an output or the end of a path from an input
+proc port_registers {} {
+    global tree
+    set clocked {}
+    foreach pin [all_registers -clock [get_clocks $tree(clock_port)] -edge_triggered -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+    set names {}
+    foreach {side pins} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+        foreach end [find_timing_paths $side $pins -path_delay max -group_path_count 100000 \
+                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin [get_property $end [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [get_property $pin full_name]
+            set inst [string range $inst 0 [expr {[string last / $inst] - 1}]]
+            set db_inst [[ord::get_db_block] findInst $inst]
+            if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock] || ![dict exists $clocked $inst/CLK]
+                || [string match ICG* [[$db_inst getMaster] getName]]} {
+                continue
+            }
+            dict set names $inst 1
+        }
+    }
+    lsort [dict keys $names]
+}
+
+# Each port register's late arrival against the mean of them all
+proc port_spread {registers} {
+    global tree
+    set arrivals {}
+    set sum 0.0
+    foreach name $registers {
+        lassign [pin_arrival [get_pins $name/CLK] $tree(clock_port) $tree(lead_corner)] - late
+        dict set arrivals $name $late
+        set sum [expr {$sum + $late}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    set spread {}
+    dict for {name late} $arrivals {
+        dict set spread $name [expr {$late - $mean}]
+    }
+    return $spread
+}
+
+proc spread_line {spread} {
+    set values [dict values $spread]
+    format "%d port registers from %+.1f to %+.1f ps of the mean" \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+estimate_parasitics -placement
+set port_regs [port_registers]
+set spread [port_spread $port_regs]
+puts "tree: [spread_line $spread] at $tree(lead_corner) before the lift"
+set groups {}
+dict for {name late} $spread {
+    if {$late <= $tree(port_late)} {
+        continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {![ungated $net]} {
+        puts [format "tree: %s %+.1f ps behind a clock gate, left" $name $late]
+        continue
+    }
+    set above [parent_net [parent_net $net]]
+    if {$above eq "NULL"} {
+        error "tree: no grandparent net above [$net getName] for $name"
+    }
+    dict lappend groups [$above getName] $name
+    puts [format "tree: %s %+.1f ps on %s, lifted to %s" $name $late [$net getName] [$above getName]]
+}
+set port_master [$db findMaster $tree(port_buffer)]
+set index 0
+dict for {above names} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+        lassign [[[$block findInst $name] findITerm CLK] getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set inst [odb::dbInst_create $block $port_master port_clock_lift_$index]
+    $inst setLocation [expr {$sum_x / [llength $names] - [$port_master getWidth] / 2}] \
+        [expr {$sum_y / [llength $names]}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$block findNet $above]
+    set output [odb::dbNet_create $block port_clock_lift_${index}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    foreach name $names {
+        set clock [[$block findInst $name] findITerm CLK]
+        $clock disconnect
+        $clock connect $output
+    }
+    puts "tree: port_clock_lift_$index ($tree(port_buffer)) on $above drives [llength $names] registers"
+    incr index
+}
+if {$index} {
+    estimate_parasitics -placement
+    puts "tree: [spread_line [port_spread $port_regs]] at $tree(lead_corner) after the lift"
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
 # The port delays count from the mean clock arrival at the registers, so
