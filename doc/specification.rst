@@ -1282,27 +1282,26 @@ SRAM clock gates on the chip enable    1     13.6          each SRAM is charged 
                                                            cycles
 Smaller leaf buffers in the tile tree  2     2.2 to 2.6    25.8 ps of slew at the registers against an
                                                            aim of 37.5 ps
-Zero-operand gating in the tile        4     1.5 to 2      product registers 10.09 mW and multipliers
-                                             net           7.74 mW, with a zero operand in about one
-                                                           cycle in five
 Load-enable clock gates in the top     5     about 0.75    result read path and weight loader clocked in
                                                            every cycle while their bits toggle at 0.09
 =====================================  ====  ============  ================================================
 
 Section 6 rates rank 5 at up to 1.2 mW for every register of four top
 units. Only registers that already have a load enable are gated here, for
-which about 0.75 mW is estimated. No figure of this table has yet been
-measured on a routed release 1.5.
+which about 0.75 mW is estimated. What each measure saved on the routed
+build is given in Garret-GEMM release 1.5 power.
 
 A measure is kept only while its level keeps at least 0 ps of setup at SS
-and of hold at FF in sign-off, and every path below the recovery margin of
-section 12 keeps its cells. The tile's worst path runs from a PE product
-register to its sum register, where the zero mask enters and which the
-smaller tree leaves also slow, so ranks 2 and 4 are laid out and judged
-together. The hold budget of ``psum_in`` (rank 3) may credit only delay
-that the launching tile already has at FF: its clock to output, its output
-path as held by a minimum output delay, and the variation on the clock
-latency that its own check holds.
+and of hold at FF in sign-off, every path below the recovery margin of
+section 12 keeps its cells, and the build's own figures show its saving.
+Rank 4 of section 6, zero-operand gating in the tile, is not built: the
+tile laid out with it drew 7.930 mW in sign-off and the same tile without
+it 7.747 mW, and its cells took the tile's floorplan utilization from
+57.8% to 61.0% against the 58% of section 12 (run zero_operand). The hold
+budget of ``psum_in`` (rank 3) may credit only delay that the launching
+tile already has at FF: its clock to output, its output path as held by a
+minimum output delay, and the variation on the clock latency that its own
+check holds.
 
 SRAM clock gates
 ----------------
@@ -1321,38 +1320,6 @@ word read where it took X before. ``res_data`` carries no
 meaning while ``res_valid`` is low (Garret-GEMM interface, section 1). The
 gate delays the macro's clock, so the hold of the SRAM inputs is repaired
 anew.
-
-Zero-operand gating
--------------------
-
-A zero code and a victim both decode to a zero mantissa. On such an
-element the pair decoder keeps the row's mantissa and shift registers at
-their last value, so the multipliers of the row's 12 PEs see no change, and
-raises a registered zero flag for the row (``even_zero``, ``odd_zero``).
-The flag closes the row's product clock gate (``g_product[row].u_product_gate``
-on the pipeline clock), so the row's product registers hold, and is
-registered once more beside them (``product_zero``). Each PE adds the
-product masked by that flag, that is zero, into its sum. Four gates a tile,
-one a row, serve its 48 PEs.
-
-The stages keep the cycle contract of section 5. North to south still takes
-five cycles, and a code still reaches the product registers of its rows at
-edges n+3 and n+4. For a code presented on ``act_code[8j+7:8j]`` in cycle
-n, the following table gives the edge at which each register loads.
-
-=====  =====================================  =====================================
-Edge   Row 2j                                 Row 2j+1
-=====  =====================================  =====================================
-n+1    decoder input register                 decoder input register
-n+2    mantissa and shift (held on a zero),   early mantissa and shift (held on a
-       zero flag                              zero), early zero flag
-n+3    product registers (gate closed on a    mantissa and shift (held on a zero),
-       zero), ``product_zero``                zero flag
-n+4    sum registers, adding zero where       product registers (gate closed on a
-       ``product_zero`` is set                zero), ``product_zero``
-n+5                                           sum registers, adding zero where
-                                              ``product_zero`` is set
-=====  =====================================  =====================================
 
 Load-enable clock gates
 -----------------------

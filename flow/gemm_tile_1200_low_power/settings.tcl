@@ -25,8 +25,8 @@ set synth(include)     {build/gemm_core_1200_low_power/src/rtl}
 # ----------------------------------------------------------------------------
 # Smaller leaf buffers and clusters of 48, which together take 0.21 mW
 # off the tree at TT against 0.10 mW for the smaller buffers and 0.14 mW
-# for the clusters alone (run low_power_tile). The product gates split the
-# leaves, so either measure alone saves less than in release 1.4's trial.
+# for the clusters alone (run low_power_tile, measured on a tile that then
+# held the zero-operand gates, which split the leaves).
 set tree(buffers)      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # The kit's hold cells are free for hold repair alone, as at the top. With
@@ -36,11 +36,3 @@ set tree(buffers)      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 set tree(hold_cells)   {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set eco(hold_cells)    $tree(hold_cells)
 set tree(cluster_size) 48
-
-# ----------------------------------------------------------------------------
-# Path classes
-# ----------------------------------------------------------------------------
-# The product gates' enables and the zero mask into the sums
-lappend trial(path_classes) \
-    {product_gate {-to g_product*.u_product_gate*/ENA}} \
-    {zero_mask    {-from product_zero*/CLK -to g_row*.u_pe.sum*/D}}
