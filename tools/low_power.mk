@@ -147,9 +147,7 @@ low-power-wrap: low-power-sim-tool
 # Every entry breaks one file of a scratch copy with a sed edit and runs one
 # test. It passes only when the log holds the report of the check it names.
 # An edit that changes nothing fails the entry.
-LOW_POWER_BAD = macro_idle macro_access even_flag odd_flag even_hold odd_early_hold odd_hold \
-                product_flag product_idle product_missed pe_hold pe_load pe_sum north \
-                skid0 skid1 output word held shift
+LOW_POWER_BAD = macro_idle macro_access north skid0 skid1 output word held shift
 
 # SRAM macro clocks
 bad_file_macro_idle       = rtl/lib/sram_256x128.v
@@ -159,49 +157,10 @@ bad_file_macro_access     = rtl/lib/sram_256x64.v
 bad_edit_macro_access     = s/\.enable      (chip_enable),/.enable      (write_en),/
 bad_says_macro_access     = u_macro_clock_check: access cycle gave 0 macro clock edges
 
-# pair decoder
-bad_file_even_flag        = rtl/tile/pair_decoder.v
-bad_edit_even_flag        = s/even_zero <= even_zero_next;/even_zero <= odd_zero_next;/
-bad_says_even_flag        = u_pair_zero_check: even zero flag
-bad_file_odd_flag         = rtl/tile/pair_decoder.v
-bad_edit_odd_flag         = s/odd_zero       <= odd_zero_early;/odd_zero       <= odd_zero_next;/
-bad_says_odd_flag         = u_pair_zero_check: odd zero flag
-bad_file_even_hold        = rtl/tile/pair_decoder.v
-bad_edit_even_hold        = s/if (!even_zero_next) begin/if (1) begin/
-bad_says_even_hold        = u_pair_zero_check: even register changed while its zero flag was set
-bad_file_odd_early_hold   = rtl/tile/pair_decoder.v
-bad_edit_odd_early_hold   = s/if (!odd_zero_next) begin/if (1) begin/
-bad_says_odd_early_hold   = u_pair_zero_check: odd early register changed while its zero flag was set
-# The odd output register's hold changes nothing while the early stage
-# holds, so this entry breaks both holds.
-bad_file_odd_hold         = rtl/tile/pair_decoder.v
-bad_edit_odd_hold         = s/if (!odd_zero_early) begin/if (1) begin/; s/if (!odd_zero_next) begin/if (1) begin/
-bad_says_odd_hold         = u_pair_zero_check: odd register changed while its zero flag was set
-
-# tile product gates and north register
-bad_file_product_flag     = rtl/tile/gemm_tile.v
-bad_edit_product_flag     = s/product_zero <= row_zero;/product_zero <= row_zero | product_zero;/
-bad_says_product_flag     = u_product_gate_check.g_row\[[0-3]\]: product_zero
-bad_file_product_idle     = rtl/tile/gemm_tile.v
-bad_edit_product_idle     = s/\.enable      (~row_zero\[row\]),/.enable      (array_en),/
-bad_says_product_idle     = u_product_gate_check.g_row\[[0-3]\]: product clock rose for a zero element
-bad_file_product_missed   = rtl/tile/gemm_tile.v
-bad_edit_product_missed   = s/\.enable      (~row_zero\[row\]),/.enable      (~row_zero[row] \& ~row_swap[row]),/
-bad_says_product_missed   = u_product_gate_check.g_row\[[0-3]\]: nonzero element gave 0 product clock edges
+# tile north register
 bad_file_north            = rtl/tile/gemm_tile.v
-bad_edit_north            = /North input register/,/north_sum <= psum_in/ s/posedge pipe_clk/posedge product_clk[0]/
-bad_says_north            = u_product_gate_check: north_sum did not take psum_in
-
-# PE
-bad_file_pe_hold          = rtl/tile/pe.v
-bad_edit_pe_hold          = s/always @(posedge product_clk)/always @(posedge pipe_clk)/
-bad_says_pe_hold          = u_pe_zero_check: product register changed after a zero flag
-bad_file_pe_load          = rtl/tile/pe.v
-bad_edit_pe_load          = s/mantissa_product} << product_shift;/mantissa_product} << act_shift;/
-bad_says_pe_load          = u_pe_zero_check: product [0-9a-f]*, [0-9a-f]* expected with no zero flag
-bad_file_pe_sum           = rtl/tile/pe.v
-bad_edit_pe_sum           = s/assign product_masked = product & .*;/assign product_masked = product;/
-bad_says_pe_sum           = u_pe_zero_check: sum [0-9a-fx]*, sum_in plus the masked product
+bad_edit_north            = /North input register/,/north_sum <= psum_in/ s/posedge pipe_clk/posedge swap_clk[0]/
+bad_says_north            = u_north_register_check: north_sum did not take psum_in
 
 # result path and weight loader
 bad_file_skid0            = rtl/core/result_read_path.v
