@@ -31,19 +31,19 @@ gemm_core_1200,timed_endpoints,43816
 gemm_core_1200,wire_length_um,362304
 gemm_core_1200_low_power,bench_accept_pct,96.2
 gemm_core_1200_low_power,bench_cycles,1376
-gemm_core_1200_low_power,cell_area_um2,2944.59
+gemm_core_1200_low_power,cell_area_um2,2996.82
 gemm_core_1200_low_power,core_area_um2,82574.4
 gemm_core_1200_low_power,die_area_um2,84012.3
 gemm_core_1200_low_power,excepted_endpoints,3066
 gemm_core_1200_low_power,exceptions,10
-gemm_core_1200_low_power,hold_slack_ns,0.005843
+gemm_core_1200_low_power,hold_slack_ns,0.009828
 gemm_core_1200_low_power,max_delays_ns,5.833
 gemm_core_1200_low_power,period_ns,0.833
-gemm_core_1200_low_power,power_mw,154.679
-gemm_core_1200_low_power,setup_slack_ns,0.064065
-gemm_core_1200_low_power,synth_cells,10864
-gemm_core_1200_low_power,timed_endpoints,43979
-gemm_core_1200_low_power,wire_length_um,361031
+gemm_core_1200_low_power,power_mw,153.759
+gemm_core_1200_low_power,setup_slack_ns,0.05208
+gemm_core_1200_low_power,synth_cells,11017
+gemm_core_1200_low_power,timed_endpoints,43982
+gemm_core_1200_low_power,wire_length_um,362293
 gemm_core_1200_metal,bench_accept_pct,96.2
 gemm_core_1200_metal,bench_cycles,1376
 gemm_core_1200_metal,cell_area_um2,3019.93
@@ -119,18 +119,18 @@ gemm_tile_1200,timed_endpoints,17682
 gemm_tile_1200,wire_length_um,49645
 gemm_tile_1200_low_power,bench_accept_pct,96.2
 gemm_tile_1200_low_power,bench_cycles,1376
-gemm_tile_1200_low_power,cell_area_um2,2228.28
+gemm_tile_1200_low_power,cell_area_um2,2087.05
 gemm_tile_1200_low_power,core_area_um2,3317.78
 gemm_tile_1200_low_power,die_area_um2,3586.29
 gemm_tile_1200_low_power,excepted_endpoints,0
 gemm_tile_1200_low_power,exceptions,2
-gemm_tile_1200_low_power,hold_slack_ns,0.005399
+gemm_tile_1200_low_power,hold_slack_ns,0.005659
 gemm_tile_1200_low_power,period_ns,0.833
-gemm_tile_1200_low_power,power_mw,7.93031
-gemm_tile_1200_low_power,setup_slack_ns,0.026056
-gemm_tile_1200_low_power,synth_cells,12868
-gemm_tile_1200_low_power,timed_endpoints,17808
-gemm_tile_1200_low_power,wire_length_um,51399.4
+gemm_tile_1200_low_power,power_mw,7.74688
+gemm_tile_1200_low_power,setup_slack_ns,0.024021
+gemm_tile_1200_low_power,synth_cells,11673
+gemm_tile_1200_low_power,timed_endpoints,17736
+gemm_tile_1200_low_power,wire_length_um,48320.9
 gemm_tile_1200_spare,bench_accept_pct,96.2
 gemm_tile_1200_spare,bench_cycles,1376
 gemm_tile_1200_spare,cell_area_um2,2176.05
