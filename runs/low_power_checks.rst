@@ -73,3 +73,64 @@ netlist failed the four-state check on its ID, as it must:
   pass four-state on release 1.3's netlist failed, as it must
 
 The tile's metal-only trial was not run again on this layout.
+
+4 Second run, without the zero-operand gating
+---------------------------------------------
+
+The same checks ran again on the layouts of commit cd74296 (runs
+zero_operand and port_lift), whose sign-off runs both ended SIGNOFF PASS,
+in the working build. The commands and their times are listed in the
+following table. Their exit status was not recorded, and their logs hold
+no make error line.
+
+=============================================================================  ===========  ====
+Command                                                                        Time         Exit
+=============================================================================  ===========  ====
+``make -k low-power-own-checks low-power-check-spares-bad THREADS=6``          23 min 21 s  none
+``make -k low-power-views THREADS=4``                                          5 min 27 s   none
+RTL simulator targets, one by one (``SIM_THREADS=2``)                          9 min 18 s   none
+=============================================================================  ===========  ====
+
+Every own check passed, the floorplan's utilization with it:
+
+::
+
+  utilization 57.84% (58% within 1 points) of build/gemm_tile_1200_low_power/2_4_grid.def
+  utilization 52.99% (53% within 1 points) of build/gemm_core_1200_low_power/2_4_grid.def
+
+The figures of the checks are listed in the following table.
+
+=====================================  ==========================================
+Check                                  Figure
+=====================================  ==========================================
+SLVT share, tile and core              6.86%, 5.19% (at most 32%)
+Cells, all levels                      126,991 = 8 x 13,618 + 18,047
+Static IR drop, tile, top, both        0.40%, 0.89%, 1.29% (1%, 2%, 3%)
+Tile clock latency at SS               169.3 to 175.0 ps (150 to 230 ps)
+Core insertion and skew at SS          427.8 ps, 58.7 ps (595 ps, 100 ps)
+Adjacent tile clock pins at SS         2.6 ps (15 ps)
+Flat timing, func                      setup 26.0 ps at SS, hold 16.8, 14.0
+                                       and 7.2 ps at SS, TT and FF
+Tile views against flat timing         3.5, 2.2, 1.4 ps at SS, TT, FF (10 ps)
+Widest channel between tiles           2.190 um (10 um)
+Spares, tile                           1.22% of logic area, reach 13.31 um (15)
+Spares, core                           1.71% of logic area, reach 29.73 um (40)
+Leakage recovery, tile and core        worst 84.0 and 159.0 ps against reserves
+                                       of 76.0 and 136.1 ps
+=====================================  ==========================================
+
+The spare check failed the spoiled tile, as it must, with its three FAIL
+lines. Every view of ``build/views-1.5`` read back, and both reset ports
+read pessimistic: the views' slack lies 7.6 to 7.9 ps under the core's own
+at SS, 5.4 to 5.6 ps at TT and 1.7 to 1.8 ps at FF.
+
+The simulator targets ran as ``make low-power-bench-sim``,
+``low-power-checks-bad``, ``low-power-random-start``,
+``low-power-four-state``, ``low-power-four-state-x``,
+``low-power-late-sync`` and ``low-power-wrap`` (90 runs, each a pass line,
+the nine broken copies each failing on its check), then, once the scan
+cells and release 1.3's netlists were built,
+``low-power-four-state-netlist`` (pass on the routed core) and
+``low-power-four-state-netlist-bad`` (release 1.3's netlist failed, as it
+must): 92 runs, all as they must be. ``make low-power-sim`` as one command
+was not run here.

@@ -101,3 +101,37 @@ the table script took the tile's name from the release (commit ae509fb),
 after which the table was generated again from this run's outputs with
 only that line changed. The first layout's report
 (run power_goal, section 1) kept no tables in the repository.
+
+5 Second run, without the zero-operand gating
+---------------------------------------------
+
+After commit 5b93361 dropped the zero-operand gating (run zero_operand)
+and commit 6b0429c lifted the port registers (run port_lift), the same
+command ran again on the working build of commit cd74296, whose sign-off
+runs are build/signoff/gemm_tile_1200_low_power_full (SIGNOFF PASS,
+7.747 mW) and build/signoff/gemm_core_1200_low_power_full (SIGNOFF PASS,
+153.76 mW). It ended with exit status 0 after 9 min 45 s (real 9m45.4s),
+and its tables replace those of section 1 in ``doc/power_1_5/``. The key
+lines were these::
+
+  power_report: 1648 of 141498 nets without parasitics
+  annotation: 491618 of 491618 pins (100.00%)
+  group register         41.844 mW
+  group sram             20.920 mW
+  power_tables: core 97.932 mW, with allowance 151.932 mW
+  power_hold: 6390 hold cells, 0.863 mW, psum_in padding 0.332 mW, written to doc/power_1_5/power_hold.txt
+
+The reference annotated 491,154 of 491,618 pins (99.91%), the top 65,858 of
+66,322. The core draws 151.932 mW flat against sign-off's 153.759 mW, and
+``u_tile2`` is still the most active tile with a live ``psum_in`` (7.610
+mW flat, ``u_tile5`` 7.601 mW).
+
+Three figures of Garret-GEMM release 1.5 power, section 4, were read from
+this run's instance and pin tables (build/power-1.5/report) with one-off
+queries in Python, which were not kept: the ten SRAM clock gates draw
+0.105 mW and the six load-enable gates 0.041 mW, and 417 hold cells
+(0.146 mW) drive the SRAM pins, traced back from every SRAM pin but
+``clk`` through buffers and hold cells. The query's method follows the
+words of section 3 but was not run on release 1.4's tables here, so the
+figures 552 and 0.251 mW for release 1.4 are section 3's. The output port
+buffers of the tiles were not read in this run.
