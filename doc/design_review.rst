@@ -385,9 +385,9 @@ V1     medium: the core's Liberty views read hresetn about    Release 1.4's view
        250 ps optimistic at SS, because the resets' bound     the integration notes give, per corner, the     metal_signoff, integration
        ignores clock latency.                                 arrival and required time of both reset ports   notes section 10. Release
                                                               from the netlist and SPEF. Release 1.5's views  1.5's view check: both ports
-                                                              write the reset arcs from ideal clocks.         2.8 to 8.2 ps pessimistic at
+                                                              write the reset arcs from ideal clocks.         1.7 to 7.9 ps pessimistic at
                                                                                                               SS, TT and FF (run
-                                                                                                              reset_views, section 5)
+                                                                                                              low_power_checks, section 4)
 V2     medium: a metal-only change on a net that also         The registers whose D pin has less setup slack  make metal-reach
        carries a path below the recovery margin has only      at SS than the level's spare reserve are        (doc/metal_reach_tile.txt,
        that path's slack.                                     counted per unit and listed, from the routed    doc/metal_reach_core.txt)
@@ -433,30 +433,30 @@ recorded.
 Row    Failing case                                           Fix, or reason for none                         Covering test or run
 =====  =====================================================  ==============================================  ===============================
 X1     high: kept on the rule of 36.7 ps less at most the     A measure is kept only while its level keeps    run low_power_tile: ranks 2 and
-       recovery margin, zero-operand gating would leave a     at least 0 ps of setup at SS and of hold at FF  4 together, worst path at SS
-       tile at -3 ps of setup. The tile's worst path (36.7    in sign-off, and every path below the recovery  43.2 to 0.7 ps at placement and
-       ps at SS) runs from a PE product register to its sum   margin keeps its cells. Ranks 2 and 4 are laid  36.7 to 26.3 ps at sign-off,
-       register, where the zero mask enters, and the tree     out and judged together (specification,         both kept on slack; on the
-       trial of rank 2 already takes 10 to 13 ps there.       section 14).                                    saving the zero mask fails (run
-                                                                                                              power_goal). Open.
+       recovery margin, zero-operand gating would leave a     at least 0 ps of setup at SS and of hold at FF  4 together kept on slack; run
+       tile at -3 ps of setup. The tile's worst path (36.7    in sign-off, every path below the recovery      zero_operand: the tile drew
+       ps at SS) runs from a PE product register to its sum   margin keeps its cells, and the build's         7.930 mW with rank 4 and 7.747
+       register, where the zero mask enters, and the tree     figures show its saving. Rank 4 is not built    mW without, setup 26.1 and
+       trial of rank 2 already takes 10 to 13 ps there.       (specification, section 14).                    24.0 ps. Closed.
 X2     medium: a split of the abutment hold budget only       Rank 3 credits only delay that the launching    run abutment_budget: N of 53.5
        moves hold cells within the tile, since every tile     side already has: its clock to output at FF,    and 63.5 ps at FF on release
        both launches and receives. With N the launching       its output path as held by a minimum output     1.3's tile, credit of 36 ps
-       side's delay credited at FF (22 ps in Port Budgets,    delay, and variation on the latency that its    (Port Budgets, section 4). The
-       section 2.2), each copy keeps pad - (N - 22) ps of     own check holds. It is rated at (N - 22)/38 of  core's flat hold check on
-       hold cells whatever the split, and removing all 733    2.1 mW, with N measured (specification,         release 1.5 is still to run.
-       cells needs N of 57 to 62 ps at FF.                    section 14).                                    Open.
+       side's delay credited at FF (22 ps in Port Budgets,    delay, and variation on the latency that its    (Port Budgets, section 4); run
+       section 2.2), each copy keeps pad - (N - 22) ps of     own check holds. It is rated at (N - 22)/38 of  low_power_checks, section 4:
+       hold cells whatever the split, and removing all 733    2.1 mW, with N measured (specification,         flat hold +7.2 ps at FF over
+XX
 X3     medium: gating that holds only the product register    On a zero element the pair decoder keeps the    run low_power_bench: assertions
        leaves the multipliers switching, since the decoder's  row's mantissa and shift registers, the row's   on the zero flags and held
        mantissa still drops to 0 on a zero element. The net   product registers hold, and a registered zero   inputs, each failed on a broken
        saving would be 0.4 to 0.8 mW.                         flag makes each PE add zero (specification,     copy; first layout's flat
                                                               section 14).                                    report, multipliers -1.06 mW
                                                                                                               and product registers -1.91 mW
-                                                                                                              (run power_goal). Closed.
-X4     medium: the goal rested on the ranks' savings as       The ranks are restated with the gates' own      run power_goal: power_mw 157.62
-       section 6 words them. With rank 5 limited to           power. With rank 4 isolating the multipliers,   then 154.68 mW. The measured
-       registers that have a load enable (about 0.75 mW, not  their low ends give 18.2 mW, and the goal       saving of each rank against its
-       1.2) and rank 7 at 0, ranks 1 to 5 at their low ends   stays 156.0 mW (specification, section 14).     estimate, in release 1.5's
-       fell short of the 17.5 mW needed.                                                                      power report, is still to come.
-                                                                                                              Open.
+                                                                                                              (run power_goal). Closed; the
+                                                                                                              measure was then dropped (X1).
+X4     medium: the goal rested on the ranks' savings as       The ranks are restated with the gates' own      runs port_lift and
+       section 6 words them. With rank 5 limited to           power. With rank 4 isolating the multipliers,   power_report_1_5, section 5:
+       registers that have a load enable (about 0.75 mW, not  their low ends give 18.2 mW, and the goal       power_mw 153.76 mW without rank
+       1.2) and rank 7 at 0, ranks 1 to 5 at their low ends   stays 156.0 mW (specification, section 14).     4; each rank's measured saving
+       fell short of the 17.5 mW needed.                                                                      in Garret-GEMM release 1.5
+                                                                                                              power, section 4. Closed.
 =====  =====================================================  ==============================================  ===============================

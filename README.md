@@ -33,14 +33,19 @@ release 1.3 is its tape-out build, with spare cells for metal-only changes.
 Release 1.4 changes release 1.3's core in metal alone to add STATUS.ERROR
 and read ID.VERSION 0x03.
 
-Release 1.5, the power-recovery build of the 1200 MHz tape-out line, is
-being built and is not signed off (section below).
+Release 1.5, the power-recovery build of the 1200 MHz tape-out line,
+passes sign-off at both levels in the working build but has had no
+release run yet (section below).
 
 `make signoff` from a clean checkout of commit 68019be built and signed
 off all five releases side by side with exit status 0 in 9,038 s, every
 level SIGNOFF PASS and every final DEF byte for byte as in run
 release_1_4 (runs/signoff_steps.rst, run signoff_steps_c). Later commits
-change records and documents only.
+add release 1.5 and change the tree script and tile constraints that the
+released levels share. In the working build of commits 6143b81 to cd74296
+the seven final DEFs of releases 1.0 to 1.3 came out byte for byte as in
+run release_1_4 (run port_lift, section 5); release 1.4's change and the
+trials were not rebuilt there.
 
 ## Targets
 
@@ -65,37 +70,41 @@ estimates.
 Where release 1.4's power goes, and what a power recovery could take from
 it, is given in [Garret-GEMM release 1.4 power](doc/power.rst).
 
-## Release 1.5, in progress
+## Release 1.5, signed off in the working build
 
 Release 1.5 rebuilds the tape-out line with release 1.4's function,
-registers, clocks, outline and pins, with SRAM clock gates, zero-operand
-gating in the tile, load-enable clock gates in the result path and weight
-loader, a smaller tree, the abutment hold credit and the kit's hold cells
-in the tile (specification, section 14). Its levels are
+registers, clocks, outline and pins, with SRAM clock gates, load-enable
+clock gates in the result path and weight loader, a smaller tree, the
+abutment hold credit and the kit's hold cells in the tile (specification,
+section 14). The plan's zero-operand gating is not built, since the tile
+drew more with it (run zero_operand). Its levels are
 `gemm_tile_1200_low_power` and `gemm_core_1200_low_power`, and `make
 low-power-TARGET` runs a target on them. The figures in the following
-table come from the sign-off runs of the layouts of commit c04299f (run
-power_goal, section 2), not from a release run. The first layouts are
-described in runs low_power_tile and low_power_core.
+table come from the sign-off runs and own checks of the layouts of commit
+cd74296 in the working build (runs zero_operand, port_lift and
+low_power_checks, section 4), not from a release run.
 
-| Figure | Required | 1.5 layouts of c04299f |
+| Figure | Required | 1.5 layouts of cd74296 |
 |---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +26.1 ps at SS, hold +5.4 ps at FF |
-| Core sign-off | SIGNOFF PASS | SIGNOFF OPEN, one item in tb/pending; setup +64.1 ps, hold +5.8 ps |
-| Core power, workload at TT, tiles at `u_tile2`'s activity | at most 156.0 mW | 154.68 mW (173.5 mW for release 1.4 counted that way) |
-| Tile power, own run | none | 7.930 mW |
-| Core power, flat with every tile on its own activity | none | 152.9 mW (171.5 mW in release 1.4) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +24.0 ps at SS, hold +5.7 ps at FF |
+| Core sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +52.1 ps at SS, hold +9.8 ps at FF, port skew 30.3 ps (41.65) |
+| Flat setup at SS, hold at FF | the period | +26.0 ps, +7.2 ps |
+| Tile floorplan utilization | 58% | 57.8% |
+| Core power, workload at TT, tiles at `u_tile2`'s activity | at most 156.0 mW | 153.76 mW (173.5 mW for release 1.4 counted that way) |
+| Tile power, own run | none | 7.747 mW |
+| Core power, flat with every tile on its own activity | none | 151.9 mW (171.5 mW in release 1.4) |
+| Cells routed | about 140,000 | 126,991 |
 
 Where release 1.5's power goes, and what each measure saved against its
 estimate, is given in [Garret-GEMM release 1.5 power](doc/power_1_5.rst)
-(run power_report_1_5).
+(run power_report_1_5, section 5). The sign-off excerpts are in
+`signoff/reports/`.
 
 The items open in release 1.5 are these.
 
-- The core's port skew at SS is 48.3 ps against 41.65 ps, on eight registers of the result path (tb/pending, runs/power_goal.rst).
-- The tile's floorplan reads 61.0% utilization against the 58% target, since the outline is release 1.2's and the zero-operand gating adds 105 um2 of cells. Every other own check passes (run low_power_checks). CI runs that step as a listed miss.
-- The zero-operand gating saved 2.98 mW in the product registers and multipliers and cost 2.86 mW in the column adders and 0.34 mW in the decoders (run power_report_1_5), a net cost of 0.22 mW, so it fails the plan's rule of keeping a measure only for a measured saving. It is still in the build.
-- `make signoff` has not yet run with release 1.5's steps from a clean checkout, and there is no release document or release run.
+- `make signoff` has not yet run with release 1.5's steps from a clean checkout, and there is no release document or release run, so release 1.5 is not in the release table.
+- The core's port skew passes with 11.4 ps to spare. The tree stage lifts late port registers on the placement's estimate, which reads the result path's registers 25 to 30 ps earlier than the routed wires (runs/port_lift.rst, section 4).
+- The saving of the top tree's smaller leaves (rank 6) was not measured apart from the SRAM and load-enable gates, and the top tree holds 143 more cells than release 1.4's, not traced (doc/power_1_5.rst, section 6).
 
 ## Open items
 
@@ -103,7 +112,7 @@ Nothing stands open for releases 1.0 to 1.4, whose sign-off runs passed
 with an empty list. The items a user of the current releases needs are
 listed here, and each release document lists its own.
 
-- The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Release 1.5's views write those arcs from ideal clocks, and on its second layout both ports read 2.8 to 8.2 ps pessimistic at SS, TT and FF (runs/reset_views.rst, section 5).
+- The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Release 1.5's views write those arcs from ideal clocks, and both ports read 1.7 to 7.9 ps pessimistic at SS, TT and FF (runs/low_power_checks.rst, section 4).
 - In release 1.4 the AHB-Lite input with the least hold is `hwdata[3]`, 20.9 ps in the core's own timing and 19.6 ps in its FF view, 0.4 ps under the input stage's aim of 20 ps (integration notes, section 10.2).
 - Release 1.4 took twelve spares of clusters 0 and 2 at the top. A full hclk cluster now lies 60.6 um from `hresp_q`, and six AHB-Lite address-phase flops lie 40.2 to 44.0 um from the only hclk reset flop left (reported, not held). doc/metal_reach_tile.txt and doc/metal_reach_core.txt list the registers below the spare reserve.
 - The bench of releases 1.1 to 1.3 has two listed misses, test=progress with a late START synchronizer (runs/late_sync.rst) and test=reset_fabric at 833 ps (runs/grade_sim.rst). Release 1.4's bench mends both (runs/metal_bench.rst).
