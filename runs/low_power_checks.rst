@@ -134,3 +134,17 @@ cells and release 1.3's netlists were built,
 ``low-power-four-state-netlist-bad`` (release 1.3's netlist failed, as it
 must): 92 runs, all as they must be. ``make low-power-sim`` as one command
 was not run here.
+
+One of the core's three survivors of sign-off's draw, ``u_acc_b1``'s chip
+enable stuck at 1 (``sram_256x128.v``, line 22), lies in the SRAM wrapper
+that rank 1 changed. A hand-made copy with ``assign chip_enable =
+reset_n;`` in ``sram_256x128.v``, run once on test=workload with the
+unit checks and a trial version of ``tb/low_power_checks.sv`` whose SRAM
+check read the wrapper's requests (a trial entry of ``make
+low-power-checks-bad``; neither was kept), ended ``BENCH FAIL 8 errors, first at
+45.482 ns: gemm_core_tb.dut.u_act_buf0.u_sram_enable_check: chip enable
+high in a cycle with no access``: the unit check of the SRAM wrappers in
+the locked ``tb/gemm_core_checks.sv`` catches it, which sign-off's mutant
+runs do not read. The other two survivors, a bit of the skew feeder's
+flight count and a swap gate's clock inverted in ``u_tile7``, lie in logic
+that release 1.5 did not change, and were not run here.
