@@ -209,10 +209,12 @@ step_run         = python3 scripts/run_step.py --state $(SIGNOFF_STATE)
 # Cores, gigabytes and priority of each kind of step. The builds are on the
 # path that every later release waits for, so they go first, and a tile's
 # sign-off run comes before the core runs, which wait for it. Three core
-# runs side by side used up to 35 GB.
+# runs side by side filled the machine's 47 GB, and the kernel stopped one
+# of them (run release_1_5), so a core run asks for 16 GB and two run at a
+# time.
 STEP_build       = $(THREADS) 6 0
 STEP_tile_signoff = $(SIGNOFF_CORES) 6 1
-STEP_core_signoff = $(SIGNOFF_CORES) 12 2
+STEP_core_signoff = $(SIGNOFF_CORES) 16 2
 STEP_trials      = $(THREADS) 10 2
 STEP_check       = $(CHECK_THREADS) 4 3
 STEP_views       = $(THREADS) 4 3
