@@ -65,3 +65,19 @@ check stays, and its broken copy now clocks that register from a swap
 gate. All 90 simulator runs of the patched RTL passed after the change
 (bench with checks, the 9 broken copies each failing on its check, random
 start states, four-state, late synchronizers, pass count presets).
+
+4 The tile's metal-only trial
+-----------------------------
+
+The trial's change list (``tests/cases/low_power_trial_tile.txt``) named
+the synthesized net that drove D of ``product[8]`` in PE (3, 7) in the tile
+with rank 4 (``u_pe._216_``). Without rank 4 the PE's nets are numbered
+anew, and in run release_1_5 the trial's sign-off failed equivalence on
+that register (``1 of 2768 registers' next states differ``). The list now
+names the net that drives that D pin in the new tile (``u_pe._195_``, the
+output of ``u_pe._370_``, an AO331x1), with the same spare buffer 4.5 um
+from the flop. ``make low-power-trials SIGNOFF_CORES=6`` in the working
+build then rerouted 3 nets and ended SIGNOFF PARTIAL with the four checks
+it asks for passed (frozen, equiv, routing, slack; setup +24.0 ps and hold
++5.7 ps, as the tile's own run). Whether the path holds a cell that
+recovery swapped was not read on the new tile.
