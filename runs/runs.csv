@@ -155,3 +155,5 @@ port_lift,gemm_core_1200_low_power,signoff-clocks,,,,,,
 zero_operand,gemm_tile_1200_low_power,signoff,24.0,,5.7,,,2087.1
 port_lift,gemm_core_1200_low_power,signoff,52.1,,9.8,,,2996.8
 low_power_checks,gemm_core_1200_low_power,own_checks,26.0,,7.2,,,
+ci_low_power_c,ci,ci,,,,,,
+release_1_5,all,signoff,,,,,,

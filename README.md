@@ -34,18 +34,17 @@ Release 1.4 changes release 1.3's core in metal alone to add STATUS.ERROR
 and read ID.VERSION 0x03.
 
 Release 1.5, the power-recovery build of the 1200 MHz tape-out line,
-passes sign-off at both levels in the working build but has had no
-release run yet (section below).
+passes sign-off at both levels but has had no release run that passed
+(section below).
 
 `make signoff` from a clean checkout of commit 68019be built and signed
 off all five releases side by side with exit status 0 in 9,038 s, every
 level SIGNOFF PASS and every final DEF byte for byte as in run
 release_1_4 (runs/signoff_steps.rst, run signoff_steps_c). Later commits
 add release 1.5 and change the tree script and tile constraints that the
-released levels share. In the working build of commits 6143b81 to cd74296
-the seven final DEFs of releases 1.0 to 1.3 came out byte for byte as in
-run release_1_4 (run port_lift, section 5); release 1.4's change and the
-trials were not rebuilt there.
+released levels share. From a clean clone of commit 06eeb2e, `make
+signoff` rebuilt every final DEF of releases 1.0 to 1.4 byte for byte as
+in run release_1_4, but did not pass as a whole (run release_1_5).
 
 ## Targets
 
@@ -70,7 +69,7 @@ estimates.
 Where release 1.4's power goes, and what a power recovery could take from
 it, is given in [Garret-GEMM release 1.4 power](doc/power.rst).
 
-## Release 1.5, signed off in the working build
+## Release 1.5, signed off, no passing release run yet
 
 Release 1.5 rebuilds the tape-out line with release 1.4's function,
 registers, clocks, outline and pins, with SRAM clock gates, load-enable
@@ -82,7 +81,9 @@ drew more with it (run zero_operand). Its levels are
 low-power-TARGET` runs a target on them. The figures in the following
 table come from the sign-off runs and own checks of the layouts of commit
 cd74296 in the working build (runs zero_operand, port_lift and
-low_power_checks, section 4), not from a release run.
+low_power_checks, section 4). Run release_1_5 rebuilt the same layouts
+from a clean clone and its sign-off runs of both levels, the record check
+with them, read the same figures.
 
 | Figure | Required | 1.5 layouts of cd74296 |
 |---|---|---|
@@ -102,7 +103,7 @@ estimate, is given in [Garret-GEMM release 1.5 power](doc/power_1_5.rst)
 
 The items open in release 1.5 are these.
 
-- `make signoff` has not yet run with release 1.5's steps from a clean checkout, and there is no release document or release run, so release 1.5 is not in the release table.
+- No release run has passed with release 1.5's steps, so release 1.5 has no release document and is not in the release table. The first, `make signoff` from a clean clone of commit 06eeb2e (run release_1_5), rebuilt all ten final DEFs of releases 1.0 to 1.5 byte for byte and passed every sign-off run that ended, release 1.5's two among them. The kernel stopped release 1.2's and 1.3's core sign-off runs for lack of memory, and release 1.5's tile trial named a net of the dropped design. Commits e32a319 and 636e7a0 mend both.
 - The core's port skew passes with 11.4 ps to spare. The tree stage lifts late port registers on the placement's estimate, which reads the result path's registers 25 to 30 ps earlier than the routed wires (runs/port_lift.rst, section 4).
 - The saving of the top tree's smaller leaves (rank 6) was not measured apart from the SRAM and load-enable gates, and the top tree holds 143 more cells than release 1.4's, not traced (doc/power_1_5.rst, section 6).
 
