@@ -157,3 +157,4 @@ port_lift,gemm_core_1200_low_power,signoff,52.1,,9.8,,,2996.8
 low_power_checks,gemm_core_1200_low_power,own_checks,26.0,,7.2,,,
 ci_low_power_c,ci,ci,,,,,,
 release_1_5,all,signoff,,,,,,
+ci_low_power_d,ci,ci,,,,,,
