@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tools/metal.mk
 -include tools/power.mk
 -include tools/low_power.mk
+-include tools/mend.mk
 
 SHELL   := /bin/bash
 
@@ -42,13 +43,14 @@ $(foreach level,$(LEVELS),$(if $(BASE_$(level)),$(foreach var,STAGES TARGETS FLO
     $(eval $(var)_$(level) ?= $$($(var)_$(BASE_$(level)))))))
 
 # Stage NUMBER_NAME runs flow/LEVEL/NAME.tcl, else that of the level that
-# BASE_LEVEL names, else flow/common/NAME.tcl, and its key covers the settings
-# arrays design and NAME unless ARRAYS_LEVEL_NAME, or that of the base level,
-# names others.
+# BASE_LEVEL names, and so on down the bases, else flow/common/NAME.tcl, and
+# its key covers the settings arrays design and NAME unless
+# ARRAYS_LEVEL_NAME, or that of the nearest base level, names others.
 stage_name = $(word 3,$(subst _, ,$(1)))
-script     = $(firstword $(wildcard flow/$(1)/$(2).tcl) $(if $(BASE_$(1)),$(wildcard flow/$(BASE_$(1))/$(2).tcl)) \
-                 flow/common/$(2).tcl)
-arrays     = $(or $(ARRAYS_$(1)_$(2)),$(if $(BASE_$(1)),$(ARRAYS_$(BASE_$(1))_$(2))),design $(2))
+script_in  = $(firstword $(wildcard flow/$(1)/$(2).tcl) $(if $(BASE_$(1)),$(call script_in,$(BASE_$(1)),$(2))))
+script     = $(firstword $(call script_in,$(1),$(2)) flow/common/$(2).tcl)
+arrays_in  = $(or $(ARRAYS_$(1)_$(2)),$(if $(BASE_$(1)),$(call arrays_in,$(BASE_$(1)),$(2))))
+arrays     = $(or $(call arrays_in,$(1),$(2)),design $(2))
 
 .PHONY: FORCE synth floorplan place checks ci
 FORCE:
@@ -317,9 +319,22 @@ $(eval $(call signoff_step,1.5-power,check,1.5-core-signoff,\
     $(step_make) power-report power-hold power-activity-tables POWER_RELEASE=1.5 POWER_THREADS=$(CHECK_THREADS) \
     POWER_SIM_THREADS=$(CHECK_THREADS) ACTIVITY_THREADS=$(CHECK_THREADS)))
 
+# Release 1.6, release 1.5's tile with the core built anew from release 1.5's
+# patched copy and the mend of the data ports' ready and the pass count.
+# Its core is frozen against release 1.2's, like release 1.5's.
+$(eval $(call signoff_step,1.6-core-build,build,1.5-tile-build,\
+    $(build_make) mend-gemm_core-gds mend-gemm_core-netlist mend-gemm_core-layout-image \
+    mend-gemm_core-scan-shift))
+$(eval $(call signoff_step,1.6-core-signoff,core_signoff,1.6-core-build 1.5-tile-signoff 1.2-core-build,\
+    $(step_make) mend-sources && $(call run_signoff,gemm_core_1200_low_power_mend)))
+$(eval $(call signoff_step,1.6-checks,check,1.6-core-signoff,\
+    $(check_make) mend-own-checks mend-check-spares-bad))
+$(eval $(call signoff_step,1.6-sim,sim,1.6-core-build,$(step_make) -k mend-sim))
+$(eval $(call signoff_step,1.6-views,views,1.6-core-build,$(step_make) -k mend-views))
+
 step_scope = $(if $(filter all,$(SIGNOFF_SCOPE)),$(signoff_steps),$(filter $(SIGNOFF_SCOPE)-%,$(signoff_steps)))
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
 signoff:
 	@rm -rf $(SIGNOFF_STATE)
 	@mkdir -p $(SIGNOFF_STATE)
@@ -327,5 +342,5 @@ signoff:
 	$(MAKE) --no-print-directory -k -j $(words $(step_scope)) $(addprefix step-,$(step_scope)); \
 	$(step_run) --summary $(step_scope)
 
-signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5: signoff-%:
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6: signoff-%:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_SCOPE=$*

@@ -122,9 +122,10 @@ check-cells:
 # Spare clusters
 # ----------------------------------------------------------------------------
 # Levels with spares hold them to their map, ties, chains, places and reach:
-# the tape-out build's and the power-recovery build's.
+# the tape-out build's and those of the power-recovery line (releases 1.5
+# and 1.6).
 SPARE_SHARE_PCT   = 1.0
-SPARE_LEVELS      = $(filter %_spare %_low_power,$(gemm_tile_level) $(gemm_core_level))
+SPARE_LEVELS      = $(filter %_spare %_low_power %_low_power_mend,$(gemm_tile_level) $(gemm_core_level))
 
 # A metal-only change's list of connections, which the core's spares must
 # show (none for a layout as built)
