@@ -207,3 +207,29 @@ diff -ruN a/tb/pass_strobe_check.sv b/tb/pass_strobe_check.sv
 +  .state_taken  (pass_gray_next)
 +);
 +`endif
+diff -ruN a/tb/wrap/pass_count_preset.sv b/tb/wrap/pass_count_preset.sv
+--- a/tb/wrap/pass_count_preset.sv
++++ b/tb/wrap/pass_count_preset.sv
+@@ -3,9 +3,9 @@
+ // ----------------------------------------------------------------------------
+ // Simulator runs of make progress-wrap only; the sign-off bench does not
+ // reach inside the design. With +pass_preset=N, at the first falling clk
+-// edge after each release of the count's reset, the binary count and its
+-// Gray word in the pass crossing are set to N and its code, as if N passes
+-// had been written since the fabric reset. The synchronizers and the total
++// edge after each release of the count's reset, the Gray word in the pass
++// crossing is set to the code of N, as if N passes had been written since
++// the fabric reset. The crossing holds no binary twin of the count. The synchronizers and the total
+ // register follow within four hclk edges. PASSES is the total less the base
+ // taken at START, modulo 2^17, so with N close to 2^17 the jobs of a run
+ // carry the total across 0. The module counts every hclk edge at which the
+@@ -49,8 +49,7 @@
+         skipped++;
+         $display("pass count not preset at %0.3f ns, START is the first access", $realtime);
+       end else begin
+-        gemm_core_tb.dut.u_control.u_pass_crossing.pass_binary_q = preset[16:0];
+-        gemm_core_tb.dut.u_control.u_pass_crossing.pass_gray_q   = preset[16:0] ^ (preset[16:0] >> 1);
++        gemm_core_tb.dut.u_control.u_pass_crossing.pass_gray_q = preset[16:0] ^ (preset[16:0] >> 1);
+         presets++;
+         $display("pass count preset to %0d at %0.3f ns", preset, $realtime);
+       end
