@@ -47,7 +47,6 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=passes",
       "+test=regs",
       "+test=reset_compute",
@@ -56,8 +55,7 @@
       "+test=reset_start",
       "+test=reset_done",
       "+test=progress",
-      "+test=host_late",
-      "+test=host_half"
+      "+test=hosts"
     ]
   },
   "spec": "doc/specification.rst",

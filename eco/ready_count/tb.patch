@@ -139,12 +139,16 @@ diff -ruN a/tb/gemm_core_tb.sv b/tb/gemm_core_tb.sv
      // Test: registers
      // ========================================================================
  
-@@ -2867,6 +2959,8 @@
+@@ -2867,6 +2959,12 @@
          "reset_start":   test_reset_start();
          "reset_done":    test_reset_done();
          "progress":      test_progress();
 +        "host_late":     test_host_late();
 +        "host_half":     test_host_half();
++        "hosts": begin
++          test_host_late();
++          test_host_half();
++        end
          "full_count":    test_full_count();
          "error_kinds":   test_error_kinds();
          "error_clear":   test_error_clear();
