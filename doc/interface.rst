@@ -57,9 +57,18 @@ Transfers
 A data transfer takes place at a rising edge of ``clk`` at which valid and
 ready are both high. The core registers ``act_valid``, ``act_data``,
 ``wgt_valid`` and ``wgt_data`` at its first flop, and drives ``act_ready``,
-``wgt_ready``, ``res_valid``, ``res_data`` and ``res_last`` from flops. The
-host may raise and drop its valid signals in any cycle, since data is taken
-only at a transfer edge.
+``wgt_ready``, ``res_valid``, ``res_data`` and ``res_last`` from flops. From
+release 1.6 on, ``act_valid`` and ``wgt_valid`` also pass through one gate
+into the D input of their port's ready flop. The host may raise and drop its
+valid signals in any cycle, since data is taken only at a transfer edge.
+
+Once high, ``act_ready`` and ``wgt_ready`` fall only at a transfer edge or at
+a reset. Releases 1.0 to 1.5 break this rule: with one row or word of the
+port's buffers left free, ready falls for one cycle whenever it was high,
+transfer or not, and rises in the next, so that a host that offers data only
+in the cycle after it saw ready high, or only in every second cycle, can
+miss the last vector or word of a job in every cycle, and the job never
+ends. Their release documents give the case.
 
 ``res_ready`` is the one data-port input that is not registered. It drives the load
 enable of the result output register directly, so the beat on ``res_data``

@@ -197,6 +197,16 @@ the result output register directly (a tree of about 130 loads within the
 533 ps inner budget, 425 ps in the 1200 MHz grade), so that a beat is
 neither lost nor repeated.
 
+Each of ``act_ready`` and ``wgt_ready`` is set from a count of the free rows
+or words of its port's two buffers, which takes a transfer into account one
+cycle after it, through the registered valid. Ready is set for the next
+cycle while two or more are free, or while one is free and no transfer takes
+it in the present cycle. From release 1.6 on, that last term reads
+``act_valid`` and ``wgt_valid`` through one gate, so that a high ready falls
+only at a transfer edge or at a reset. Releases 1.0 to 1.5 clear the term
+whenever ready is high, transfer or not, which the Garret-GEMM interface,
+section 2, describes.
+
 Latencies
 ---------
 
@@ -485,12 +495,26 @@ before or after the pass, never a third value. The strobe is gated by the
 compute reset, which the SRAM wrappers also use to drop the macros' enables
 from the moment it asserts, so a pass whose last row is not written is not
 counted. That reset asserts asynchronously, so at the edge where it meets
-the strobe both the row write and the count may or may not take place, but
-the Gray register's next value differs from its present one in one bit
-only, so the count either takes the pass or does not. An assertion in the pass crossing
-checks in every simulation that the crossing word changes in at most one
-bit at each clk edge outside test mode, from the first edge at which it is
-known, and the fabric reset is its only exception.
+the strobe both the row write and the count may or may not take place, and
+each flop that the strobe loads may take its new value or keep its old one
+on its own. From release 1.6 on, the Gray word is the only state that the
+strobe loads, and its next value is decoded from the word itself, so it
+differs from the present one in one bit: the count either takes the pass or
+does not, and stays the code of a count that it held. The argument holds at
+the register level; whether the gates that synthesis makes for a flop whose
+value does not change stay free of a glitch while the strobe falls is not
+analysed. In releases 1.1 to 1.5 the strobe also loads a binary twin of the
+count, from which the next Gray word is taken, so a reset at that edge can
+leave the twin and the Gray word apart, and PASSES is wrong from then on
+until the fabric reset (their release documents give the case).
+
+An assertion in the pass crossing checks in every simulation that the
+crossing word changes in at most one bit at each clk edge outside test
+mode, from the first edge at which it is known, and the fabric reset is its
+only exception. A check bound to the pass crossing in the project's own
+simulator runs of release 1.6 compares, at every edge with the strobe high,
+the whole state that the strobe loads with the pass and without it, and
+fails where the two differ in more than one bit.
 
 The lag of PASSES behind the compute side is bounded as follows. Let the
 clk edge that writes the last row of pass p change the Gray word, and let e1
