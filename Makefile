@@ -136,7 +136,8 @@ place:     $(addsuffix -place,$(LEVELS))
 # ----------------------------------------------------------------------------
 # LEVEL-checks holds the database that CHECKED_LEVEL names to its constraints,
 # macros and supplies. LEVEL-check-floorplan holds the floorplan and that
-# placement to the floorplan targets.
+# placement to the floorplan targets, with the locked limits of the level,
+# or those that LIMITS_LEVEL names.
 define check_rules
 .PHONY: $(1)-checks $(1)-check-floorplan
 $(1)-checks: $$($(1)_DIR)/$(CHECKED_$(1)).odb
@@ -150,7 +151,7 @@ $(1)-checks: $$($(1)_DIR)/$(CHECKED_$(1)).odb
 $(1)-check-floorplan: $$($(1)_DIR)/$(CHECKED_$(1)).odb $$($(1)_DIR)/$(FLOORPLAN_$(1)).odb
 	@echo "== $(1) floorplan targets"
 	@for check in floorplan:$(FLOORPLAN_$(1)) placed:$(CHECKED_$(1)); do \
-	    env SETTINGS=flow/$(1)/settings.tcl LIMITS=signoff/$(1).limits.toml RUN_DIR=$$($(1)_DIR) \
+	    env SETTINGS=flow/$(1)/settings.tcl LIMITS=$(or $(LIMITS_$(1)),signoff/$(1).limits.toml) RUN_DIR=$$($(1)_DIR) \
 	        CHECK_KIND=$$$${check%%:*} CHECK_DEF=$$($(1)_DIR)/$$$${check#*:}.def \
 	        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	        > $$($(1)_DIR)/check_floorplan.$$$${check%%:*}.log 2>&1 \

@@ -39,6 +39,7 @@ LEVELS                                       += gemm_core_1200_low_power_mend
 BASE_gemm_core_1200_low_power_mend            = gemm_core_1200_low_power
 FINAL_gemm_core_1200_low_power_mend           = 6_2_recover
 PATHS_gemm_core_1200_low_power_mend           = 3_3_detail
+LIMITS_gemm_core_1200_low_power_mend          = signoff/gemm_core_1200_low_power.limits.toml
 
 $(mend_dir)/6_final.odb $(mend_dir)/6_final.def: $(mend_dir)/6_2_recover.odb
 
