@@ -44,6 +44,21 @@ gemm_core_1200_low_power,setup_slack_ns,0.05208
 gemm_core_1200_low_power,synth_cells,11017
 gemm_core_1200_low_power,timed_endpoints,43982
 gemm_core_1200_low_power,wire_length_um,362293
+gemm_core_1200_low_power_mend,bench_accept_pct,96.2
+gemm_core_1200_low_power_mend,bench_cycles,1376
+gemm_core_1200_low_power_mend,cell_area_um2,3016.5
+gemm_core_1200_low_power_mend,core_area_um2,82574.4
+gemm_core_1200_low_power_mend,die_area_um2,84012.3
+gemm_core_1200_low_power_mend,excepted_endpoints,2930
+gemm_core_1200_low_power_mend,exceptions,10
+gemm_core_1200_low_power_mend,hold_slack_ns,0.006786
+gemm_core_1200_low_power_mend,max_delays_ns,5.833
+gemm_core_1200_low_power_mend,period_ns,0.833
+gemm_core_1200_low_power_mend,power_mw,153.894
+gemm_core_1200_low_power_mend,setup_slack_ns,0.064917
+gemm_core_1200_low_power_mend,synth_cells,10690
+gemm_core_1200_low_power_mend,timed_endpoints,43877
+gemm_core_1200_low_power_mend,wire_length_um,369389
 gemm_core_1200_metal,bench_accept_pct,96.2
 gemm_core_1200_metal,bench_cycles,1376
 gemm_core_1200_metal,cell_area_um2,3019.93
