@@ -22,8 +22,11 @@ ARRAYS_gemm_core_droute = design corners tree
 ARRAYS_gemm_core_eco    = design corners tree detail eco
 ARRAYS_gemm_core_fill   = design corners tree fill
 
+# The placed targets are held on the legal placement: global placement may
+# leave a cell overlapping the keep-out's hard blockage, which legalization
+# then moves out.
 FLOORPLAN_gemm_core  = 2_4_grid
-CHECKED_gemm_core    = 3_1_global
+CHECKED_gemm_core    = 3_3_detail
 
 .PHONY: tile-views gemm_core-image gemm_core-final gemm_core-gds gemm_core-netlist gemm_core-layout-image
 
