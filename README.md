@@ -5,8 +5,12 @@ kit. Its array of 32 K rows by 12 columns does 384 multiply-accumulates a
 cycle on one 32-element activation vector. The core `gemm_core` holds eight
 copies of one hardened tile, `gemm_tile`, and ten single-port SRAMs. Data
 moves on valid/ready ports, and software drives jobs through AHB-Lite
-registers. The current releases are 1.1 at 941 ps (1.0625 GHz) and 1.4 at
-833 ps (1200 MHz) at the slow corner.
+registers. The current releases are 1.1 at 941 ps (1.0625 GHz), and at
+833 ps (1200 MHz) 1.4, the tape-out core, and 1.5, its power-recovery
+build, all at the slow corner. In releases 1.0 to 1.5 some legal data
+hosts can hang a job, and in releases 1.1 to 1.5 a compute reset can
+spoil the pass count (open items below). Release 1.6 mends both in the
+power-recovery build; it is signed off but has had no release run yet.
 
 <img src="doc/images/gemm_core_1200_metal_layout.png" alt="Routed core of release 1.4" width="240">
 
@@ -26,93 +30,97 @@ items and commands.
 | 1.2 | 24969af | runs/release_1_2.rst (run release_1_2) | SIGNOFF PASS, gemm_tile_1200 and gemm_core_1200 | [Garret-GEMM release 1.2](doc/release_1_2.rst) |
 | 1.3 | f258918 | runs/release_1_3.rst (run release_1_3) | SIGNOFF PASS, gemm_tile_1200_spare and gemm_core_1200_spare | [Garret-GEMM release 1.3](doc/release_1_3.rst) |
 | 1.4 | 5647672 | runs/release_1_4.rst (run release_1_4) | SIGNOFF PASS, gemm_core_1200_metal | [Garret-GEMM release 1.4](doc/release_1_4.rst) |
+| 1.5 | 435b6c9 | runs/release_1_5b.rst (run release_1_5b) | SIGNOFF PASS, gemm_tile_1200_low_power and gemm_core_1200_low_power | [Garret-GEMM release 1.5](doc/release_1_5.rst) |
 
 Release 1.1 adds the PROGRESS register to release 1.0 as an ECO. Release
 1.2 is release 1.1 built anew at 833 ps in the same outlines and pins, and
 release 1.3 is its tape-out build, with spare cells for metal-only changes.
 Release 1.4 changes release 1.3's core in metal alone to add STATUS.ERROR
-and read ID.VERSION 0x03.
+and read ID.VERSION 0x03. Release 1.5 is the power-recovery build of the
+1200 MHz line: release 1.4's function, registers, clocks, outline and pins,
+with the power measures of the specification, section 14, built anew.
 
-Release 1.5, the power-recovery build of the 1200 MHz tape-out line,
-passes sign-off at both levels but has had no release run that passed
-(section below).
-
-`make signoff` from a clean checkout of commit 68019be built and signed
-off all five releases side by side with exit status 0 in 9,038 s, every
-level SIGNOFF PASS and every final DEF byte for byte as in run
-release_1_4 (runs/signoff_steps.rst, run signoff_steps_c). Later commits
-add release 1.5 and change the tree script and tile constraints that the
-released levels share. From a clean clone of commit 06eeb2e, `make
-signoff` rebuilt every final DEF of releases 1.0 to 1.4 byte for byte as
-in run release_1_4, but did not pass as a whole (run release_1_5).
+`make signoff` from a clean checkout of commit 435b6c9 built and signed
+off all six releases side by side with exit status 0 in 17,823 s, every
+level SIGNOFF PASS, and every final DEF byte for byte as in runs
+release_1_4 and release_1_5 (runs/release_1_5b.rst). Later commits add
+release 1.6, let the layout scripts of a level come from its base's base,
+and hold the cores' floorplan targets on the legal placement; none of
+this changes a released level's stage keys.
 
 ## Targets
 
 The targets of the current releases are listed in the following table,
-with the figures of runs release_1_1b (1.1) and release_1_4 (1.4). The
-core's timing, power and IR figures rest on typical-only SRAM views and are
-estimates.
+with the figures of runs release_1_1b (1.1) and release_1_4 (1.4), and for
+1.5 those of run low_power_checks, section 4, and the sign-off runs that
+run release_1_5b repeated. The core's timing, power and IR figures rest on
+typical-only SRAM views and are estimates. Sign-off counts each tile at its
+own run's power: in release 1.4 on the activity of `u_tile0`, the least
+active tile, and in release 1.5 on that of `u_tile2` (release 1.4 counted
+that way draws 173.5 mW). Release 1.5's goal is at most 156.0 mW.
 
-| Target | Required | 1.1 at 941 ps | 1.4 at 833 ps |
-|---|---|---|---|
-| Setup at SS (tile, core, flat) | the period | +42.5, +81.6, +44.3 ps | +36.7, +71.5, +38.8 ps |
-| Hold at FF (tile, core, flat) | 8 ps uncertainty | +7.25, +8.0, +8.1 ps | +3.0, +8.1, +6.5 ps |
-| Fabric clock, scan shift, port budgets | 2.0 ns, 5.0 ns, 380 ps, 1.0 ns | met | met |
-| Tile clock latency at SS | 150 to 230 ps | 162.1 to 171.2 ps | 160.9 to 169.1 ps |
-| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 38.8, 1.2, 400.1 ps | 46.7, 0.6, 416.6 ps |
-| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.30%, 0.79%, 1.09% | 0.38%, 0.88%, 1.26% |
-| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | 96.2% |
-| Cells routed | about 140,000 | 139,533 | 134,073 |
-| Spares left at the top, reach | at least 1%, 40 um | none | 1.57%, 60.6 um |
-| Core power, workload at TT | none | 156.7 mW | 167.7 mW |
+| Target | Required | 1.1 at 941 ps | 1.4 at 833 ps | 1.5 at 833 ps |
+|---|---|---|---|---|
+| Setup at SS (tile, core, flat) | the period | +42.5, +81.6, +44.3 ps | +36.7, +71.5, +38.8 ps | +24.0, +52.1, +26.0 ps |
+| Hold at FF (tile, core, flat) | 8 ps uncertainty | +7.25, +8.0, +8.1 ps | +3.0, +8.1, +6.5 ps | +5.7, +9.8, +7.2 ps |
+| Fabric clock, scan shift, port budgets | 2.0 ns, 5.0 ns, 380 ps, 1.0 ns | met | met | met |
+| Tile clock latency at SS | 150 to 230 ps | 162.1 to 171.2 ps | 160.9 to 169.1 ps | 169.3 to 175.0 ps |
+| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 38.8, 1.2, 400.1 ps | 46.7, 0.6, 416.6 ps | 58.7, 2.6, 427.8 ps |
+| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.30%, 0.79%, 1.09% | 0.38%, 0.88%, 1.26% | 0.40%, 0.89%, 1.29% |
+| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | 96.2% | 96.2% |
+| Cells routed | about 140,000 | 139,533 | 134,073 | 126,991 |
+| Spares left at the top, reach | at least 1%, 40 um | none | 1.57%, 60.6 um | 1.71%, 29.7 um |
+| Core power, workload at TT | none | 156.7 mW | 167.7 mW | 153.76 mW |
 
 Where release 1.4's power goes, and what a power recovery could take from
-it, is given in [Garret-GEMM release 1.4 power](doc/power.rst).
+it, is given in [Garret-GEMM release 1.4 power](doc/power.rst), and where
+release 1.5's goes, with what each measure saved, in [Garret-GEMM release
+1.5 power](doc/power_1_5.rst) (run power_report_1_5, section 5).
 
-## Release 1.5, signed off, no passing release run yet
+## Release 1.6, signed off, no release run yet
 
-Release 1.5 rebuilds the tape-out line with release 1.4's function,
-registers, clocks, outline and pins, with SRAM clock gates, load-enable
-clock gates in the result path and weight loader, a smaller tree, the
-abutment hold credit and the kit's hold cells in the tile (specification,
-section 14). The plan's zero-operand gating is not built, since the tile
-drew more with it (run zero_operand). Its levels are
-`gemm_tile_1200_low_power` and `gemm_core_1200_low_power`, and `make
-low-power-TARGET` runs a target on them. The figures in the following
-table come from the sign-off runs and own checks of the layouts of commit
-cd74296 in the working build (runs zero_operand, port_lift and
-low_power_checks, section 4). Run release_1_5 rebuilt the same layouts
-from a clean clone and its sign-off runs of both levels, the record check
-with them, read the same figures.
+Release 1.6 is release 1.5 with the two defects of the open items below
+mended in the RTL: a high `act_ready` or `wgt_ready` now falls only at a
+transfer edge or a reset, and the pass strobe loads only the Gray word of
+the pass count (interface, section 2; specification, sections 3 and 7).
+Its tile is release 1.5's; its core `gemm_core_1200_low_power_mend` is
+built anew by release 1.5's core stages from release 1.5's patched copy
+with `eco/ready_count` applied after it, and `make mend-TARGET` runs a
+target on it. The mend's bench patch adds tests `host_late`, `host_half`
+and `hosts`, a check that a high ready falls only at a transfer or a
+reset, and a check that the state loaded on the pass strobe moves in at
+most one bit; on release 1.5's RTL the host tests stall their first job
+and the strobe check fails at the first pass (`make mend-before`). The
+figures below come from the working build of commit 3cf516b (run mend,
+runs/mend.rst); [Garret-GEMM release 1.6](doc/release_1_6.rst) gives the
+rest. No `make signoff` has yet been run with release 1.6's steps, so it
+is not in the release table.
 
-| Figure | Required | 1.5 layouts of cd74296 |
-|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +24.0 ps at SS, hold +5.7 ps at FF |
-| Core sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +52.1 ps at SS, hold +9.8 ps at FF, port skew 30.3 ps (41.65) |
-| Flat setup at SS, hold at FF | the period | +26.0 ps, +7.2 ps |
-| Tile floorplan utilization | 58% | 57.8% |
-| Core power, workload at TT, tiles at `u_tile2`'s activity | at most 156.0 mW | 153.76 mW (173.5 mW for release 1.4 counted that way) |
-| Tile power, own run | none | 7.747 mW |
-| Core power, flat with every tile on its own activity | none | 151.9 mW (171.5 mW in release 1.4) |
-| Cells routed | about 140,000 | 126,991 |
+| Figure | Required | 1.5 | 1.6 |
+|---|---|---|---|
+| Core sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +52.1 ps at SS, hold +9.8 ps at FF | SIGNOFF PASS, setup +64.9 ps at SS, hold +6.8 ps at FF |
+| Flat setup at SS, hold at FF | the period | +26.0 ps, +7.2 ps | +26.0 ps, +7.2 ps |
+| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 58.7, 2.6, 427.8 ps | 45.0, 1.6, 435.3 ps |
+| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.40%, 0.89%, 1.29% | 0.40%, 0.89%, 1.29% |
+| Core power, workload at TT, tiles at `u_tile2`'s activity | at most 156.0 mW | 153.76 mW | 153.89 mW |
+| Cells routed | about 140,000 | 126,991 | 127,460 |
+| Spares left at the top, reach | at least 1%, 40 um | 1.71%, 29.7 um | 1.68%, 30.4 um |
+| Accepted vectors, mutants caught | 95%, 85% | 96.2%, 27 of 30 | 96.2%, 27 of 30 |
 
-Where release 1.5's power goes, and what each measure saved against its
-estimate, is given in [Garret-GEMM release 1.5 power](doc/power_1_5.rst)
-(run power_report_1_5, section 5). The sign-off excerpts are in
-`signoff/reports/`.
+The items open in release 1.6 are these.
 
-The items open in release 1.5 are these.
-
-- No release run has passed with release 1.5's steps, so release 1.5 has no release document and is not in the release table. The first, `make signoff` from a clean clone of commit 06eeb2e (run release_1_5), rebuilt all ten final DEFs of releases 1.0 to 1.5 byte for byte and passed every sign-off run that ended, release 1.5's two among them. The kernel stopped release 1.2's and 1.3's core sign-off runs for lack of memory, and release 1.5's tile trial named a net of the dropped design. Commits e32a319 and 636e7a0 mend both.
-- The core's port skew passes with 11.4 ps to spare. The tree stage lifts late port registers on the placement's estimate, which reads the result path's registers 25 to 30 ps earlier than the routed wires (runs/port_lift.rst, section 4).
-- The saving of the top tree's smaller leaves (rank 6) was not measured apart from the SRAM and load-enable gates, and the top tree holds 143 more cells than release 1.4's, not traced (doc/power_1_5.rst, section 6).
+- The tape-out core (release 1.4) is not mended: a metal-only change of its final core that mends both defects has not been made.
+- The pass count's argument holds at the register level; a glitch of the gates that synthesis made for the Gray word's flops while the strobe falls was not analysed.
+- Release 1.5's open items on the port skew margin and the top tree's cells hold (Garret-GEMM release 1.5, section 6).
 
 ## Open items
 
-Nothing stands open for releases 1.0 to 1.4, whose sign-off runs passed
-with an empty list. The items a user of the current releases needs are
-listed here, and each release document lists its own.
+The sign-off runs of releases 1.0 to 1.5 passed with an empty list. The
+items a user of the current releases needs are listed here, and each
+release document lists its own.
 
+- Data ports, releases 1.0 to 1.5: a job can hang. With one row or word of a port's buffers left free, `act_ready` and `wgt_ready` fall for one cycle whenever they were high, transfer or not, and rise again in the next. With PASS_LEN = 0, PASS_COUNT = 0, the weight host always valid, the result sink always ready and an activation host that offers its vector only in the cycle after it saw `act_ready` high, ready reads 1, 0, 1, 0 and valid 0, 1, 0, 1: the vector is never taken, BUSY stays 1 and no result or DONE follows. A host that offers data in one cycle of every two hangs a job the same way on either port. Release 1.6 mends it; the tape-out core does not yet (Garret-GEMM release 1.5, section 6).
+- Pass count, releases 1.1 to 1.5: a compute reset that falls within the capture window of the clk edge that writes a pass's last row can leave the Gray word and its binary twin apart, and PROGRESS.PASSES is wrong for every later job until `hresetn` (after six passes and a reset at pass 7, a job of P = 3 reads 4 or 2 at DONE). Release 1.6 mends it; the tape-out core does not yet.
 - The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Release 1.5's views write those arcs from ideal clocks, and both ports read 1.7 to 7.9 ps pessimistic at SS, TT and FF (runs/low_power_checks.rst, section 4).
 - In release 1.4 the AHB-Lite input with the least hold is `hwdata[3]`, 20.9 ps in the core's own timing and 19.6 ps in its FF view, 0.4 ps under the input stage's aim of 20 ps (integration notes, section 10.2).
 - Release 1.4 took twelve spares of clusters 0 and 2 at the top. A full hclk cluster now lies 60.6 um from `hresp_q`, and six AHB-Lite address-phase flops lie 40.2 to 44.0 um from the only hclk reset flop left (reported, not held). doc/metal_reach_tile.txt and doc/metal_reach_core.txt list the registers below the spare reserve.
@@ -133,8 +141,8 @@ whole run ends SIGNOFF PASS.
 | Command | What it does |
 |---|---|
 | `make` (`make place`) | every level from RTL through detailed placement into `build/` |
-| `make ci` | every level through global placement, with the flow checks and floorplan targets |
-| `make signoff` | releases 1.0 to 1.5 from RTL to GDS with their sign-off runs, own checks, trials, simulator runs and views, and release 1.5's power report, as steps side by side; `make signoff-1.N` runs one release's steps |
+| `make ci` | every level through global placement, the cores through detailed placement, with the flow checks and floorplan targets |
+| `make signoff` | releases 1.0 to 1.6 from RTL to GDS with their sign-off runs, own checks, trials, simulator runs and views, and release 1.5's power report, as steps side by side; `make signoff-1.N` runs one release's steps |
 | `make power-report`, `power-hold` | after `make signoff`, the power tables of release 1.4 (or of release 1.5 with `POWER_RELEASE=1.5`) from its routed netlists, sign-off's parasitics and the workload's activity |
 
 Layout builds run at 8 threads (`THREADS`) and sign-off runs at 4
