@@ -158,3 +158,9 @@ low_power_checks,gemm_core_1200_low_power,own_checks,26.0,,7.2,,,
 ci_low_power_c,ci,ci,,,,,,
 release_1_5,all,signoff,,,,,,
 ci_low_power_d,ci,ci,,,,,,
+ci_release_1_5b,ci,ci,,,,,,
+release_1_5b,all,signoff,,,,,,
+mend,gemm_core_1200_low_power_mend,signoff,64.9,,6.8,,,3016.5
+mend,gemm_core_1200_low_power_mend,own_checks,26.0,,7.2,,,
+ci_mend_a,ci,ci,,,,,,
+ci_mend,ci,ci,,,,,,
