@@ -195,3 +195,21 @@ release_1_2   24969af  final DEFs byte-identical to run release_1_1d's,    runs/
                        both levels SIGNOFF PASS with the lock check not
                        applicable in the clone
 ============  =======  ==================================================  =================================
+
+7 Defects found after the release
+=================================
+
+The following defects of the RTL were found after this release and are
+not mended in it (Garret-GEMM interface, section 2, and specification,
+section 7). Release 1.6 mends both in the power-recovery build.
+
+- Data ports: a job can hang. With one row or word of a port's buffers
+  left free, ``act_ready`` and ``wgt_ready`` fall for one cycle whenever
+  they were high, transfer or not, and rise again in the next. Case:
+  PASS_LEN = 0, PASS_COUNT = 0, START; the weight host always valid, the
+  result sink always ready, and an activation host that offers its vector
+  only in the cycle after it saw ``act_ready`` high. Counting from the
+  first cycle with ready high, ``act_ready`` reads 1, 0, 1, 0 and
+  ``act_valid`` 0, 1, 0, 1: the vector is never taken, the 24 weight words
+  are, BUSY stays 1, and no result beat or DONE follows. A host that offers
+  data in one cycle of every two hangs a job the same way on either port.

@@ -159,3 +159,31 @@ bench, coverage and mutants, its synthesis and simulator runs, and
 commit e8c1aa7 it passed all 55 steps in 828 s (run ci_metal), while the
 release run used 8 threads beside it, so its time alone was not measured.
 Release 1.3's 46 steps had taken 806 s alone (run ci_release_1_3).
+
+8 Defects found after the release
+=================================
+
+The following defects of the RTL were found after this release and are
+not mended in it (Garret-GEMM interface, section 2, and specification,
+section 7). Release 1.6 mends both in the power-recovery build.
+
+- Data ports: a job can hang. With one row or word of a port's buffers
+  left free, ``act_ready`` and ``wgt_ready`` fall for one cycle whenever
+  they were high, transfer or not, and rise again in the next. Case:
+  PASS_LEN = 0, PASS_COUNT = 0, START; the weight host always valid, the
+  result sink always ready, and an activation host that offers its vector
+  only in the cycle after it saw ``act_ready`` high. Counting from the
+  first cycle with ready high, ``act_ready`` reads 1, 0, 1, 0 and
+  ``act_valid`` 0, 1, 0, 1: the vector is never taken, the 24 weight words
+  are, BUSY stays 1, and no result beat or DONE follows. A host that offers
+  data in one cycle of every two hangs a job the same way on either port.
+- Pass count: a compute reset can leave PROGRESS wrong until ``hresetn``.
+  The pass strobe, gated by the asynchronous compute reset, loads the Gray
+  word and a binary twin of the count, from which the next Gray word is
+  taken. Case: a job has written six passes, and ``rst_n`` falls just
+  before the clk edge that writes the last row of pass 7, within that
+  edge's capture window. Where the twin takes the pass and the Gray word
+  does not, the next job's first pass moves the crossing word in three
+  bits, and PASSES at DONE of a job of P = 3 reads 4; where the Gray word
+  takes it and the twin does not, it reads 2. Every later job stays wrong
+  until ``hresetn``.
