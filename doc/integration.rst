@@ -105,7 +105,11 @@ and its GDS was read for shapes in the keep-out (run views_keepout, record
 ===================================
 
 The core takes two clocks with no phase relation, and the chip may run them
-from any sources. The clock requirements are listed in the following table.
+from any sources. Each clock may run at its listed period or slower, at any
+ratio to the other. Either clock may stop and restart at any time, but both
+run while a reset pin is low: while ``hresetn`` is low, for example, the
+pass count clears only on clk edges. The clock requirements are listed in
+the following table.
 
 =======  =====  ==============  ===========  ==============================================
 Clock    Side   Period (func)   Test modes   Ports timed against it
@@ -141,7 +145,7 @@ Liberty views carry the port timing at SS, TT and FF.
 
 ``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously
 and in either order, and each must be held low for at least 16 hclk cycles
-(32 ns). ``hresetn`` must be released synchronously to ``hclk``, within
+and 16 clk cycles (32 ns at the listed periods). ``hresetn`` must be released synchronously to ``hclk``, within
 1.0 ns after a rising edge, as an AHB-Lite system releases HRESETn.
 ``rst_n`` may be released at any time and needs no synchronizing in the
 chip. A fabric reset also resets the compute side. In test mode the reset

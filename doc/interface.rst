@@ -7,7 +7,8 @@ Garret-GEMM interface
 
 The core ``gemm_core`` has three valid/ready data ports on the compute clock
 ``clk``, an AHB-Lite register port on the fabric clock ``hclk`` and a scan
-interface. The two clocks are asynchronous. The ports are listed in the
+interface. The two clocks are asynchronous. Each clock may run at its listed
+period or slower, at any ratio to the other. The ports are listed in the
 following table, with COLS = 12.
 
 =============  ====  =====  ======  ======================================================
@@ -58,8 +59,8 @@ A data transfer takes place at a rising edge of ``clk`` at which valid and
 ready are both high. The core registers ``act_valid``, ``act_data``,
 ``wgt_valid`` and ``wgt_data`` at its first flop, and drives ``act_ready``,
 ``wgt_ready``, ``res_valid``, ``res_data`` and ``res_last`` from flops. From
-release 1.6 on, ``act_valid`` and ``wgt_valid`` also pass through one gate
-into the D input of their port's ready flop. The host may raise and drop its
+release 1.6 on, ``act_valid`` and ``wgt_valid`` also reach the D input of
+their port's ready flop through logic. The host may raise and drop its
 valid signals in any cycle, since data is taken only at a transfer edge.
 
 Once high, ``act_ready`` and ``wgt_ready`` fall only at a transfer edge or at
@@ -93,13 +94,18 @@ A job runs as follows:
 #. The start request crosses to the compute clock, the core captures PASS_LEN
    and PASS_COUNT, and ``act_ready`` and ``wgt_ready`` rise.
 #. For each pass the host writes 2 x COLS = 24 weight words and M activation
-   vectors. The two streams are independent, and either may run up to two
-   passes ahead of the pass being computed.
+   vectors. The two streams are independent. The activation stream may run
+   up to two passes ahead of the pass being computed and the weight stream
+   up to three.
 #. After the last pass the core presents M x ceil(COLS / 4) = 3M result
    beats, with ``res_last`` high on the final one.
-#. When the final beat is taken the job ends. STATUS.DONE is set and
-   STATUS.BUSY cleared at the same hclk edge, and ``irq`` rises if
-   IRQ_ENABLE.DONE is set.
+#. When the final beat is taken the job ends. STATUS.DONE is set at the
+   fifth hclk edge after the clk edge that follows the last beat, counting
+   the first hclk edge after that clk edge as the first, or at the sixth
+   where that clk edge falls close to an hclk edge, that is within the
+   setup and hold window of the synchronizer's first flop. STATUS.BUSY is
+   cleared at the same hclk edge, and ``irq`` rises if IRQ_ENABLE.DONE is
+   set.
 
 Exactly M x P vectors, 24 x P weight words and 3M result beats are transferred
 in a job. A job computes C[M x 12] as the sum over passes p of
@@ -176,8 +182,8 @@ A transfer is taken at an hclk edge at which ``hsel``, ``htrans[1]`` and
 change nothing. Every accepted transfer gets a zero-wait OKAY unless it is one of
 the error cases below or the first access after a fabric reset (section 5).
 A write takes effect at the end of its data phase. ``hreadyout``, ``hresp``
-and ``hrdata`` come from flops, and ``hrdata`` is zero in every data phase
-other than that of an OKAY read.
+and ``hrdata`` come from flops, and ``hrdata`` is zero in every cycle but the
+last of an OKAY read's data phase.
 
 Every error is decided in the address phase. The response is the standard
 two-cycle ERROR (``hreadyout`` = 0 and ``hresp`` = 1, then ``hreadyout`` = 1
@@ -194,10 +200,12 @@ write to CTRL, PASS_LEN or PASS_COUNT               BUSY
 write to CTRL                                       compute side in reset
 ==================================================  ==========================================
 
-BUSY for this decision is STATUS.BUSY, or an accepted CTRL write with
-``hwdata[0]`` = 1 in its data phase in the same cycle. A write pipelined
-directly behind a START therefore sees BUSY. The compute side is seen in
-reset through the fabric's synchronizer and two further flops. A CTRL write
+BUSY for this decision is STATUS.BUSY, or a CTRL write with ``hwdata[0]`` =
+1 that gets OKAY, in its data phase in the same cycle. A write pipelined
+directly behind a START that gets OKAY therefore sees BUSY, and one
+pipelined behind a START that itself gets ERROR gets OKAY and takes
+effect. The compute side is seen in reset through the fabric's
+synchronizer and two further flops. A CTRL write
 gets ERROR if its address phase ends from the third hclk edge after ``rst_n``
 falls up to the fourth edge after ``rst_n`` rises, or one edge later where
 ``rst_n`` changes close to an hclk edge.
@@ -327,6 +335,9 @@ table.
 | DONE or ABORTED event in the same cycle as a   | The bit is set (the event wins).             |
 | write of 1 that clears the bit                 |                                              |
 +------------------------------------------------+----------------------------------------------+
+| DONE event and ``rst_n`` falling while BUSY    | DONE or ABORTED is set, never both; which    |
+|                                                | one is free.                                 |
++------------------------------------------------+----------------------------------------------+
 | Write of 1 to STATUS.ERROR and an ERROR        | Cannot meet at one edge (release 1.4), since |
 | response                                       | the set edge ends no data phase.             |
 +------------------------------------------------+----------------------------------------------+
@@ -353,13 +364,15 @@ table.
 ========
 
 Each reset pin is active low and must be held low for at least 16 hclk
-cycles (32 ns). The derivation is given in the Garret-GEMM core
-specification, section 7. The two resets may be asserted in either order and
+cycles and 16 clk cycles (32 ns at the listed periods). The derivation is
+given in the Garret-GEMM core specification, section 7. The two resets may be asserted in either order and
 at any time, including in the middle of a transfer, and their assertion may
 be asynchronous. ``rst_n`` may also be released at any time. ``hresetn`` is
 released synchronously to ``hclk``, as AHB-Lite releases HRESETn and as the
 Garret-GEMM core specification, section 7, requires. During reset no port
-accepts a transfer. A reset alone raises no DONE event.
+accepts a transfer. A reset alone raises no DONE event. Either clock may
+stop and restart at any time, but both run while a reset pin is low: while
+``hresetn`` is low, for example, the pass count clears only on clk edges.
 
 Compute reset
 -------------
@@ -390,9 +403,9 @@ edges. An access whose address phase falls before the fabric's synchronized
 reset has ended is recorded and held with ``hreadyout`` low until that reset
 ends, then performed normally. The synchronized reset ends at the second
 hclk edge after ``hresetn`` rises, so an access whose address phase ends at
-the first edge gets two wait states. Runs test=reset_fabric and
-test=reset_both place reads and writes there, and every one took two wait
-states. An access that is in error gets its ERROR response without waiting,
+the first edge gets two wait states, and one that ends at the second edge
+gets one. Runs test=reset_fabric and test=reset_both place reads and
+writes at the first edge, and every one took two wait states. An access that is in error gets its ERROR response without waiting,
 and in release 1.4 sets STATUS.ERROR.
 
 Both resets

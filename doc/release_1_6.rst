@@ -74,7 +74,7 @@ unless a transfer takes it in the present cycle: the term reads
 ``free_next[0] & ~(act_ready & act_valid)``, and likewise for the weight
 port. A high ready then falls only at a transfer edge or at a reset
 (Garret-GEMM interface, section 2), and ``act_valid`` and ``wgt_valid``
-each pass through one gate into their ready flop.
+each reach their ready flop through logic.
 
 **Pass count.** The pass strobe, which falls at once with the asynchronous
 compute reset, loaded the Gray word and a binary twin of the count, from

@@ -79,7 +79,8 @@ A job computes C[M x 12] as the sum over P passes of A_p[M x 32] x W_p[32 x 12],
 with M from 1 to 256 and P from 1 to 65,536. Software writes the pass length
 and count and sets START. For each pass the host writes 24 weight words of
 64 bits and M activation vectors of 128 bits, the two streams independent of
-each other, and either stream may run up to two passes ahead. After the last pass the core
+each other. The activation stream may run up to two passes ahead of the pass
+being computed and the weight stream up to three. After the last pass the core
 presents M x 3 result beats of 128 bits.
 
 Pass 0 adds zero in place of an accumulator read. Pass p reads accumulator
@@ -202,7 +203,7 @@ or words of its port's two buffers, which takes a transfer into account one
 cycle after it, through the registered valid. Ready is set for the next
 cycle while two or more are free, or while one is free and no transfer takes
 it in the present cycle. From release 1.6 on, that last term reads
-``act_valid`` and ``wgt_valid`` through one gate, so that a high ready falls
+``act_valid`` and ``wgt_valid`` through logic, so that a high ready falls
 only at a transfer edge or at a reset. Releases 1.0 to 1.5 clear the term
 whenever ready is high, transfer or not, which the Garret-GEMM interface,
 section 2, describes.
@@ -532,8 +533,11 @@ cycles (10.0 ns).
 The DONE event of a job leaves the compute side when its last result beat
 is taken, which is after the last pass was written. On the fabric side it
 passes two synchronizer stages, the detector, a mask stage and the STATUS
-flop, so a read first shows DONE at the fifth hclk edge after the first
-hclk edge behind the event, or later. The last pass reaches PASSES by the
+flop, so STATUS.DONE is set at the fifth hclk edge after the clk edge that
+follows the last beat, counting the first hclk edge after that clk edge as
+the first, or at the sixth where that clk edge falls within the setup and
+hold window of the synchronizer's first flop. A read whose address phase
+ends at that edge is the first to show DONE. The last pass reaches PASSES by the
 fifth such edge at the latest, so the first STATUS read that shows DONE is
 never ahead of PASSES = P. In fact the last result beat is taken at least
 eight clk cycles after the last row is written (M = 1), so PASSES leads
@@ -623,8 +627,8 @@ which lies inside the 14.8 ns of ``rst_n``. With both resets asserted the chains
 at once and the longer one governs. The required minimum is thus 14.8 ns,
 about 7.4 hclk cycles.
 
-Each reset is specified to be held low for at least 16 hclk cycles (32 ns),
-twice the derived need. Verification applies resets of exactly this length.
+Each reset is specified to be held low for at least 16 hclk cycles and 16
+clk cycles (32 ns at the listed periods), twice the derived need. Verification applies resets of exactly this length.
 
 Modes
 -----
