@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tools/power.mk
 -include tools/low_power.mk
 -include tools/mend.mk
+-include tools/metal_mend.mk
 
 SHELL   := /bin/bash
 
@@ -333,9 +334,21 @@ $(eval $(call signoff_step,1.6-checks,check,1.6-core-signoff,\
 $(eval $(call signoff_step,1.6-sim,sim,1.6-core-build,$(step_make) -k mend-sim))
 $(eval $(call signoff_step,1.6-views,views,1.6-core-build,$(step_make) -k mend-views))
 
+# Release 1.7, the data-port and pass-count mend made in metal alone on
+# release 1.4's final core
+$(eval $(call signoff_step,1.7-build,build,1.4-build,\
+    $(build_make) metal-mend-final metal-mend-gds metal-mend-netlist metal-mend-image metal-mend-scan-shift \
+    spare-gemm_core_1200_metal_mend-synth))
+$(eval $(call signoff_step,1.7-signoff,core_signoff,1.7-build 1.3-tile-signoff,$(call run_signoff,gemm_core_1200_metal_mend)))
+$(eval $(call signoff_step,1.7-checks,check,1.7-signoff 1.3-tile-signoff,\
+    $(check_make) metal-mend-own-checks metal-mend-check-spares-bad))
+$(eval $(call signoff_step,1.7-sim,sim,1.7-build,$(step_make) -k metal-mend-sim))
+# Release 1.7's views are compared with release 1.3's.
+$(eval $(call signoff_step,1.7-views,views,1.7-build 1.3-views,$(step_make) -k metal-mend-views))
+
 step_scope = $(if $(filter all,$(SIGNOFF_SCOPE)),$(signoff_steps),$(filter $(SIGNOFF_SCOPE)-%,$(signoff_steps)))
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7
 signoff:
 	@rm -rf $(SIGNOFF_STATE)
 	@mkdir -p $(SIGNOFF_STATE)
@@ -343,5 +356,5 @@ signoff:
 	$(MAKE) --no-print-directory -k -j $(words $(step_scope)) $(addprefix step-,$(step_scope)); \
 	$(step_run) --summary $(step_scope)
 
-signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6: signoff-%:
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7: signoff-%:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_SCOPE=$*

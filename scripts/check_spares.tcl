@@ -77,22 +77,38 @@ proc taken {name} {
 }
 
 # Map record with the change list's pins on their nets
-proc changed_record {record name} {
+# A taken flop that stays on its chain keeps its scan output's sinks and
+# gains the pins that the list connects to that output's net, QN_NET.
+proc changed_record {record name {qn_net ""}} {
     if {![taken $name]} {
         return $record
     }
+    # Names keep their backslashes, so the record is split on blanks alone.
+    set fields [regexp -all -inline {\S+} $record]
     set pins {}
     set listed [dict get $::changes $name]
-    foreach pin [split [lindex $record 6] ,] {
+    foreach pin [split [lindex $fields 6] ,] {
         regexp {^([A-Za-z0-9]+)} $pin -> pin_name
-        if {![dict exists $listed $pin_name]} {
-            lappend pins $pin
+        if {[dict exists $listed $pin_name]} {
+            continue
         }
+        if {[string match QN>* $pin] && $qn_net ne ""} {
+            set sinks [split [string range $pin 3 end] +]
+            dict for {other other_pins} $::changes {
+                dict for {other_pin net} $other_pins {
+                    if {$net eq $qn_net} {
+                        lappend sinks "$other/$other_pin"
+                    }
+                }
+            }
+            set pin "QN>[join [lsort $sinks] +]"
+        }
+        lappend pins $pin
     }
     dict for {pin_name net} $listed {
         lappend pins "$pin_name=$net"
     }
-    format "%-7d %-28s %-26s %10.3f %10.3f %-6s %s" {*}[lrange $record 0 5] [join [lsort $pins] ,]
+    format "%-7d %-28s %-26s %10.3f %10.3f %-6s %s" {*}[lrange $fields 0 5] [join [lsort $pins] ,]
 }
 
 set spare_cells [spare_instances]
@@ -122,7 +138,9 @@ foreach inst $spare_cells {
         continue
     }
     set reference [expr {$master in $flop_masters ? [dict get $locked $name] : [dict get $inserted $name]}]
-    set reference [changed_record $reference $name]
+    set qn [$inst findITerm QN]
+    set qn_net [expr {$qn ne "NULL" && [$qn getNet] ne "NULL" ? [[$qn getNet] getName] : ""}]
+    set reference [changed_record $reference $name $qn_net]
     if {[string trim $record] ne [string trim $reference]} {
         fail "$name differs from its map: '$record' against '$reference'"
     }
