@@ -341,7 +341,7 @@ $(eval $(call signoff_step,1.7-build,build,1.4-build,\
     spare-gemm_core_1200_metal_mend-synth))
 $(eval $(call signoff_step,1.7-signoff,core_signoff,1.7-build 1.3-tile-signoff,$(call run_signoff,gemm_core_1200_metal_mend)))
 $(eval $(call signoff_step,1.7-checks,check,1.7-signoff 1.3-tile-signoff,\
-    $(check_make) metal-mend-own-checks metal-mend-check-spares-bad))
+    $(check_make) metal-mend-own-checks metal-mend-check-spares-bad metal-mend-paths))
 $(eval $(call signoff_step,1.7-sim,sim,1.7-build,$(step_make) -k metal-mend-sim))
 # Release 1.7's views are compared with release 1.3's.
 $(eval $(call signoff_step,1.7-views,views,1.7-build 1.3-views,$(step_make) -k metal-mend-views))

@@ -220,3 +220,29 @@ metal-mend-reset-ports:
 	    grep -E '^(reset|Error)' $(BUILD)/views-1.7/work/reset.$$corner.log; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# New paths
+# ----------------------------------------------------------------------------
+# Setup at SS and hold at FF into the two ready flops (from anywhere and
+# from their valid ports), the pass strobe's flop, the first bit of the
+# count that it now enables, and the read data bit at the end of the
+# decoding chain and the subtraction, on sign-off's extraction.
+metal_mend_report = $(BUILD)/signoff/gemm_core_1200_metal_mend_full
+metal_mend_pins   = u_act_write.act_ready$$_DFF_PP0_/D u_weight_loader.wgt_ready$$_DFF_PP0_/D \
+                    act_valid>u_act_write.act_ready$$_DFF_PP0_/D wgt_valid>u_weight_loader.wgt_ready$$_DFF_PP0_/D \
+                    spare_10_flop_clk/D u_control.u_pass_crossing.pass_gray_q\[0\]$$_DFFE_PP_/D \
+                    u_control.u_ahb_regs.hrdata_q\[16\]$$_DFF_P_/D
+
+.PHONY: metal-mend-paths
+metal-mend-paths: $(metal_mend_dir)/6_final.v metal-mend-records
+	@mkdir -p $(BUILD)/checks-1.7
+	@status=0; \
+	for corner in SS FF; do \
+	    env SETTINGS=flow/gemm_core_1200_metal_mend/settings.tcl RUN_DIR=$(metal_mend_dir) NETLIST=$(metal_mend_dir)/6_final.v \
+	        SPEF=$(metal_mend_report)/parasitics/$$corner.spef CORNER=$$corner PINS='$(metal_mend_pins)' \
+	        sta -threads $(THREADS) -no_splash -exit scripts/metal_paths.tcl > $(BUILD)/checks-1.7/paths.$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -E '^(path|metal_paths|Error)' $(BUILD)/checks-1.7/paths.$$corner.log; \
+	done; \
+	exit $$status
