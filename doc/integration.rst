@@ -703,3 +703,46 @@ reads 36.7 ps, and the top's are mostly result and drain registers on the
 port and SRAM paths, whose worst reads 74.3 ps (``u_sequencer.final_next``).
 A change there needs a nearer spare or a faster route than the reserve
 allows for.
+10.6 Release 1.7
+----------------
+
+Release 1.7 is release 1.4's core changed in metal alone once more
+(specification, section 13), so a chip that holds release 1.3 or 1.4 takes
+it with new metal and via masks only. It mends the data ports' ready and
+the pass count (Garret-GEMM interface, section 2; specification, section
+7). Its level is ``gemm_core_1200_metal_mend``, its tiles are release
+1.3's, and ``make metal-mend-views`` writes its views into
+``build/views-1.7`` and reads them back. The figures below are those of
+run metal_mend, on the core of commit 436cc2a.
+
+Software sees no new register: ID still reads 0x0000030C, so a driver
+cannot tell release 1.7 from release 1.4 by ID. A data host sees ready
+fall only at a transfer edge or a reset. Nothing changes at the core's
+pins: the frozen check held ports, pins, pin order, outline and base
+layers against release 1.4's final DEF, with no cell added, removed, moved
+or resized, and the core's abstract equals release 1.3's byte for byte.
+``act_valid`` and ``wgt_valid`` now also reach their ready flops through
+spare gates; their least hold from the pin at FF is 15.1 ps
+(``act_valid``) in the core's own timing on sign-off's extraction. The
+clk spare scan flop of cluster 10 now holds ``pass_taken_q`` and stays on
+chain 5, so chain lengths and order are those of section 9.3; scan
+patterns made for release 1.4 capture a new value in that flop.
+
+The reset ports, timed as in section 10.3 (``make metal-mend-reset-ports``),
+are listed in the following table.
+
+=======  =========  ===========  ============  ==========  ====================
+Corner   Port       Arrival      Required      Slack       Slack in the view
+=======  =========  ===========  ============  ==========  ====================
+SS       rst_n      272.6 ps     855.1 ps      582.5 ps    676.4 ps    
+SS       hresetn    383.0 ps     855.1 ps      472.1 ps    772.1 ps
+TT       rst_n      193.9 ps     851.5 ps      657.6 ps    727.0 ps    
+TT       hresetn    269.0 ps     851.5 ps      582.5 ps    797.6 ps
+FF       rst_n      150.7 ps     845.8 ps      695.1 ps    750.9 ps    
+FF       hresetn    205.6 ps     845.8 ps      640.2 ps    812.5 ps
+=======  =========  ===========  ============  ==========  ====================
+
+The change took 17 spares of clusters 2, 3, 4, 5, 9, 10 and 12 and left
+356 spares, 1.48% of the top's logic cells. Cluster 13 is then the only
+full cluster with an hclk flop, and ``hresp_q`` lies 91.4 um from it.
+

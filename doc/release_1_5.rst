@@ -136,7 +136,8 @@ hand-made copy. Of the tile's 30, 29 were caught.
   follows. A host that offers data in one cycle of every two hangs a job
   the same way on either port (test=host_late and test=host_half of the
   mend's bench stall their first job on release 1.5's RTL, ``make
-  mend-before``). Release 1.6 mends it.
+  mend-before``). Release 1.6 mends it, and release 1.7 in the tape-out
+  core.
 - Pass count: a compute reset at a pass-writing edge can leave PROGRESS
   wrong until ``hresetn``. The pass strobe, gated by the asynchronous
   compute reset, loads the Gray word and a binary twin of the count, from
@@ -148,7 +149,8 @@ hand-made copy. Of the tile's 30, 29 were caught.
   DONE of a job of P = 3 reads 4; where the Gray word takes it and the twin
   does not, it reads 2. Every later job stays wrong until ``hresetn``. The
   mend's pass strobe check fails on release 1.5's crossing at its first
-  pass (``make mend-before``). Release 1.6 mends it.
+  pass (``make mend-before``). Release 1.6 mends it, and release 1.7 in
+  the tape-out core.
 - The core's port skew passes with 11.4 ps to spare: the tree stage lifts
   late port registers on the placement's estimate, which reads the result
   path's registers 25 to 30 ps earlier than the routed wires (runs

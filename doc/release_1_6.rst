@@ -15,8 +15,9 @@ stages from release 1.5's patched copy with the mend's patch
 (``eco/ready_count``) applied after it. Registers, clocks, outline and pins
 are release 1.5's, and sign-off's frozen check holds the core's outline,
 ports, pins and pin order to release 1.2's, as for release 1.5. Releases
-1.0 to 1.5 are unchanged and still build from their own scripts; the
-tape-out core of release 1.4 is not mended (section 5).
+1.0 to 1.5 are unchanged and still build from their own scripts; release
+1.7 mends the tape-out core of release 1.4 by a metal-only change (section
+5).
 
 The figures below are those of the working build of commit 3cf516b (run
 mend, runs/mend.rst). No release run of ``make signoff`` has yet been
@@ -110,11 +111,10 @@ test=workload accepting 96.2% as in release 1.5.
 5 Open items
 ============
 
-- The tape-out core (release 1.4, and releases 1.0 to 1.3 before it) keeps
-  both defects. A metal-only change of release 1.4's final core that mends
-  them has not been made. Garret-GEMM release 1.5, section 6, gives both
-  cases, which hold for release 1.4 as well (the pass count from release
-  1.1 on).
+- Releases 1.0 to 1.4 keep both defects (the pass count from release 1.1
+  on). Garret-GEMM release 1.5, section 6, gives both cases. Release 1.7
+  mends them on release 1.4's final core by a metal-only change
+  (Garret-GEMM release 1.7).
 - The pass count's argument holds at the register level; whether the gates
   that synthesis makes for a flop of the Gray word whose value does not
   change stay free of a glitch while the strobe falls was not analysed.

@@ -481,7 +481,10 @@ the clk domain, while the fabric side is itself in reset.
 
 The fabric synchronizes the 17 bits in two flops each, with no clear, and
 decodes them to a binary total in a register of its own, so that the read
-path holds only the subtraction below and the read select. An accepted START copies that total into a
+path holds only the subtraction below and the read select. Release 1.7
+takes the decoded total to the read path without that register, its
+decoding chain cut in two so that decode, subtraction and read select fit
+one hclk cycle. An accepted START copies that total into a
 base register and sets a valid flag, and PASSES reads the total less the
 base, modulo 2^17, while the flag is set, and 0 before. The fabric reset
 clears the flag. The base is taken while no pass can be written, because
@@ -498,13 +501,17 @@ from the moment it asserts, so a pass whose last row is not written is not
 counted. That reset asserts asynchronously, so at the edge where it meets
 the strobe both the row write and the count may or may not take place, and
 each flop that the strobe loads may take its new value or keep its old one
-on its own. From release 1.6 on, the Gray word is the only state that the
+on its own. In release 1.6 the Gray word is the only state that the
 strobe loads, and its next value is decoded from the word itself, so it
 differs from the present one in one bit: the count either takes the pass or
-does not, and stays the code of a count that it held. The argument holds at
-the register level; whether the gates that synthesis makes for a flop whose
-value does not change stay free of a glitch while the strobe falls is not
-analysed. In releases 1.1 to 1.5 the strobe also loads a binary twin of the
+does not, and stays the code of a count that it held. In release 1.7, the
+tape-out core mended in metal, the strobe loads one flop alone,
+``pass_taken_q``, which takes it or not, and the count and its binary twin
+take the pass from that flop at the next clk edge, both or neither, so the
+Gray word stays the code of the twin. The argument holds at the register
+level; whether the gates in front of a flop whose value does not change
+stay free of a glitch while the strobe falls is not analysed (in release
+1.7 that flop is ``pass_taken_q`` alone). In releases 1.1 to 1.5 the strobe also loads a binary twin of the
 count, from which the next Gray word is taken, so a reset at that edge can
 leave the twin and the Gray word apart, and PASSES is wrong from then on
 until the fabric reset (their release documents give the case).
@@ -515,7 +522,9 @@ mode, from the first edge at which it is known, and the fabric reset is its
 only exception. A check bound to the pass crossing in the project's own
 simulator runs of release 1.6 compares, at every edge with the strobe high,
 the whole state that the strobe loads with the pass and without it, and
-fails where the two differ in more than one bit.
+fails where the two differ in more than one bit. In release 1.7's runs it
+binds ``pass_taken_q`` as that state, so there it holds by the RTL's
+structure and tests nothing further.
 
 The lag of PASSES behind the compute side is bounded as follows. Let the
 clk edge that writes the last row of pass p change the Gray word, and let e1
@@ -530,6 +539,16 @@ so a read whose address phase ends at e4, or e5 in the late case, counts
 pass p. PASSES therefore trails the compute side by at most five hclk
 cycles (10.0 ns).
 
+In release 1.7 the Gray word changes at the clk edge after the one that
+writes the last row, at most 833 ps later and so before e2, and the read
+path decodes the second stage with no total register. Counted from the
+first hclk edge after that later clk edge, which is e1 or e2, the second
+stage holds the word after the second or third edge, and a read counts
+pass p whose address phase ends at the third edge, or the fourth in the
+late case: at e4, or e5, at the latest, the same bound. Run
+test=progress with every synchronizer free to resolve late passed on
+release 1.7's copy (run metal_mend).
+
 The DONE event of a job leaves the compute side when its last result beat
 is taken, which is after the last pass was written. On the fabric side it
 passes two synchronizer stages, the detector, a mask stage and the STATUS
@@ -540,8 +559,9 @@ hold window of the synchronizer's first flop. A read whose address phase
 ends at that edge is the first to show DONE. The last pass reaches PASSES by the
 fifth such edge at the latest, so the first STATUS read that shows DONE is
 never ahead of PASSES = P. In fact the last result beat is taken at least
-eight clk cycles after the last row is written (M = 1), so PASSES leads
-DONE by two hclk edges or more.
+eight clk cycles after the last row is written (M = 1), seven after the
+Gray word changes in release 1.7, so PASSES leads DONE by two hclk edges
+or more.
 
 Reset paths outside the synchronizers
 -------------------------------------
@@ -828,6 +848,15 @@ as 0 and VERSION as 0x01 or 0x02.
 Release 1.5 is a power-recovery build of the tape-out line (section 14). It
 keeps release 1.4's function, registers, clocks, outline, ports, pins and
 pin order, and is built anew from release 1.4's RTL with a further patch.
+
+Release 1.6 is release 1.5 with two defects of the RTL mended, the data
+ports' ready term and the pass count's load on the asynchronously gated
+strobe (sections 3 and 7). Its core is built anew from release 1.5's
+patched copy with the mend's patch; its tile is release 1.5's.
+
+Release 1.7 mends the same two defects on the tape-out core as a second
+metal-only change, on release 1.4's final core (section 13). ID still reads
+0x0000030C in releases 1.5 to 1.7.
 
 11 The 1200 MHz grade
 =====================
@@ -1260,6 +1289,43 @@ added, removed, moved and resized. ERROR's clear from ``hresetn`` is
 listed as a crossing with its reason. Every own check of section 12 runs
 on the changed core with release 1.3's tile, with the scan shift through
 every chain and the four-state check on the changed netlist.
+
+Release 1.7
+-----------
+
+Release 1.7 is a second metal-only change, made on release 1.4's final
+core with the same stage, and mends the data ports' ready term and the
+pass count's load on the strobe (sections 3 and 7). Its level is
+``gemm_core_1200_metal_mend``. The RTL patch (``eco/metal_mend``) applies
+after release 1.4's patches, and the bench takes release 1.6's bench
+patch and then one of its own. Sign-off proves the changed layout equal
+to the copy's synthesis, and its frozen check holds base layers, ports,
+pins, pin order and outline against release 1.4's final core DEF, with
+goals of zero on cells added, removed, moved and resized. The list
+(``tests/cases/metal_1_7.txt``) takes 17 spares of clusters 2, 3, 4, 5,
+9, 10 and 12 and moves inputs of the core's own cells:
+
+::
+
+  act_ready next = OAI21(~free_next[0], act_valid, ~ready_next of 1.4)
+                 = ready_next of 1.4 | free_next[0] & ~act_valid
+  wgt_ready next = OR5(..., AO331(..., free_next[0] & f & NAND2(wgt_ready, wgt_valid), ...))
+                 (release 1.4's ~wgt_ready in that product replaced)
+  pass_taken_q   = QN of spare_10_flop_clk, D = NAND2(write_valid & write_last, rst_n)
+  count hold     = NOR2(~count_reset_released, pass_taken_q)
+
+Here f is the further term that synthesis put into that product.
+``act_valid`` and ``wgt_valid`` reach their gates through spare XOR and
+XNOR gates with their other inputs on ties, for hold at FF. The count's
+hold term, which the strobe drove in release 1.4, now comes from
+``pass_taken_q``, the clk scan flop of cluster 10, which keeps its place
+in scan chain 5. The decoded total feeds the read path with its register
+left in place, unread, on its chain. The decoding chain is cut below bit
+8: its gates for bits 6 to 0 take the Gray bits from bit 7 down, and a
+spare XOR or XNOR of each with decoded bit 8 gives bits 0 to 6, so that
+decode, subtraction and read select fit one hclk cycle. Afterwards cluster
+13 is the only full cluster left with an hclk flop; reach and share are
+reported, not held.
 
 14 The power-recovery build
 ===========================

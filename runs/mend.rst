@@ -115,7 +115,9 @@ on the tile's placed views, global placement left
 and the floorplan check read that placement. On that clone's legal
 placement (``3_3_detail.def``) every placed target held. Commit 1c0ba66
 holds the cores' placed targets on the legal placement, and CI in a clean
-clone of it (run ci_mend) passed all 81 steps in 1,360 s.
+clone of it (run ci_mend) passed all 81 steps in 1,360 s. CI in a clean
+clone of commit 97da527, which added the release documents' defect
+sections, passed all 81 steps in 1,291 s (run ci_mend_b).
 
 6 Not done
 ----------

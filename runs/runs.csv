@@ -164,3 +164,8 @@ mend,gemm_core_1200_low_power_mend,signoff,64.9,,6.8,,,3016.5
 mend,gemm_core_1200_low_power_mend,own_checks,26.0,,7.2,,,
 ci_mend_a,ci,ci,,,,,,
 ci_mend,ci,ci,,,,,,
+ci_mend_b,ci,ci,,,,,,
+metal_mend,gemm_core_1200_metal_mend,metal,66.5,,10.9,,0,
+metal_mend,gemm_core_1200_metal_mend,signoff,62.5,,8.0,,,3019.9
+metal_mend,gemm_core_1200_metal_mend,own_checks,38.8,,6.5,,,
+ci_metal_mend_a,ci,ci,,,,,,

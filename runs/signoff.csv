@@ -74,6 +74,21 @@ gemm_core_1200_metal,setup_slack_ns,0.071526
 gemm_core_1200_metal,synth_cells,11757
 gemm_core_1200_metal,timed_endpoints,43928
 gemm_core_1200_metal,wire_length_um,363222
+gemm_core_1200_metal_mend,bench_accept_pct,96.2
+gemm_core_1200_metal_mend,bench_cycles,1376
+gemm_core_1200_metal_mend,cell_area_um2,3019.93
+gemm_core_1200_metal_mend,core_area_um2,82574.4
+gemm_core_1200_metal_mend,die_area_um2,84012.3
+gemm_core_1200_metal_mend,excepted_endpoints,2998
+gemm_core_1200_metal_mend,exceptions,10
+gemm_core_1200_metal_mend,hold_slack_ns,0.008
+gemm_core_1200_metal_mend,max_delays_ns,5.833
+gemm_core_1200_metal_mend,period_ns,0.833
+gemm_core_1200_metal_mend,power_mw,167.668
+gemm_core_1200_metal_mend,setup_slack_ns,0.062534
+gemm_core_1200_metal_mend,synth_cells,11799
+gemm_core_1200_metal_mend,timed_endpoints,43933
+gemm_core_1200_metal_mend,wire_length_um,364208
 gemm_core_1200_spare,bench_accept_pct,96.2
 gemm_core_1200_spare,bench_cycles,1376
 gemm_core_1200_spare,cell_area_um2,3019.93

@@ -10,7 +10,8 @@ registers. The current releases are 1.1 at 941 ps (1.0625 GHz), and at
 build, all at the slow corner. In releases 1.0 to 1.5 some legal data
 hosts can hang a job, and in releases 1.1 to 1.5 a compute reset can
 spoil the pass count (open items below). Release 1.6 mends both in the
-power-recovery build; it is signed off but has had no release run yet.
+power-recovery build, and release 1.7 in the tape-out core by a
+metal-only change; both are signed off but have had no release run yet.
 
 <img src="doc/images/gemm_core_1200_metal_layout.png" alt="Routed core of release 1.4" width="240">
 
@@ -44,9 +45,9 @@ with the power measures of the specification, section 14, built anew.
 off all six releases side by side with exit status 0 in 17,823 s, every
 level SIGNOFF PASS, and every final DEF byte for byte as in runs
 release_1_4 and release_1_5 (runs/release_1_5b.rst). Later commits add
-release 1.6, let the layout scripts of a level come from its base's base,
-and hold the cores' floorplan targets on the legal placement; none of
-this changes a released level's stage keys.
+releases 1.6 and 1.7, let the layout scripts of a level come from its
+base's base, and hold the cores' floorplan targets on the legal
+placement; none of this changes a released level's stage keys.
 
 ## Targets
 
@@ -109,9 +110,46 @@ is not in the release table.
 
 The items open in release 1.6 are these.
 
-- The tape-out core (release 1.4) is not mended: a metal-only change of its final core that mends both defects has not been made.
+- The tape-out core (release 1.4) keeps both defects; release 1.7 mends them by a metal-only change (below).
 - The pass count's argument holds at the register level; a glitch of the gates that synthesis made for the Gray word's flops while the strobe falls was not analysed.
 - Release 1.5's open items on the port skew margin and the top tree's cells hold (Garret-GEMM release 1.5, section 6).
+
+## Release 1.7, signed off, no release run yet
+
+Release 1.7 mends the same two defects in the tape-out core by a second
+metal-only change on release 1.4's final core (level
+`gemm_core_1200_metal_mend`): 95 pin connections on 17 spare cells and on
+inputs of the core's own cells (`tests/cases/metal_1_7.txt`), no cell
+added, moved or resized, and the base layers, ports, pins and outline held
+to release 1.4's. The ready flops take the same term as release 1.6; the
+pass strobe loads one spare scan flop, from which the count and its twin
+take the pass an edge later, and the decoded total feeds the read path
+directly (specification, sections 7 and 13). The RTL patch
+(`eco/metal_mend`) applies after release 1.4's, and the bench takes
+release 1.6's bench patch and one of its own; release 1.6's host tests and
+pass strobe check fail on release 1.4's RTL (`make metal-mend-before`).
+The figures below come from the working build of commit 436cc2a (run
+metal_mend, runs/metal_mend.rst); [Garret-GEMM release 1.7](doc/release_1_7.rst)
+gives the rest. No `make signoff` has yet been run with release 1.7's
+steps, so it is not in the release table.
+
+| Figure | Required | 1.4 | 1.7 |
+|---|---|---|---|
+| Core sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +71.5 ps at SS, hold +8.1 ps at FF | SIGNOFF PASS, setup +62.5 ps at SS, hold +8.0 ps at FF |
+| Flat setup at SS, hold at FF | the period | +38.8 ps, +6.5 ps | +38.8 ps, +6.5 ps |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| New paths, setup at SS, hold at FF | met | +192.8 ps, +32.7 ps | +67.2 ps, +15.1 ps |
+| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 46.7, 0.6, 416.6 ps | 46.9, 0.6, 416.5 ps |
+| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.38%, 0.88%, 1.26% | 0.38%, 0.88%, 1.26% |
+| Spares left at the top, reach | reported | 1.57%, 60.6 um | 1.48%, 91.4 um |
+| Recovered cells against the reserve (tile, top) | 76.0, 136.1 ps | 80.3, 139.0 ps | 80.3, 139.0 ps |
+| Accepted vectors, mutants caught | 95%, 85% | 96.2%, 27 of 30 | 96.2%, 27 of 30 |
+
+The items open in release 1.7 are these.
+
+- The pass count's argument holds at the register level; a glitch of the gates in front of the strobe's flop while the strobe falls was not analysed, and the pass strobe check holds on release 1.7 by the RTL's structure.
+- After the change, cluster 13 is the only full spare cluster left with an hclk flop, and `hresp_q` lies 91.4 um from it (release 1.4: 60.6 um); reach is reported, not held.
+- Release 1.4's open items hold (Garret-GEMM release 1.4, section 6), the spare scan flop aside, which release 1.7 takes.
 
 ## Open items
 
@@ -119,15 +157,15 @@ The sign-off runs of releases 1.0 to 1.5 passed with an empty list. The
 items a user of the current releases needs are listed here, and each
 release document lists its own.
 
-- Data ports, releases 1.0 to 1.5: a job can hang. With one row or word of a port's buffers left free, `act_ready` and `wgt_ready` fall for one cycle whenever they were high, transfer or not, and rise again in the next. With PASS_LEN = 0, PASS_COUNT = 0, the weight host always valid, the result sink always ready and an activation host that offers its vector only in the cycle after it saw `act_ready` high, ready reads 1, 0, 1, 0 and valid 0, 1, 0, 1: the vector is never taken, BUSY stays 1 and no result or DONE follows. A host that offers data in one cycle of every two hangs a job the same way on either port. Release 1.6 mends it; the tape-out core does not yet (Garret-GEMM release 1.5, section 6).
-- Pass count, releases 1.1 to 1.5: a compute reset that falls within the capture window of the clk edge that writes a pass's last row can leave the Gray word and its binary twin apart, and PROGRESS.PASSES is wrong for every later job until `hresetn` (after six passes and a reset at pass 7, a job of P = 3 reads 4 or 2 at DONE). Release 1.6 mends it; the tape-out core does not yet.
+- Data ports, releases 1.0 to 1.5: a job can hang. With one row or word of a port's buffers left free, `act_ready` and `wgt_ready` fall for one cycle whenever they were high, transfer or not, and rise again in the next. With PASS_LEN = 0, PASS_COUNT = 0, the weight host always valid, the result sink always ready and an activation host that offers its vector only in the cycle after it saw `act_ready` high, ready reads 1, 0, 1, 0 and valid 0, 1, 0, 1: the vector is never taken, BUSY stays 1 and no result or DONE follows. A host that offers data in one cycle of every two hangs a job the same way on either port. Release 1.6 mends it in the power-recovery build and release 1.7 in the tape-out core (Garret-GEMM release 1.5, section 6).
+- Pass count, releases 1.1 to 1.5: a compute reset that falls within the capture window of the clk edge that writes a pass's last row can leave the Gray word and its binary twin apart, and PROGRESS.PASSES is wrong for every later job until `hresetn` (after six passes and a reset at pass 7, a job of P = 3 reads 4 or 2 at DONE). Releases 1.6 and 1.7 mend it.
 - The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Release 1.5's views write those arcs from ideal clocks, and both ports read 1.7 to 7.9 ps pessimistic at SS, TT and FF (runs/low_power_checks.rst, section 4).
 - In release 1.4 the AHB-Lite input with the least hold is `hwdata[3]`, 20.9 ps in the core's own timing and 19.6 ps in its FF view, 0.4 ps under the input stage's aim of 20 ps (integration notes, section 10.2).
 - Release 1.4 took twelve spares of clusters 0 and 2 at the top. A full hclk cluster now lies 60.6 um from `hresp_q`, and six AHB-Lite address-phase flops lie 40.2 to 44.0 um from the only hclk reset flop left (reported, not held). doc/metal_reach_tile.txt and doc/metal_reach_core.txt list the registers below the spare reserve.
 - The bench of releases 1.1 to 1.3 has two listed misses, test=progress with a late START synchronizer (runs/late_sync.rst) and test=reset_fabric at 833 ps (runs/grade_sim.rst). Release 1.4's bench mends both (runs/metal_bench.rst).
 - Three core mutants survive the sign-off draw, caught by checks inside the units, and none of the draws falls in release 1.4's ERROR logic, for which hand-made copies were run (runs/mutants.rst, runs/metal_bench.rst).
 - Sign-off counts each tile at its own run's power, whose activity is that of `u_tile0`, the least active tile (its `psum_in` is tied to zero). The core analysed flat with all eight routed tiles draws 171.5 mW on the workload at TT, 3.8 mW above sign-off's 167.7 mW (runs/power_report.rst).
-- Not run: dynamic IR drop, antenna checks (the kit has none), test pattern generation, and a metal-only change that takes a spare scan flop.
+- Not run: dynamic IR drop, antenna checks (the kit has none) and test pattern generation.
 
 ## Building and testing
 
@@ -142,7 +180,7 @@ whole run ends SIGNOFF PASS.
 |---|---|
 | `make` (`make place`) | every level from RTL through detailed placement into `build/` |
 | `make ci` | every level through global placement, the cores through detailed placement, with the flow checks and floorplan targets |
-| `make signoff` | releases 1.0 to 1.6 from RTL to GDS with their sign-off runs, own checks, trials, simulator runs and views, and release 1.5's power report, as steps side by side; `make signoff-1.N` runs one release's steps |
+| `make signoff` | releases 1.0 to 1.7 from RTL to GDS with their sign-off runs, own checks, trials, simulator runs and views, and release 1.5's power report, as steps side by side; `make signoff-1.N` runs one release's steps |
 | `make power-report`, `power-hold` | after `make signoff`, the power tables of release 1.4 (or of release 1.5 with `POWER_RELEASE=1.5`) from its routed netlists, sign-off's parasitics and the workload's activity |
 
 Layout builds run at 8 threads (`THREADS`) and sign-off runs at 4
