@@ -16,7 +16,9 @@ cell is added, removed, moved or resized, and sign-off's frozen check holds
 the base layers, ports, pins, pin order and outline against release 1.4's
 final core DEF, so the change needs new metal and via masks alone.
 Registers read as in release 1.4, ID included (0x0000030C). Releases 1.0
-to 1.6 are unchanged and still build from their own scripts.
+to 1.6 are unchanged and still build from their own scripts; the spare
+check that releases 1.3 to 1.7 share now reads escaped names as they stand
+and a taken scan flop's new loads, and still passes releases 1.3 and 1.4.
 
 The figures below are those of the working build of commit 436cc2a (run
 metal_mend, runs/metal_mend.rst). No release run of ``make signoff`` has
@@ -76,9 +78,10 @@ least hold, ``act_valid`` into ``act_ready``'s flop, is 15.1 ps at FF.
 The flat timing is the func mode's. The views of ``build/views-1.7`` read
 back, the core's abstract equals release 1.3's, and the reset ports read
 as in release 1.4: the core's Liberty view reads ``hresetn`` 300.0 ps
-optimistic at SS, and from the netlist and SPEF ``hresetn`` arrives at
-383.0 ps against 855.1 ps required at SS (slack 472.1 ps; ``rst_n``
-582.5 ps), 582.5 and 657.6 ps at TT, and 640.2 and 695.1 ps at FF.
+optimistic at SS, and timed from the netlist and SPEF ``hresetn`` and
+``rst_n`` keep 472.1 and 582.5 ps of slack at SS, 582.5 and 657.6 ps at
+TT, and 640.2 and 695.1 ps at FF (Garret-GEMM chip integration notes,
+section 10.6).
 
 3 The mend
 ==========
@@ -92,8 +95,8 @@ term ``free_next[0] & ~(act_ready & act_valid)``. On the weight port the
 old term is a product inside an AO331, whose ``~wgt_ready`` input now
 takes a spare NAND2 of ``wgt_ready`` and ``wgt_valid``, which gives the
 same term and leaves the path from the next-state OR5 into the flop as it
-was. A high ready then falls only
-at a transfer edge or at a reset (Garret-GEMM interface, section 2).
+was. A high ready then falls only at a transfer edge or at a reset
+(Garret-GEMM interface, section 2).
 ``act_valid`` and ``wgt_valid`` reach their ready flop through logic: each
 passes spare XOR or XNOR gates whose other input is on a tie, since
 straight from its input buffer ``act_valid`` left the new path 13.1 ps
@@ -121,9 +124,10 @@ reason.
 
 The bench is release 1.4's with release 1.6's bench patch and one of its
 own after it, which binds the pass strobe check to ``pass_taken_q`` and
-presets the count and its twin in the wrap runs. The host tests
-``test=host_late`` and ``test=host_half`` and the ready-fall check run in
-every bench run, and sign-off's bench runs ``test=hosts``.
+presets the count and its twin in the wrap runs. The own bench runs
+include the host tests ``test=host_late`` and ``test=host_half``, the
+ready-fall check runs in every test, and sign-off's bench runs
+``test=hosts``.
 
 On release 1.4's RTL (``make metal-mend-before``) the late host stalled
 the first job on the activation port (activation 0 of 1), the
@@ -156,6 +160,9 @@ mutants were caught, the survivors of release 1.4.
   farthest register from a full cluster of its clock, ``hresp_q``, lies
   91.42 um from it (release 1.4: 60.6 um). Share and reach are reported,
   not held.
+- ID reads 0x0000030C as in release 1.4, so software cannot tell the
+  mended core from release 1.4 by its registers; no register was added,
+  since the mend asks for none.
 - The router left a wire loop on the tie-high net of cluster 9, in M3,
   which it does not count as a violation; sign-off's DRC and LVS passed.
 - The open items of release 1.4 hold as well (Garret-GEMM release 1.4,

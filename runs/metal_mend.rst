@@ -100,7 +100,9 @@ release 1.4's list alone, a list connecting a pin twice and a list
 without the NOR2's load on the spare flop's output, as it must. The spare
 check had first failed the good list on the flop's record, whose escaped
 names it read through a Tcl list and whose new load it did not expect;
-both are mended in commit d01e059.
+both are mended in commit d01e059. With the mended check, release 1.3's
+layout (no list) and release 1.4's (its list) still passed, and release
+1.4's two spoiled lists still failed (``make metal-check-spares-bad``).
 
 4 The mended copy
 -----------------

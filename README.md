@@ -120,7 +120,7 @@ Release 1.7 mends the same two defects in the tape-out core by a second
 metal-only change on release 1.4's final core (level
 `gemm_core_1200_metal_mend`): 95 pin connections on 17 spare cells and on
 inputs of the core's own cells (`tests/cases/metal_1_7.txt`), no cell
-added, moved or resized, and the base layers, ports, pins and outline held
+added, removed, moved or resized, and the base layers, ports, pins and outline held
 to release 1.4's. The ready flops take the same term as release 1.6; the
 pass strobe loads one spare scan flop, from which the count and its twin
 take the pass an edge later, and the decoded total feeds the read path
