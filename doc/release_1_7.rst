@@ -183,5 +183,6 @@ and the four-state check on the changed netlist, and the views into
 CI (``bash .ci/run``) adds release 1.7's bench, coverage and mutants, its
 synthesis, the simulator runs of the patched copy, ``make
 metal-mend-before`` and ``signoff run --early`` on the 1.7 level with the
-placed tape-out core. On commit d01e059 it passed all 89 steps in 1,899 s
-(run ci_metal_mend_a), beside the working build's sign-off run.
+placed tape-out core. On commit bf41491 it passed all 89 steps in 1,651 s
+(run ci_metal_mend), as on commit d01e059 in 1,899 s beside the working
+build's sign-off run (run ci_metal_mend_a).

@@ -175,7 +175,10 @@ slack at SS.
 ``bash .ci/run`` in a clean clone of commit d01e059 with an empty HOME
 (run ci_metal_mend_a) passed all 89 steps in 1,899 s, while the working
 build's sign-off of layout 4 ran beside it. Commit 436cc2a changes only
-the change list and adds the new-path target, which CI does not run.
+the change list and adds the new-path target, which CI does not run. CI
+in a clean clone of commit bf41491, with the documents of this run, passed
+all 89 steps in 1,651 s (run ci_metal_mend), with the machine otherwise
+idle but for the views check of section 6.
 
 8 Not done
 ----------

@@ -169,3 +169,4 @@ metal_mend,gemm_core_1200_metal_mend,metal,66.5,,10.9,,0,
 metal_mend,gemm_core_1200_metal_mend,signoff,62.5,,8.0,,,3019.9
 metal_mend,gemm_core_1200_metal_mend,own_checks,38.8,,6.5,,,
 ci_metal_mend_a,ci,ci,,,,,,
+ci_metal_mend,ci,ci,,,,,,
