@@ -177,8 +177,8 @@ slack at SS.
 build's sign-off of layout 4 ran beside it. Commit 436cc2a changes only
 the change list and adds the new-path target, which CI does not run. CI
 in a clean clone of commit bf41491, with the documents of this run, passed
-all 89 steps in 1,651 s (run ci_metal_mend), with the machine otherwise
-idle but for the views check of section 6.
+all 89 steps in 1,651 s (run ci_metal_mend), beside three short spare-check
+runs on releases 1.3 and 1.4 (section 3).
 
 8 Not done
 ----------
