@@ -252,8 +252,13 @@ from the clk edge that writes its last accumulator row. The count runs from
   written so far.
 * PASSES trails the compute side by at most five hclk cycles. A read whose
   address phase ends at the fifth hclk edge after the clk edge that writes
-  the last row of pass p, or at any later edge, counts pass p. The Garret-GEMM
-  core specification, section 7, derives the bound.
+  the last row of pass p, or at any later edge, counts pass p. In release
+  1.7 a pass counts from the clk edge after the one that writes its last
+  row, and a read whose address phase ends at the fourth hclk edge after
+  that later edge, or at any later edge, counts it, which is within five
+  hclk cycles of the writing edge while clk runs with a period no longer
+  than hclk's. The Garret-GEMM core specification, section 7, derives the
+  bounds.
 * From the hclk edge at which the job's DONE event sets STATUS.DONE until
   the next accepted START or ``hresetn``, PASSES reads P. The first STATUS
   read that shows DONE, and every read after it in that span, thus sees

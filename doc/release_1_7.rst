@@ -109,8 +109,8 @@ apart. Release 1.7 loads the strobe into one flop alone, ``pass_taken_q``,
 the clk spare scan flop of cluster 10, which stays on scan chain 5, and the
 count and its twin take the pass from that flop at the next clk edge, both
 or neither (Garret-GEMM core specification, section 7). To keep PASSES
-within five hclk edges of the written pass, the decoded total now feeds
-the read path with no register of its own; the old register stays in
+within five hclk edges of the written pass at the listed periods, the
+decoded total now feeds the read path with no register of its own; the old register stays in
 place on its chain with no other load. Decode, subtraction and read select
 in one hclk cycle missed setup by 267 ps at SS in a first layout, so the
 decoding chain is cut below bit 8: its gates for bits 6 to 0 take the

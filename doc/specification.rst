@@ -540,12 +540,13 @@ pass p. PASSES therefore trails the compute side by at most five hclk
 cycles (10.0 ns).
 
 In release 1.7 the Gray word changes at the clk edge after the one that
-writes the last row, at most 833 ps later and so before e2, and the read
-path decodes the second stage with no total register. Counted from the
+writes the last row, one clk period later, and so before e2 where the clk
+period is at most the hclk period, and the read path decodes the second
+stage with no total register. Counted from the
 first hclk edge after that later clk edge, which is e1 or e2, the second
 stage holds the word after the second or third edge, and a read counts
 pass p whose address phase ends at the third edge, or the fourth in the
-late case: at e4, or e5, at the latest, the same bound. Run
+late case: at e4, or e5, at the latest, the same bound at such periods. Run
 test=progress with every synchronizer free to resolve late passed on
 release 1.7's copy (run metal_mend).
 
