@@ -6,10 +6,17 @@ Garret-GEMM chip integration notes
 ================
 
 The core is delivered as one hard macro, ``gemm_core``, which contains eight
-instances of the hardened tile ``gemm_tile``. Release 1.1 is the current
-release at 941 ps, and release 1.2 its grade at 833 ps (section 8).
-Release 1.3 is the grade's tape-out build (section 9), and release 1.4 a
-metal-only change on it, which adds STATUS.ERROR (section 10).
+instances of the hardened tile ``gemm_tile``. The current releases are
+1.7 and 1.6, both at 833 ps. Release 1.7 is the tape-out core: release
+1.4's core changed in metal alone once more (section 10.6). Release 1.6
+is the power-recovery build, release 1.5's tile with its core built anew;
+``make mend-views`` writes its views into ``build/views-1.6`` with the
+files of the table below (Garret-GEMM release 1.6). Both mend two defects
+of the RTL that the earlier releases keep, so those are not current:
+release 1.1 at 941 ps, release 1.2, its grade at 833 ps (section 8),
+release 1.3, the grade's tape-out build (section 9), release 1.4, a
+metal-only change on it, which adds STATUS.ERROR (section 10), and release
+1.5, the first power-recovery build.
 Release 1.1 adds the PROGRESS register (Garret-GEMM interface, section 3)
 as an ECO on release 1.0's routed core, with the same outline, ports, pins
 and tile, and its views are written by ``make progress-views`` into

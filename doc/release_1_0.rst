@@ -199,9 +199,9 @@ release_1_2   24969af  final DEFs byte-identical to run release_1_1d's,    runs/
 7 Defects found after the release
 =================================
 
-The following defects of the RTL were found after this release and are
-not mended in it (Garret-GEMM interface, section 2, and specification,
-section 7). Release 1.6 mends both in the power-recovery build, and
+The following defect of the RTL was found after this release and is not
+mended in it (Garret-GEMM interface, section 2), so release 1.0 is not a
+current release. Release 1.6 mends it in the power-recovery build, and
 release 1.7 in the tape-out core, by a metal-only change on release 1.4.
 
 - Data ports: a job can hang. With one row or word of a port's buffers

@@ -8,7 +8,8 @@ Garret-GEMM release 1.1
 Release 1.1 adds PROGRESS.PASSES, the passes of the current or last job
 written to their accumulator bank, crossed from ``clk`` to ``hclk`` as a
 Gray count (Garret-GEMM interface, section 3, and Garret-GEMM core
-specification, section 7). It is the current release at 941 ps. It is a
+specification, section 7). It is not a current release, since it keeps both
+defects of section 9; releases 1.6 and 1.7 meet its 941 ps target. It is a
 functional ECO on release 1.0's final core database. The RTL and testbench
 changes are patches in ``eco/progress/`` that the build applies to a copy,
 and the patched RTL's cones are brought into the released database with
@@ -260,8 +261,9 @@ a9730ec  27 of 27  1,523 s  beside run release_1_1d              runs/release_1_
 
 The following defects of the RTL were found after this release and are
 not mended in it (Garret-GEMM interface, section 2, and specification,
-section 7). Release 1.6 mends both in the power-recovery build, and
-release 1.7 in the tape-out core, by a metal-only change on release 1.4.
+section 7), so release 1.1 is not a current release. Release 1.6 mends
+both in the power-recovery build, and release 1.7 in the tape-out core,
+by a metal-only change on release 1.4.
 
 - Data ports: a job can hang. With one row or word of a port's buffers
   left free, ``act_ready`` and ``wgt_ready`` fall for one cycle whenever

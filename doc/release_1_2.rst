@@ -237,8 +237,9 @@ ci_grade3  bd8abf3  38 of 38  1,453 s (24.2 minutes)  the sign-off steps three a
 
 The following defects of the RTL were found after this release and are
 not mended in it (Garret-GEMM interface, section 2, and specification,
-section 7). Release 1.6 mends both in the power-recovery build, and
-release 1.7 in the tape-out core, by a metal-only change on release 1.4.
+section 7), so release 1.2 is not a current release. Release 1.6 mends
+both in the power-recovery build, and release 1.7 in the tape-out core,
+by a metal-only change on release 1.4.
 
 - Data ports: a job can hang. With one row or word of a port's buffers
   left free, ``act_ready`` and ``wgt_ready`` fall for one cycle whenever

@@ -165,8 +165,9 @@ Release 1.3's 46 steps had taken 806 s alone (run ci_release_1_3).
 
 The following defects of the RTL were found after this release and are
 not mended in it (Garret-GEMM interface, section 2, and specification,
-section 7). Release 1.6 mends both in the power-recovery build, and
-release 1.7 in the tape-out core, by a metal-only change on release 1.4.
+section 7), so release 1.4 is not a current release. Release 1.6 mends
+both in the power-recovery build, and release 1.7 in the tape-out core,
+by a metal-only change on release 1.4.
 
 - Data ports: a job can hang. With one row or word of a port's buffers
   left free, ``act_ready`` and ``wgt_ready`` fall for one cycle whenever

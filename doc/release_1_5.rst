@@ -124,6 +124,10 @@ hand-made copy. Of the tile's 30, 29 were caught.
 6 Open items
 ============
 
+The first two items are defects of the RTL that release 1.5 keeps, so it
+is not a current release; release 1.6 mends both in the power-recovery
+build, and release 1.7 in the tape-out core.
+
 - Data ports: a job can hang. With one row or word of a port's buffers
   left free, ``act_ready`` and ``wgt_ready`` fall for one cycle whenever
   they were high, transfer or not, and rise again in the next (Garret-GEMM

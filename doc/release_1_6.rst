@@ -9,7 +9,8 @@ Release 1.6 is release 1.5, the power-recovery build of the 1200 MHz line,
 with two defects of the RTL mended: a data host that offers its data only
 in some cycles could hang a job, and a compute reset at a pass-writing
 edge could leave the pass count wrong until the fabric reset (section 3).
-Its tile is release 1.5's, whose RTL the mend leaves as it is, and its core
+With release 1.7 it is a current release, at 833 ps. Its tile is release
+1.5's, whose RTL the mend leaves as it is, and its core
 ``gemm_core_1200_low_power_mend`` is built anew by release 1.5's core
 stages from release 1.5's patched copy with the mend's patch
 (``eco/ready_count``) applied after it. Registers, clocks, outline and pins
@@ -19,16 +20,18 @@ ports, pins and pin order to release 1.2's, as for release 1.5. Releases
 1.7 mends the tape-out core of release 1.4 by a metal-only change (section
 5).
 
-The figures below are those of the working build of commit 3cf516b (run
-mend, runs/mend.rst). No release run of ``make signoff`` has yet been
-made with release 1.6's steps, so release 1.6 is not in the README's
-release table. The core's sign-off run wrote its figures to
-``runs/signoff.csv`` (``--record``), so its record check did not compare,
-and ended as follows.
+The release is commit 9cc1579. ``make signoff`` from a clean checkout of
+it built releases 1.0 to 1.7 side by side and ended with exit status 0 in
+13,292 s (run release_1_7, runs/release_1_7.rst): every level SIGNOFF
+PASS, and the core's final DEF byte for byte as in the working build of
+run mend (sha256 c08abd75). The figures below are run mend's, which the
+release run's sign-off, with the record check that compares its figures
+with ``runs/signoff.csv``, and its own checks repeated. The release run's
+sign-off of the core ended as follows.
 
 ::
 
-  SIGNOFF PASS gemm_core_1200_low_power_mend: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS gemm_core_1200_low_power_mend: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. image:: images/gemm_core_1200_low_power_mend_layout.png
    :alt: Routed core of release 1.6

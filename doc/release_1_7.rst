@@ -5,10 +5,11 @@ Garret-GEMM release 1.7
 1 Release
 =========
 
-Release 1.7 is the tape-out core of release 1.4 with two defects of the
-RTL mended in metal alone: a data host that offers its data only in some
-cycles could hang a job, and a compute reset at a pass-writing edge could
-leave the pass count wrong until the fabric reset (section 3). The level
+Release 1.7 is the tape-out core, and with release 1.6 a current release,
+at 833 ps. It is release 1.4's core with two defects of the RTL mended in
+metal alone: a data host that offers its data only in some cycles could
+hang a job, and a compute reset at a pass-writing edge could leave the
+pass count wrong until the fabric reset (section 3). The level
 ``gemm_core_1200_metal_mend`` is release 1.4's final core with 95 pin
 connections on 17 spare cells and on inputs of the core's own cells, made
 by release 1.4's metal-only stage, and its tiles are release 1.3's. No
@@ -20,18 +21,19 @@ to 1.6 are unchanged and still build from their own scripts; the spare
 check that releases 1.3 to 1.7 share now reads escaped names as they stand
 and a taken scan flop's new loads, and still passes releases 1.3 and 1.4.
 
-The figures below are those of the working build of commit 436cc2a (run
-metal_mend, runs/metal_mend.rst). No release run of ``make signoff`` has
-yet been made with release 1.7's steps, so release 1.7 is not in the
-README's release table. The level's sign-off run ended as follows.
+The release is commit 9cc1579. ``make signoff`` from a clean checkout of
+it built releases 1.0 to 1.7 side by side and ended with exit status 0 in
+13,292 s (run release_1_7, runs/release_1_7.rst): every level SIGNOFF
+PASS, and the level's final DEF byte for byte as in the working build of
+run metal_mend (sha256 7ea9ca2d), so the metal-only stage repeats. The
+figures below are run metal_mend's, which the release run's sign-off,
+with the record check that compares its figures with
+``runs/signoff.csv``, and its own checks repeated. The release run's
+sign-off of the level ended as follows.
 
 ::
 
-  SIGNOFF PASS gemm_core_1200_metal_mend: 30 passed; not applicable: antenna, rebuilt, faults, record
-
-Its figures went to ``runs/signoff.csv`` (``--record``), so its record
-check did not compare; an earlier run of the same sign-off on a first
-layout had failed on that check alone, for want of the level's row.
+  SIGNOFF PASS gemm_core_1200_metal_mend: 31 passed; not applicable: antenna, rebuilt, faults
 
 The SRAM-based timing, power and IR figures are estimates, as for the
 earlier releases.
@@ -148,8 +150,6 @@ mutants were caught, the survivors of release 1.4.
 5 Open items
 ============
 
-- No release run of ``make signoff`` has been made with release 1.7's (or
-  release 1.6's) steps.
 - The pass count's argument holds at the register level; a glitch of the
   gates in front of ``pass_taken_q`` while the strobe falls was not
   analysed. The pass strobe check binds ``pass_taken_q`` as the state that

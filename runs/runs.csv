@@ -170,3 +170,6 @@ metal_mend,gemm_core_1200_metal_mend,signoff,62.5,,8.0,,,3019.9
 metal_mend,gemm_core_1200_metal_mend,own_checks,38.8,,6.5,,,
 ci_metal_mend_a,ci,ci,,,,,,
 ci_metal_mend,ci,ci,,,,,,
+release_1_7,all,signoff,,,,,,
+release_1_7,gemm_core_1200_low_power_mend,signoff,64.9,,6.8,,,3016.5
+release_1_7,gemm_core_1200_metal_mend,signoff,62.5,,8.0,,,3019.9

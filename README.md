@@ -5,17 +5,17 @@ kit. Its array of 32 K rows by 12 columns does 384 multiply-accumulates a
 cycle on one 32-element activation vector. The core `gemm_core` holds eight
 copies of one hardened tile, `gemm_tile`, and ten single-port SRAMs. Data
 moves on valid/ready ports, and software drives jobs through AHB-Lite
-registers. The current releases are 1.1 at 941 ps (1.0625 GHz), and at
-833 ps (1200 MHz) 1.4, the tape-out core, and 1.5, its power-recovery
-build, all at the slow corner. In releases 1.0 to 1.5 some legal data
-hosts can hang a job, and in releases 1.1 to 1.5 a compute reset can
-spoil the pass count (open items below). Release 1.6 mends both in the
-power-recovery build, and release 1.7 in the tape-out core by a
-metal-only change; both are signed off but have had no release run yet.
+registers. The current releases are 1.6 and 1.7, both at 833 ps (1200 MHz)
+at the slow corner: release 1.7 is the tape-out core, and release 1.6 its
+power-recovery build. Both also serve at release 1.1's 941 ps
+(1.0625 GHz), since each clock may run slower than its listed period
+(interface, section 1). Releases 1.0 to 1.5 are not current: some legal data hosts
+can hang a job on them, and on releases 1.1 to 1.5 a compute reset can
+spoil the pass count (their release documents give the cases).
 
-<img src="doc/images/gemm_core_1200_metal_layout.png" alt="Routed core of release 1.4" width="240">
+<img src="doc/images/gemm_core_1200_metal_mend_layout.png" alt="Routed core of release 1.7" width="240">
 
-The picture is release 1.4's routed core (run release_1_4), with the tiles
+The picture is release 1.7's routed core (run release_1_7), with the tiles
 on the east and the SRAMs on the west.
 
 ## Releases
@@ -32,6 +32,8 @@ items and commands.
 | 1.3 | f258918 | runs/release_1_3.rst (run release_1_3) | SIGNOFF PASS, gemm_tile_1200_spare and gemm_core_1200_spare | [Garret-GEMM release 1.3](doc/release_1_3.rst) |
 | 1.4 | 5647672 | runs/release_1_4.rst (run release_1_4) | SIGNOFF PASS, gemm_core_1200_metal | [Garret-GEMM release 1.4](doc/release_1_4.rst) |
 | 1.5 | 435b6c9 | runs/release_1_5b.rst (run release_1_5b) | SIGNOFF PASS, gemm_tile_1200_low_power and gemm_core_1200_low_power | [Garret-GEMM release 1.5](doc/release_1_5.rst) |
+| 1.6 | 9cc1579 | runs/release_1_7.rst (run release_1_7) | SIGNOFF PASS, gemm_core_1200_low_power_mend | [Garret-GEMM release 1.6](doc/release_1_6.rst) |
+| 1.7 | 9cc1579 | runs/release_1_7.rst (run release_1_7) | SIGNOFF PASS, gemm_core_1200_metal_mend | [Garret-GEMM release 1.7](doc/release_1_7.rst) |
 
 Release 1.1 adds the PROGRESS register to release 1.0 as an ECO. Release
 1.2 is release 1.1 built anew at 833 ps in the same outlines and pins, and
@@ -40,131 +42,87 @@ Release 1.4 changes release 1.3's core in metal alone to add STATUS.ERROR
 and read ID.VERSION 0x03. Release 1.5 is the power-recovery build of the
 1200 MHz line: release 1.4's function, registers, clocks, outline and pins,
 with the power measures of the specification, section 14, built anew.
+Release 1.6 is release 1.5 with the data ports' ready and the pass count
+mended in the RTL and the core built anew on release 1.5's tile. Release
+1.7 makes the same mend on release 1.4's final core in metal alone, so a
+chip that holds release 1.3 or 1.4 takes it with new metal and via masks.
 
-`make signoff` from a clean checkout of commit 435b6c9 built and signed
-off all six releases side by side with exit status 0 in 17,823 s, every
-level SIGNOFF PASS, and every final DEF byte for byte as in runs
-release_1_4 and release_1_5 (runs/release_1_5b.rst). Later commits add
-releases 1.6 and 1.7, let the layout scripts of a level come from its
-base's base, and hold the cores' floorplan targets on the legal
-placement; none of this changes a released level's stage keys.
+`make signoff` from a clean checkout of commit 9cc1579 built and signed
+off all eight releases side by side with exit status 0 in 13,292 s, every
+level SIGNOFF PASS with its own checks, simulator runs and views passed,
+and every final DEF byte for byte as in the runs that each release
+document names (runs/release_1_7.rst).
 
 ## Targets
 
 The targets of the current releases are listed in the following table,
-with the figures of runs release_1_1b (1.1) and release_1_4 (1.4), and for
-1.5 those of run low_power_checks, section 4, and the sign-off runs that
-run release_1_5b repeated. The core's timing, power and IR figures rest on
-typical-only SRAM views and are estimates. Sign-off counts each tile at its
-own run's power: in release 1.4 on the activity of `u_tile0`, the least
-active tile, and in release 1.5 on that of `u_tile2` (release 1.4 counted
-that way draws 173.5 mW). Release 1.5's goal is at most 156.0 mW.
+with the figures of runs mend (1.6) and metal_mend (1.7), whose layouts,
+sign-off runs and own checks run release_1_7 repeated. The core's timing,
+power and IR figures rest on typical-only SRAM views and are estimates.
+Sign-off counts each tile at its own run's power: in release 1.7 on the
+activity of `u_tile0`, the least active tile, and in release 1.6 on that
+of `u_tile2`. Release 1.6 keeps release 1.5's goal of at most 156.0 mW;
+release 1.7 has release 1.4's power and no goal.
 
-| Target | Required | 1.1 at 941 ps | 1.4 at 833 ps | 1.5 at 833 ps |
-|---|---|---|---|---|
-| Setup at SS (tile, core, flat) | the period | +42.5, +81.6, +44.3 ps | +36.7, +71.5, +38.8 ps | +24.0, +52.1, +26.0 ps |
-| Hold at FF (tile, core, flat) | 8 ps uncertainty | +7.25, +8.0, +8.1 ps | +3.0, +8.1, +6.5 ps | +5.7, +9.8, +7.2 ps |
-| Fabric clock, scan shift, port budgets | 2.0 ns, 5.0 ns, 380 ps, 1.0 ns | met | met | met |
-| Tile clock latency at SS | 150 to 230 ps | 162.1 to 171.2 ps | 160.9 to 169.1 ps | 169.3 to 175.0 ps |
-| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 38.8, 1.2, 400.1 ps | 46.7, 0.6, 416.6 ps | 58.7, 2.6, 427.8 ps |
-| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.30%, 0.79%, 1.09% | 0.38%, 0.88%, 1.26% | 0.40%, 0.89%, 1.29% |
-| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | 96.2% | 96.2% |
-| Cells routed | about 140,000 | 139,533 | 134,073 | 126,991 |
-| Spares left at the top, reach | at least 1%, 40 um | none | 1.57%, 60.6 um | 1.71%, 29.7 um |
-| Core power, workload at TT | none | 156.7 mW | 167.7 mW | 153.76 mW |
-
-Where release 1.4's power goes, and what a power recovery could take from
-it, is given in [Garret-GEMM release 1.4 power](doc/power.rst), and where
-release 1.5's goes, with what each measure saved, in [Garret-GEMM release
-1.5 power](doc/power_1_5.rst) (run power_report_1_5, section 5).
-
-## Release 1.6, signed off, no release run yet
-
-Release 1.6 is release 1.5 with the two defects of the open items below
-mended in the RTL: a high `act_ready` or `wgt_ready` now falls only at a
-transfer edge or a reset, and the pass strobe loads only the Gray word of
-the pass count (interface, section 2; specification, sections 3 and 7).
-Its tile is release 1.5's; its core `gemm_core_1200_low_power_mend` is
-built anew by release 1.5's core stages from release 1.5's patched copy
-with `eco/ready_count` applied after it, and `make mend-TARGET` runs a
-target on it. The mend's bench patch adds tests `host_late`, `host_half`
-and `hosts`, a check that a high ready falls only at a transfer or a
-reset, and a check that the state loaded on the pass strobe moves in at
-most one bit; on release 1.5's RTL the host tests stall their first job
-and the strobe check fails at the first pass (`make mend-before`). The
-figures below come from the working build of commit 3cf516b (run mend,
-runs/mend.rst); [Garret-GEMM release 1.6](doc/release_1_6.rst) gives the
-rest. No `make signoff` has yet been run with release 1.6's steps, so it
-is not in the release table.
-
-| Figure | Required | 1.5 | 1.6 |
+| Target | Required | 1.6 at 833 ps | 1.7 at 833 ps |
 |---|---|---|---|
-| Core sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +52.1 ps at SS, hold +9.8 ps at FF | SIGNOFF PASS, setup +64.9 ps at SS, hold +6.8 ps at FF |
-| Flat setup at SS, hold at FF | the period | +26.0 ps, +7.2 ps | +26.0 ps, +7.2 ps |
-| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 58.7, 2.6, 427.8 ps | 45.0, 1.6, 435.3 ps |
-| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.40%, 0.89%, 1.29% | 0.40%, 0.89%, 1.29% |
-| Core power, workload at TT, tiles at `u_tile2`'s activity | at most 156.0 mW | 153.76 mW | 153.89 mW |
-| Cells routed | about 140,000 | 126,991 | 127,460 |
-| Spares left at the top, reach | at least 1%, 40 um | 1.71%, 29.7 um | 1.68%, 30.4 um |
-| Accepted vectors, mutants caught | 95%, 85% | 96.2%, 27 of 30 | 96.2%, 27 of 30 |
+| Core sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at SS (tile, core, flat) | the period | +24.0, +64.9, +26.0 ps | +36.7, +62.5, +38.8 ps |
+| Hold at FF (tile, core, flat) | 8 ps uncertainty | +5.7, +6.8, +7.2 ps | +3.0, +8.0, +6.5 ps |
+| Fabric clock, scan shift, port budgets | 2.0 ns, 5.0 ns, 380 ps, 1.0 ns | met | met |
+| Tile clock latency at SS | 150 to 230 ps | 169.3 to 175.0 ps | 160.9 to 169.1 ps |
+| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 45.0, 1.6, 435.3 ps | 46.9, 0.6, 416.5 ps |
+| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.40%, 0.89%, 1.29% | 0.38%, 0.88%, 1.26% |
+| Accepted vectors, 16 passes of 64 | at least 95% | 96.2% | 96.2% |
+| Mutants caught | 85% | 27 of 30 | 27 of 30 |
+| Cells routed | about 140,000 | 127,460 | 134,073 |
+| Spares left at the top, reach | at least 1%, 40 um as inserted; reported after a metal change | 1.68%, 30.4 um | 1.48%, 91.4 um |
+| Recovered cells against the reserve (tile, top) | 76.0, 136.1 ps | 84.0, 174.0 ps | 80.3, 139.0 ps |
+| Metal change: cells added, removed, moved, resized | 0 | none made | 0, 0, 0, 0 |
+| Core power, workload at TT | 1.6: at most 156.0 mW | 153.89 mW | 167.67 mW |
 
-The items open in release 1.6 are these.
+Where release 1.4's power goes (release 1.7 draws the same), and what a
+power recovery could take from it, is given in [Garret-GEMM release 1.4
+power](doc/power.rst), and where release 1.5's goes, with what each
+measure saved, in [Garret-GEMM release 1.5 power](doc/power_1_5.rst)
+(run power_report_1_5, section 5). Release 1.6's core draws 0.13 mW more
+than release 1.5's in sign-off's count.
 
-- The tape-out core (release 1.4) keeps both defects; release 1.7 mends them by a metal-only change (below).
-- The pass count's argument holds at the register level; a glitch of the gates that synthesis made for the Gray word's flops while the strobe falls was not analysed.
-- Release 1.5's open items on the port skew margin and the top tree's cells hold (Garret-GEMM release 1.5, section 6).
+## The mends of releases 1.6 and 1.7
 
-## Release 1.7, signed off, no release run yet
+Both releases mend two defects of the RTL that releases 1.0 to 1.5 keep:
+a high `act_ready` or `wgt_ready` falls only at a transfer edge or a
+reset, so a host that offers data only in some cycles cannot hang a job,
+and a compute reset at a pass-writing edge cannot leave the pass count
+wrong until `hresetn` (interface, section 2; specification, sections
+3 and 7).
 
-Release 1.7 mends the same two defects in the tape-out core by a second
-metal-only change on release 1.4's final core (level
-`gemm_core_1200_metal_mend`): 95 pin connections on 17 spare cells and on
-inputs of the core's own cells (`tests/cases/metal_1_7.txt`), no cell
-added, removed, moved or resized, and the base layers, ports, pins and outline held
-to release 1.4's. The ready flops take the same term as release 1.6; the
-pass strobe loads one spare scan flop, from which the count and its twin
-take the pass an edge later, and the decoded total feeds the read path
-directly (specification, sections 7 and 13). The RTL patch
-(`eco/metal_mend`) applies after release 1.4's, and the bench takes
-release 1.6's bench patch and one of its own; release 1.6's host tests and
-pass strobe check fail on release 1.4's RTL (`make metal-mend-before`).
-The figures below come from the working build of commit 436cc2a (run
-metal_mend, runs/metal_mend.rst); [Garret-GEMM release 1.7](doc/release_1_7.rst)
-gives the rest. No `make signoff` has yet been run with release 1.7's
-steps, so it is not in the release table.
+- Release 1.6: release 1.5's tile, and a core `gemm_core_1200_low_power_mend` built anew by release 1.5's core stages from release 1.5's patched copy with `eco/ready_count` applied after it. The pass strobe loads only the Gray word of the pass count. `make mend-TARGET` runs a target on its levels; [Garret-GEMM release 1.6](doc/release_1_6.rst).
+- Release 1.7: release 1.4's final core with 95 pin connections on 17 spare cells and on inputs of the core's own cells (`tests/cases/metal_1_7.txt`, level `gemm_core_1200_metal_mend`), no cell added, removed, moved or resized, and the base layers, ports, pins and outline held to release 1.4's. The ready flops take release 1.6's term; the pass strobe loads one spare scan flop, from which the count and its twin take the pass an edge later, and the decoded total feeds the read path directly (specification, sections 7 and 13). Its RTL patch (`eco/metal_mend`) applies after release 1.4's; [Garret-GEMM release 1.7](doc/release_1_7.rst).
 
-| Figure | Required | 1.4 | 1.7 |
-|---|---|---|---|
-| Core sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +71.5 ps at SS, hold +8.1 ps at FF | SIGNOFF PASS, setup +62.5 ps at SS, hold +8.0 ps at FF |
-| Flat setup at SS, hold at FF | the period | +38.8 ps, +6.5 ps | +38.8 ps, +6.5 ps |
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| New paths, setup at SS, hold at FF | met | +192.8 ps, +32.7 ps | +67.2 ps, +15.1 ps |
-| Skew, adjacent tile pins, insertion at SS | 100, 15, 595 ps | 46.7, 0.6, 416.6 ps | 46.9, 0.6, 416.5 ps |
-| Static IR drop (tile, top, both) | 1%, 2%, 3% | 0.38%, 0.88%, 1.26% | 0.38%, 0.88%, 1.26% |
-| Spares left at the top, reach | reported | 1.57%, 60.6 um | 1.48%, 91.4 um |
-| Recovered cells against the reserve (tile, top) | 76.0, 136.1 ps | 80.3, 139.0 ps | 80.3, 139.0 ps |
-| Accepted vectors, mutants caught | 95%, 85% | 96.2%, 27 of 30 | 96.2%, 27 of 30 |
-
-The items open in release 1.7 are these.
-
-- The pass count's argument holds at the register level; a glitch of the gates in front of the strobe's flop while the strobe falls was not analysed, and the pass strobe check holds on release 1.7 by the RTL's structure.
-- After the change, cluster 13 is the only full spare cluster left with an hclk flop, and `hresp_q` lies 91.4 um from it (release 1.4: 60.6 um); reach is reported, not held.
-- Release 1.4's open items hold (Garret-GEMM release 1.4, section 6), the spare scan flop aside, which release 1.7 takes.
+The mends' bench patches add tests `host_late`, `host_half` and `hosts`, a
+check that a high ready falls only at a transfer or a reset, and a check
+that the state loaded on the pass strobe moves in at most one bit. On the
+RTL of releases 1.5 and 1.4 the host tests stall their first job and the
+strobe check fails at the first pass (`make mend-before`, `make
+metal-mend-before`, both in `make signoff`).
 
 ## Open items
 
-The sign-off runs of releases 1.0 to 1.5 passed with an empty list. The
+The sign-off runs of releases 1.0 to 1.7 passed with an empty list. The
 items a user of the current releases needs are listed here, and each
 release document lists its own.
 
-- Data ports, releases 1.0 to 1.5: a job can hang. With one row or word of a port's buffers left free, `act_ready` and `wgt_ready` fall for one cycle whenever they were high, transfer or not, and rise again in the next. With PASS_LEN = 0, PASS_COUNT = 0, the weight host always valid, the result sink always ready and an activation host that offers its vector only in the cycle after it saw `act_ready` high, ready reads 1, 0, 1, 0 and valid 0, 1, 0, 1: the vector is never taken, BUSY stays 1 and no result or DONE follows. A host that offers data in one cycle of every two hangs a job the same way on either port. Release 1.6 mends it in the power-recovery build and release 1.7 in the tape-out core (Garret-GEMM release 1.5, section 6).
-- Pass count, releases 1.1 to 1.5: a compute reset that falls within the capture window of the clk edge that writes a pass's last row can leave the Gray word and its binary twin apart, and PROGRESS.PASSES is wrong for every later job until `hresetn` (after six passes and a reset at pass 7, a job of P = 3 reads 4 or 2 at DONE). Releases 1.6 and 1.7 mend it.
-- The core's Liberty views read the reset ports optimistically at SS, `hresetn` by up to 260.5 ps (1.1) and 299.1 ps (1.4), so the chip must time the resets from the netlist and SPEF. Integration notes section 10.3 give each reset port's arrival and required time per corner for release 1.4. The cause is the views' reset arcs, which take off the capturing clock's insertion that the resets' bound never adds back. Release 1.5's views write those arcs from ideal clocks, and both ports read 1.7 to 7.9 ps pessimistic at SS, TT and FF (runs/low_power_checks.rst, section 4).
-- In release 1.4 the AHB-Lite input with the least hold is `hwdata[3]`, 20.9 ps in the core's own timing and 19.6 ps in its FF view, 0.4 ps under the input stage's aim of 20 ps (integration notes, section 10.2).
-- Release 1.4 took twelve spares of clusters 0 and 2 at the top. A full hclk cluster now lies 60.6 um from `hresp_q`, and six AHB-Lite address-phase flops lie 40.2 to 44.0 um from the only hclk reset flop left (reported, not held). doc/metal_reach_tile.txt and doc/metal_reach_core.txt list the registers below the spare reserve.
-- The bench of releases 1.1 to 1.3 has two listed misses, test=progress with a late START synchronizer (runs/late_sync.rst) and test=reset_fabric at 833 ps (runs/grade_sim.rst). Release 1.4's bench mends both (runs/metal_bench.rst).
-- Three core mutants survive the sign-off draw, caught by checks inside the units, and none of the draws falls in release 1.4's ERROR logic, for which hand-made copies were run (runs/mutants.rst, runs/metal_bench.rst).
-- Sign-off counts each tile at its own run's power, whose activity is that of `u_tile0`, the least active tile (its `psum_in` is tied to zero). The core analysed flat with all eight routed tiles draws 171.5 mW on the workload at TT, 3.8 mW above sign-off's 167.7 mW (runs/power_report.rst).
+- Releases 1.0 to 1.5 keep the defects that releases 1.6 and 1.7 mend: a data host that offers its data in one cycle of every two, or only in the cycle after it saw ready high, can hang a job (releases 1.0 to 1.5), and a compute reset that falls within the capture window of a pass-writing clk edge can leave PROGRESS.PASSES wrong until `hresetn` (releases 1.1 to 1.5). Garret-GEMM release 1.5, section 6, gives both cases.
+- Pass count, both releases: the argument of the specification, section 7, holds at the register level; a glitch of the gates in front of the flops that the pass strobe loads (release 1.6: the Gray word; release 1.7: `pass_taken_q`) while the strobe falls was not analysed. On release 1.7 the pass strobe check holds by the RTL's structure and tests nothing further.
+- Release 1.7 counts a pass from the clk edge after the one that writes its last row, so its bound of five hclk cycles on PASSES holds while the clk period is at most the hclk period (interface, section 3).
+- Release 1.7 reads ID.VERSION 0x03 like releases 1.4 and 1.5, and release 1.6 reads the same, so software cannot tell the mended cores from those releases by their registers.
+- Release 1.7's Liberty views read `hresetn` 300.0 ps optimistic at SS, as release 1.4's do, so the chip must time the resets from the netlist and SPEF; integration notes, section 10.6, give each reset port's arrival and required time per corner. Release 1.6's views write the reset arcs from ideal clocks, as release 1.5's do, and read the reset ports 1.6 to 11.1 ps pessimistic (run mend).
+- Release 1.4's open items hold for release 1.7, whose change touches neither the AHB-Lite inputs nor the hclk reset spares (Garret-GEMM release 1.4, section 6; figures of release 1.4, not measured again): the least AHB-Lite input hold is `hwdata[3]`'s, 20.9 ps in the core's own timing and 19.6 ps in its FF view, 0.4 ps under the input stage's aim of 20 ps (integration notes, section 10.2), and six AHB-Lite address-phase flops lie 40.2 to 44.0 um from the only hclk reset flop left. `act_valid` keeps 15.1 ps of hold from the pin at FF on release 1.7's new path (run metal_mend).
+- Release 1.7 has taken 29 of the top's spares: 356 are left (1.48%), cluster 13 is the only full cluster with an hclk flop, and `hresp_q` lies 91.4 um from it (reported, not held). doc/metal_reach_tile.txt and doc/metal_reach_core.txt list release 1.4's registers below the spare reserve.
+- Release 1.5's open items on the build hold for release 1.6, whose core its stages build anew (Garret-GEMM release 1.5, section 6): the tree stage lifts late port registers on the placement's estimate, which left release 1.5's port skew 11.4 ps inside its limit, and the top tree's cells over release 1.4's were not traced.
+- Three core mutants survive the sign-off draw in each release, caught by checks inside the units (runs/mutants.rst, runs/mend.rst).
+- Sign-off counts each tile at its own run's power. In release 1.7 that is the activity of `u_tile0`, the least active tile (its `psum_in` is tied to zero); release 1.4's core analysed flat with all eight routed tiles draws 171.5 mW on the workload at TT, 3.8 mW above sign-off's 167.7 mW (runs/power_report.rst).
 - Not run: dynamic IR drop, antenna checks (the kit has none) and test pattern generation.
 
 ## Building and testing
