@@ -142,3 +142,5 @@ placement on release 1.5's tile views with ``signoff run --early``, the
 simulator runs of the mended copy and ``make mend-before``. On commit
 1c0ba66 it passed all 81 steps in 1,360 s (run ci_mend), while the
 working build's own checks of release 1.6 ran beside it.
+With release 1.7's steps it has 89, which passed on commit 42f490e, after
+the release run, in 1,074 s (run ci_release_1_7).

@@ -185,4 +185,5 @@ synthesis, the simulator runs of the patched copy, ``make
 metal-mend-before`` and ``signoff run --early`` on the 1.7 level with the
 placed tape-out core. On commit bf41491 it passed all 89 steps in 1,651 s
 (run ci_metal_mend), as on commit d01e059 in 1,899 s beside the working
-build's sign-off run (run ci_metal_mend_a).
+build's sign-off run (run ci_metal_mend_a), and on commit 42f490e, after
+the release run, in 1,074 s alone on the machine (run ci_release_1_7).

@@ -173,4 +173,7 @@ of run signoff_steps (runs/signoff_steps.rst, section 3) stand.
 
 CI on commit 9cc1579 (``bash .ci/run`` in a clean checkout) had passed in
 1,737 s when that commit landed, before this run; it did not run beside
-it.
+it. After the run, ``bash .ci/run`` in a clean clone of commit 42f490e,
+which adds this record and the documents of the release, with an empty
+HOME, passed 89 of 89 steps in 1,074 s with the machine otherwise idle
+(run ci_release_1_7).

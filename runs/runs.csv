@@ -173,3 +173,4 @@ ci_metal_mend,ci,ci,,,,,,
 release_1_7,all,signoff,,,,,,
 release_1_7,gemm_core_1200_low_power_mend,signoff,64.9,,6.8,,,3016.5
 release_1_7,gemm_core_1200_metal_mend,signoff,62.5,,8.0,,,3019.9
+ci_release_1_7,ci,ci,,,,,,
